@@ -1,0 +1,190 @@
+Fathom-SMB plan
+===============
+
+Fathom-SMB turns a 256-bit stream of nonzeros into compressed rows for a
+window of 2,048 rows. It is built in ASAP7 for an 850 MHz core clock as one
+top level (``fathom_smb``) and one hardened partition (``smb_lane_pair``)
+placed eight times. The ports and registers are given in the interface note
+(Fathom-SMB interface). This note is the specification of the units inside,
+with the floorplan, clocking and budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Level
+     - Job
+   * - input stage
+     - ``smb_input_stage``
+     - top
+     - skid-buffered ``s_axis`` register, window-end hold of ``tready``
+   * - distributor
+     - ``smb_distributor``
+     - top
+     - 32-record window, 4-slot issue, one 6-credit counter a lane
+   * - lane
+     - ``smb_lane``
+     - partition
+     - input buffer, insert pipeline, row table, chunk store, free list,
+       walker, count pass, output staging
+   * - chain stage
+     - ``smb_chain_stage``
+     - partition
+     - one stage of the collect chain and of the count chain
+   * - merger
+     - ``smb_merger``
+     - top
+     - end of the collect chain, ``m_axis_nz`` skid buffer
+   * - row-offset sum
+     - ``smb_offset_sum``
+     - top
+     - end of the count chain, running sum, ``m_axis_offset``
+   * - register block
+     - ``smb_regs``
+     - top
+     - AXI4-Lite slave, PLL settings, core register crossing
+   * - core registers
+     - ``smb_core_regs``
+     - top
+     - scratch, window count, overflow flags, drop counts
+   * - clock and reset
+     - ``smb_pll_wrap``, ``smb_clock_mux``, ``smb_reset_sync``
+     - top
+     - PLL, test clock mux, reset synchronizers and tree
+
+Wrappers: ``smb_sram_256x64`` (``fakeram_256x64``), ``smb_sram_128x64``
+(``fakeregfile_128x64``), ``smb_sram_64x64`` (``fakeregfile_64x64``),
+``smb_clock_gate`` (``ICGx1_ASAP7_75t_R``), ``smb_sync2`` (two-flop
+synchronizer), ``smb_reset_sync`` (asynchronous assertion, synchronous
+release). Shared constants are in ``smb_pkg``, among them ``STAGE_DEPTH``.
+
+Memories
+--------
+
+Each lane has four ``fakeram_256x64`` (chunk slots, entry ``i`` of every chunk
+in macro ``i``), one ``fakeregfile_128x64`` (row table) and one
+``fakeregfile_64x64`` (free list): 96 macros in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Ports
+     - Behaviour
+   * - ``smb_sram_256x64``
+     - ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[63:0]``,
+       ``read_data[63:0]``
+     - single port; a read (``enable`` and not ``write``) gives its word after
+       the next edge; in a write cycle ``read_data`` is undefined
+   * - ``smb_sram_128x64``
+     - ``clk``, ``read_enable``, ``read_address[6:0]``, ``read_data[63:0]``,
+       ``write_enable``, ``write_address[6:0]``, ``write_data[63:0]``
+     - one read and one write a cycle; read data after the next edge; a read
+       of the word written in the same cycle is undefined
+   * - ``smb_sram_64x64``
+     - as above with 6-bit addresses
+     - as above
+
+Macro outputs are not held: ``read_data`` is valid in the one cycle after the
+read. Models of the three macros, with exactly the pins of their LEF views,
+are in ``models/``. The kit gives typical timing only for them, so every
+figure that rests on them is an estimate.
+
+Inside the partition
+--------------------
+
+Insert bus
+~~~~~~~~~~
+
+The distributor drives ``ins_valid[3:0]``, ``ins_data[255:0]`` (slot ``s`` in
+bits ``64*s+63 : 64*s``, a whole record) and ``ins_last`` from registers. A
+slot holds a record for lane ``row[3:0]``; no two valid slots of a cycle go to
+one lane. ``ins_last`` is a one-cycle pulse after the window's last record has
+been issued, and it closes the window in every lane. Each lane writes its
+record straight into its input buffer at the next edge.
+
+Each lane pulses ``crd_return`` (a register) once for every record that it
+pops from its input buffer. After reset a lane loads its free list and then
+pulses ``crd_return`` six times to hand out its six credits; the distributor's
+counters start at zero.
+
+Status
+~~~~~~
+
+``sts_drop[l]`` pulses once for each dropped record and ``sts_done[l]`` once
+when the lane has finished compacting a window. Both are registers.
+
+Lane output
+~~~~~~~~~~~
+
+The lane offers the head of its output staging buffer to the chain stage.
+Each element is an entry ``{value, 11'b0, column}`` with an end-of-row flag,
+or a marker that stands for a row with no entries (``col_empty``, with
+``col_eor`` also set). Rows come in order 0 to 127, each ending exactly once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Use
+   * - ``col_avail[2:0]``
+     - out
+     - elements at the head, 0 to 4
+   * - ``col_data[255:0]``
+     - out
+     - element ``i`` in bits ``64*i+63 : 64*i``
+   * - ``col_eor[3:0]``
+     - out
+     - element ``i`` is the last of its row
+   * - ``col_empty[3:0]``
+     - out
+     - element ``i`` stands for an empty row
+   * - ``col_take[2:0]``
+     - in
+     - elements removed at this edge, at most ``col_avail``
+   * - ``cnt_valid``, ``cnt_value[10:0]``, ``cnt_ready``
+     - out, out, in
+     - row counts in row order, 128 a window
+
+Collect chain
+~~~~~~~~~~~~~
+
+A beat of the collect chain (``chain_*``) has ``valid`` and ``ready``,
+``data[255:0]`` (four entries), ``count[2:0]`` (entries present, packed from
+slot 0), ``eog[3:0]`` (entry ``i`` is the last entry so far of its group) and
+``empty[7:0]`` (the number of groups with no entries so far that end after
+this beat's entries). Group ``g`` holds rows ``16g`` to ``16g+15``. Every one
+of the 128 groups ends exactly once a window, in order.
+
+Stage ``p`` passes on, for each group, the upstream entries of the group,
+then lane ``2p``'s row, then lane ``2p+1``'s row, and ends the group. Stage 0
+(``pair_index`` = 0) takes nothing from ``chain_in`` and treats every group as
+empty upstream. A stage sends a beat with fewer than four entries only when
+empty groups follow its entries or the window's last group ends in it.
+
+Count chain
+~~~~~~~~~~~
+
+A beat of the count chain (``cnt_*``) has ``valid``, ``ready`` and
+``data[21:0]``: the counts of two consecutive rows, the lower row in bits
+10:0. Stage ``p`` passes on ``p`` upstream beats of each group and then its
+own (lanes ``2p`` and ``2p+1``), so the last stage gives 1,024 beats a window
+in row order.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+``smb_lane_pair``: ``clk``, ``rst_n``, ``pair_index[2:0]``, ``ins_valid[3:0]``,
+``ins_data[255:0]``, ``ins_last``, ``crd_return[1:0]``, ``sts_done[1:0]``,
+``sts_drop[1:0]``, ``chain_in_valid``, ``chain_in_ready``,
+``chain_in_data[255:0]``, ``chain_in_count[2:0]``, ``chain_in_eog[3:0]``,
+``chain_in_empty[7:0]``, the same with ``chain_out_``, ``cnt_in_valid``,
+``cnt_in_ready``, ``cnt_in_data[21:0]``, the same with ``cnt_out_``,
+``test_mode``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``. The window
+end travels on the insert bus as ``ins_last``, so the partition needs no other
+phase control input.
