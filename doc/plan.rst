@@ -188,3 +188,74 @@ Partition ports
 ``test_mode``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``. The window
 end travels on the insert bus as ``ins_last``, so the partition needs no other
 phase control input.
+
+Module ports
+~~~~~~~~~~~~
+
+Every module has ``clk`` and ``rst_n`` (active low, synchronous release)
+unless noted; ``rst_n`` also gates the handshake outputs of the top units at
+once, without a clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports besides ``clk`` and ``rst_n``
+   * - ``smb_lane``
+     - ``lane_index[3:0]``, ``ins_valid[3:0]``, ``ins_data[255:0]``,
+       ``ins_last``, ``crd_return``, ``sts_drop``, ``sts_done``,
+       ``col_avail[2:0]``, ``col_data[255:0]``, ``col_eor[3:0]``,
+       ``col_empty[3:0]``, ``col_take[2:0]``, ``cnt_valid``,
+       ``cnt_value[10:0]``, ``cnt_ready``, ``test_mode``
+   * - ``smb_chain_stage``
+     - ``pair_index[2:0]``, ``chain_in_*`` and ``chain_out_*`` (as the
+       partition), ``cnt_in_*`` and ``cnt_out_*`` (as the partition),
+       ``lane0_col_*`` and ``lane1_col_*`` (the lane output of lanes ``2p``
+       and ``2p+1``), ``lane0_cnt_*`` and ``lane1_cnt_*``, ``test_mode``
+   * - ``smb_input_stage``
+     - ``s_axis_tdata[255:0]``, ``s_axis_tkeep[31:0]``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``s_axis_tready``, ``out_valid``, ``out_ready``,
+       ``out_data[255:0]``, ``out_present[3:0]`` (record ``i`` present),
+       ``out_last``, ``lane_done[15:0]`` (the lanes' ``sts_done``),
+       ``window_taken`` (pulse when a ``tlast`` beat is accepted),
+       ``test_mode``
+   * - ``smb_distributor``
+     - ``in_valid``, ``in_ready``, ``in_data[255:0]``, ``in_present[3:0]``,
+       ``in_last``, ``ins_valid[3:0]``, ``ins_data[255:0]``, ``ins_last``,
+       ``crd_return[15:0]``, ``test_mode``
+   * - ``smb_merger``
+     - ``chain_in_*`` (from the last stage), ``m_axis_nz_tdata[255:0]``,
+       ``m_axis_nz_tkeep[31:0]``, ``m_axis_nz_tlast``, ``m_axis_nz_tvalid``,
+       ``m_axis_nz_tready``
+   * - ``smb_offset_sum``
+     - ``cnt_in_*`` (from the last stage), ``m_axis_offset_tdata[63:0]``,
+       ``m_axis_offset_tkeep[7:0]``, ``m_axis_offset_tlast``,
+       ``m_axis_offset_tvalid``, ``m_axis_offset_tready``
+   * - ``smb_core_regs``
+     - core side of the register crossing (``request``, ``write``,
+       ``address[11:0]``, ``write_data[31:0]`` from hold registers,
+       ``acknowledge``, ``read_data[31:0]``, ``error``), ``lane_drop[15:0]``,
+       ``window_taken``
+   * - ``smb_regs``
+     - ``axi_clk`` and ``axi_rst_n`` in place of ``clk`` and ``rst_n``,
+       ``s_axil_*``, the AXI side of the register crossing, ``pll_hold``,
+       ``pll_mult[7:0]``, ``pll_ref_div[3:0]``, ``pll_lock`` (raw),
+       ``pll_reset`` (raw), ``core_reset`` (raw, 1 while the core is in
+       reset), ``sys_rst_n`` (raw)
+   * - ``smb_pll_wrap``
+     - ``ref_clk``, ``reset``, ``mult[7:0]``, ``ref_div[3:0]``, ``clk_out``,
+       ``lock``; holds ``smb_pll`` as ``u_pll``
+   * - ``smb_clock_mux``
+     - ``clk_function``, ``clk_test``, ``select``, ``clk_out``; no reset
+   * - ``smb_reset_sync``
+     - ``async_rst_n``, ``test_mode``, ``rst_n_out``; asynchronous assertion,
+       release after two edges, held inactive while ``test_mode`` is 1
+   * - ``smb_sync2``
+     - ``data_in``, ``data_out``; two flops, no reset
+   * - ``smb_clock_gate``
+     - ``enable``, ``test_enable``, ``gated_clk``; no reset
+
+The black-box PLL ``smb_pll`` has the pins ``ref_clk``, ``reset`` (active
+high), ``mult[7:0]``, ``ref_div[3:0]``, ``clk_out`` and ``lock``, and the
+supply pins ``VDD`` and ``VSS`` on M7. Its behavioural model is in
+``models/``.
