@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults that they could show with a failing case. A second reading of the
+plan later added two cases on the PLL settings and the register crossing
+(S1 and S2). Each fault below was fixed in the plan, and the last column names
+the testbench run (``+test=NAME``) or flow run that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A sink holds ``m_axis_offset_tready`` low until ``m_axis_nz_tlast``.
+       The count chain stops after about two groups, the chain stages never
+       learn the next group's upstream count, and the pair stream stops too.
+       The reverse order stops the walkers and so the counts.
+     - serious
+     - Group ends travel in band on the collect chain. Counts come from a
+       separate count pass, the walker no longer writes the row table, and
+       the two streams are independent.
+     - ``backpressure`` (each stream held to the other's ``tlast``, both
+       orders); message-level model
+   * - R2
+     - Back-to-back windows. Window 2 took about 112 records during window
+       1's compaction and then stalled 1,500 cycles, so its insert rate read
+       about 2.0. Window ends, which take no credit, piled up without bound
+       for empty windows sent during compaction.
+     - serious
+     - The phases alternate. ``s_axis_tready`` stays low from ``tlast`` until
+       every lane has finished compaction, so at most one window end is
+       pending.
+     - ``workload`` (rates per window); ``windows`` (empty and one-record
+       windows back to back)
+   * - R3
+     - Phase change in a lane. The walker read row state in the cycle that
+       the last insert wrote it, losing a record in about 12% of windows. The
+       next window's first insert read state that pointed at chunks already
+       freed, so one chunk had two owners.
+     - serious
+     - The walk starts only after the insert pipeline has drained. The next
+       pop waits one cycle after the last free-list push. The walker does not
+       write the row table.
+     - lane-pipeline model; ``windows`` (last record of a window on the row
+       walked first)
+   * - R4
+     - Overflow with one chunk left. A record for an empty row needs two
+       chunks. Taking it under the rule "drop when empty" either linked a
+       stale ``next`` (a chunk later owned twice) or leaked the head chunk.
+     - serious
+     - A record is admitted only if the free list holds every chunk that it
+       needs. Otherwise it is dropped without a pop, counted and flagged.
+     - ``overflow`` (ends with one free chunk, then a full window that must
+       come out exact)
+   * - R5
+     - ``sys_rst_n`` also stops the PLL, so synchronous resets never act.
+       Port registers kept ``tready`` and ``tvalid`` through reset and
+       completed a transfer on the first edge after lock.
+     - serious
+     - Handshake outputs are gated by the asynchronously asserted local
+       reset. The reset tree stages are reset synchronizers, and the core
+       reset is held 32 cycles after lock.
+     - ``reset_core``, ``reset_both`` (mid-transfer, first-cycle access);
+       four-state check after reset
+   * - R6
+     - ``axi_rst_n`` alone rewrote the running PLL's settings to their reset
+       values and dropped lock in the middle of a window.
+     - serious
+     - ``PLL_CFG`` is reset by ``axi_rst_n`` only while the PLL is held in
+       reset. A write is accepted only while the PLL is held in reset, and
+       SLVERR otherwise. ``PLL_STATUS`` shows the PLL reset.
+     - ``reset_axi`` (AXI reset during traffic: lock held, window exact)
+   * - R7
+     - An AXI reset during a register handshake cleared the hold register
+       while the core sampled it, delivering a value that nobody wrote, and
+       left the handshake out of phase.
+     - serious
+     - Crossing hold registers have no reset. After either reset the AXI side
+       holds ``awready`` and ``arready`` low until the handshake is idle, so a
+       write in flight is applied whole or not at all.
+     - ``reset_axi`` (reset in each cycle of a register write)
+   * - R8
+     - Gated registers (lane buffers, distributor window, staging) never saw
+       their synchronous reset, so stale records replayed after a mid-traffic
+       reset and power-up left them unknown.
+     - serious
+     - The clock gate's enable includes the reset.
+     - ``reset_core``; four-state check after reset
+   * - R9
+     - ``core_clk_out`` from the tree root leads the port registers by about
+       430 ps, which the port budgets do not show. A partner clocked straight
+       from it fails hold on ``s_axis`` by about 380 ps.
+     - serious
+     - ``core_clk_out`` is a generated clock on its port. The integration
+       notes give its latency to the mean port-register arrival at each
+       corner.
+     - top timing report at SS and FF (not yet run)
+   * - R10
+     - The 12 macros (459 um of pin edges) do not fit along a 130 x 140 um
+       partition's west and east edges with their pins facing the logic.
+     - serious
+     - Two facing macro columns a lane, about 118 um tall, pins toward the
+       lane's logic, south band free for pins.
+     - first partition placement and its picture; floorplan check in CI
+   * - R11
+     - A routing blockage over the whole PLL halo left every PLL pin
+       unreachable, ``clk_out`` included.
+     - serious
+     - PLL pins are on its west edge. The halo keeps out cells and other
+       nets, with corridors for the PLL's own nets. The PLL body is blocked
+       by its LEF.
+     - top floorplan check in CI; routed top (not yet run)
+   * - R12
+     - The plan called every partition-to-edge gap a channel of at most
+       12 um, yet the east strip is 45 um.
+     - moderate
+     - The east strip is the top's logic region. The 12 um limit covers the
+       gaps between partitions, the spine and the other three margins.
+     - channel-width check in CI
+   * - R13
+     - A 16-record distributor window stalled about 11 cycles a window (3.97
+       a cycle) when each row's records arrive together.
+     - moderate
+     - 32-record window.
+     - ``workload``
+   * - S1
+     - PLL settings could never change. With ``sys_rst_n`` high the write
+       returned SLVERR. With it low the write was accepted, but the same
+       reset, synchronized, held the settings registers at their defaults,
+       so the master got OKAY and the value was lost.
+     - serious
+     - ``PLL_CTRL.hold`` holds the PLL in reset apart from ``sys_rst_n``.
+       ``PLL_CFG`` is never reset by ``sys_rst_n``, only by ``axi_rst_n``
+       while the PLL is held in reset. Its pins are still while the PLL
+       runs.
+     - ``registers`` (settings changed through ``hold``, PLL relocks)
+   * - S2
+     - With ``sys_rst_n`` low and ``axi_rst_n`` high a read of a core
+       register was accepted and its request crossed to a core with a stopped
+       clock. No acknowledge came back, and a later read of the PLL status
+       waited behind it, so a master that also drives ``sys_rst_n`` hung.
+     - serious
+     - While the core is in reset, core-register accesses are answered with
+       SLVERR from the AXI4-Lite domain, and an access already waiting is
+       ended with SLVERR and its request withdrawn. AXI-domain registers
+       never wait for the core.
+     - ``registers`` (core register during core reset, pending access at
+       reset)
