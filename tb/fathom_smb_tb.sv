@@ -1,0 +1,1482 @@
+// Self-checking top-level testbench of the sparse matrix builder.
+`timescale 1ns/1ps
+
+module fathom_smb_tb;
+  import smb_ref_model::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] PLL_CTRL = 12'h004;
+  localparam logic [11:0] PLL_CFG = 12'h008;
+  localparam logic [11:0] PLL_STATUS = 12'h00C;
+  localparam logic [11:0] SCRATCH = 12'h010;
+  localparam logic [11:0] WINDOWS = 12'h014;
+  localparam logic [11:0] OVERFLOW = 12'h018;
+  localparam logic [11:0] DROPS = 12'h040;
+  localparam logic [31:0] ID_VALUE = 32'h534D_4201;
+  localparam logic [31:0] PLL_CFG_RESET = 32'h0000_0211;
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+  localparam int ABORTED = -1;
+
+  // TIMING
+  localparam real AXI_PERIOD = 2.352;
+  localparam real SYS_RESET_NS = 100.0;        // shortest sys_rst_n pulse
+  localparam int AXI_RESET_CYCLES = 8;         // shortest axi_rst_n pulse
+  localparam int LOCK_CYCLES = 128;            // ref_clk cycles from PLL release to lock
+  localparam int AXI_TIMEOUT = 4000;           // axi_clk cycles for one access
+  localparam real WATCHDOG_NS = 400000.0;
+
+  // PACKING OF RECORDS INTO BEATS
+  localparam int PACK_FULL = 0;
+  localparam int PACK_RANDOM = 1;
+  localparam int PACK_SINGLE = 2;
+
+  // CLOCKS AND RESETS
+  real ref_period = 10.0;
+  logic ref_clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic sys_rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  // NONZERO INPUT
+  logic [255:0] s_axis_tdata = '0;
+  logic [31:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+
+  // OUTPUT STREAMS
+  logic [255:0] m_axis_nz_tdata;
+  logic [31:0] m_axis_nz_tkeep;
+  logic m_axis_nz_tlast;
+  logic m_axis_nz_tvalid;
+  logic m_axis_nz_tready = 1'b0;
+  logic [63:0] m_axis_offset_tdata;
+  logic [7:0] m_axis_offset_tkeep;
+  logic m_axis_offset_tlast;
+  logic m_axis_offset_tvalid;
+  logic m_axis_offset_tready = 1'b0;
+  logic core_clk_out;
+
+  // AXI4-LITE
+  logic [11:0] s_axil_awaddr = '0;
+  logic [2:0] s_axil_awprot = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b1;
+  logic [11:0] s_axil_araddr = '0;
+  logic [2:0] s_axil_arprot = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b1;
+
+  // TEST
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [34:0] scan_in = '0;
+  logic [34:0] scan_out;
+
+  fathom_smb dut (
+    .ref_clk,
+    .sys_rst_n,
+    .axi_clk,
+    .axi_rst_n,
+    .s_axis_tdata,
+    .s_axis_tkeep,
+    .s_axis_tlast,
+    .s_axis_tvalid,
+    .s_axis_tready,
+    .m_axis_nz_tdata,
+    .m_axis_nz_tkeep,
+    .m_axis_nz_tlast,
+    .m_axis_nz_tvalid,
+    .m_axis_nz_tready,
+    .m_axis_offset_tdata,
+    .m_axis_offset_tkeep,
+    .m_axis_offset_tlast,
+    .m_axis_offset_tvalid,
+    .m_axis_offset_tready,
+    .core_clk_out,
+    .s_axil_awaddr,
+    .s_axil_awprot,
+    .s_axil_awvalid,
+    .s_axil_awready,
+    .s_axil_wdata,
+    .s_axil_wstrb,
+    .s_axil_wvalid,
+    .s_axil_wready,
+    .s_axil_bresp,
+    .s_axil_bvalid,
+    .s_axil_bready,
+    .s_axil_araddr,
+    .s_axil_arprot,
+    .s_axil_arvalid,
+    .s_axil_arready,
+    .s_axil_rdata,
+    .s_axil_rresp,
+    .s_axil_rvalid,
+    .s_axil_rready,
+    .test_mode,
+    .scan_en,
+    .scan_in,
+    .scan_out
+  );
+
+  // ERRORS
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic abort(string message);
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    $display("BENCH FAIL %s", message);
+    $fatal(1, "%s", message);
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS);
+    abort("watchdog: the run did not end");
+  end
+
+  // STIMULUS, MODEL AND EXPECTATIONS
+  typedef struct {
+    logic [255:0] data;
+    logic [3:0] present;
+    logic last;
+    int idle;
+  } beat_t;
+
+  beat_t source_queue[$];
+  beat_t source_beat;
+  bit source_busy = 1'b0;
+  bit window_open = 1'b0;
+  longint window_first = 0;
+  longint window_last = 0;
+  longint records_taken = 0;
+  longint beats_taken = 0;
+  smb_window window_model;
+  smb_expected pair_queue[$];
+  smb_expected offset_queue[$];
+  smb_expected closed[$];
+  int pair_position = 0;
+  int offset_position = 0;
+  longint pair_beats_taken = 0;
+  longint offset_beats_taken = 0;
+
+  int unsigned expected_windows = 0;
+  int expected_drops[LANES];
+  logic [15:0] expected_overflow = '0;
+  logic [31:0] expected_scratch = '0;
+  logic [31:0] pll_setting = PLL_CFG_RESET;
+
+  int pair_ready_percent = 100;
+  int offset_ready_percent = 100;
+  real core_reset_until = 0.0;
+  real reset_fell = 0.0;
+  bit core_reset_known = 1'b1;
+  real expected_core_period = 0.0;
+  real last_core_edge = -1.0;
+  longint core_cycle = 0;
+
+  // Window numbers count from the last core reset, as WINDOWS does.
+  function automatic void forget_core_state();
+    source_queue.delete();
+    source_busy = 1'b0;
+    window_open = 1'b0;
+    window_model = new();
+    pair_queue.delete();
+    offset_queue.delete();
+    pair_position = 0;
+    offset_position = 0;
+    expected_windows = 0;
+    foreach (expected_drops[lane])
+      expected_drops[lane] = 0;
+    expected_overflow = '0;
+    expected_scratch = '0;
+  endfunction
+
+  function automatic void close_window();
+    smb_expected expected;
+    expected = new(int'(expected_windows), window_model);
+    expected.insert_first = window_first;
+    expected.insert_last = window_last;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (window_model.lane_drops(lane) > 0)
+        expected_overflow[lane] = 1'b1;
+      expected_drops[lane] += window_model.lane_drops(lane);
+      if (expected_drops[lane] > 65535)
+        expected_drops[lane] = 65535;
+    end
+    expected_windows++;
+    pair_queue.push_back(expected);
+    offset_queue.push_back(expected);
+    closed.push_back(expected);
+    window_model = new();
+    window_open = 1'b0;
+  endfunction
+
+  function automatic void take_beat(beat_t beat);
+    if (!window_open) begin
+      window_open = 1'b1;
+      window_first = core_cycle;
+    end
+    window_last = core_cycle;
+    beats_taken++;
+    for (int slot = 0; slot < 4; slot++)
+      if (beat.present[slot]) begin
+        void'(window_model.insert(beat.data[64*slot +: 64]));
+        records_taken++;
+      end
+    if (beat.last)
+      close_window();
+  endfunction
+
+  function automatic logic [31:0] keep_of(logic [3:0] present);
+    logic [31:0] keep;
+    for (int slot = 0; slot < 4; slot++)
+      keep[8*slot +: 8] = {8{present[slot]}};
+    return keep;
+  endfunction
+
+  // OUTPUT CHECKS
+  function automatic void check_pair_beat();
+    smb_expected expected;
+    int remaining;
+    int count;
+    logic [31:0] keep;
+    bit last;
+    if (pair_queue.size() == 0) begin
+      fail("m_axis_nz beat with no window expected");
+      return;
+    end
+    expected = pair_queue[0];
+    if (pair_position == 0)
+      expected.pairs_first = core_cycle;
+    expected.pairs_last = core_cycle;
+    remaining = expected.pairs.size() - pair_position;
+    count = remaining > 4 ? 4 : remaining;
+    keep = '0;
+    for (int slot = 0; slot < count; slot++)
+      keep[8*slot +: 8] = 8'hff;
+    last = pair_position + count == expected.pairs.size();
+    if (m_axis_nz_tkeep !== keep)
+      fail($sformatf("window %0d pair %0d: tkeep %h, expected %h", expected.number, pair_position, m_axis_nz_tkeep, keep));
+    if (m_axis_nz_tlast !== last)
+      fail($sformatf("window %0d pair %0d: tlast %b, expected %b", expected.number, pair_position, m_axis_nz_tlast, last));
+    for (int slot = 0; slot < count; slot++)
+      if (m_axis_nz_tdata[64*slot +: 64] !== expected.pairs[pair_position + slot])
+        fail($sformatf("window %0d pair %0d: %h, expected %h", expected.number, pair_position + slot,
+                       m_axis_nz_tdata[64*slot +: 64], expected.pairs[pair_position + slot]));
+    pair_position += count;
+    if (last) begin
+      void'(pair_queue.pop_front());
+      pair_position = 0;
+    end
+  endfunction
+
+  function automatic void check_offset_beat();
+    smb_expected expected;
+    logic [7:0] keep;
+    bit last;
+    if (offset_queue.size() == 0) begin
+      fail("m_axis_offset beat with no window expected");
+      return;
+    end
+    expected = offset_queue[0];
+    if (offset_position == 0)
+      expected.offsets_first = core_cycle;
+    expected.offsets_last = core_cycle;
+    last = offset_position == OFFSET_BEATS - 1;
+    keep = last ? 8'h0f : 8'hff;
+    if (m_axis_offset_tkeep !== keep)
+      fail($sformatf("window %0d offset beat %0d: tkeep %h, expected %h", expected.number, offset_position, m_axis_offset_tkeep, keep));
+    if (m_axis_offset_tlast !== last)
+      fail($sformatf("window %0d offset beat %0d: tlast %b, expected %b", expected.number, offset_position, m_axis_offset_tlast, last));
+    if (m_axis_offset_tdata[31:0] !== expected.offsets[2*offset_position])
+      fail($sformatf("window %0d offset %0d: %0d, expected %0d", expected.number, 2*offset_position,
+                     m_axis_offset_tdata[31:0], expected.offsets[2*offset_position]));
+    if (!last && m_axis_offset_tdata[63:32] !== expected.offsets[2*offset_position + 1])
+      fail($sformatf("window %0d offset %0d: %0d, expected %0d", expected.number, 2*offset_position + 1,
+                     m_axis_offset_tdata[63:32], expected.offsets[2*offset_position + 1]));
+    offset_position++;
+    if (last) begin
+      void'(offset_queue.pop_front());
+      offset_position = 0;
+    end
+  endfunction
+
+  function automatic bit core_held();
+    return !sys_rst_n || core_reset_known || $realtime < core_reset_until;
+  endfunction
+
+  // CORE CLOCK PROCESS
+  // One block does every core-clock step in a fixed order, so that the cycle
+  // numbers that the source and both sinks record agree.
+  always @(posedge core_clk_out) begin
+    core_cycle++;
+    if (expected_core_period > 0.0 && last_core_edge >= 0.0
+        && ($realtime - last_core_edge > expected_core_period + 0.01 || $realtime - last_core_edge < expected_core_period - 0.01))
+      fail($sformatf("core_clk_out period %0.4f ns, expected %0.4f ns", $realtime - last_core_edge, expected_core_period));
+    last_core_edge = $realtime;
+
+    if (core_held() && s_axis_tvalid && s_axis_tready)
+      fail("s_axis took a beat while the core was in reset");
+    if (core_held() && (m_axis_nz_tvalid || m_axis_offset_tvalid))
+      fail("an output stream is valid while the core is in reset");
+
+    if (s_axis_tvalid && s_axis_tready) begin
+      take_beat(source_beat);
+      source_busy = 1'b0;
+    end
+    if (m_axis_nz_tvalid && m_axis_nz_tready) begin
+      pair_beats_taken++;
+      check_pair_beat();
+    end
+    if (m_axis_offset_tvalid && m_axis_offset_tready) begin
+      offset_beats_taken++;
+      check_offset_beat();
+    end
+
+    if (!source_busy && source_queue.size() > 0) begin
+      if (source_queue[0].idle > 0)
+        source_queue[0].idle--;
+      else begin
+        source_beat = source_queue.pop_front();
+        source_busy = 1'b1;
+      end
+    end
+    s_axis_tvalid <= source_busy;
+    s_axis_tdata <= source_beat.data;
+    s_axis_tkeep <= keep_of(source_beat.present);
+    s_axis_tlast <= source_beat.last;
+    m_axis_nz_tready <= $urandom_range(0, 99) < pair_ready_percent;
+    m_axis_offset_tready <= $urandom_range(0, 99) < offset_ready_percent;
+  end
+
+  // The core clock must keep running wherever its period is checked.
+  always @(posedge axi_clk) begin
+    if (expected_core_period > 0.0 && last_core_edge >= 0.0 && $realtime - last_core_edge > 3.0 * expected_core_period)
+      fail("core_clk_out stopped");
+    if (!sys_rst_n && s_axis_tready)
+      fail("s_axis_tready is high while sys_rst_n is low");
+    if (core_held() && (m_axis_nz_tvalid || m_axis_offset_tvalid))
+      fail("an output stream is valid while the core is in reset");
+    if (!axi_rst_n && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid))
+      fail("an AXI4-Lite handshake output is high while axi_rst_n is low");
+  end
+
+  // AXI4-LITE MASTER
+  typedef struct {
+    int response;
+    logic [31:0] data;
+    real accepted;
+  } axi_result_t;
+
+  // Each access starts on a clock edge, so that a write and a read started
+  // together arrive in the same cycle.
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] value, output axi_result_t result,
+                            input logic [3:0] strobe = 4'hf);
+    bit address_taken;
+    bit data_taken;
+    int waited;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    waited = 0;
+    result.response = ABORTED;
+    result.data = '0;
+    result.accepted = -1.0;
+    @(posedge axi_clk);
+    if (!axi_rst_n)
+      return;
+    s_axil_awaddr <= address;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= value;
+    s_axil_wstrb <= strobe;
+    s_axil_wvalid <= 1'b1;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+        return;
+      end
+      if (s_axil_bvalid) begin
+        if (!address_taken || !data_taken)
+          fail($sformatf("write 0x%03h: bvalid before the address and data were taken", address));
+        result.response = int'(s_axil_bresp);
+        return;
+      end
+      if (s_axil_awvalid && s_axil_awready) begin
+        address_taken = 1'b1;
+        result.accepted = $realtime;
+        s_axil_awvalid <= 1'b0;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        data_taken = 1'b1;
+        s_axil_wvalid <= 1'b0;
+      end
+      if (++waited > AXI_TIMEOUT)
+        abort($sformatf("write 0x%03h: no response", address));
+    end
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output axi_result_t result);
+    bit address_taken;
+    int waited;
+    address_taken = 1'b0;
+    waited = 0;
+    result.response = ABORTED;
+    result.data = '0;
+    result.accepted = -1.0;
+    @(posedge axi_clk);
+    if (!axi_rst_n)
+      return;
+    s_axil_araddr <= address;
+    s_axil_arvalid <= 1'b1;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        s_axil_arvalid <= 1'b0;
+        return;
+      end
+      if (s_axil_rvalid) begin
+        if (!address_taken)
+          fail($sformatf("read 0x%03h: rvalid before the address was taken", address));
+        result.response = int'(s_axil_rresp);
+        result.data = s_axil_rdata;
+        return;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        address_taken = 1'b1;
+        result.accepted = $realtime;
+        s_axil_arvalid <= 1'b0;
+      end
+      if (++waited > AXI_TIMEOUT)
+        abort($sformatf("read 0x%03h: no response", address));
+    end
+  endtask
+
+  function automatic string response_name(int response);
+    case (response)
+      OKAY: return "OKAY";
+      1: return "EXOKAY";
+      SLVERR: return "SLVERR";
+      3: return "DECERR";
+      default: return "no response";
+    endcase
+  endfunction
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value, input int response = OKAY,
+                                input logic [3:0] strobe = 4'hf);
+    axi_result_t result;
+    axil_write(address, value, result, strobe);
+    if (result.response != response)
+      fail($sformatf("write 0x%03h = %h: %s, expected %s", address, value, response_name(result.response), response_name(response)));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    axi_result_t result;
+    axil_read(address, result);
+    if (result.response != OKAY)
+      fail($sformatf("read 0x%03h: %s, expected OKAY", address, response_name(result.response)));
+    value = result.data;
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] value, input int response = OKAY);
+    axi_result_t result;
+    axil_read(address, result);
+    if (result.response != response)
+      fail($sformatf("read 0x%03h: %s, expected %s", address, response_name(result.response), response_name(response)));
+    else if (result.data !== value)
+      fail($sformatf("read 0x%03h: %h, expected %h", address, result.data, value));
+  endtask
+
+  task automatic check_core_registers();
+    check_register(SCRATCH, expected_scratch);
+    check_register(WINDOWS, expected_windows);
+    check_register(OVERFLOW, {16'b0, expected_overflow});
+    for (int lane = 0; lane < LANES; lane++)
+      check_register(DROPS + 12'(4 * lane), expected_drops[lane]);
+  endtask
+
+  // A write and a read, started in the same cycle or a few apart. The read
+  // must see the write when both arrived together or the write was taken no
+  // later than the read.
+  task automatic write_and_read(input logic [11:0] address, input logic [31:0] old_value, input logic [31:0] new_value,
+                                input int read_delay, input int write_delay);
+    axi_result_t written;
+    axi_result_t read;
+    logic [31:0] expected;
+    fork
+      begin
+        repeat (write_delay) @(posedge axi_clk);
+        axil_write(address, new_value, written);
+      end
+      begin
+        repeat (read_delay) @(posedge axi_clk);
+        axil_read(address, read);
+      end
+    join
+    expected = read_delay == write_delay || written.accepted <= read.accepted ? new_value : old_value;
+    if (written.response != OKAY || read.response != OKAY)
+      fail($sformatf("write and read of 0x%03h: %s and %s", address, response_name(written.response), response_name(read.response)));
+    else if (read.data !== expected)
+      fail($sformatf("read of 0x%03h beside a write (write taken at %0.3f, read at %0.3f): %h, expected %h",
+                     address, written.accepted, read.accepted, read.data, expected));
+  endtask
+
+  // CLOCK AND RESET CONTROL
+  function automatic real core_period_of(logic [31:0] setting);
+    return ref_period * real'(setting[11:8]) / real'(setting[7:0]);
+  endfunction
+
+  function automatic void check_stream_outputs_low(string which);
+    if (s_axis_tready || m_axis_nz_tvalid || m_axis_offset_tvalid)
+      fail($sformatf("%s: s_axis_tready %b, m_axis_nz_tvalid %b, m_axis_offset_tvalid %b did not fall at once",
+                     which, s_axis_tready, m_axis_nz_tvalid, m_axis_offset_tvalid));
+  endfunction
+
+  function automatic void check_axi_outputs_low(string which);
+    if (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid)
+      fail($sformatf("%s: awready %b, wready %b, bvalid %b, arready %b, rvalid %b did not fall at once", which,
+                     s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+  endfunction
+
+  // The source stops at once, so that no beat of the lost window reaches the
+  // next one.
+  task automatic start_core_reset();
+    expected_core_period = 0.0;
+    core_reset_known = 1'b1;
+    sys_rst_n = 1'b0;
+    reset_fell = $realtime;
+    forget_core_state();
+    s_axis_tvalid <= 1'b0;
+    #0.001;
+    check_stream_outputs_low("sys_rst_n");
+  endtask
+
+  task automatic end_core_reset();
+    sys_rst_n = 1'b1;
+    core_reset_until = $realtime + LOCK_CYCLES * ref_period - ref_period;
+    core_reset_known = 1'b0;
+  endtask
+
+  task automatic start_axi_reset();
+    axi_rst_n = 1'b0;
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    #0.001;
+    check_axi_outputs_low("axi_rst_n");
+  endtask
+
+  // Waits for PLL_STATUS to show lock and the core out of reset. Lock may not
+  // come before 128 ref_clk cycles from the release.
+  task automatic wait_core_ready(input real released);
+    logic [31:0] status;
+    real started;
+    started = $realtime;
+    do begin
+      read_register(PLL_STATUS, status);
+      if (status[31:3] != '0)
+        fail($sformatf("PLL_STATUS %h has bits set above bit 2", status));
+      if (status[0] && $realtime < released + LOCK_CYCLES * ref_period - ref_period)
+        fail($sformatf("PLL_STATUS shows lock %0.1f ns after release", $realtime - released));
+      if ($realtime - started > 20000.0)
+        abort($sformatf("the core did not leave reset; PLL_STATUS %h", status));
+    end while (status[2:0] != 3'b001);
+    $display("core out of reset %0.1f ns after release", $realtime - released);
+    expected_core_period = core_period_of(pll_setting);
+  endtask
+
+  task automatic power_up(input real reset_ns = 200.0);
+    #(reset_ns);
+    axi_rst_n = 1'b1;
+    end_core_reset();
+    wait_core_ready($realtime);
+    repeat (300) @(posedge core_clk_out);
+  endtask
+
+  task automatic set_pll(input logic [31:0] setting);
+    real released;
+    expected_core_period = 0.0;
+    write_register(PLL_CTRL, 32'h1);
+    core_reset_known = 1'b1;
+    forget_core_state();
+    write_register(PLL_CFG, setting);
+    pll_setting = setting;
+    check_register(PLL_CFG, setting);
+    write_register(PLL_CTRL, 32'h0);
+    released = $realtime;
+    core_reset_until = released + LOCK_CYCLES * ref_period - ref_period;
+    core_reset_known = 1'b0;
+    wait_core_ready(released);
+  endtask
+
+  // STIMULUS
+  function automatic word_t random_record(int row);
+    return make_record(row, int'($urandom_range(0, 2097151)), $urandom());
+  endfunction
+
+  function automatic void shuffle(ref word_t records[$]);
+    for (int index = records.size() - 1; index > 0; index--) begin
+      int other;
+      word_t swap;
+      other = int'($urandom_range(0, index));
+      swap = records[index];
+      records[index] = records[other];
+      records[other] = swap;
+    end
+  endfunction
+
+  // Each row's records together, rows in random order.
+  function automatic void rows_together(ref word_t records[$], ref int counts[ROWS]);
+    int order[ROWS];
+    foreach (order[index])
+      order[index] = index;
+    for (int index = ROWS - 1; index > 0; index--) begin
+      int other;
+      int swap;
+      other = int'($urandom_range(0, index));
+      swap = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+    foreach (order[index])
+      for (int entry = 0; entry < counts[order[index]]; entry++)
+        records.push_back(random_record(order[index]));
+  endfunction
+
+  // Every row 2 to 4 nonzeros, 6,144 in all, which fills every lane's chunks.
+  function automatic void workload_window(ref word_t records[$]);
+    int counts[ROWS];
+    foreach (counts[row])
+      counts[row] = 3;
+    for (int step = 0; step < 2 * ROWS; step++) begin
+      int up;
+      int down;
+      up = int'($urandom_range(0, ROWS - 1));
+      down = int'($urandom_range(0, ROWS - 1));
+      if (up != down && counts[up] < 4 && counts[down] > 2) begin
+        counts[up]++;
+        counts[down]--;
+      end
+    end
+    rows_together(records, counts);
+  endfunction
+
+  function automatic void queue_records(ref word_t records[$], input int packing, input bit last = 1'b1,
+                                        input int idle = 0);
+    int index;
+    bit first;
+    index = 0;
+    first = 1'b1;
+    if (records.size() == 0 && last) begin
+      beat_t beat;
+      beat.data = {8{$urandom()}};
+      beat.present = '0;
+      beat.last = 1'b1;
+      beat.idle = idle;
+      source_queue.push_back(beat);
+      return;
+    end
+    while (index < records.size()) begin
+      beat_t beat;
+      int single;
+      beat.present = '0;
+      beat.idle = first ? idle : 0;
+      first = 1'b0;
+      single = int'($urandom_range(0, 3));
+      for (int slot = 0; slot < 4; slot++) begin
+        bit take;
+        beat.data[64*slot +: 64] = {$urandom(), $urandom()};
+        case (packing)
+          PACK_FULL: take = 1'b1;
+          PACK_RANDOM: take = $urandom_range(0, 99) < 70;
+          default: take = slot == single;
+        endcase
+        if (take && index < records.size()) begin
+          beat.data[64*slot +: 64] = records[index];
+          beat.present[slot] = 1'b1;
+          index++;
+        end
+      end
+      beat.last = last && index == records.size();
+      source_queue.push_back(beat);
+    end
+  endfunction
+
+  task automatic queue_workload();
+    word_t records[$];
+    workload_window(records);
+    queue_records(records, PACK_FULL);
+  endtask
+
+  task automatic queue_random_window(input int count, input int packing);
+    word_t records[$];
+    int counts[ROWS];
+    int row;
+    foreach (counts[index])
+      counts[index] = 0;
+    while (records.size() < count) begin
+      row = int'($urandom_range(0, ROWS - 1));
+      if (counts[row] < 4) begin
+        counts[row]++;
+        records.push_back(random_record(row));
+      end
+    end
+    queue_records(records, packing);
+  endtask
+
+  // Waits until the source is empty and both streams have given every window.
+  task automatic wait_idle(input real limit_ns = 100000.0);
+    real started;
+    started = $realtime;
+    while (source_queue.size() > 0 || source_busy || window_open || pair_queue.size() > 0 || offset_queue.size() > 0) begin
+      @(posedge axi_clk);
+      if ($realtime - started > limit_ns)
+        abort($sformatf("outputs incomplete after %0.0f ns: %0d beats to send, %0d pair and %0d offset windows owed",
+                        limit_ns, source_queue.size(), pair_queue.size(), offset_queue.size()));
+    end
+  endtask
+
+  task automatic wait_records(input longint count);
+    real started;
+    longint target;
+    started = $realtime;
+    target = records_taken + count;
+    while (records_taken < target) begin
+      @(posedge axi_clk);
+      if ($realtime - started > 50000.0)
+        abort("s_axis stopped taking records");
+    end
+  endtask
+
+  function automatic real insert_rate(smb_expected window);
+    return real'(window.records) / real'(window.insert_last - window.insert_first + 1);
+  endfunction
+
+  function automatic real compact_rate(smb_expected window);
+    return real'(window.pairs.size()) / real'(window.pairs_last - window.pairs_first + 1);
+  endfunction
+
+  // RUNS
+  task automatic run_workload();
+    real insert_lowest;
+    real compact_lowest;
+    power_up();
+    closed.delete();
+    queue_workload();
+    queue_workload();
+    wait_idle();
+    insert_lowest = 1.0e9;
+    compact_lowest = 1.0e9;
+    foreach (closed[index]) begin
+      $display("window %0d: %0d records, insert %0.4f over %0d cycles, compaction %0.4f over %0d cycles",
+               closed[index].number, closed[index].records, insert_rate(closed[index]),
+               closed[index].insert_last - closed[index].insert_first + 1, compact_rate(closed[index]),
+               closed[index].pairs_last - closed[index].pairs_first + 1);
+      if (closed[index].pairs.size() != 6144)
+        fail($sformatf("window %0d kept %0d of 6144 records", closed[index].number, closed[index].pairs.size()));
+      if (insert_rate(closed[index]) < insert_lowest)
+        insert_lowest = insert_rate(closed[index]);
+      if (compact_rate(closed[index]) < compact_lowest)
+        compact_lowest = compact_rate(closed[index]);
+    end
+    $display("FIGURE insert_rate %0.4f", insert_lowest);
+    $display("FIGURE compact_rate %0.4f", compact_lowest);
+    check_core_registers();
+  endtask
+
+  task automatic run_shuffled();
+    word_t records[$];
+    int counts[ROWS];
+    power_up();
+    closed.delete();
+    foreach (counts[row])
+      counts[row] = int'($urandom_range(1, 4));
+    rows_together(records, counts);
+    shuffle(records);
+    queue_records(records, PACK_FULL);
+    records.delete();
+    queue_random_window(3000, PACK_RANDOM);
+    wait_idle();
+    $display("shuffled window: %0d records, insert %0.4f, compaction %0.4f", closed[0].records,
+             insert_rate(closed[0]), compact_rate(closed[0]));
+    check_core_registers();
+  endtask
+
+  task automatic run_same_row();
+    word_t records[$];
+    int row;
+    int lane;
+    longint span;
+    power_up();
+
+    // one row, one record a beat
+    closed.delete();
+    row = int'($urandom_range(0, ROWS - 1));
+    for (int index = 0; index < 192; index++)
+      records.push_back(random_record(row));
+    queue_records(records, PACK_SINGLE);
+    wait_idle();
+    span = closed[0].insert_last - closed[0].insert_first + 1;
+    $display("192 records of row %0d taken in %0d cycles", row, span);
+    if (span > 192 + 8)
+      fail($sformatf("192 back-to-back records of one row took %0d cycles, not one a cycle", span));
+
+    // one row, four records a beat
+    records.delete();
+    row = int'($urandom_range(0, ROWS - 1));
+    for (int index = 0; index < 96; index++)
+      records.push_back(random_record(row));
+    queue_records(records, PACK_FULL);
+
+    // every row of one lane, back to back
+    records.delete();
+    lane = int'($urandom_range(0, LANES - 1));
+    for (int local_row = 0; local_row < 128; local_row++)
+      for (int entry = 0; entry < 3; entry++)
+        records.push_back(random_record(16 * local_row + lane));
+    shuffle(records);
+    queue_records(records, PACK_FULL);
+
+    // three rows of one lane interleaved, one record a beat
+    records.delete();
+    lane = int'($urandom_range(0, LANES - 1));
+    for (int index = 0; index < 150; index++)
+      records.push_back(random_record(16 * int'($urandom_range(0, 2)) + lane));
+    queue_records(records, PACK_SINGLE);
+
+    // two rows of one lane alternating within full beats
+    records.delete();
+    lane = int'($urandom_range(0, LANES - 1));
+    for (int index = 0; index < 120; index++)
+      records.push_back(random_record(16 * (index % 2) + 32 + lane));
+    queue_records(records, PACK_FULL);
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  // Lanes 0 and 9 are left with one free chunk: 127 rows of one record take
+  // 254 chunks and a fifth record on the first row takes one more.
+  task automatic run_overflow();
+    word_t records[$];
+    logic [31:0] value;
+    logic [31:0] drops_after_clear;
+    int long_row;
+    power_up();
+    for (int local_row = 0; local_row < 127; local_row++) begin
+      records.push_back(random_record(16 * local_row));
+      records.push_back(random_record(16 * local_row + 9));
+    end
+    for (int entry = 0; entry < 4; entry++) begin
+      records.push_back(random_record(0));
+      records.push_back(random_record(9));
+    end
+    for (int index = 0; index < 300; index++)
+      records.push_back(random_record(16 * int'($urandom_range(0, 127)) + 2 + int'($urandom_range(0, 6))));
+    queue_records(records, PACK_RANDOM, 1'b0);
+
+    // new rows that need two chunks
+    records.delete();
+    records.push_back(random_record(16 * 127));
+    records.push_back(random_record(16 * 127 + 9));
+    queue_records(records, PACK_SINGLE, 1'b0, 64);
+
+    // records of a row with room, then the one free chunk taken
+    for (int entry = 0; entry < 4; entry++) begin
+      records.delete();
+      records.push_back(random_record(16));
+      queue_records(records, PACK_SINGLE, 1'b0, 32);
+    end
+    records.delete();
+    for (int entry = 0; entry < 4; entry++)
+      records.push_back(random_record(16 * 127));
+    for (int entry = 0; entry < 4; entry++)
+      records.push_back(random_record(0));
+    queue_records(records, PACK_SINGLE, 1'b0, 64);
+    records.delete();
+    records.push_back(random_record(16 * 100 + 9));
+    records.push_back(random_record(9));
+    queue_records(records, PACK_SINGLE, 1'b1, 64);
+    wait_idle();
+    $display("overflow window: %0d records, %0d kept", closed[0].records, closed[0].pairs.size());
+    check_core_registers();
+
+    // clear one flag, then the other
+    write_register(OVERFLOW, 32'h0000_0200);
+    expected_overflow[9] = 1'b0;
+    check_register(OVERFLOW, {16'b0, expected_overflow});
+    write_register(OVERFLOW, 32'h0);
+    check_register(OVERFLOW, {16'b0, expected_overflow});
+    write_register(OVERFLOW, 32'hffff_ffff);
+    expected_overflow = '0;
+    check_register(OVERFLOW, 32'h0);
+
+    // every chunk must be free again
+    queue_workload();
+    wait_idle();
+    check_core_registers();
+
+    // A long row in lane 3 keeps dropping at one record a cycle while the
+    // flag is cleared, so the flag must be set again afterwards.
+    records.delete();
+    long_row = 16 * int'($urandom_range(0, 127)) + 3;
+    for (int index = 0; index < 1400; index++)
+      records.push_back(random_record(long_row));
+    queue_records(records, PACK_FULL);
+    do
+      read_register(DROPS + 12'(4 * 3), value);
+    while (value == expected_drops[3] && window_open);
+    write_register(OVERFLOW, 32'h0000_0008);
+    read_register(DROPS + 12'(4 * 3), drops_after_clear);
+    wait_idle();
+    if (expected_drops[3] > drops_after_clear)
+      expected_overflow[3] = 1'b1;
+    else
+      $display("note: lane 3 stopped dropping before its flag was cleared");
+    check_core_registers();
+
+    // all of lane 3 again
+    records.delete();
+    for (int local_row = 0; local_row < 128; local_row++)
+      for (int entry = 0; entry < 4; entry++)
+        records.push_back(random_record(16 * local_row + 3));
+    queue_records(records, PACK_FULL);
+    wait_idle();
+    if (closed[closed.size() - 1].pairs.size() != 512)
+      fail("lane 3 did not take 512 records after the overflow");
+    check_core_registers();
+  endtask
+
+  task automatic run_backpressure();
+    longint taken_before;
+    int windows_before;
+    power_up();
+
+    // random tready on both streams
+    pair_ready_percent = 50;
+    offset_ready_percent = 70;
+    queue_random_window(2000, PACK_RANDOM);
+    wait_idle();
+    pair_ready_percent = 20;
+    offset_ready_percent = 35;
+    queue_random_window(800, PACK_FULL);
+    wait_idle();
+
+    // offsets held until the pairs' tlast, then pairs held until the offsets' tlast
+    for (int order = 0; order < 2; order++) begin
+      pair_ready_percent = order == 0 ? 100 : 0;
+      offset_ready_percent = order == 0 ? 0 : 100;
+      windows_before = closed.size();
+      queue_random_window(2000, PACK_FULL);
+      queue_random_window(64, PACK_FULL);
+      while (closed.size() == windows_before)
+        @(posedge core_clk_out);
+      taken_before = beats_taken;
+      if (order == 0)
+        while (pair_queue.size() > 0)
+          @(posedge core_clk_out);
+      else
+        while (offset_queue.size() > 0)
+          @(posedge core_clk_out);
+      repeat (200) @(posedge core_clk_out);
+      if (beats_taken != taken_before)
+        fail($sformatf("s_axis took the next window while the %s stream was held", order == 0 ? "offset" : "pair"));
+      pair_ready_percent = 100;
+      offset_ready_percent = 100;
+      wait_idle();
+    end
+    check_core_registers();
+  endtask
+
+  task automatic run_windows();
+    word_t records[$];
+    longint taken_before;
+    power_up();
+
+    // empty windows back to back
+    for (int index = 0; index < 3; index++)
+      queue_records(records, PACK_FULL);
+
+    // one-record windows back to back
+    for (int index = 0; index < 3; index++) begin
+      records.delete();
+      records.push_back(random_record(int'($urandom_range(0, ROWS - 1))));
+      queue_records(records, PACK_SINGLE);
+    end
+
+    // single-row windows, the first and the last row
+    records.delete();
+    for (int index = 0; index < 7; index++)
+      records.push_back(random_record(ROWS - 1));
+    queue_records(records, PACK_RANDOM);
+    records.delete();
+    for (int index = 0; index < 5; index++)
+      records.push_back(random_record(0));
+    queue_records(records, PACK_FULL);
+    wait_idle();
+
+    // the last records of a window on the rows that are walked first
+    for (int index = 0; index < 2; index++) begin
+      records.delete();
+      for (int count = 0; count < 400; count++)
+        records.push_back(random_record(16 + int'($urandom_range(0, ROWS - 17))));
+      for (int lane = 0; lane < 4 * (index + 1); lane++)
+        records.push_back(random_record(lane));
+      queue_records(records, index == 0 ? PACK_SINGLE : PACK_FULL);
+    end
+    records.delete();
+    records.push_back(random_record(5));
+    queue_records(records, PACK_SINGLE);
+    wait_idle();
+
+    // s_axis_tready stays low from tlast while the window cannot finish
+    pair_ready_percent = 0;
+    offset_ready_percent = 0;
+    queue_random_window(1600, PACK_FULL);
+    records.delete();
+    queue_records(records, PACK_FULL);
+    while (window_open || source_queue.size() > 0)
+      @(posedge core_clk_out);
+    taken_before = beats_taken;
+    repeat (600) @(posedge core_clk_out);
+    if (beats_taken != taken_before)
+      fail("s_axis took a beat of the next window while the last one was still in compaction");
+    pair_ready_percent = 100;
+    offset_ready_percent = 100;
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] patterns[5];
+    logic [11:0] unlisted[8];
+    power_up();
+
+    // reset values
+    check_register(ID, ID_VALUE);
+    check_register(PLL_CTRL, 32'h0);
+    check_register(PLL_CFG, PLL_CFG_RESET);
+    check_register(PLL_STATUS, 32'h1);
+    check_core_registers();
+
+    // unlisted addresses
+    unlisted = '{12'h01C, 12'h020, 12'h03C, 12'h080, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+    foreach (unlisted[index]) begin
+      write_register(unlisted[index], 32'hffff_ffff);
+      check_register(unlisted[index], 32'h0);
+    end
+
+    // scratch
+    patterns = '{32'hffff_ffff, 32'h0, 32'ha5a5_a5a5, 32'h5a5a_5a5a, $urandom()};
+    foreach (patterns[index]) begin
+      write_register(SCRATCH, patterns[index]);
+      expected_scratch = patterns[index];
+      check_register(SCRATCH, expected_scratch);
+    end
+    write_register(SCRATCH, 32'h1234_5678, OKAY, 4'b0001);
+    expected_scratch = 32'h1234_5678;
+    check_register(SCRATCH, expected_scratch);
+
+    // read-only registers keep their values; their write response is not specified
+    begin
+      axi_result_t ignored;
+      axil_write(ID, 32'h0, ignored);
+      axil_write(PLL_STATUS, 32'hffff_ffff, ignored);
+      axil_write(WINDOWS, 32'hffff_ffff, ignored);
+      axil_write(DROPS + 12'h00C, 32'hffff_ffff, ignored);
+    end
+    check_register(ID, ID_VALUE);
+    check_register(PLL_STATUS, 32'h1);
+    check_core_registers();
+
+    // windows count
+    queue_random_window(40, PACK_RANDOM);
+    queue_random_window(0, PACK_FULL);
+    queue_random_window(200, PACK_FULL);
+    wait_idle();
+    check_core_registers();
+
+    // PLL_CFG is refused while the PLL runs
+    write_register(PLL_CFG, 32'h0000_0210, SLVERR);
+    check_register(PLL_CFG, PLL_CFG_RESET);
+
+    // a write and a read in the same cycle, then in either order a cycle apart
+    write_and_read(SCRATCH, expected_scratch, 32'hc001_d00d, 0, 0);
+    write_and_read(SCRATCH, 32'hc001_d00d, 32'h0bad_f00d, 0, 1);
+    write_and_read(SCRATCH, 32'h0bad_f00d, 32'h600d_cafe, 1, 0);
+    expected_scratch = 32'h600d_cafe;
+    check_register(SCRATCH, expected_scratch);
+
+    // the PLL held: core registers refused, PLL_CFG accepted
+    expected_core_period = 0.0;
+    write_register(PLL_CTRL, 32'h1);
+    core_reset_known = 1'b1;
+    forget_core_state();
+    check_register(PLL_CTRL, 32'h1);
+    repeat (20) @(posedge axi_clk);
+    check_register(PLL_STATUS, 32'h6);
+    check_register(SCRATCH, 32'h0, SLVERR);
+    check_register(WINDOWS, 32'h0, SLVERR);
+    write_register(SCRATCH, 32'h1, SLVERR);
+    write_and_read(PLL_CFG, PLL_CFG_RESET, 32'h0000_0210, 0, 0);
+    pll_setting = 32'h0000_0210;
+    check_register(PLL_CFG, pll_setting);
+
+    // released, the PLL relocks at 800 MHz
+    write_register(PLL_CTRL, 32'h0);
+    core_reset_until = $realtime + LOCK_CYCLES * ref_period - ref_period;
+    core_reset_known = 1'b0;
+    wait_core_ready($realtime);
+    check_register(PLL_CFG, pll_setting);
+    check_core_registers();
+    repeat (50) @(posedge core_clk_out);
+    queue_random_window(500, PACK_FULL);
+    wait_idle();
+    check_core_registers();
+
+    // back to 850 MHz
+    set_pll(PLL_CFG_RESET);
+    repeat (50) @(posedge core_clk_out);
+    queue_random_window(300, PACK_RANDOM);
+    wait_idle();
+    check_register(PLL_STATUS, 32'h1);
+    check_core_registers();
+  endtask
+
+  // sys_rst_n falls in the cycle that a core register access is taken, so
+  // that the access is still waiting for the core.
+  task automatic core_reset_at_access(input bit write, input bit other_checks);
+    axi_result_t result;
+    logic [31:0] status;
+    fork
+      begin
+        if (write)
+          axil_write(SCRATCH, 32'h7777_7777, result);
+        else
+          axil_read(SCRATCH, result);
+      end
+      begin
+        do
+          @(posedge axi_clk);
+        while (!(write ? s_axil_awvalid && s_axil_awready : s_axil_arvalid && s_axil_arready));
+        #(0.3);
+        start_core_reset();
+      end
+    join
+    if (result.response != SLVERR)
+      fail($sformatf("%s of SCRATCH pending at sys_rst_n: %s, expected SLVERR", write ? "write" : "read",
+                     response_name(result.response)));
+    if (other_checks) begin
+      check_register(ID, ID_VALUE);
+      check_register(PLL_STATUS, 32'h6);
+      check_register(SCRATCH, 32'h0, SLVERR);
+      write_register(PLL_CFG, 32'h0000_0422);
+      pll_setting = 32'h0000_0422;
+    end
+  endtask
+
+  task automatic hold_core_reset();
+    if ($realtime > reset_fell + SYS_RESET_NS)
+      fail($sformatf("the checks in reset took %0.1f ns, longer than the reset", $realtime - reset_fell));
+    else
+      #(reset_fell + SYS_RESET_NS - $realtime);
+    end_core_reset();
+  endtask
+
+  task automatic run_reset_core();
+    longint pairs_before;
+    power_up();
+
+    // in the insert phase, with an access waiting for the core
+    queue_random_window(3000, PACK_FULL);
+    wait_records(1200);
+    core_reset_at_access(1'b1, 1'b1);
+    queue_random_window(900, PACK_FULL);
+    hold_core_reset();
+    wait_core_ready($realtime);
+    wait_idle();
+    check_register(PLL_CFG, pll_setting);
+    check_core_registers();
+
+    // in compaction, with both streams valid
+    pair_ready_percent = 60;
+    offset_ready_percent = 60;
+    queue_random_window(3000, PACK_FULL);
+    pairs_before = pair_beats_taken;
+    while (window_open || source_queue.size() > 0 || pair_beats_taken < pairs_before + 100
+           || !(m_axis_nz_tvalid && m_axis_offset_tvalid))
+      @(posedge core_clk_out);
+    core_reset_at_access(1'b0, 1'b0);
+    pair_ready_percent = 100;
+    offset_ready_percent = 100;
+    queue_workload();
+    hold_core_reset();
+    wait_core_ready($realtime);
+    wait_idle();
+    check_core_registers();
+
+    // at once, with no access
+    queue_random_window(2000, PACK_RANDOM);
+    wait_records(700);
+    #(0.37);
+    start_core_reset();
+    queue_random_window(600, PACK_SINGLE);
+    #(SYS_RESET_NS);
+    end_core_reset();
+    wait_core_ready($realtime);
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  // axi_rst_n falls in each cycle of a SCRATCH write in turn. The write must
+  // land whole or not at all, and the streams and the PLL must not notice.
+  task automatic run_reset_axi();
+    axi_result_t result;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    int cycles;
+    real started;
+    power_up();
+    set_pll(32'h0000_0422);
+
+    // latency of a core register write
+    started = $realtime;
+    write_register(SCRATCH, 32'h0);
+    expected_scratch = 32'h0;
+    cycles = int'(($realtime - started) / AXI_PERIOD);
+    $display("SCRATCH write took %0d axi_clk cycles", cycles);
+
+    pair_ready_percent = 60;
+    offset_ready_percent = 80;
+    queue_random_window(3000, PACK_FULL);
+    queue_random_window(3000, PACK_RANDOM);
+    for (int step = 1; step <= cycles + 2; step++) begin
+      old_value = expected_scratch;
+      new_value = ~old_value ^ (32'h0101_0101 * step);
+      fork
+        axil_write(SCRATCH, new_value, result);
+        begin
+          repeat (step) @(posedge axi_clk);
+          #(0.4 * AXI_PERIOD);
+          start_axi_reset();
+          #(AXI_RESET_CYCLES * AXI_PERIOD);
+          axi_rst_n = 1'b1;
+        end
+      join
+      if (result.response != ABORTED && result.response != OKAY)
+        fail($sformatf("SCRATCH write cut by axi_rst_n: %s", response_name(result.response)));
+      read_register(SCRATCH, value);
+      if (value !== old_value && value !== new_value)
+        fail($sformatf("axi_rst_n in cycle %0d of a write: SCRATCH %h, neither %h nor %h", step, value, old_value, new_value));
+      if (result.response == OKAY && value !== new_value)
+        fail($sformatf("axi_rst_n in cycle %0d: the write was answered OKAY but SCRATCH is %h", step, value));
+      new_value = $urandom();
+      write_register(SCRATCH, new_value);
+      expected_scratch = new_value;
+      check_register(SCRATCH, expected_scratch);
+    end
+    check_register(PLL_CFG, pll_setting);
+    check_register(PLL_CTRL, 32'h0);
+    check_register(PLL_STATUS, 32'h1);
+
+    // alone, at its shortest, with a read in the first cycle after
+    #(0.7);
+    start_axi_reset();
+    #(AXI_RESET_CYCLES * AXI_PERIOD);
+    axi_rst_n = 1'b1;
+    check_register(ID, ID_VALUE);
+    check_register(PLL_CFG, pll_setting);
+    wait_idle();
+    check_core_registers();
+    pair_ready_percent = 100;
+    offset_ready_percent = 100;
+
+    // with the PLL held, the reset also restores PLL_CTRL and PLL_CFG
+    expected_core_period = 0.0;
+    write_register(PLL_CTRL, 32'h1);
+    core_reset_known = 1'b1;
+    forget_core_state();
+    write_register(PLL_CFG, 32'h0000_0210);
+    #(0.9);
+    start_axi_reset();
+    #(AXI_RESET_CYCLES * AXI_PERIOD);
+    axi_rst_n = 1'b1;
+    pll_setting = PLL_CFG_RESET;
+    core_reset_until = $realtime + LOCK_CYCLES * ref_period - 2 * ref_period;
+    core_reset_known = 1'b0;
+    check_register(PLL_CTRL, 32'h0);
+    check_register(PLL_CFG, PLL_CFG_RESET);
+    wait_core_ready($realtime);
+    queue_random_window(500, PACK_FULL);
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  task automatic start_both_resets();
+    expected_core_period = 0.0;
+    core_reset_known = 1'b1;
+    sys_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    reset_fell = $realtime;
+    forget_core_state();
+    s_axis_tvalid <= 1'b0;
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    #0.001;
+    check_stream_outputs_low("both resets");
+    check_axi_outputs_low("both resets");
+  endtask
+
+  task automatic end_both_resets();
+    axi_rst_n = 1'b1;
+    end_core_reset();
+    pll_setting = PLL_CFG_RESET;
+  endtask
+
+  // Both resets at their shortest, from the start and twice in traffic.
+  task automatic run_reset_both();
+    real released;
+    longint pairs_before;
+    axi_result_t result;
+
+    // random inputs over a random start state
+    for (int step = 0; step < 40; step++) begin
+      s_axis_tdata <= {8{$urandom()}};
+      s_axis_tkeep <= {4{$urandom()}};
+      s_axis_tvalid <= $urandom_range(0, 1);
+      s_axis_tlast <= $urandom_range(0, 1);
+      s_axil_awvalid <= $urandom_range(0, 1);
+      s_axil_wvalid <= $urandom_range(0, 1);
+      s_axil_arvalid <= $urandom_range(0, 1);
+      s_axil_awaddr <= 12'($urandom());
+      s_axil_araddr <= 12'($urandom());
+      s_axil_wdata <= $urandom();
+      #(SYS_RESET_NS / 40.0);
+    end
+    s_axis_tvalid <= 1'b0;
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    forget_core_state();
+    queue_random_window(300, PACK_FULL);
+    end_both_resets();
+    released = $realtime;
+    check_register(ID, ID_VALUE);
+    wait_core_ready(released);
+    check_register(PLL_CTRL, 32'h0);
+    check_register(PLL_CFG, PLL_CFG_RESET);
+    wait_idle();
+    check_core_registers();
+    set_pll(32'h0000_0422);
+    write_register(SCRATCH, 32'h3c3c_3c3c);
+    expected_scratch = 32'h3c3c_3c3c;
+
+    // in the insert phase
+    queue_random_window(3000, PACK_FULL);
+    wait_records(1000 + $urandom_range(0, 1000));
+    #(0.29);
+    start_both_resets();
+    queue_random_window(800, PACK_RANDOM);
+    #(SYS_RESET_NS);
+    end_both_resets();
+    check_register(ID, ID_VALUE);
+    check_register(PLL_CFG, PLL_CFG_RESET);
+    wait_core_ready($realtime);
+    wait_idle();
+    check_register(PLL_CTRL, 32'h0);
+    check_core_registers();
+
+    // in compaction, with a core register write in flight
+    pair_ready_percent = 70;
+    offset_ready_percent = 40;
+    queue_random_window(2500, PACK_FULL);
+    pairs_before = pair_beats_taken;
+    while (window_open || source_queue.size() > 0 || pair_beats_taken == pairs_before)
+      @(posedge core_clk_out);
+    repeat ($urandom_range(1, 300)) @(posedge core_clk_out);
+    fork
+      axil_write(SCRATCH, 32'h4242_4242, result);
+      begin
+        repeat ($urandom_range(1, 8)) @(posedge axi_clk);
+        #(0.5);
+        start_both_resets();
+      end
+    join
+    pair_ready_percent = 100;
+    offset_ready_percent = 100;
+    queue_random_window(1000, PACK_FULL);
+    #(SYS_RESET_NS);
+    end_both_resets();
+    check_register(SCRATCH, 32'h0, SLVERR);
+    wait_core_ready($realtime);
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  // CLOCKS
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      ref_period = period;
+    forever #(ref_period / 2.0) ref_clk = ~ref_clk;
+  end
+
+  initial
+    forever #(AXI_PERIOD / 2.0) axi_clk = ~axi_clk;
+
+  // MAIN
+  initial begin
+    string test;
+    int seed;
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    forget_core_state();
+    closed.delete();
+    $display("test %s, seed %0d, ref_clk %0.3f ns", test, seed, ref_period);
+    case (test)
+      "workload": run_workload();
+      "shuffled": run_shuffled();
+      "same_row": run_same_row();
+      "overflow": run_overflow();
+      "backpressure": run_backpressure();
+      "windows": run_windows();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_axi": run_reset_axi();
+      "reset_both": run_reset_both();
+      default: abort($sformatf("unknown test %s", test));
+    endcase
+    repeat (20) @(posedge axi_clk);
+    $display("%0d windows closed, %0d records, %0d pair beats, %0d offset beats, %0d core cycles",
+             closed.size(), records_taken, pair_beats_taken, offset_beats_taken, core_cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
