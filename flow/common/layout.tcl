@@ -1,0 +1,22 @@
+# SITES AND LAYERS
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_south M5
+set pin_layers_side {M4 M6}
+set supply_pin_layer M6
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set buffer_cell BUFx2_ASAP7_75t_R
+
+# PARASITIC ESTIMATES
+# The platform's per-layer values, with clock wires taken as M5, which is
+# where the tree runs, instead of its pessimistic 51 ohm/um average.
+proc set_layout_rc {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
