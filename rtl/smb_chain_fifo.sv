@@ -51,12 +51,14 @@ module smb_chain_fifo #(
       assign shift[k] = pop && count > COUNT_BITS'(k + 1);
     end
 
+    // The data select leaves the pop out, which is late. A slot below the
+    // count only loads by shifting, and the top one only by a push.
     assign load[k] = shift[k] || (push && push_slot == COUNT_BITS'(k));
 
     if (k == DEPTH - 1) begin : g_top_data
       assign slot_next = in_data;
     end else begin : g_inner_data
-      assign slot_next = shift[k] ? slot_data[k+1] : in_data;
+      assign slot_next = count > COUNT_BITS'(k + 1) ? slot_data[k+1] : in_data;
     end
 
     smb_clock_gate u_gate (

@@ -195,19 +195,38 @@ module smb_chain_stage
   assign advance = !out_valid || chain_out_ready;
   assign base = out_valid ? 3'd0 : out_count;
 
+  // STEP ORDER
+  // The sources of the three steps follow from the phase alone, so their runs
+  // are selected from registers while the lane heads settle.
+  logic [2:0][1:0] step_source;
+  logic [2:0]      step_blocked;
+  logic [2:0]      step_marker;
+  logic [2:0]      step_ends;
+  logic [2:0][2:0] step_length;
+
+  always_comb begin
+    for (int step = 0; step < 3; step++) begin
+      logic [2:0] order;
+      order = 3'(phase) + 3'(step);
+      step_source[step] = order >= 3'd3 ? 2'(order - 3'd3) : 2'(order);
+      step_blocked[step] = source_blocked[step_source[step]];
+      step_marker[step] = source_marker[step_source[step]];
+      step_ends[step] = source_ends[step_source[step]];
+      step_length[step] = source_length[step_source[step]];
+    end
+  end
+
   // GATHER
   // Each cycle visits at most three sources in chain order, each once, so a
   // group boundary costs no cycle for every stage but the first.
   logic [2:0]      filled;
   logic [1:0]      source;
-  logic            going;
   logic            has;
   logic            started;
   logic [6:0]      next_group;
-  logic [2:0]      visited;
-  logic [2:0]      marker_used;
-  logic [2:0][2:0] start;
-  logic [2:0][2:0] taken;
+  logic [2:0]      step_visited;
+  logic [2:0][2:0] step_start;
+  logic [2:0][2:0] step_taken;
   logic            eog_set;
   logic [1:0]      eog_slot;
   logic            group_empty;
@@ -219,72 +238,70 @@ module smb_chain_stage
     logic [2:0] room;
     logic [2:0] take;
     logic       finished;
+    logic       going;
 
     room = 3'd0;
     take = 3'd0;
     finished = 1'b0;
+    going = 1'b1;
     filled = base;
     source = phase;
-    going = 1'b1;
     has = group_has;
     started = run_started;
     next_group = group;
-    visited = '0;
-    marker_used = '0;
-    start = '0;
-    taken = '0;
+    step_visited = '0;
+    step_start = '0;
+    step_taken = '0;
     eog_set = 1'b0;
     eog_slot = 2'd0;
     group_empty = 1'b0;
     window_done = 1'b0;
 
     for (int step = 0; step < 3; step++) begin
+      if (going && step_blocked[step]) begin
+        going = 1'b0;
+      end
       if (going) begin
-        if (source_blocked[source]) begin
-          going = 1'b0;
+        room = 3'd4 - filled;
+        if (step_marker[step]) begin
+          take = 3'd0;
+          finished = 1'b1;
         end else begin
-          room = 3'd4 - filled;
-          if (source_marker[source]) begin
-            take = 3'd0;
-            finished = 1'b1;
-          end else begin
-            take = source_length[source] < room ? source_length[source] : room;
-            finished = source_ends[source] && take == source_length[source];
-          end
-          visited[source] = 1'b1;
-          marker_used[source] = source_marker[source];
-          start[source] = filled;
-          taken[source] = take;
-          filled = filled + take;
-          if (take != 3'd0) begin
-            has = 1'b1;
-          end
-          if (!source_marker[source]) begin
-            started = 1'b1;
-          end
+          take = step_length[step] < room ? step_length[step] : room;
+          finished = step_ends[step] && step_length[step] <= room;
+        end
+        step_visited[step] = 1'b1;
+        step_start[step] = filled;
+        step_taken[step] = take;
+        filled = filled + take;
+        if (take != 3'd0) begin
+          has = 1'b1;
+        end
+        if (!step_marker[step]) begin
+          started = 1'b1;
+        end
 
-          if (!finished) begin
-            going = 1'b0;
-          end else if (source == LANE1) begin
-            if (has) begin
-              eog_set = 1'b1;
-              eog_slot = 2'(filled - 3'd1);
-            end else begin
-              group_empty = 1'b1;
-              going = 1'b0;
-            end
-            if (next_group == 7'(GROUPS - 1)) begin
-              window_done = 1'b1;
-              going = 1'b0;
-            end
-            next_group = next_group + 7'd1;
-            has = 1'b0;
-            started = 1'b0;
-            source = UPSTREAM;
+        if (!finished) begin
+          going = 1'b0;
+        end else if (step_source[step] == LANE1) begin
+          if (has) begin
+            eog_set = 1'b1;
+            eog_slot = 2'(filled - 3'd1);
           end else begin
-            started = 1'b0;
-            source = source + 2'd1;
+            group_empty = 1'b1;
+            going = 1'b0;
           end
+          if (group == 7'(GROUPS - 1)) begin
+            window_done = 1'b1;
+            going = 1'b0;
+          end
+          next_group = group + 7'd1;
+          has = 1'b0;
+          started = 1'b0;
+          source = UPSTREAM;
+        end else begin
+          started = 1'b0;
+          source = step_source[step] + 2'd1;
         end
       end
     end
@@ -293,6 +310,27 @@ module smb_chain_stage
     // group is known, so that its end-of-group mark is right.
     open_end = has && !started && source != UPSTREAM;
     send = group_empty || window_done || (filled == 3'd4 && !open_end);
+  end
+
+  // PER SOURCE
+  logic [2:0]      visited;
+  logic [2:0]      marker_used;
+  logic [2:0][2:0] start;
+  logic [2:0][2:0] taken;
+
+  always_comb begin
+    visited = '0;
+    marker_used = '0;
+    start = '0;
+    taken = '0;
+    for (int step = 0; step < 3; step++) begin
+      if (step_visited[step]) begin
+        visited[step_source[step]] = 1'b1;
+        marker_used[step_source[step]] = step_marker[step];
+        start[step_source[step]] = step_start[step];
+        taken[step_source[step]] = step_taken[step];
+      end
+    end
   end
 
   // UPSTREAM CONSUMPTION
