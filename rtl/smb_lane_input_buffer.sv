@@ -75,6 +75,14 @@ module smb_lane_input_buffer (
   end
 
   assign not_empty = fill_count != '0;
-  assign head_record = entry[read_pointer];
+
+  always_comb begin
+    head_record = entry[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (read_pointer == 3'(e)) begin
+        head_record = entry[e];
+      end
+    end
+  end
 
 endmodule
