@@ -126,7 +126,7 @@ module smb_lane
     .rst_n         (rst_n),
     .active        (phase == COMPACT),
     .row           (walk_row),
-    .row_valid     (lookup_valid),
+    .row_valid     (row_valid[walk_row]),
     .table_read    (walk_table_read),
     .read_head     (table_read_data[36:29]),
     .read_count    (table_read_data[10:0]),
@@ -168,7 +168,7 @@ module smb_lane
   // the count pass share it while compacting.
   logic [6:0]   table_read_address;
 
-  assign lookup_valid = row_valid[phase == COMPACT ? walk_row : insert_lookup_row];
+  assign lookup_valid = row_valid[insert_lookup_row];
   assign table_read_address = insert_table_read ? insert_read_address : (walk_table_read ? walk_row : count_row);
 
   smb_sram_128x64 u_row_table (
