@@ -285,6 +285,8 @@ module smb_regs (
   logic r_taken;
   logic bvalid_reg;
   logic rvalid_reg;
+  logic berror_reg;
+  logic rerror_reg;
 
   assign finish_write = (start_write & ~start_core) | (waiting & write & (core_done | core_refused));
   assign finish_read = (start_read & ~start_core) | (waiting & ~write & (core_done | core_refused));
@@ -297,10 +299,10 @@ module smb_regs (
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       bvalid_reg <= 1'b0;
-      s_axil_bresp <= RESP_OKAY;
+      berror_reg <= 1'b0;
     end else if (finish_write) begin
       bvalid_reg <= 1'b1;
-      s_axil_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+      berror_reg <= write_error;
     end else if (b_taken) begin
       bvalid_reg <= 1'b0;
     end
@@ -309,11 +311,11 @@ module smb_regs (
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       rvalid_reg <= 1'b0;
-      s_axil_rresp <= RESP_OKAY;
+      rerror_reg <= 1'b0;
       s_axil_rdata <= '0;
     end else if (finish_read) begin
       rvalid_reg <= 1'b1;
-      s_axil_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+      rerror_reg <= read_error;
       if (start_local) begin
         s_axil_rdata <= local_read;
       end else if (core_done & ~error) begin
@@ -343,5 +345,7 @@ module smb_regs (
   assign s_axil_arready = ar_open & axi_rst_n;
   assign s_axil_bvalid = bvalid_reg & axi_rst_n;
   assign s_axil_rvalid = rvalid_reg & axi_rst_n;
+  assign s_axil_bresp = berror_reg ? RESP_SLVERR : RESP_OKAY;
+  assign s_axil_rresp = rerror_reg ? RESP_SLVERR : RESP_OKAY;
 
 endmodule
