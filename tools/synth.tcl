@@ -19,6 +19,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# A run for the cell count by unit keeps every module apart.
+if {[info exists env(SYNTH_BY_UNIT)]} {
+  set_keep_hierarchy -all
+}
 read_rtl -top $top {*}$env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
