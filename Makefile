@@ -31,7 +31,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth-pair floorplan-pair place-pair eqcheck-pair early-pair check-floorplan-pair model clean
+.PHONY: synth-pair floorplan-pair place-pair eqcheck-pair early-pair check-floorplan-pair picture-pair model clean
 
 # SYNTHESIS
 synth-pair:
@@ -57,6 +57,11 @@ place-pair: floorplan-pair
 check-floorplan-pair: place-pair
 	$(call layout,scripts/check_floorplan.tcl,$(PAIR)/check_floorplan.log) \
 	  && tail -n 20 $(PAIR)/check_floorplan.log
+
+# OpenROAD draws the picture, since the router draws none.
+picture-pair: place-pair
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PAIR)/place.def PICTURE_PNG=$(PAIR)/place.png \
+	  openroad -no_splash -exit flow/pair/picture.tcl > $(PAIR)/picture.log 2>&1
 
 eqcheck-pair: place-pair
 	$(call stage,$(PAIR)/eqcheck/pass,$(PAIR)/place.v $(PAIR_RTL) tools/tools.mk tools/eqcheck.sh,\

@@ -42,12 +42,22 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
-# The top ties each partition's index to a constant, so no path from it
-# ever switches.
-set_false_path -from [get_ports pair_index[*]]
+# The reset is asserted at once and released through the partition's own
+# synchronizer, so it keeps a bound of one function-mode cycle and no hold
+# check.
+set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Index tied at the top
+set_input_delay {*}$outside 0 [get_ports pair_index[*]]
+
+# The index never switches, so it gets no budget, only a nominal bound of
+# one function-mode cycle.
+set_max_delay -ignore_clock_latency 1176 -from [get_ports pair_index[*]]
+set_false_path -hold -from [get_ports pair_index[*]]
 
 # Insert bus and reset from top registers
-set top_inputs [get_ports {rst_n pair_index[*] ins_valid[*] ins_data[*] ins_last}]
+set top_inputs [get_ports {rst_n ins_valid[*] ins_data[*] ins_last}]
 set_input_delay {*}$outside -max $bus_budget $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
 

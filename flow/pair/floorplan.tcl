@@ -13,9 +13,10 @@ set_layout_rc
 set_dont_use $layout_dont_use
 
 # OUTLINE
-# First cut of 130 x 140 um, to be confirmed by placement. The core keeps
+# The first cut of 130 x 140 um placed at 57%, so the partition is 12 um
+# wider to keep utilization under 54% after the clock tree. The core keeps
 # four rows clear of the die edge for the pins.
-set die_width 130.0
+set die_width 142.0
 set die_height 140.0
 set margin [expr {4 * $row_height}]
 initialize_floorplan -site $site_name \

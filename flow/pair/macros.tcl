@@ -92,11 +92,11 @@ foreach inst [$block getInsts] {
 }
 
 # KEEP-OUTS
-# A strip of half density before each macro's pin edge leaves room for
-# the hold buffers that the memories' inputs need after the clock tree.
-# It binds global placement only, because taps and end caps already
-# stand in it.
-set hold_strip 3.0
+# A strip before each macro's pin edge is kept free in global placement,
+# leaving room for the hold buffers that the memories' inputs need after
+# the clock tree. It is soft, because taps and end caps already stand in
+# it, and DEF allows no partial density beside that.
+set hold_strip 2.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -108,6 +108,5 @@ foreach inst [$block getInsts] {
     set x1 [$box xMin]
   }
   set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
-  $blockage setMaxDensity 50
   $blockage setSoft
 }
