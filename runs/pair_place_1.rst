@@ -38,5 +38,4 @@ wider).
 
 The RTL changed a little between the two runs (18,675 cells from synthesis
 for the first, 18,437 for the second), so the slack is not a clean
-comparison. Clock tree,
-routing and hold at the fast corner were not run.
+comparison. Clock tree, routing and hold at the fast corner were not run.
