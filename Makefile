@@ -13,6 +13,8 @@ PAIR_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 PAIR_SDC := constraints/smb_lane_pair_func.sdc
 PAIR_SHIFT_SDC := constraints/smb_lane_pair_shift.sdc
 COMMON_TCL := $(wildcard flow/common/*.tcl)
+FLOORPLAN_TCL := $(addprefix flow/pair/,floorplan.tcl macros.tcl power.tcl pins.tcl scan_swap.tcl)
+PLACE_TCL := $(addprefix flow/pair/,place.tcl pins.tcl scan_stitch.tcl shift.tcl)
 MACRO_LIBS_SLOW := $(foreach name,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,/opt/orfs/flow/platforms/asap7/lib/NLDM/$(name).lib)
 
 # STAGES BY CONTENT
@@ -41,17 +43,19 @@ synth-pair:
 # FLOORPLAN
 # Outline, macros, taps, power grid, pins and the swap to scan flops
 floorplan-pair: synth-pair
-	$(call stage,$(PAIR)/floorplan.odb,$(PAIR)/synth/synth.v $(PAIR_SDC) $(COMMON_TCL) $(wildcard flow/pair/*.tcl) tools/tools.mk,\
+	$(call stage,$(PAIR)/floorplan.odb,$(PAIR)/synth/synth.v $(PAIR_SDC) $(COMMON_TCL) $(FLOORPLAN_TCL) tools/tools.mk,\
 	  PAIR_OUT=$(PAIR) PAIR_NETLIST=$(PAIR)/synth/synth.v PAIR_SDC=$(PAIR_SDC) \
 	  $(call layout,flow/pair/floorplan.tcl,$(PAIR)/floorplan.log))
 
 # PLACEMENT
 # Global placement, scan stitching, timing-driven global placement, then
-# detailed placement
+# detailed placement, and the placed partition checked in shift mode too
 place-pair: floorplan-pair
-	$(call stage,$(PAIR)/place.odb,$(PAIR)/floorplan.odb $(PAIR_SDC) $(COMMON_TCL) $(wildcard flow/pair/*.tcl) tools/tools.mk,\
-	  PAIR_OUT=$(PAIR) PAIR_SDC=$(PAIR_SDC) \
-	  $(call layout,flow/pair/place.tcl,$(PAIR)/place.log))
+	$(call stage,$(PAIR)/place.odb,$(PAIR)/floorplan.odb $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(COMMON_TCL) $(PLACE_TCL) tools/tools.mk,\
+	  PAIR_OUT=$(PAIR) PAIR_SDC=$(PAIR_SDC) PAIR_SHIFT_SDC=$(PAIR_SHIFT_SDC) \
+	  $(call layout,flow/pair/place.tcl,$(PAIR)/place.log) && \
+	  PAIR_OUT=$(PAIR) PAIR_SHIFT_SDC=$(PAIR_SHIFT_SDC) \
+	  $(call layout,flow/pair/shift.tcl,$(PAIR)/shift.log))
 
 # CHECKS
 check-floorplan-pair: place-pair
