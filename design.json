@@ -12,7 +12,6 @@
     "rtl/smb_offset_sum.sv",
     "rtl/smb_pll_wrap.sv",
     "rtl/smb_regs.sv",
-    "rtl/smb_reset_sync.sv",
     "rtl/smb_sync2.sv",
     "rtl/smb_lane_pair.sv",
     "rtl/smb_lane.sv",
@@ -25,6 +24,7 @@
     "rtl/smb_chain_stage.sv",
     "rtl/smb_chain_fifo.sv",
     "rtl/smb_clock_gate.sv",
+    "rtl/smb_reset_sync.sv",
     "rtl/smb_sram_256x64.sv",
     "rtl/smb_sram_128x64.sv",
     "rtl/smb_sram_64x64.sv"

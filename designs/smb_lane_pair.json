@@ -13,6 +13,7 @@
     "rtl/smb_chain_stage.sv",
     "rtl/smb_chain_fifo.sv",
     "rtl/smb_clock_gate.sv",
+    "rtl/smb_reset_sync.sv",
     "rtl/smb_sram_256x64.sv",
     "rtl/smb_sram_128x64.sv",
     "rtl/smb_sram_64x64.sv"
@@ -43,7 +44,6 @@
       "rtl/smb_offset_sum.sv",
       "rtl/smb_pll_wrap.sv",
       "rtl/smb_regs.sv",
-      "rtl/smb_reset_sync.sv",
       "rtl/smb_sync2.sv",
       "tb/smb_ref_model.sv",
       "tb/fathom_smb_tb.sv"

@@ -187,6 +187,9 @@ module fathom_smb_tb;
   int offset_ready_percent = 100;
   real core_reset_until = 0.0;
   real reset_fell = 0.0;
+  real pll_released = 0.0;
+  bit powered_up = 1'b0;
+  bit axi_reset_seen = 1'b0;
   bit core_reset_known = 1'b1;
   real expected_core_period = 0.0;
   real last_core_edge = -1.0;
@@ -333,9 +336,9 @@ module fathom_smb_tb;
       fail($sformatf("core_clk_out period %0.4f ns, expected %0.4f ns", $realtime - last_core_edge, expected_core_period));
     last_core_edge = $realtime;
 
-    if (core_held() && s_axis_tvalid && s_axis_tready)
+    if (powered_up && core_held() && s_axis_tvalid && s_axis_tready)
       fail("s_axis took a beat while the core was in reset");
-    if (core_held() && (m_axis_nz_tvalid || m_axis_offset_tvalid))
+    if (powered_up && core_held() && (m_axis_nz_tvalid || m_axis_offset_tvalid))
       fail("an output stream is valid while the core is in reset");
 
     if (s_axis_tvalid && s_axis_tready) begin
@@ -371,11 +374,11 @@ module fathom_smb_tb;
   always @(posedge axi_clk) begin
     if (expected_core_period > 0.0 && last_core_edge >= 0.0 && $realtime - last_core_edge > 3.0 * expected_core_period)
       fail("core_clk_out stopped");
-    if (!sys_rst_n && s_axis_tready)
+    if (powered_up && !sys_rst_n && s_axis_tready)
       fail("s_axis_tready is high while sys_rst_n is low");
-    if (core_held() && (m_axis_nz_tvalid || m_axis_offset_tvalid))
+    if (powered_up && core_held() && (m_axis_nz_tvalid || m_axis_offset_tvalid))
       fail("an output stream is valid while the core is in reset");
-    if (!axi_rst_n && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid))
+    if (axi_reset_seen && !axi_rst_n && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid))
       fail("an AXI4-Lite handshake output is high while axi_rst_n is low");
   end
 
@@ -386,49 +389,49 @@ module fathom_smb_tb;
     real accepted;
   } axi_result_t;
 
-  // Each access starts on a clock edge, so that a write and a read started
-  // together arrive in the same cycle.
+  // Requests are driven on the falling edge and sampled on the rising one,
+  // because the simulator lets a task's change made on a rising edge reach
+  // the design on that same edge.
   task automatic axil_write(input logic [11:0] address, input logic [31:0] value, output axi_result_t result,
                             input logic [3:0] strobe = 4'hf);
     bit address_taken;
     bit data_taken;
+    bit answered;
     int waited;
     address_taken = 1'b0;
     data_taken = 1'b0;
+    answered = 1'b0;
     waited = 0;
     result.response = ABORTED;
     result.data = '0;
     result.accepted = -1.0;
-    @(posedge axi_clk);
+    @(negedge axi_clk);
     if (!axi_rst_n)
       return;
-    s_axil_awaddr <= address;
-    s_axil_awvalid <= 1'b1;
-    s_axil_wdata <= value;
-    s_axil_wstrb <= strobe;
-    s_axil_wvalid <= 1'b1;
-    forever begin
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = value;
+    s_axil_wstrb = strobe;
+    s_axil_wvalid = 1'b1;
+    while (!answered) begin
       @(posedge axi_clk);
-      if (!axi_rst_n) begin
-        s_axil_awvalid <= 1'b0;
-        s_axil_wvalid <= 1'b0;
-        return;
-      end
-      if (s_axil_bvalid) begin
+      if (axi_rst_n && s_axil_bvalid) begin
         if (!address_taken || !data_taken)
           fail($sformatf("write 0x%03h: bvalid before the address and data were taken", address));
         result.response = int'(s_axil_bresp);
-        return;
+        answered = 1'b1;
       end
-      if (s_axil_awvalid && s_axil_awready) begin
+      if (axi_rst_n && s_axil_awvalid && s_axil_awready) begin
         address_taken = 1'b1;
         result.accepted = $realtime;
-        s_axil_awvalid <= 1'b0;
       end
-      if (s_axil_wvalid && s_axil_wready) begin
+      if (axi_rst_n && s_axil_wvalid && s_axil_wready)
         data_taken = 1'b1;
-        s_axil_wvalid <= 1'b0;
-      end
+      @(negedge axi_clk);
+      if (!axi_rst_n)
+        answered = 1'b1;
+      s_axil_awvalid = !answered && !address_taken;
+      s_axil_wvalid = !answered && !data_taken;
       if (++waited > AXI_TIMEOUT)
         abort($sformatf("write 0x%03h: no response", address));
     end
@@ -436,35 +439,36 @@ module fathom_smb_tb;
 
   task automatic axil_read(input logic [11:0] address, output axi_result_t result);
     bit address_taken;
+    bit answered;
     int waited;
     address_taken = 1'b0;
+    answered = 1'b0;
     waited = 0;
     result.response = ABORTED;
     result.data = '0;
     result.accepted = -1.0;
-    @(posedge axi_clk);
+    @(negedge axi_clk);
     if (!axi_rst_n)
       return;
-    s_axil_araddr <= address;
-    s_axil_arvalid <= 1'b1;
-    forever begin
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    while (!answered) begin
       @(posedge axi_clk);
-      if (!axi_rst_n) begin
-        s_axil_arvalid <= 1'b0;
-        return;
-      end
-      if (s_axil_rvalid) begin
+      if (axi_rst_n && s_axil_rvalid) begin
         if (!address_taken)
           fail($sformatf("read 0x%03h: rvalid before the address was taken", address));
         result.response = int'(s_axil_rresp);
         result.data = s_axil_rdata;
-        return;
+        answered = 1'b1;
       end
-      if (s_axil_arvalid && s_axil_arready) begin
+      if (axi_rst_n && s_axil_arvalid && s_axil_arready) begin
         address_taken = 1'b1;
         result.accepted = $realtime;
-        s_axil_arvalid <= 1'b0;
       end
+      @(negedge axi_clk);
+      if (!axi_rst_n)
+        answered = 1'b1;
+      s_axil_arvalid = !answered && !address_taken;
       if (++waited > AXI_TIMEOUT)
         abort($sformatf("read 0x%03h: no response", address));
     end
@@ -571,30 +575,39 @@ module fathom_smb_tb;
 
   task automatic end_core_reset();
     sys_rst_n = 1'b1;
-    core_reset_until = $realtime + LOCK_CYCLES * ref_period - ref_period;
-    core_reset_known = 1'b0;
+    release_pll($realtime);
   endtask
+
+  function automatic void release_pll(real released);
+    pll_released = released;
+    core_reset_until = released + (LOCK_CYCLES - 2) * ref_period;
+    core_reset_known = 1'b0;
+  endfunction
 
   task automatic start_axi_reset();
     axi_rst_n = 1'b0;
-    s_axil_awvalid <= 1'b0;
-    s_axil_wvalid <= 1'b0;
-    s_axil_arvalid <= 1'b0;
+    axi_reset_seen = 1'b1;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
     #0.001;
     check_axi_outputs_low("axi_rst_n");
   endtask
 
   // Waits for PLL_STATUS to show lock and the core out of reset. Lock may not
-  // come before 128 ref_clk cycles from the release.
-  task automatic wait_core_ready(input real released);
+  // come before 128 ref_clk cycles from the release, less two for the time
+  // that the release takes to reach the PLL.
+  task automatic wait_core_ready();
     logic [31:0] status;
     real started;
+    real released;
     started = $realtime;
+    released = pll_released;
     do begin
       read_register(PLL_STATUS, status);
       if (status[31:3] != '0)
         fail($sformatf("PLL_STATUS %h has bits set above bit 2", status));
-      if (status[0] && $realtime < released + LOCK_CYCLES * ref_period - ref_period)
+      if (status[0] && $realtime < released + (LOCK_CYCLES - 2) * ref_period)
         fail($sformatf("PLL_STATUS shows lock %0.1f ns after release", $realtime - released));
       if ($realtime - started > 20000.0)
         abort($sformatf("the core did not leave reset; PLL_STATUS %h", status));
@@ -605,14 +618,15 @@ module fathom_smb_tb;
 
   task automatic power_up(input real reset_ns = 200.0);
     #(reset_ns);
+    axi_reset_seen = 1'b1;
     axi_rst_n = 1'b1;
     end_core_reset();
-    wait_core_ready($realtime);
+    powered_up = 1'b1;
+    wait_core_ready();
     repeat (300) @(posedge core_clk_out);
   endtask
 
   task automatic set_pll(input logic [31:0] setting);
-    real released;
     expected_core_period = 0.0;
     write_register(PLL_CTRL, 32'h1);
     core_reset_known = 1'b1;
@@ -621,10 +635,8 @@ module fathom_smb_tb;
     pll_setting = setting;
     check_register(PLL_CFG, setting);
     write_register(PLL_CTRL, 32'h0);
-    released = $realtime;
-    core_reset_until = released + LOCK_CYCLES * ref_period - ref_period;
-    core_reset_known = 1'b0;
-    wait_core_ready(released);
+    release_pll($realtime);
+    wait_core_ready();
   endtask
 
   // STIMULUS
@@ -878,7 +890,9 @@ module fathom_smb_tb;
     word_t records[$];
     logic [31:0] value;
     logic [31:0] drops_after_clear;
+    int drops_before;
     int long_row;
+    real started;
     power_up();
     for (int local_row = 0; local_row < 127; local_row++) begin
       records.push_back(random_record(16 * local_row));
@@ -939,16 +953,19 @@ module fathom_smb_tb;
     long_row = 16 * int'($urandom_range(0, 127)) + 3;
     for (int index = 0; index < 1400; index++)
       records.push_back(random_record(long_row));
+    drops_before = expected_drops[3];
     queue_records(records, PACK_FULL);
-    do
+    started = $realtime;
+    do begin
       read_register(DROPS + 12'(4 * 3), value);
-    while (value == expected_drops[3] && window_open);
+      if ($realtime - started > 20000.0)
+        abort("lane 3 did not drop");
+    end while (value == drops_before);
     write_register(OVERFLOW, 32'h0000_0008);
     read_register(DROPS + 12'(4 * 3), drops_after_clear);
     wait_idle();
-    if (expected_drops[3] > drops_after_clear)
-      expected_overflow[3] = 1'b1;
-    else
+    expected_overflow[3] = expected_drops[3] > drops_after_clear;
+    if (!expected_overflow[3])
       $display("note: lane 3 stopped dropping before its flag was cleared");
     check_core_registers();
 
@@ -1142,9 +1159,8 @@ module fathom_smb_tb;
 
     // released, the PLL relocks at 800 MHz
     write_register(PLL_CTRL, 32'h0);
-    core_reset_until = $realtime + LOCK_CYCLES * ref_period - ref_period;
-    core_reset_known = 1'b0;
-    wait_core_ready($realtime);
+    release_pll($realtime);
+    wait_core_ready();
     check_register(PLL_CFG, pll_setting);
     check_core_registers();
     repeat (50) @(posedge core_clk_out);
@@ -1211,7 +1227,7 @@ module fathom_smb_tb;
     core_reset_at_access(1'b1, 1'b1);
     queue_random_window(900, PACK_FULL);
     hold_core_reset();
-    wait_core_ready($realtime);
+    wait_core_ready();
     wait_idle();
     check_register(PLL_CFG, pll_setting);
     check_core_registers();
@@ -1229,7 +1245,7 @@ module fathom_smb_tb;
     offset_ready_percent = 100;
     queue_workload();
     hold_core_reset();
-    wait_core_ready($realtime);
+    wait_core_ready();
     wait_idle();
     check_core_registers();
 
@@ -1241,7 +1257,7 @@ module fathom_smb_tb;
     queue_random_window(600, PACK_SINGLE);
     #(SYS_RESET_NS);
     end_core_reset();
-    wait_core_ready($realtime);
+    wait_core_ready();
     wait_idle();
     check_core_registers();
   endtask
@@ -1317,15 +1333,15 @@ module fathom_smb_tb;
     forget_core_state();
     write_register(PLL_CFG, 32'h0000_0210);
     #(0.9);
+    started = $realtime;
     start_axi_reset();
     #(AXI_RESET_CYCLES * AXI_PERIOD);
     axi_rst_n = 1'b1;
     pll_setting = PLL_CFG_RESET;
-    core_reset_until = $realtime + LOCK_CYCLES * ref_period - 2 * ref_period;
-    core_reset_known = 1'b0;
+    release_pll(started);
     check_register(PLL_CTRL, 32'h0);
     check_register(PLL_CFG, PLL_CFG_RESET);
-    wait_core_ready($realtime);
+    wait_core_ready();
     queue_random_window(500, PACK_FULL);
     wait_idle();
     check_core_registers();
@@ -1336,12 +1352,13 @@ module fathom_smb_tb;
     core_reset_known = 1'b1;
     sys_rst_n = 1'b0;
     axi_rst_n = 1'b0;
+    axi_reset_seen = 1'b1;
     reset_fell = $realtime;
     forget_core_state();
     s_axis_tvalid <= 1'b0;
-    s_axil_awvalid <= 1'b0;
-    s_axil_wvalid <= 1'b0;
-    s_axil_arvalid <= 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
     #0.001;
     check_stream_outputs_low("both resets");
     check_axi_outputs_low("both resets");
@@ -1355,34 +1372,50 @@ module fathom_smb_tb;
 
   // Both resets at their shortest, from the start and twice in traffic.
   task automatic run_reset_both();
-    real released;
     longint pairs_before;
     axi_result_t result;
 
-    // random inputs over a random start state
+    // A random start state. The PLL is held from the start, since random
+    // settings could stop its model, and axi_rst_n falls after 0.5 ns so
+    // that the AXI side sees a reset edge.
+    axi_rst_n = 1'b1;
     for (int step = 0; step < 40; step++) begin
       s_axis_tdata <= {8{$urandom()}};
       s_axis_tkeep <= {4{$urandom()}};
       s_axis_tvalid <= $urandom_range(0, 1);
       s_axis_tlast <= $urandom_range(0, 1);
-      s_axil_awvalid <= $urandom_range(0, 1);
-      s_axil_wvalid <= $urandom_range(0, 1);
-      s_axil_arvalid <= $urandom_range(0, 1);
-      s_axil_awaddr <= 12'($urandom());
-      s_axil_araddr <= 12'($urandom());
-      s_axil_wdata <= $urandom();
-      #(SYS_RESET_NS / 40.0);
+      s_axil_awvalid = $urandom_range(0, 1);
+      s_axil_wvalid = $urandom_range(0, 1);
+      s_axil_arvalid = $urandom_range(0, 1);
+      s_axil_awaddr = 12'($urandom());
+      s_axil_araddr = 12'($urandom());
+      s_axil_wdata = $urandom();
+      if (step == 0) begin
+        #0.5;
+        start_axi_reset();
+        #(SYS_RESET_NS / 40.0 - 0.501);
+      end
+      else
+        #(SYS_RESET_NS / 40.0);
     end
     s_axis_tvalid <= 1'b0;
-    s_axil_awvalid <= 1'b0;
-    s_axil_wvalid <= 1'b0;
-    s_axil_arvalid <= 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
     forget_core_state();
     queue_random_window(300, PACK_FULL);
     end_both_resets();
-    released = $realtime;
+
+    // The core's reset synchronizers saw no edge of sys_rst_n, so the stream
+    // outputs are judged only once the core clock has run.
+    fork
+      begin
+        repeat (2) @(posedge core_clk_out);
+        powered_up = 1'b1;
+      end
+    join_none
     check_register(ID, ID_VALUE);
-    wait_core_ready(released);
+    wait_core_ready();
     check_register(PLL_CTRL, 32'h0);
     check_register(PLL_CFG, PLL_CFG_RESET);
     wait_idle();
@@ -1401,7 +1434,7 @@ module fathom_smb_tb;
     end_both_resets();
     check_register(ID, ID_VALUE);
     check_register(PLL_CFG, PLL_CFG_RESET);
-    wait_core_ready($realtime);
+    wait_core_ready();
     wait_idle();
     check_register(PLL_CTRL, 32'h0);
     check_core_registers();
@@ -1428,7 +1461,7 @@ module fathom_smb_tb;
     #(SYS_RESET_NS);
     end_both_resets();
     check_register(SCRATCH, 32'h0, SLVERR);
-    wait_core_ready($realtime);
+    wait_core_ready();
     wait_idle();
     check_core_registers();
   endtask
