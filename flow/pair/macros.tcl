@@ -51,7 +51,7 @@ set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
-set ram_width 16.72
+set ram_width [expr {double([[[ord::get_db] findMaster fakeram_256x64] getWidth]) / $dbu}]
 
 # Macro pins sit on M4 tracks only if the origin is on the 48 nm grid, so
 # every column snaps inwards to it.
@@ -64,7 +64,7 @@ set inner_east [expr {ceil(($inner_west + $ram_width) / $pitch) * $pitch}]
 set column_x [list $west_edge $inner_west $inner_east $east_edge]
 
 proc place_column {insts x orient top} {
-  global dbu pitch
+  global dbu pitch ram_width
   set y $top
   foreach inst $insts {
     set master [$inst getMaster]
@@ -73,7 +73,7 @@ proc place_column {insts x orient top} {
     set y [expr {floor(($y - $height) / $pitch) * $pitch}]
     # Narrow register files keep their pin edge in line with the column.
     set left $x
-    if {$orient eq "MY"} { set left [expr {$x + 16.72 - $width}] }
+    if {$orient eq "MY"} { set left [expr {$x + $ram_width - $width}] }
     set left [expr {round($left / $pitch) * $pitch}]
     place_macro -macro_name [$inst getName] -location [list $left $y] -orientation $orient
   }
