@@ -16,7 +16,7 @@ mkdir -p "$work/in"
 libs=$(tclsh <<<'cd '"$source_dir"'; source flow/common/libraries.tcl; puts [join [concat [corner_libs slow] $macro_libs] " "]')
 lib_flags=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 
-gatesyn ref --top "$top" $lib_flags --remove-port scan_out --findings "$work/in/ref.findings" \
+"${SYNTH:-gatesyn}" ref --top "$top" $lib_flags --remove-port scan_out --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1
 
 # The netlist copy loses scan_out as a port and keeps it as a wire.
@@ -50,7 +50,7 @@ report_json: 'report.json'
 YAML
 
 cd "$work"
-eqcheck --config job.yaml > eqcheck.log 2>&1 && status=0 || status=$?
+"${EQUIVALENCE:-eqcheck}" --config job.yaml > eqcheck.log 2>&1 && status=0 || status=$?
 tail -n 5 eqcheck.log
 if [ $status -ne 0 ]; then
   echo "equivalence: exit $status, see $work/eqcheck.log"

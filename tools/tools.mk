@@ -12,11 +12,6 @@ synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT) -threads $(THREADS) -no_splash -log $(2) -exit $(1) > /dev/null
 
-# $(call reference,TOP,RTL FILES,OUT FILE,REMOVED OUTPUTS)
-reference = $(SYNTH) ref --top $(1) --lib $(MACRO_LIBS_SLOW) --findings $(3).findings \
-	$(foreach port,$(4),--remove-port $(port)) -o $(3) $(2)
-
-# $(call prove,JOB,LOG)
-prove = $(EQUIVALENCE) --config $(1) > $(2) 2>&1
-
-TOOL_VERSIONS = $(SYNTH) --version; $(LAYOUT) --version; $(SIMULATOR) --version; $(EQUIVALENCE) --version
+# $(call prove_placed,BUILD DIR,TOP,RTL FILES)
+prove_placed = THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIVALENCE=$(EQUIVALENCE) tools/eqcheck.sh $(1) $(2) "$(3)"
+EQUIVALENCE_SCRIPT := tools/eqcheck.sh
