@@ -68,8 +68,8 @@ picture-pair: place-pair
 	  openroad -no_splash -exit flow/pair/picture.tcl > $(PAIR)/picture.log 2>&1
 
 eqcheck-pair: place-pair
-	$(call stage,$(PAIR)/eqcheck/pass,$(PAIR)/place.v $(PAIR_RTL) tools/tools.mk tools/eqcheck.sh,\
-	  tools/eqcheck.sh $(PAIR) smb_lane_pair "$(PAIR_RTL)")
+	$(call stage,$(PAIR)/eqcheck/pass,$(PAIR)/place.v $(PAIR_RTL) tools/tools.mk $(EQUIVALENCE_SCRIPT),\
+	  $(call prove_placed,$(PAIR),smb_lane_pair,$(PAIR_RTL)))
 
 early-pair: place-pair
 	signoff run signoff/smb_lane_pair.toml --early $(PAIR)/place.def --out $(PAIR)/early
