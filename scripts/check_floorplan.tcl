@@ -152,7 +152,8 @@ if {[llength $high]} {
 
 # SCAN CHAINS
 # Four chains from scan_in[k] to scan_out[k], together holding every scan
-# flop once. Repair may have put buffers or inverters into a link.
+# flop once. Repair may have put buffers or inverters of any kind into a
+# link, so any cell with one input is followed.
 proc next_link {net port} {
   set pending [list $net]
   set seen {}
@@ -167,7 +168,8 @@ proc next_link {net port} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      set inputs [llength [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? 1 : [continue]} }]]
+      if {$inputs == 1 && ![regexp {^(SDF|DFF|ICG)} $master] && ![[$inst getMaster] isBlock]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
         }
