@@ -3,3 +3,4 @@ pair_synth_1,smb_lane_pair,synthesis,-200.8,-168242.5,,,,9224.5,18224,ae830af
 pair_place_1,smb_lane_pair,placement,69.7,0,-23.1,0.098,,9986.5,21031,ae830af
 pair_place_2,smb_lane_pair,placement,80.6,0,0.8,0.100,,9985.1,20736,76eac6e
 pair_early_1,smb_lane_pair,early sign-off,,,,,,,,76eac6e
+pair_place_3,smb_lane_pair,placement,84.1,0,2.1,0.10,,10070.3,21394,3c5a50c
