@@ -1,4 +1,4 @@
-Partition placement, run 2
+Partition placement, run 3
 ==========================
 
 This run placed a later state of the lane and chain stage RTL (19,229
@@ -20,8 +20,8 @@ R90.
    :header-rows: 1
 
    * - Figure
-     - Run 1 at 142 um
-     - Run 2
+     - Run 2 (142 um)
+     - Run 3
    * - setup WNS, slow corner, ideal clocks
      - +80.6 ps
      - +84.1 ps
