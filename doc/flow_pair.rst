@@ -11,7 +11,8 @@ Outline
 
 We started from the first cut of 130 x 140 um. Its first placement reached
 56.7% utilization (standard cells, taps and macros over the core), over the
-54% limit, so the partition is now 142 x 140 um. The core keeps four rows
+54% limit, so the partition is now 142 x 140 um, which keeps the height and
+widens each lane's channel by 6 um. The core keeps four rows
 (1.08 um) clear of each die edge for the pins.
 
 .. list-table::
@@ -24,13 +25,13 @@ We started from the first cut of 130 x 140 um. Its first placement reached
    * - macros (8 ``fakeram_256x64``, 2 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``)
      - 6,648
    * - standard cells after placement, with scan flops
-     - 3,244
+     - 3,329
    * - taps and end caps
      - 94
    * - utilization after placement
-     - 51.9%
+     - 52.3%
 
-The 2.1 points left below 54% are for the clock tree and hold repair. Hold
+The 1.7 points left below 54% are for the clock tree and hold repair. Hold
 buffers at the memories' inputs are the largest part of that (about five an
 input at the pin edge), so the growth must be checked again after the
 clock tree.
@@ -179,8 +180,9 @@ LVT ``DFFHQNx1-3`` (each has a scan twin) and ``DFFASRHQNx1`` for the reset
 synchronizer. Registers keep their names and stay even when constant or
 equal, so that the register check and the equivalence check pair them.
 
-Cells by unit, from a run that keeps every module apart (the flat netlist
-of the flow has 18,437 cells and 4,261 flops):
+Cells by unit come from a run that keeps every module apart, where no logic
+is shared across a module's edge, so they add up to a little more than the
+flat netlist of the flow (19,229 cells, 4,263 flops):
 
 .. list-table::
    :header-rows: 1
@@ -188,27 +190,27 @@ of the flow has 18,437 cells and 4,261 flops):
    * - Unit
      - Cells
    * - lane output staging (each lane)
-     - 3,795 and 3,722
+     - 4,044 and 3,979
    * - lane input buffer (each lane)
-     - 1,038 and 1,043
+     - 1,043 and 1,048
    * - lane free list (each lane)
-     - 840 and 846
+     - 846 and 850
    * - lane, its own logic (each lane)
-     - 841 and 842
+     - 846 and 847
    * - lane insert pipeline (each lane)
-     - 627 and 621
+     - 634 and 630
    * - lane walker (each lane)
-     - 177
+     - 183 and 185
    * - lane count pass (each lane)
-     - 131 and 128
+     - 132 and 134
    * - chain stage, its own logic
-     - 2,522
+     - 2,871
    * - chain stage FIFOs
-     - 1,855 and 130
+     - 1,864 and 130
    * - partition top and reset synchronizer
-     - 67
-   * - total
-     - 19,441
+     - 69
+   * - flat netlist, with 12 macros and 27 clock gates
+     - 19,229
 
 Placement
 ---------
@@ -229,25 +231,30 @@ Results at the slow corner, with ideal clocks and placement parasitics:
    * - Figure
      - Value
    * - setup WNS, function mode
-     - +80.6 ps (target -59 ps or better)
+     - +84.1 ps (target -59 ps or better)
    * - setup TNS
      - 0
    * - hold WNS (ideal clocks)
-     - +0.8 ps
+     - +2.1 ps
+   * - setup WNS, shift mode
+     - +84.1 ps
    * - utilization
-     - 51.9%
+     - 52.3%
    * - placed cells, without taps
-     - 20,736
+     - 21,394
    * - SLVT share
-     - 6.8%
+     - 4.4%
    * - global placement overflow
      - 0.10
 
-The worst paths run from the lane staging's ``col_avail`` through the chain
-stage's packing logic, about 30 gates deep, back to the staging slots and to
-the chain stage's output slots (+80.6 ps). Next come output registers to
-their ports (+85 to +103 ps) and the row table's read to the free list's
-count (+92.7 ps, on a typical-only macro view, so an estimate).
+The worst paths run from the chain stage's output registers to their ports
+(``cnt_out_data[3]`` +84.1 ps, ``cnt_out_valid`` +88.5 ps,
+``chain_out_data[142]`` +91.8 ps), then from ``u_stage.up_skipped[0]``
+through the packing logic to an output slot (+97.2 ps) and from the
+walker's row to the staging's room count (+97.4 ps). In an earlier state of
+the RTL the worst path ran from the lane staging's ``col_avail`` through the
+chain stage's packing logic, about 30 gates deep, back to the staging slots
+(+80.6 ps).
 
 Checks
 ------
