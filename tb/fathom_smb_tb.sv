@@ -176,6 +176,11 @@ module fathom_smb_tb;
   int offset_position = 0;
   longint pair_beats_taken = 0;
   longint offset_beats_taken = 0;
+  bit pair_stalled = 1'b0;
+  bit offset_stalled = 1'b0;
+  logic [288:0] pair_held;
+  logic [72:0] offset_held;
+  int axi_ready_percent = 100;
 
   int unsigned expected_windows = 0;
   int expected_drops[LANES];
@@ -205,6 +210,8 @@ module fathom_smb_tb;
     offset_queue.delete();
     pair_position = 0;
     offset_position = 0;
+    pair_stalled = 1'b0;
+    offset_stalled = 1'b0;
     expected_windows = 0;
     foreach (expected_drops[lane])
       expected_drops[lane] = 0;
@@ -341,6 +348,17 @@ module fathom_smb_tb;
     if (powered_up && core_held() && (m_axis_nz_tvalid || m_axis_offset_tvalid))
       fail("an output stream is valid while the core is in reset");
 
+    // A stalled beat must stay valid and unchanged until it is taken.
+    if (pair_stalled && (!m_axis_nz_tvalid || {m_axis_nz_tdata, m_axis_nz_tkeep, m_axis_nz_tlast} !== pair_held))
+      fail("m_axis_nz changed a beat before it was taken");
+    if (offset_stalled && (!m_axis_offset_tvalid
+                           || {m_axis_offset_tdata, m_axis_offset_tkeep, m_axis_offset_tlast} !== offset_held))
+      fail("m_axis_offset changed a beat before it was taken");
+    pair_stalled = powered_up && !core_held() && m_axis_nz_tvalid && !m_axis_nz_tready;
+    offset_stalled = powered_up && !core_held() && m_axis_offset_tvalid && !m_axis_offset_tready;
+    pair_held = {m_axis_nz_tdata, m_axis_nz_tkeep, m_axis_nz_tlast};
+    offset_held = {m_axis_offset_tdata, m_axis_offset_tkeep, m_axis_offset_tlast};
+
     if (s_axis_tvalid && s_axis_tready) begin
       take_beat(source_beat);
       source_busy = 1'b0;
@@ -397,10 +415,13 @@ module fathom_smb_tb;
     bit address_taken;
     bit data_taken;
     bit answered;
+    bit stalled;
+    logic [1:0] held_response;
     int waited;
     address_taken = 1'b0;
     data_taken = 1'b0;
     answered = 1'b0;
+    stalled = 1'b0;
     waited = 0;
     result.response = ABORTED;
     result.data = '0;
@@ -415,7 +436,11 @@ module fathom_smb_tb;
     s_axil_wvalid = 1'b1;
     while (!answered) begin
       @(posedge axi_clk);
-      if (axi_rst_n && s_axil_bvalid) begin
+      if (axi_rst_n && stalled && (!s_axil_bvalid || s_axil_bresp !== held_response))
+        fail($sformatf("write 0x%03h: the response changed before it was taken", address));
+      stalled = axi_rst_n && s_axil_bvalid && !s_axil_bready;
+      held_response = s_axil_bresp;
+      if (axi_rst_n && s_axil_bvalid && s_axil_bready) begin
         if (!address_taken || !data_taken)
           fail($sformatf("write 0x%03h: bvalid before the address and data were taken", address));
         result.response = int'(s_axil_bresp);
@@ -432,6 +457,7 @@ module fathom_smb_tb;
         answered = 1'b1;
       s_axil_awvalid = !answered && !address_taken;
       s_axil_wvalid = !answered && !data_taken;
+      s_axil_bready = answered || $urandom_range(0, 99) < axi_ready_percent;
       if (++waited > AXI_TIMEOUT)
         abort($sformatf("write 0x%03h: no response", address));
     end
@@ -440,9 +466,12 @@ module fathom_smb_tb;
   task automatic axil_read(input logic [11:0] address, output axi_result_t result);
     bit address_taken;
     bit answered;
+    bit stalled;
+    logic [33:0] held_response;
     int waited;
     address_taken = 1'b0;
     answered = 1'b0;
+    stalled = 1'b0;
     waited = 0;
     result.response = ABORTED;
     result.data = '0;
@@ -454,7 +483,11 @@ module fathom_smb_tb;
     s_axil_arvalid = 1'b1;
     while (!answered) begin
       @(posedge axi_clk);
-      if (axi_rst_n && s_axil_rvalid) begin
+      if (axi_rst_n && stalled && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== held_response))
+        fail($sformatf("read 0x%03h: the response changed before it was taken", address));
+      stalled = axi_rst_n && s_axil_rvalid && !s_axil_rready;
+      held_response = {s_axil_rresp, s_axil_rdata};
+      if (axi_rst_n && s_axil_rvalid && s_axil_rready) begin
         if (!address_taken)
           fail($sformatf("read 0x%03h: rvalid before the address was taken", address));
         result.response = int'(s_axil_rresp);
@@ -469,6 +502,7 @@ module fathom_smb_tb;
       if (!axi_rst_n)
         answered = 1'b1;
       s_axil_arvalid = !answered && !address_taken;
+      s_axil_rready = answered || $urandom_range(0, 99) < axi_ready_percent;
       if (++waited > AXI_TIMEOUT)
         abort($sformatf("read 0x%03h: no response", address));
     end
@@ -563,6 +597,8 @@ module fathom_smb_tb;
   // The source stops at once, so that no beat of the lost window reaches the
   // next one.
   task automatic start_core_reset();
+    $display("sys_rst_n falls with s_axis_tready %b, m_axis_nz_tvalid %b, m_axis_offset_tvalid %b",
+             s_axis_tready, m_axis_nz_tvalid, m_axis_offset_tvalid);
     expected_core_period = 0.0;
     core_reset_known = 1'b1;
     sys_rst_n = 1'b0;
@@ -1086,6 +1122,7 @@ module fathom_smb_tb;
     logic [31:0] patterns[5];
     logic [11:0] unlisted[8];
     power_up();
+    axi_ready_percent = 40;
 
     // reset values
     check_register(ID, ID_VALUE);
