@@ -24,7 +24,7 @@ module smb_chain_fifo #(
 
   // OCCUPANCY
   assign push = in_valid & in_ready;
-  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  assign count_next = pop ? count + COUNT_BITS'(push) - COUNT_BITS'(1) : count + COUNT_BITS'(push);
   assign push_slot = count - COUNT_BITS'(pop);
 
   // Ready is taken from the next count so that it leaves a flop, because the

@@ -29,9 +29,9 @@ module smb_chain_stage
   output logic [21:0]  cnt_out_data,
 
   // LANE 2P
-  input  logic [2:0]   lane0_col_avail,
+  input  logic [3:0]   lane0_col_run,
+  input  logic         lane0_col_ends,
   input  logic [255:0] lane0_col_data,
-  input  logic [3:0]   lane0_col_eor,
   input  logic [3:0]   lane0_col_empty,
   output logic [2:0]   lane0_col_take,
   input  logic         lane0_cnt_valid,
@@ -39,9 +39,9 @@ module smb_chain_stage
   output logic         lane0_cnt_ready,
 
   // LANE 2P+1
-  input  logic [2:0]   lane1_col_avail,
+  input  logic [3:0]   lane1_col_run,
+  input  logic         lane1_col_ends,
   input  logic [255:0] lane1_col_data,
-  input  logic [3:0]   lane1_col_eor,
   input  logic [3:0]   lane1_col_empty,
   output logic [2:0]   lane1_col_take,
   input  logic         lane1_cnt_valid,
@@ -53,10 +53,10 @@ module smb_chain_stage
 
   // The 11 zero bits between column and value are dropped inside the stage.
   localparam int ENTRY = 53;
-  localparam int BEAT = 4 * ENTRY + 15;
-  localparam logic [1:0] UPSTREAM = 2'd0;
-  localparam logic [1:0] LANE0 = 2'd1;
-  localparam logic [1:0] LANE1 = 2'd2;
+  localparam int BEAT = 4 * ENTRY + 16;
+  localparam int UPSTREAM = 0;
+  localparam int LANE0 = 1;
+  localparam int LANE1 = 2;
 
   typedef logic [ENTRY-1:0] entry_t;
 
@@ -65,15 +65,19 @@ module smb_chain_stage
   assign first_stage = pair_index == 3'd0;
 
   // UPSTREAM BUFFER
+  // Beats keep a present bit for each entry instead of the count, and
+  // their group ends masked by it.
   logic                 up_pop;
   logic [1:0]           up_fill;
   logic [2:0][BEAT-1:0] up_slot;
   logic [BEAT-1:0]      up_in_beat;
+  logic [3:0]           in_present;
 
   for (genvar k = 0; k < 4; k++) begin : g_pack
+    assign in_present[k] = chain_in_count > 3'(k);
     assign up_in_beat[ENTRY*k +: ENTRY] = {chain_in_data[64*k+32 +: 32], chain_in_data[64*k +: 21]};
   end
-  assign up_in_beat[BEAT-1 -: 15] = {chain_in_empty, chain_in_eog, chain_in_count};
+  assign up_in_beat[BEAT-1 -: 16] = {chain_in_empty, chain_in_eog & in_present, in_present};
 
   smb_chain_fifo #(
     .WIDTH(BEAT),
@@ -91,311 +95,346 @@ module smb_chain_stage
   );
 
   // UPSTREAM VIEW
-  logic [2:0]     head_count;
-  logic [3:0]     head_eog;
-  logic [7:0]     head_empty;
-  logic [2:0]     next_count;
-  logic [3:0]     next_eog;
-  entry_t [7:0]   up_entry;
-  logic [2:0]     up_offset;      // entries of the head beat already sent
-  logic [7:0]     up_skipped;     // empty groups of the head beat already passed
-  logic [7:0]     empties_left;
-  logic           head_spent;
-  logic           head_dead;
-  logic [3:0]     window_valid;
-  logic [3:0]     window_end;
-  logic [2:0]     window_pos [4];
+  // Positions 0 to 3 are the head beat and 4 to 7 the next one, which
+  // continues the head's run only when the head is full.
+  logic [3:0]   head_present;
+  logic [3:0]   head_eog;
+  logic [7:0]   head_empty;
+  logic [3:0]   next_present;
+  logic [3:0]   next_eog;
+  logic [7:0]   up_present;
+  logic [7:0]   up_eog;
+  entry_t [7:0] up_entry;
+  logic [4:0]   up_at;          // one-hot count of head entries already sent
+  logic [7:0]   up_left;        // empty groups of the head beat not yet passed
+  logic [3:0]   offset_is;
+  logic         head_spent;
+  logic         empties_left;
+  logic         last_empty;
+  logic         head_dead;
 
-  assign {head_empty, head_eog, head_count} = up_slot[0][BEAT-1 -: 15];
-  assign {next_eog, next_count} = up_slot[1][BEAT-9 -: 7];
+  assign {head_empty, head_eog, head_present} = up_slot[0][BEAT-1 -: 16];
+  assign {next_eog, next_present} = up_slot[1][BEAT-9 -: 8];
 
   for (genvar k = 0; k < 4; k++) begin : g_unpack
     assign up_entry[k] = up_slot[0][ENTRY*k +: ENTRY];
     assign up_entry[k+4] = up_slot[1][ENTRY*k +: ENTRY];
+    assign offset_is[k] = up_at[k];
   end
 
-  assign empties_left = head_empty - up_skipped;
-  assign head_spent = up_offset >= head_count;
-  assign head_dead = up_fill != 2'd0 && head_spent && empties_left == 8'd0;
+  assign up_present[3:0] = up_fill != 2'd0 ? head_present : 4'd0;
+  assign up_present[7:4] = up_fill[1] && head_present[3] ? next_present : 4'd0;
+  assign up_eog = {next_eog, head_eog};
 
-  // The head beat runs on into the next one only when it is full, because a
-  // short beat always ends a group.
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      window_pos[k] = up_offset + 3'(k);
-      if (window_pos[k] < 3'd4) begin
-        window_valid[k] = up_fill != 2'd0 && window_pos[k] < head_count;
-        window_end[k] = head_eog[window_pos[k][1:0]];
-      end else begin
-        window_valid[k] = up_fill >= 2'd2 && head_count == 3'd4 && window_pos[k] - 3'd4 < next_count;
-        window_end[k] = next_eog[window_pos[k][1:0]];
-      end
-    end
-  end
+  assign head_spent = (offset_is & up_present[3:0]) == 4'd0;
+  assign head_dead = up_fill != 2'd0 && head_spent && !empties_left;
 
   // RUN OF EACH SOURCE
-  logic [2:0]       source_blocked;
-  logic [2:0]       source_marker;
-  logic [2:0]       source_ends;
-  logic [2:0][2:0]  source_length;
-  logic [3:0]       lane0_valid;
-  logic [3:0]       lane1_valid;
-
-  function automatic logic [3:0] run_of(input logic [3:0] valid, input logic [3:0] last);
-    logic       ends;
-    logic [2:0] length;
-    ends = 1'b0;
-    length = 3'd0;
-    for (int k = 3; k >= 0; k--) begin
-      if (valid[k] && last[k]) begin
-        ends = 1'b1;
-        length = 3'(k + 1);
-      end
-    end
-    if (!ends) begin
-      length = 3'(valid[0]) + 3'(valid[1]) + 3'(valid[2]) + 3'(valid[3]);
-    end
-    return {ends, length};
-  endfunction
+  // A run is a thermometer: bit k is set when element k is available and
+  // belongs to the head's row or upstream group.
+  logic [2:0]      source_blocked;
+  logic [2:0]      source_marker;
+  logic [2:0]      source_ends;
+  logic [2:0][3:0] source_run;
+  logic [3:0]      up_run;
+  logic            up_ends;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      lane0_valid[k] = lane0_col_avail > 3'(k);
-      lane1_valid[k] = lane1_col_avail > 3'(k);
+    up_run = '0;
+    up_ends = 1'b0;
+    for (int o = 0; o < 4; o++) begin
+      logic open;
+      open = offset_is[o];
+      for (int k = 0; k < 4; k++) begin
+        if (open && up_present[o+k]) begin
+          up_run[k] = 1'b1;
+          up_ends = up_ends | up_eog[o+k];
+        end
+        open = open && up_present[o+k] && !up_eog[o+k];
+      end
     end
+  end
 
+  always_comb begin
     source_blocked[UPSTREAM] = !first_stage && (up_fill == 2'd0 || head_dead);
-    source_marker[UPSTREAM] = first_stage || (head_spent && empties_left != 8'd0);
-    {source_ends[UPSTREAM], source_length[UPSTREAM]} = run_of(window_valid, window_end);
+    source_marker[UPSTREAM] = first_stage || head_spent;
+    source_ends[UPSTREAM] = up_ends;
+    source_run[UPSTREAM] = up_run;
 
-    source_blocked[LANE0] = lane0_col_avail == 3'd0;
+    source_blocked[LANE0] = !lane0_col_run[0];
     source_marker[LANE0] = lane0_col_empty[0];
-    {source_ends[LANE0], source_length[LANE0]} = run_of(lane0_valid, lane0_col_eor);
+    source_ends[LANE0] = lane0_col_ends;
+    source_run[LANE0] = lane0_col_run;
 
-    source_blocked[LANE1] = lane1_col_avail == 3'd0;
+    source_blocked[LANE1] = !lane1_col_run[0];
     source_marker[LANE1] = lane1_col_empty[0];
-    {source_ends[LANE1], source_length[LANE1]} = run_of(lane1_valid, lane1_col_eor);
+    source_ends[LANE1] = lane1_col_ends;
+    source_run[LANE1] = lane1_col_run;
   end
 
   // GATHER STATE
-  logic [1:0] phase;           // source of the current group now being sent
+  logic [2:0] phase;           // one-hot source of the current group now being sent
   logic [6:0] group;
   logic       group_has;       // the current group has sent an entry
   logic       run_started;     // the current source has entries left in its run
 
   // OUTPUT REGISTER
   logic           out_valid;
-  logic [2:0]     out_count;
+  logic [3:0]     out_fill;    // thermometer of entries held
   logic [3:0]     out_eog;
-  logic [7:0]     out_empty;
+  logic           out_empty;
   entry_t [3:0]   out_entry;
   logic           advance;
-  logic [2:0]     base;
+  logic [3:0]     room_start;
 
   assign advance = !out_valid || chain_out_ready;
-  assign base = out_valid ? 3'd0 : out_count;
 
-  // STEP ORDER
-  // The sources of the three steps follow from the phase alone, so their runs
-  // are selected from registers while the lane heads settle.
-  logic [2:0][1:0] step_source;
-  logic [2:0]      step_blocked;
-  logic [2:0]      step_marker;
-  logic [2:0]      step_ends;
-  logic [2:0][2:0] step_length;
-
+  // Room is a thermometer too, so a take is the AND of run and room.
   always_comb begin
-    for (int step = 0; step < 3; step++) begin
-      logic [2:0] order;
-      order = 3'(phase) + 3'(step);
-      step_source[step] = order >= 3'd3 ? 2'(order - 3'd3) : 2'(order);
-      step_blocked[step] = source_blocked[step_source[step]];
-      step_marker[step] = source_marker[step_source[step]];
-      step_ends[step] = source_ends[step_source[step]];
-      step_length[step] = source_length[step_source[step]];
+    for (int k = 0; k < 4; k++) begin
+      room_start[k] = out_valid || !out_fill[3-k];
     end
   end
 
   // GATHER
   // Each cycle visits at most three sources in chain order, each once, so a
-  // group boundary costs no cycle for every stage but the first.
-  logic [2:0]      filled;
-  logic [1:0]      source;
+  // group boundary costs no cycle for every stage but the first. The source
+  // of every step follows from the phase alone, and the room is shifted by
+  // each run through one-hot lengths, to keep the steps shallow.
+  logic [2:0][2:0] step_source;     // one-hot source of each step
+  logic [2:0]      step_visited;
+  logic [2:0]      step_done;
+  logic [2:0]      step_marker;
+  logic [2:0][3:0] step_room;       // room before the step
+  logic [2:0][3:0] step_take;
+  logic [3:0]      room_left;
+  logic [2:0]      source;
   logic            has;
   logic            started;
-  logic [6:0]      next_group;
-  logic [2:0]      step_visited;
-  logic [2:0][2:0] step_start;
-  logic [2:0][2:0] step_taken;
+  logic            group_end;
   logic            eog_set;
-  logic [1:0]      eog_slot;
+  logic [3:0]      eog_slot;
   logic            group_empty;
   logic            window_done;
   logic            open_end;
   logic            send;
+  logic            last_group;
 
   always_comb begin
-    logic [2:0] room;
-    logic [2:0] take;
-    logic       finished;
     logic       going;
+    logic       blocked;
+    logic       ends;
+    logic [3:0] run;
+    logic [3:0] effective;
+    logic [4:0] length_is;
+    logic [3:0] room;
 
-    room = 3'd0;
-    take = 3'd0;
-    finished = 1'b0;
     going = 1'b1;
-    filled = base;
+    room = room_start;
     source = phase;
     has = group_has;
     started = run_started;
-    next_group = group;
-    step_visited = '0;
-    step_start = '0;
-    step_taken = '0;
+    group_end = 1'b0;
     eog_set = 1'b0;
-    eog_slot = 2'd0;
+    eog_slot = '0;
     group_empty = 1'b0;
     window_done = 1'b0;
 
     for (int step = 0; step < 3; step++) begin
-      if (going && step_blocked[step]) begin
-        going = 1'b0;
+      for (int x = 0; x < 3; x++) begin
+        step_source[step][x] = phase[(x + 3 - step) % 3];
       end
-      if (going) begin
-        room = 3'd4 - filled;
-        if (step_marker[step]) begin
-          take = 3'd0;
-          finished = 1'b1;
-        end else begin
-          take = step_length[step] < room ? step_length[step] : room;
-          finished = step_ends[step] && step_length[step] <= room;
+      blocked = |(step_source[step] & source_blocked);
+      step_marker[step] = |(step_source[step] & source_marker);
+      ends = |(step_source[step] & source_ends);
+      run = '0;
+      for (int x = 0; x < 3; x++) begin
+        run = run | (step_source[step][x] ? source_run[x] : 4'd0);
+      end
+      effective = step_marker[step] ? 4'd0 : run;
+      length_is = {effective[3], effective[2:0] & ~effective[3:1], ~effective[0]};
+
+      step_visited[step] = going && !blocked;
+      step_done[step] = step_visited[step] && (step_marker[step] || (ends && (run & ~room) == 4'd0));
+      step_room[step] = room;
+      step_take[step] = step_visited[step] ? effective & room : 4'd0;
+
+      if (step_visited[step]) begin
+        room = '0;
+        for (int length = 0; length <= 4; length++) begin
+          room = room | (length_is[length] ? step_room[step] >> length : 4'd0);
         end
-        step_visited[step] = 1'b1;
-        step_start[step] = filled;
-        step_taken[step] = take;
-        filled = filled + take;
-        if (take != 3'd0) begin
+        if (step_take[step] != 4'd0) begin
           has = 1'b1;
         end
-        if (!step_marker[step]) begin
-          started = 1'b1;
-        end
+        started = !step_done[step];
+      end
 
-        if (!finished) begin
-          going = 1'b0;
-        end else if (step_source[step] == LANE1) begin
+      if (step_done[step]) begin
+        source = step_source[step] == 3'b100 ? 3'b001 : step_source[step] << 1;
+        if (step_source[step][LANE1]) begin
+          group_end = 1'b1;
           if (has) begin
             eog_set = 1'b1;
-            eog_slot = 2'(filled - 3'd1);
+            for (int s = 0; s < 4; s++) begin
+              eog_slot[s] = !room[3-s] && (s == 3 || room[2-s]);
+            end
           end else begin
             group_empty = 1'b1;
-            going = 1'b0;
           end
-          if (group == 7'(GROUPS - 1)) begin
-            window_done = 1'b1;
-            going = 1'b0;
-          end
-          next_group = group + 7'd1;
+          window_done = last_group;
           has = 1'b0;
-          started = 1'b0;
-          source = UPSTREAM;
-        end else begin
-          started = 1'b0;
-          source = step_source[step] + 2'd1;
         end
       end
+      going = step_done[step] && !(step_source[step][LANE1] && (group_empty || last_group));
     end
+
+    room_left = room;
 
     // A full beat whose last entry ended a run waits until the rest of its
     // group is known, so that its end-of-group mark is right.
-    open_end = has && !started && source != UPSTREAM;
-    send = group_empty || window_done || (filled == 3'd4 && !open_end);
+    open_end = has && !started && !source[UPSTREAM];
+    send = group_empty || window_done || (room == 4'd0 && !open_end);
   end
 
   // PER SOURCE
-  logic [2:0]      visited;
-  logic [2:0]      marker_used;
-  logic [2:0][2:0] start;
-  logic [2:0][2:0] taken;
+  // Slot s takes element s - start of the step that covers it.
+  logic [2:0][3:0][3:0] element_select;     // source, slot, element
+  logic [2:0]           visited;
+  logic [2:0]           marker_used;
+  logic [2:0][3:0]      taken;
 
   always_comb begin
+    element_select = '0;
     visited = '0;
     marker_used = '0;
-    start = '0;
     taken = '0;
     for (int step = 0; step < 3; step++) begin
-      if (step_visited[step]) begin
-        visited[step_source[step]] = 1'b1;
-        marker_used[step_source[step]] = step_marker[step];
-        start[step_source[step]] = step_start[step];
-        taken[step_source[step]] = step_taken[step];
+      logic [4:0] start_is;    // one-hot of the first slot of the step
+      start_is[0] = step_room[step][3];
+      for (int f = 1; f < 4; f++) begin
+        start_is[f] = step_room[step][3-f] && !step_room[step][4-f];
       end
-    end
-  end
-
-  // UPSTREAM CONSUMPTION
-  logic       up_run_pop;
-  logic       up_marker_pop;
-  logic [2:0] up_offset_sum;
-
-  assign up_offset_sum = up_offset + taken[UPSTREAM];
-  assign up_run_pop = visited[UPSTREAM] && !marker_used[UPSTREAM] && up_offset_sum >= head_count
-                      && head_empty == 8'd0;
-  assign up_marker_pop = visited[UPSTREAM] && marker_used[UPSTREAM] && !first_stage
-                         && empties_left == 8'd1;
-  assign up_pop = (advance && (up_run_pop || up_marker_pop)) || head_dead;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      up_offset <= '0;
-      up_skipped <= '0;
-    end else if (head_dead) begin
-      up_offset <= '0;
-      up_skipped <= '0;
-    end else if (advance && visited[UPSTREAM] && !first_stage) begin
-      if (up_run_pop) begin
-        up_offset <= up_offset_sum - head_count;
-      end else if (up_marker_pop) begin
-        up_offset <= '0;
-        up_skipped <= '0;
-      end else if (marker_used[UPSTREAM]) begin
-        up_skipped <= up_skipped + 8'd1;
-      end else begin
-        up_offset <= up_offset_sum;
+      start_is[4] = !step_room[step][0];
+      for (int x = 0; x < 3; x++) begin
+        if (step_source[step][x] && step_visited[step]) begin
+          visited[x] = 1'b1;
+          marker_used[x] = step_marker[step];
+          taken[x] = step_take[step];
+          for (int s = 0; s < 4; s++) begin
+            for (int j = 0; j <= s; j++) begin
+              element_select[x][s][j] = start_is[s-j] && step_take[step][j];
+            end
+          end
+        end
       end
     end
   end
 
   // LANE TAKES
-  assign lane0_col_take = !advance || !visited[LANE0] ? 3'd0 : marker_used[LANE0] ? 3'd1 : taken[LANE0];
-  assign lane1_col_take = !advance || !visited[LANE1] ? 3'd0 : marker_used[LANE1] ? 3'd1 : taken[LANE1];
+  function automatic logic [2:0] count_of(input logic [3:0] thermometer);
+    return {thermometer[3], thermometer[1] && !thermometer[3],
+            (thermometer[0] && !thermometer[1]) || (thermometer[2] && !thermometer[3])};
+  endfunction
+
+  assign lane0_col_take = !advance || !visited[LANE0] ? 3'd0 : marker_used[LANE0] ? 3'd1 : count_of(taken[LANE0]);
+  assign lane1_col_take = !advance || !visited[LANE1] ? 3'd0 : marker_used[LANE1] ? 3'd1 : count_of(taken[LANE1]);
+
+  // UPSTREAM CONSUMPTION
+  logic [8:0] up_sum;
+  logic       up_run_end;
+  logic       up_run_pop;
+  logic       up_marker_pop;
+  logic       up_visit;
+  logic       up_push;
+  logic       new_head;
+  logic [7:0] new_head_empty;
+
+  always_comb begin
+    up_sum = '0;
+    for (int t = 0; t <= 4; t++) begin
+      if (taken[UPSTREAM] == 4'((1 << t) - 1)) begin
+        up_sum = 9'(up_at) << t;
+      end
+    end
+  end
+
+  assign up_run_end = up_sum[8:4] != 5'd0 || (up_sum[3:0] & ~head_present) != 4'd0;
+  assign up_visit = advance && visited[UPSTREAM] && !first_stage;
+  assign up_run_pop = up_visit && !marker_used[UPSTREAM] && up_run_end && !empties_left;
+  assign up_marker_pop = up_visit && marker_used[UPSTREAM] && last_empty;
+  assign up_pop = up_run_pop || up_marker_pop || head_dead;
+
+  // A run that ends the head beat leaves the offset at the head's count,
+  // which is 4 for a full beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n || head_dead || up_marker_pop) begin
+      up_at <= 5'b00001;
+    end else if (up_run_pop) begin
+      up_at <= up_sum[8:4] != 5'd0 ? up_sum[8:4] : 5'b00001;
+    end else if (up_visit && !marker_used[UPSTREAM]) begin
+      up_at <= up_sum[4:0];
+    end
+  end
+
+  // The empty groups left in the head are counted down, and their two flags
+  // are registered from each possible next count, because the pop is late.
+  assign up_push = chain_in_valid && chain_in_ready && !first_stage;
+  assign new_head = (up_pop && (up_fill >= 2'd2 || up_push)) || (up_fill == 2'd0 && up_push);
+  assign new_head_empty = up_pop && up_fill >= 2'd2 ? up_slot[1][BEAT-1 -: 8] : chain_in_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_left <= '0;
+      empties_left <= 1'b0;
+      last_empty <= 1'b0;
+    end else if (new_head) begin
+      up_left <= new_head_empty;
+      empties_left <= new_head_empty != 8'd0;
+      last_empty <= new_head_empty == 8'd1;
+    end else if (up_visit && marker_used[UPSTREAM]) begin
+      up_left <= up_left - 8'd1;
+      empties_left <= up_left != 8'd1;
+      last_empty <= up_left == 8'd2;
+    end
+  end
 
   // GATHER STATE UPDATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= UPSTREAM;
+      phase <= 3'b001;
       group <= '0;
+      last_group <= 1'b0;
       group_has <= 1'b0;
       run_started <= 1'b0;
       out_valid <= 1'b0;
-      out_count <= '0;
+      out_fill <= '0;
     end else if (advance) begin
       phase <= source;
-      group <= next_group;
+      group <= group + 7'(group_end);
+      last_group <= group_end ? group == 7'(GROUPS - 2) : last_group;
       group_has <= has;
       run_started <= started;
       out_valid <= send;
-      out_count <= filled;
+      for (int s = 0; s < 4; s++) begin
+        out_fill[s] <= !room_left[3-s];
+      end
     end
   end
 
   // OUTPUT MARKS
+  logic [3:0] held;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      held[s] = !room_start[3-s];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      for (int s = 0; s < 4; s++) begin
-        out_eog[s] <= (3'(s) < base && out_eog[s]) || (eog_set && eog_slot == 2'(s));
-      end
-      out_empty <= {7'd0, group_empty};
+      out_eog <= (held & out_eog) | (eog_set ? eog_slot : 4'd0);
+      out_empty <= group_empty;
     end
   end
 
@@ -410,39 +449,25 @@ module smb_chain_stage
     assign lane1_entry[k] = {lane1_col_data[64*k+32 +: 32], lane1_col_data[64*k +: 21]};
   end
 
-  // Every slot is an AND-OR of the entries that can reach it, which is
-  // cheaper than shifting each source into place.
+  // Every slot is an AND-OR of the entries that can reach it. An upstream
+  // entry at position q reaches slot s as element q - offset.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      logic [2:0] up_index;
-      logic [2:0] lane0_index;
-      logic [2:0] lane1_index;
-      logic       from_up;
-      logic       from_lane0;
-      logic       from_lane1;
-
-      up_index = 3'(s) - start[UPSTREAM];
-      lane0_index = 3'(s) - start[LANE0];
-      lane1_index = 3'(s) - start[LANE1];
-      from_up = 3'(s) >= start[UPSTREAM] && up_index < taken[UPSTREAM];
-      from_lane0 = 3'(s) >= start[LANE0] && lane0_index < taken[LANE0];
-      from_lane1 = 3'(s) >= start[LANE1] && lane1_index < taken[LANE1];
-      slot_load[s] = from_up || from_lane0 || from_lane1;
-
       slot_next[s] = '0;
-      for (int p = 0; p <= s + 3; p++) begin
-        if (from_up && up_offset + up_index == 3'(p)) begin
-          slot_next[s] = slot_next[s] | up_entry[p];
+      for (int j = 0; j <= s; j++) begin
+        for (int o = 0; o < 4; o++) begin
+          if (offset_is[o] && element_select[UPSTREAM][s][j]) begin
+            slot_next[s] = slot_next[s] | up_entry[o+j];
+          end
+        end
+        if (element_select[LANE0][s][j]) begin
+          slot_next[s] = slot_next[s] | lane0_entry[j];
+        end
+        if (element_select[LANE1][s][j]) begin
+          slot_next[s] = slot_next[s] | lane1_entry[j];
         end
       end
-      for (int k = 0; k <= s; k++) begin
-        if (from_lane0 && lane0_index == 3'(k)) begin
-          slot_next[s] = slot_next[s] | lane0_entry[k];
-        end
-        if (from_lane1 && lane1_index == 3'(k)) begin
-          slot_next[s] = slot_next[s] | lane1_entry[k];
-        end
-      end
+      slot_load[s] = room_start[3-s] && !room_left[3-s];
     end
   end
 
@@ -467,9 +492,10 @@ module smb_chain_stage
   end
 
   assign chain_out_valid = out_valid;
-  assign chain_out_count = out_count;
+  assign chain_out_count = {out_fill[3], out_fill[1] && !out_fill[3],
+                            (out_fill[0] && !out_fill[1]) || (out_fill[2] && !out_fill[3])};
   assign chain_out_eog = out_eog;
-  assign chain_out_empty = out_empty;
+  assign chain_out_empty = {7'd0, out_empty};
 
   // COUNT CHAIN
   logic        cnt_pop;

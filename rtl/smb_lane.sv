@@ -14,9 +14,9 @@ module smb_lane
   output logic         sts_drop,
   output logic         sts_done,
 
-  output logic [2:0]   col_avail,
+  output logic [3:0]   col_run,
+  output logic         col_ends,
   output logic [255:0] col_data,
-  output logic [3:0]   col_eor,
   output logic [3:0]   col_empty,
   input  logic [2:0]   col_take,
 
@@ -226,9 +226,9 @@ module smb_lane
     .issue_empty (stage_issue_empty),
     .chunk_data  (chunk_read_data),
     .room        (stage_room),
-    .col_avail   (col_avail),
+    .col_run     (col_run),
+    .col_ends    (col_ends),
     .col_data    (col_data),
-    .col_eor     (col_eor),
     .col_empty   (col_empty),
     .col_take    (col_take)
   );

@@ -54,9 +54,9 @@ module smb_lane_pair (
   );
 
   // LANES
-  logic [1:0][2:0]   col_avail;
+  logic [1:0][3:0]   col_run;
+  logic [1:0]        col_ends;
   logic [1:0][255:0] col_data;
-  logic [1:0][3:0]   col_eor;
   logic [1:0][3:0]   col_empty;
   logic [1:0][2:0]   col_take;
   logic [1:0]        cnt_valid;
@@ -73,9 +73,9 @@ module smb_lane_pair (
     .crd_return(crd_return[0]),
     .sts_drop  (sts_drop[0]),
     .sts_done  (sts_done[0]),
-    .col_avail (col_avail[0]),
+    .col_run   (col_run[0]),
+    .col_ends  (col_ends[0]),
     .col_data  (col_data[0]),
-    .col_eor   (col_eor[0]),
     .col_empty (col_empty[0]),
     .col_take  (col_take[0]),
     .cnt_valid (cnt_valid[0]),
@@ -94,9 +94,9 @@ module smb_lane_pair (
     .crd_return(crd_return[1]),
     .sts_drop  (sts_drop[1]),
     .sts_done  (sts_done[1]),
-    .col_avail (col_avail[1]),
+    .col_run   (col_run[1]),
+    .col_ends  (col_ends[1]),
     .col_data  (col_data[1]),
-    .col_eor   (col_eor[1]),
     .col_empty (col_empty[1]),
     .col_take  (col_take[1]),
     .cnt_valid (cnt_valid[1]),
@@ -128,17 +128,17 @@ module smb_lane_pair (
     .cnt_out_valid  (cnt_out_valid),
     .cnt_out_ready  (cnt_out_ready),
     .cnt_out_data   (cnt_out_data),
-    .lane0_col_avail(col_avail[0]),
+    .lane0_col_run  (col_run[0]),
+    .lane0_col_ends (col_ends[0]),
     .lane0_col_data (col_data[0]),
-    .lane0_col_eor  (col_eor[0]),
     .lane0_col_empty(col_empty[0]),
     .lane0_col_take (col_take[0]),
     .lane0_cnt_valid(cnt_valid[0]),
     .lane0_cnt_value(cnt_value[0]),
     .lane0_cnt_ready(cnt_ready[0]),
-    .lane1_col_avail(col_avail[1]),
+    .lane1_col_run  (col_run[1]),
+    .lane1_col_ends (col_ends[1]),
     .lane1_col_data (col_data[1]),
-    .lane1_col_eor  (col_eor[1]),
     .lane1_col_empty(col_empty[1]),
     .lane1_col_take (col_take[1]),
     .lane1_cnt_valid(cnt_valid[1]),

@@ -13,9 +13,9 @@ module smb_lane_staging #(
   input  logic [255:0] chunk_data,
   output logic [4:0]   room,
 
-  output logic [2:0]   col_avail,
+  output logic [3:0]   col_run,
+  output logic         col_ends,
   output logic [255:0] col_data,
-  output logic [3:0]   col_eor,
   output logic [3:0]   col_empty,
   input  logic [2:0]   col_take
 );
@@ -86,35 +86,87 @@ module smb_lane_staging #(
     end
   end
 
-  // SHIFT
+  // COMBINED VIEW
+  // Position p is slot p below the occupancy and then the chunk register, so
+  // the next slots are the view shifted by the take.
+  localparam int VIEW = DEPTH + 4;
+
+  logic [52:0] view_data [VIEW];
+  logic        view_valid [VIEW];
+  logic        view_eor [VIEW];
+  logic        view_empty [VIEW];
+  logic [4:0]  arrive;
+
+  assign arrive = out_valid ? 5'(out_count) : 5'd0;
+
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      next_data[i] = '0;
-      next_eor[i] = 1'b0;
-      next_empty[i] = 1'b0;
-      for (int t = 0; t <= 4; t++) begin
-        if (col_take == 3'(t)) begin
-          if (i + t < 32'(occupancy)) begin
-            if (i + t < DEPTH) begin
-              next_data[i] = slot_data[i+t];
-              next_eor[i] = slot_eor[i+t];
-              next_empty[i] = slot_empty[i+t];
-            end
-          end else if (out_valid && i + t - 32'(occupancy) < 32'(out_count)) begin
-            for (int j = 0; j < 4; j++) begin
-              if (i + t - 32'(occupancy) == j) begin
-                next_data[i] = out_data[j];
-                next_eor[i] = out_last && 32'(out_count) == j + 1;
-                next_empty[i] = out_empty;
-              end
-            end
+    for (int p = 0; p < VIEW; p++) begin
+      view_data[p] = '0;
+      view_valid[p] = 1'b0;
+      view_eor[p] = 1'b0;
+      view_empty[p] = 1'b0;
+      if (p < DEPTH && p < 32'(occupancy)) begin
+        view_data[p] = slot_data[p];
+        view_valid[p] = 1'b1;
+        view_eor[p] = slot_eor[p];
+        view_empty[p] = slot_empty[p];
+      end else begin
+        for (int j = 0; j < 4; j++) begin
+          if (p - 32'(occupancy) == j && j < 32'(arrive)) begin
+            view_data[p] = out_data[j];
+            view_valid[p] = 1'b1;
+            view_eor[p] = out_last && 32'(out_count) == j + 1;
+            view_empty[p] = out_empty;
           end
         end
       end
     end
   end
 
-  assign next_occupancy = occupancy - 5'(col_take) + (out_valid ? 5'(out_count) : 5'd0);
+  // HEAD RUN FOR EACH TAKE
+  // The run of the next head is worked out for every take from registers,
+  // so the take only selects it.
+  logic [3:0] run_for [5];
+  logic       ends_for [5];
+
+  always_comb begin
+    for (int t = 0; t <= 4; t++) begin
+      logic open;
+      open = 1'b1;
+      run_for[t] = '0;
+      ends_for[t] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (open && view_valid[t+k]) begin
+          run_for[t][k] = 1'b1;
+          ends_for[t] = ends_for[t] | view_eor[t+k];
+        end
+        open = open && view_valid[t+k] && !view_eor[t+k];
+      end
+    end
+  end
+
+  // SHIFT
+  logic [4:0] take_is;
+
+  always_comb begin
+    for (int t = 0; t <= 4; t++) begin
+      take_is[t] = col_take == 3'(t);
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      next_data[i] = '0;
+      next_eor[i] = 1'b0;
+      next_empty[i] = 1'b0;
+      for (int t = 0; t <= 4; t++) begin
+        if (take_is[t]) begin
+          next_data[i] = next_data[i] | view_data[i+t];
+          next_eor[i] = next_eor[i] | view_eor[i+t];
+          next_empty[i] = next_empty[i] | view_empty[i+t];
+        end
+      end
+    end
+  end
+
+  assign next_occupancy = occupancy - 5'(col_take) + arrive;
 
   smb_clock_gate u_slot_gate (
     .clk         (clk),
@@ -130,14 +182,22 @@ module smb_lane_staging #(
         slot_empty[i] <= 1'b0;
       end
       occupancy <= '0;
-      col_avail <= '0;
+      col_run <= '0;
+      col_ends <= 1'b0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         slot_eor[i] <= next_eor[i];
         slot_empty[i] <= next_empty[i];
       end
       occupancy <= next_occupancy;
-      col_avail <= next_occupancy > 5'd4 ? 3'd4 : next_occupancy[2:0];
+      col_run <= '0;
+      col_ends <= 1'b0;
+      for (int t = 0; t <= 4; t++) begin
+        if (take_is[t]) begin
+          col_run <= run_for[t];
+          col_ends <= ends_for[t];
+        end
+      end
     end
   end
 
@@ -151,7 +211,6 @@ module smb_lane_staging #(
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       col_data[64*i +: 64] = {slot_data[i][52:21], 11'd0, slot_data[i][20:0]};
-      col_eor[i] = slot_eor[i];
       col_empty[i] = slot_empty[i];
     end
   end
