@@ -4,3 +4,5 @@ pair_place_1,smb_lane_pair,placement,69.7,0,-23.1,0.098,,9986.5,21031,ae830af
 pair_place_2,smb_lane_pair,placement,80.6,0,0.8,0.100,,9985.1,20736,76eac6e
 pair_early_1,smb_lane_pair,early sign-off,,,,,,,,76eac6e
 pair_place_3,smb_lane_pair,placement,84.1,0,2.1,0.10,,10070.3,21394,3c5a50c
+top_place_1,fathom_smb,placement,-216.2,-41848.4,-6.7,,,166057,,c2312fa
+top_place_2,fathom_smb,placement,-267.2,-85686.1,-5.8,,,165723,38708,c2312fa

@@ -52,7 +52,7 @@ place-top: floorplan-top
 
 picture-top: place-top
 	$(call stage,$(TOP)/top_placed.png,$(TOP)/place.def flow/top/picture.tcl,\
-	  PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(TOP)/top_placed.png PICTURE_RESOLUTION=0.6 PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
+	  PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(TOP)/top_placed.png PICTURE_RESOLUTION=1.2 PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1)
 
 early-top: place-top

@@ -1,0 +1,217 @@
+Top-level implementation
+========================
+
+The top (``fathom_smb``) places eight copies of the hardened partition
+``smb_lane_pair`` in two rows of four, the black-box PLL ``smb_pll`` in the
+northeast corner, and its own logic in the channels between the partitions and
+in a region along the east edge. This note derives the outline, the budgets and
+the power grid that the top's flow and constraints use. The flow scripts are in
+``flow/top/`` and the constraints in ``constraints/fathom_smb_func.sdc`` and
+``constraints/fathom_smb_shift.sdc``. The tools behind each step are listed in
+``tools/``.
+
+Outline
+-------
+
+The outline follows from the partition's size, the channel limit of 12 um and
+the PLL with its halo. The partition's first cut was 130 x 140 um, which gave a
+die of 613 x 316 um. Its first placement needed 142 x 140 um for 54%
+utilization, so the die grew by four times 12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - Size (um)
+   * - width
+     - west margin 12, four partitions 4 x 142, three channels 3 x 12, east region 45
+     - 661
+   * - height
+     - south margin 12, two partitions 2 x 140, spine 12, north margin 12
+     - 316
+
+The east region is 45 um wide because it must hold the 28 um PLL with a 6 um
+halo on both sides (40 um) and a few um of rows beside it. The flow starts every
+channel 0.1 um short of the limit and snaps it to the cell grid, then moves each
+partition up by less than one track pitch so that its M5 and M6 pins land on the
+top's tracks in both orientations. The built die is 660.690 x 315.630 um
+(2.09:1), and no channel or margin exceeds 12 um. The flow reads the
+partition's size from its LEF, so a partition that grows moves the outline with
+it.
+
+Partitions ``u_pair4`` to ``u_pair7`` fill the north row west to east in R0,
+and ``u_pair3`` to ``u_pair0`` the south row west to east in R180. The
+partition's insert bus, credit, status, clock and scan pins are on its south
+edge, so in both rows they face the spine. Its chain inputs are on its west
+edge and its outputs on its east edge, near the south corners. The collect and
+count chains therefore run east to west along the south row from ``u_pair0``,
+cross the spine in the west channel, run west to east along the north row and
+end at the merger in the east region.
+
+The PLL sits in the northeast corner. Its 6 um halo holds no rows, so no cell
+can be placed there, and it is blocked on M1 to M7 except for a corridor in
+front of each PLL signal pin on its west edge, which only the PLL's own net can
+use because the corridor ends at the PLL body. M8 and M9 cross it.
+
+Wire delay
+----------
+
+A repeated ASAP7 wire costs about 45 ps per 100 um at the slow corner. The
+longest top wires are the insert bus and the credit returns between the
+distributor in the spine and the farthest partition pins, at most 560 um, or
+about 252 ps. That is 21% of the 1,176 ps core period. Every partition has its
+insert bus, credit and status pins on the edge that faces the spine, so the
+flow keeps the distributor in the spine, and the merger, the row-offset sum,
+the register block and the clock and reset logic in the east region.
+
+Credit loop
+-----------
+
+Each lane buffers six records, so the credit loop to the farthest lane must
+close within six cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+     - Where
+   * - 0
+     - issue register drives the record on the insert bus
+     - distributor, spine
+   * - 1
+     - bus wire across at most 560 um (252 ps), written into the lane buffer
+     - spine to partition
+   * - 2
+     - lane pops the buffer and registers ``crd_return``
+     - partition
+   * - 3
+     - credit wire back across at most 560 um
+     - partition to spine
+   * - 4
+     - credit counter update
+     - distributor
+   * - 5
+     - credit usable for the next issue
+     - distributor
+
+The loop takes five cycles against the limit of six, so one repeater register
+may be added once, in either direction, if a later floorplan makes a wire too
+long for one cycle.
+
+Partition port budgets
+----------------------
+
+The top's paths to and from the partitions share one core period, 1,176 ps less
+35 ps of setup uncertainty, or 1,141 ps. Budgets count from the clock at the
+partition's registers, which the top's tree balances with its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arrive or leave (ps after the clock)
+     - Partition's share (ps)
+     - Top's share (ps)
+   * - ``ins_*``, ``rst_n``, ``scan_in`` (from the top)
+     - arrive by 330
+     - 811
+     - 330
+   * - ``chain_in_*``, ``cnt_in_*``, ``chain_out_ready``, ``cnt_out_ready`` (from a neighbour)
+     - arrive by 260
+     - 881
+     - 260, of which the neighbour takes 250
+   * - every output
+     - leave by 250
+     - 250
+     - 891
+
+* The insert bus needs about 55 ps from its register and 252 ps for 560 um of
+  wire, 307 ps against its 330 ps. It is the tightest budget of the top, and
+  it holds only if each bus register sits in the spine between the
+  partitions that it feeds.
+* A credit leaves its partition by 250 ps and reaches the distributor's counter
+  by about 500 ps, which leaves the counter logic about 640 ps.
+* Between neighbours the chain costs 250 ps in the upstream partition and less
+  than 10 ps of channel wire. The turn in the west channel crosses the spine
+  and adds about 70 um, or 30 ps, which the partition's inputs must allow for.
+
+Once the partition flow has placed the partition, the top reads its LEF and a
+timing view for each corner, each written in a session of its own from the
+partition's constraints without their driving cell. Until then the top is placed
+on a budget abstract (``flow/top/budget_abstract.py``) with the figures above, a
+clock tree of 150 ps inside the partition and the pin sides of the plan. While
+the top's clocks are ideal, the flow gives each partition clock pin a latency of
+minus the insertion that its view leaves out (150 ps for the abstract, none for
+a partition placed with ideal clocks), as the tree will, so that the paths
+across the partition edge are timed as after the tree.
+
+Clock
+-----
+
+``core_clk`` starts at the PLL output pin and passes the test clock mux in the
+east region. In shift mode the mux passes ``ref_clk`` instead, which then clocks
+every core-domain register at 10 ns. ``core_clk_out`` is a generated clock on
+its own port, so that the integration notes can give its latency against the
+mean arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Length
+     - Delay (ps)
+   * - PLL to mux and root buffers
+     -
+     - 40
+   * - root to the spine centre
+     - about 420 um
+     - 190
+   * - H-tree to the partition clock pins
+     - about 255 um
+     - 115
+   * - tree inside a partition
+     -
+     - 150
+   * - total
+     -
+     - about 495
+
+The plan's 215 um for the H-tree was for 130 um partitions; at 142 um the
+farthest clock pin is about 255 um from the spine centre. The limit is 595 ps
+from the PLL output, so the tree has about 100 ps in hand.
+Skew between partitions and the top's registers is limited to 100 ps. The
+partitions are identical, so their clock pins need the same arrival, and the top
+tree balances its own registers to the partitions' mean register arrival.
+
+IR drop
+-------
+
+The limit is 3% of the supply for each rail in all. Drops of the two levels add,
+so we share it as 2% for the top, which also covers the PLL's supply pins, and
+1% inside a partition.
+
+* Supply comes from bumps on M9, 40 um apart for each rail, with the VSS bumps
+  20 um from the VDD bumps. Each bump is modelled as several source points on
+  the M9 strap under an 8 um pad.
+* M9 straps (1.6 um) run north to south, one for each net every 40 um, so every
+  bump column stands on a strap of its own net. M8 straps (1.6 um) run east to
+  west every 20 um and cross the PLL. M7 straps (0.544 um) run north to south
+  every 10.8 um over the whole die but the PLL and its halo. They drop vias onto
+  the partitions' M6 supply straps and, through stacked vias, onto the M2 rails
+  of the rows in the channels and the east region.
+* For IR, each ``fakeram_256x64`` draws 3 mW, each ``fakeregfile_128x64``
+  2.5 mW and each ``fakeregfile_64x64`` 1.5 mW, which is 32 mW of macros a
+  partition. The PLL draws 3 mA (2.1 mW at 0.7 V) through its M7 supply pins,
+  which the M8 straps above it reach with V7 vias.
+
+Scan
+----
+
+The top has two core-domain chains (``scan_in[32]`` and ``scan_in[33]``) and one
+AXI4-Lite chain (``scan_in[34]``). After the floorplan every plain flop becomes
+its scan twin, and after a first global placement the flops of each domain are
+stitched in bands 10 um tall, west to east and back, with the core flops split
+in two halves. The reset synchronizers stay off the chains, and no chain ends
+on a synchronizer's first stage.
