@@ -1,4 +1,4 @@
-// Record window that issues up to four records a cycle to the lanes against their credits.
+// Record pool that issues up to four records a cycle, one a lane, against six credits a lane.
 module smb_distributor
   import smb_pkg::*;
 (
@@ -18,21 +18,23 @@ module smb_distributor
 
   localparam int SLOTS = 32;
 
-  // WINDOW
+  // POOL
   logic [SLOTS-1:0] slot_valid;
-  logic [3:0]       slot_lane [SLOTS];
   logic [63:0]      slot_data [SLOTS];
+  logic [3:0]       slot_lane [SLOTS];
   logic [4:0]       slot_older [SLOTS];   // older records of its lane, before the last issue
-  logic             slot_first [SLOTS][SLOTS];  // [low][high], low arrived first; low < high only
+  logic [SLOTS-1:0] slot_taken;           // left the pool in the previous cycle
 
   // LANES
+  logic [5:0]       lane_count [LANES];   // records in the pool, before the last issue
   logic [2:0]       credit [LANES];       // before the last issue
-  logic [5:0]       lane_count [LANES];   // records in the window, before the last issue
-  logic [LANES-1:0] lane_issued_q;        // lanes picked in the previous cycle
+  logic [LANES-1:0] lane_issued_q;
   logic [LANES-1:0] credit_returned;
+  logic [3:0]       priority_base;        // lane that comes first this cycle
 
-  // PICKS AND WINDOW END
-  logic [SLOTS-1:0] pick_q [4];
+  // BUS STAGE
+  logic [3:0]       bus_valid;
+  logic [3:0]       bus_lane [4];
   logic             end_pending;
 
   // CREDIT INPUT
@@ -44,96 +46,135 @@ module smb_distributor
     end
   end
 
-  // ELIGIBLE RECORDS
-  // Lane state lags the picks by one cycle, and the previous cycle's picks are taken off here.
-  logic [LANES-1:0] credit_left;
-  logic [SLOTS-1:0] lane_moved;
-  logic [SLOTS-1:0] head;
-  logic [SLOTS-1:0] eligible;
+  // LANE STATE AFTER THE LAST ISSUE
+  // Counts and credits lag the issue by one cycle, and the previous cycle's issue is taken off here.
+  logic [LANES-1:0] lane_ready;
+  logic [LANES-1:0] lane_backlog;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_credit_left
-    assign credit_left[lane] = (credit[lane] > 3'd1) | ((credit[lane] == 3'd1) & ~lane_issued_q[lane]);
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_state
+    logic waiting;
+    logic backlog;
+    logic credit_left;
+
+    assign waiting     = (lane_count[lane] > 6'd1) | ((lane_count[lane] == 6'd1) & ~lane_issued_q[lane]);
+    assign backlog     = (lane_count[lane] > 6'd2) | ((lane_count[lane] == 6'd2) & ~lane_issued_q[lane]);
+    assign credit_left = (credit[lane] > 3'd1) | ((credit[lane] == 3'd1) & ~lane_issued_q[lane]);
+
+    assign lane_ready[lane]   = waiting & credit_left;
+    assign lane_backlog[lane] = backlog;
   end
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_eligible
-    assign lane_moved[slot] = lane_issued_q[slot_lane[slot]];
-    assign head[slot]       = slot_valid[slot] & ((slot_older[slot] == 5'd0) | ((slot_older[slot] == 5'd1) & lane_moved[slot]));
-    assign eligible[slot]   = head[slot] & credit_left[slot_lane[slot]];
-  end
-
-  // OLDEST ELIGIBLE
-  logic [SLOTS-1:0] older_eligible [SLOTS];
-  logic [SLOTS-1:0] oldest;
-
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_oldest
-    for (genvar other = 0; other < SLOTS; other++) begin : g_other
-      if (other < slot) begin : g_low
-        assign older_eligible[slot][other] = eligible[other] & slot_first[other][slot];
-      end else if (other > slot) begin : g_high
-        assign older_eligible[slot][other] = eligible[other] & ~slot_first[slot][other];
-      end else begin : g_self
-        assign older_eligible[slot][other] = 1'b0;
-      end
-    end
-    assign oldest[slot] = eligible[slot] & ~|older_eligible[slot];
-  end
-
-  // FIRST THREE OF THE REST BY SLOT
-  logic [SLOTS-1:0] rest;
-  logic [2:0]       rest_below [SLOTS];
+  // LANE PICK
+  // Lanes with two or more records waiting go first, because draining the long queues keeps more
+  // lanes busy in later cycles. Within each group the priority rotates by one lane a cycle.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0]       rest_total;       // only the first three are taken
+  logic [2*LANES-1:0] ready_doubled;     // rotations keep one half
+  logic [2*LANES-1:0] backlog_doubled;
+  logic [2*LANES-1:0] taken_doubled;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [SLOTS-1:0] pick [4];
-  logic [SLOTS-1:0] picked;
+  logic [LANES-1:0]   ready_rotated;
+  logic [LANES-1:0]   backlog_rotated;
+  logic [2*LANES-1:0] candidate;
+  logic [3:0]         candidate_below [2*LANES];
+  logic [3:0]         pick_total;
+  logic [2*LANES-1:0] take;
+  logic [LANES-1:0]   taken_rotated;
+  logic [LANES-1:0]   lane_issued;
 
-  assign rest = eligible & ~oldest;
+  assign ready_doubled   = {lane_ready, lane_ready} >> priority_base;
+  assign backlog_doubled = {lane_backlog, lane_backlog} >> priority_base;
+  assign ready_rotated   = ready_doubled[LANES-1:0];
+  assign backlog_rotated = backlog_doubled[LANES-1:0];
+
+  assign candidate = {ready_rotated & ~backlog_rotated, ready_rotated & backlog_rotated};
 
   smb_distributor_rank #(
-    .WIDTH(SLOTS),
-    .LIMIT(3)
-  ) u_rest_rank (
-    .bits (rest),
-    .below(rest_below),
-    .total(rest_total)
+    .WIDTH(2 * LANES),
+    .LIMIT(4)
+  ) u_pick_rank (
+    .bits (candidate),
+    .below(candidate_below),
+    .total(pick_total)
   );
 
-  assign pick[0] = oldest;
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_pick
-    assign pick[1][slot] = rest[slot] & (rest_below[slot] == 3'b000);
-    assign pick[2][slot] = rest[slot] & (rest_below[slot] == 3'b001);
-    assign pick[3][slot] = rest[slot] & (rest_below[slot] == 3'b011);
+  for (genvar position = 0; position < 2 * LANES; position++) begin : g_take
+    assign take[position] = candidate[position] & ~candidate_below[position][3];
   end
-  assign picked = pick[0] | pick[1] | pick[2] | pick[3];
 
-  logic [LANES-1:0] lane_issued;
-  logic [SLOTS-1:0] picked_lane [LANES];
+  assign taken_rotated = take[LANES-1:0] | take[2*LANES-1:LANES];
+  assign taken_doubled = {taken_rotated, taken_rotated} << priority_base;
+  assign lane_issued   = taken_doubled[2*LANES-1:LANES];
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_issued
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      assign picked_lane[lane][slot] = picked[slot] & (slot_lane[slot] == 4'(lane));
+  // BUS ORDER
+  // The k-th pick by priority goes out on bus slot k.
+  logic [3:0] bus_lane_next [4];
+
+  for (genvar bus = 0; bus < 4; bus++) begin : g_bus_pick
+    logic [2*LANES-1:0] first;
+    logic [3:0]         rotated_lane;
+
+    for (genvar position = 0; position < 2 * LANES; position++) begin : g_first
+      if (bus == 0) begin : g_lowest
+        assign first[position] = take[position] & ~candidate_below[position][0];
+      end else begin : g_higher
+        assign first[position] = take[position] & candidate_below[position][bus-1] & ~candidate_below[position][bus];
+      end
     end
-    assign lane_issued[lane] = |picked_lane[lane];
+
+    always_comb begin
+      rotated_lane = '0;
+      for (int position = 0; position < 2 * LANES; position++) begin
+        rotated_lane = rotated_lane | ({4{first[position]}} & 4'(position));
+      end
+    end
+
+    assign bus_lane_next[bus] = rotated_lane + priority_base;
   end
 
-  // FREE SLOTS
-  // The k-th record present in a beat goes to the k-th free slot, so a lower slot of one beat holds the older record.
-  logic [SLOTS-1:0] free;
-  logic [3:0]       free_below [SLOTS];
-  logic [3:0]       free_total;
-  logic [3:0]       record_below [4];
-  logic [3:0]       record_need;
-  logic             in_fire;
+  // SLOTS LEAVING
+  // A slot is its lane's oldest when no older record of the lane is left.
+  logic [SLOTS-1:0] lane_match [4];
+  logic [SLOTS-1:0] lane_moved;
+  logic [SLOTS-1:0] slot_head;
+  logic [SLOTS-1:0] slot_leaving;
 
-  assign free = ~slot_valid;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_leaving
+    for (genvar bus = 0; bus < 4; bus++) begin : g_match
+      assign lane_match[bus][slot] = bus_valid[bus] & (slot_lane[slot] == bus_lane[bus]);
+    end
+    assign lane_moved[slot]   = lane_match[0][slot] | lane_match[1][slot] | lane_match[2][slot] | lane_match[3][slot];
+    assign slot_head[slot]    = slot_valid[slot] & ((slot_older[slot] == 5'd0) | ((slot_older[slot] == 5'd1) & lane_moved[slot]));
+    assign slot_leaving[slot] = slot_head[slot] & lane_issued[slot_lane[slot]];
+  end
+
+  // FREE BANKS
+  // The pool is 16 banks of two slots, and a bank takes at most one record a cycle, so the 4:1 record
+  // select is built once a bank rather than once a slot. Banks with both slots free are filled first.
+  localparam int BANKS = SLOTS / 2;
+
+  logic [BANKS-1:0]   bank_empty;
+  logic [BANKS-1:0]   bank_open;              // one slot free
+  logic [2*BANKS-1:0] bank_candidate;
+  logic [3:0]         bank_below [2*BANKS];
+  logic [3:0]         bank_total;
+  logic [3:0]         record_below [4];
+  logic [3:0]         record_need;
+  logic               in_fire;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_state
+    assign bank_empty[bank] = ~slot_valid[2*bank] & ~slot_valid[2*bank+1];
+    assign bank_open[bank]  = slot_valid[2*bank] ^ slot_valid[2*bank+1];
+  end
+
+  assign bank_candidate = {bank_open, bank_empty};
 
   smb_distributor_rank #(
-    .WIDTH(SLOTS),
+    .WIDTH(2 * BANKS),
     .LIMIT(4)
-  ) u_free_rank (
-    .bits (free),
-    .below(free_below),
-    .total(free_total)
+  ) u_bank_rank (
+    .bits (bank_candidate),
+    .below(bank_below),
+    .total(bank_total)
   );
 
   smb_distributor_rank #(
@@ -145,7 +186,7 @@ module smb_distributor
     .total(record_need)
   );
 
-  assign in_ready = rst_n & ~end_pending & (&(free_total | ~record_need));
+  assign in_ready = rst_n & ~end_pending & (&(bank_total | ~record_need));
   assign in_fire  = in_valid & in_ready;
 
   // RECORD LANES AND ORDER
@@ -166,31 +207,43 @@ module smb_distributor
     assign record_older[record] = 5'(lane_count[record_lane[record]] - 6'(lane_issued_q[record_lane[record]]) + 6'(record_same[record]));
   end
 
-  // SLOT WRITES
-  logic [3:0]       slot_source [SLOTS];
+  // BANK WRITES
+  // The k-th record present in a beat goes to the k-th bank by priority, and there to its lower free slot.
   logic [SLOTS-1:0] slot_write;
-  logic [63:0]      write_data [SLOTS];
-  logic [4:0]       write_older [SLOTS];
+  logic [63:0]      bank_record [BANKS];
+  logic [4:0]       bank_older [BANKS];
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_write
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_write
+    logic [3:0] rank;
+    logic [3:0] source;
+    logic       write;
+
+    assign rank = bank_empty[bank] ? bank_below[bank] : bank_below[BANKS+bank];
+
     for (genvar record = 0; record < 4; record++) begin : g_source
-      assign slot_source[slot][record] = free[slot] & in_present[record] & (free_below[slot] == record_below[record]);
+      assign source[record] = in_present[record] & (rank == record_below[record]);
     end
-    assign slot_write[slot] = in_fire & (|slot_source[slot]);
+
+    assign write = in_fire & (bank_empty[bank] | bank_open[bank]) & (|source);
+
     always_comb begin
-      write_data[slot]  = '0;
-      write_older[slot] = '0;
+      bank_record[bank] = '0;
+      bank_older[bank]  = '0;
       for (int record = 0; record < 4; record++) begin
-        write_data[slot]  = write_data[slot] | ({64{slot_source[slot][record]}} & in_data[64*record +: 64]);
-        write_older[slot] = write_older[slot] | ({5{slot_source[slot][record]}} & record_older[record]);
+        bank_record[bank] = bank_record[bank] | ({64{source[record]}} & in_data[64*record +: 64]);
+        bank_older[bank]  = bank_older[bank] | ({5{source[record]}} & record_older[record]);
       end
     end
+
+    assign slot_write[2*bank]   = write & ~slot_valid[2*bank];
+    assign slot_write[2*bank+1] = write & slot_valid[2*bank];
   end
 
-  // WINDOW REGISTERS
+  // POOL REGISTERS
   // Each slot's record sits behind its own clock gate, so the 2,048 data bits need no hold multiplexer.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic slot_clk;
+    logic        slot_clk;
+    logic [63:0] record_q;
 
     smb_clock_gate u_gate (
       .clk        (clk),
@@ -199,10 +252,8 @@ module smb_distributor
       .gated_clk  (slot_clk)
     );
 
-    logic [63:0] record_q;
-
     always_ff @(posedge slot_clk) begin
-      record_q <= write_data[slot];
+      record_q <= bank_record[slot/2];
     end
 
     assign slot_data[slot] = record_q;
@@ -211,27 +262,19 @@ module smb_distributor
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_valid[slot] <= 1'b0;
+        slot_taken[slot] <= 1'b0;
       end else begin
-        slot_valid[slot] <= (slot_valid[slot] & ~picked[slot]) | slot_write[slot];
+        slot_valid[slot] <= (slot_valid[slot] & ~slot_leaving[slot]) | slot_write[slot];
+        slot_taken[slot] <= slot_leaving[slot];
       end
     end
 
-    // Order and age are read only while the slot is valid, so they take no reset.
+    // The age is read only while the slot is valid, so it takes no reset.
     always_ff @(posedge clk) begin
       if (slot_write[slot]) begin
-        slot_older[slot] <= write_older[slot];
+        slot_older[slot] <= bank_older[slot/2];
       end else begin
         slot_older[slot] <= slot_older[slot] - 5'(lane_moved[slot]);
-      end
-    end
-
-    for (genvar high = slot + 1; high < SLOTS; high++) begin : g_age
-      always_ff @(posedge clk) begin
-        if (slot_write[high]) begin
-          slot_first[slot][high] <= 1'b1;
-        end else if (slot_write[slot]) begin
-          slot_first[slot][high] <= 1'b0;
-        end
       end
     end
   end
@@ -263,49 +306,50 @@ module smb_distributor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_issued_q <= '0;
+      priority_base <= '0;
+      bus_valid     <= '0;
     end else begin
       lane_issued_q <= lane_issued;
+      priority_base <= priority_base + 4'd1;
+      bus_valid     <= pick_total;
     end
+  end
+
+  // The lane number is compared only while its bus slot is valid, so it takes no reset.
+  always_ff @(posedge clk) begin
+    bus_lane <= bus_lane_next;
   end
 
   // ISSUE REGISTERS
   logic ins_last_next;
 
-  assign ins_last_next = end_pending & ~|slot_valid & ~|(pick_q[0] | pick_q[1] | pick_q[2] | pick_q[3]);
+  assign ins_last_next = end_pending & ~|slot_valid & ~|bus_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       end_pending <= 1'b0;
       ins_last    <= 1'b0;
+      ins_valid   <= '0;
     end else begin
       end_pending <= (end_pending & ~ins_last_next) | (in_fire & in_last);
       ins_last    <= ins_last_next;
+      ins_valid   <= bus_valid;
     end
   end
 
+  // The lane bits come from the pick, and the rest from the slot that left.
   for (genvar bus = 0; bus < 4; bus++) begin : g_bus
-    logic [63:0] bus_data;
+    logic [59:0] bus_record;
 
     always_comb begin
-      bus_data = '0;
+      bus_record = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        bus_data = bus_data | ({64{pick_q[bus][slot]}} & slot_data[slot]);
+        bus_record = bus_record | ({60{slot_taken[slot] & lane_match[bus][slot]}} & slot_data[slot][63:4]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pick_q[bus]    <= '0;
-        ins_valid[bus] <= 1'b0;
-      end else begin
-        pick_q[bus]    <= pick[bus];
-        ins_valid[bus] <= |pick_q[bus];
-      end
-    end
-
-    // A slot that is not picked gives zero, so the data follows its valid bit and needs no reset.
-    always_ff @(posedge clk) begin
-      ins_data[64*bus +: 64] <= bus_data;
+      ins_data[64*bus +: 64] <= {bus_record, bus_lane[bus]};
     end
   end
 
