@@ -149,30 +149,25 @@ module smb_distributor
 
   // FREE BANKS
   // The pool is 16 banks of two slots, and a bank takes at most one record a cycle, so the 4:1 record
-  // select is built once a bank rather than once a slot. Banks with both slots free are filled first.
+  // select is built once a bank rather than once a slot.
   localparam int BANKS = SLOTS / 2;
 
-  logic [BANKS-1:0]   bank_empty;
-  logic [BANKS-1:0]   bank_open;              // one slot free
-  logic [2*BANKS-1:0] bank_candidate;
-  logic [3:0]         bank_below [2*BANKS];
-  logic [3:0]         bank_total;
-  logic [3:0]         record_below [4];
-  logic [3:0]         record_need;
-  logic               in_fire;
+  logic [BANKS-1:0] bank_free;
+  logic [3:0]       bank_below [BANKS];
+  logic [3:0]       bank_total;
+  logic [3:0]       record_below [4];
+  logic [3:0]       record_need;
+  logic             in_fire;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_state
-    assign bank_empty[bank] = ~slot_valid[2*bank] & ~slot_valid[2*bank+1];
-    assign bank_open[bank]  = slot_valid[2*bank] ^ slot_valid[2*bank+1];
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_free
+    assign bank_free[bank] = ~(slot_valid[2*bank] & slot_valid[2*bank+1]);
   end
 
-  assign bank_candidate = {bank_open, bank_empty};
-
   smb_distributor_rank #(
-    .WIDTH(2 * BANKS),
+    .WIDTH(BANKS),
     .LIMIT(4)
   ) u_bank_rank (
-    .bits (bank_candidate),
+    .bits (bank_free),
     .below(bank_below),
     .total(bank_total)
   );
@@ -208,23 +203,20 @@ module smb_distributor
   end
 
   // BANK WRITES
-  // The k-th record present in a beat goes to the k-th bank by priority, and there to its lower free slot.
+  // The k-th record present in a beat goes to the k-th bank with a free slot, and there to its lower free slot.
   logic [SLOTS-1:0] slot_write;
   logic [63:0]      bank_record [BANKS];
   logic [4:0]       bank_older [BANKS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_write
-    logic [3:0] rank;
     logic [3:0] source;
     logic       write;
 
-    assign rank = bank_empty[bank] ? bank_below[bank] : bank_below[BANKS+bank];
-
     for (genvar record = 0; record < 4; record++) begin : g_source
-      assign source[record] = in_present[record] & (rank == record_below[record]);
+      assign source[record] = in_present[record] & (bank_below[bank] == record_below[record]);
     end
 
-    assign write = in_fire & (bank_empty[bank] | bank_open[bank]) & (|source);
+    assign write = in_fire & bank_free[bank] & (|source);
 
     always_comb begin
       bank_record[bank] = '0;
@@ -337,9 +329,11 @@ module smb_distributor
     end
   end
 
-  // The lane bits come from the pick, and the rest from the slot that left.
+  // The lane bits come from the pick, and the rest from the slot that left. The bus is held inverted,
+  // because the library's flip-flop has only an inverted output and the bus then needs no inverters.
   for (genvar bus = 0; bus < 4; bus++) begin : g_bus
     logic [59:0] bus_record;
+    logic [63:0] bus_data_n;
 
     always_comb begin
       bus_record = '0;
@@ -349,8 +343,10 @@ module smb_distributor
     end
 
     always_ff @(posedge clk) begin
-      ins_data[64*bus +: 64] <= {bus_record, bus_lane[bus]};
+      bus_data_n <= ~{bus_record, bus_lane[bus]};
     end
+
+    assign ins_data[64*bus +: 64] = ~bus_data_n;
   end
 
   // CHECKS
