@@ -104,25 +104,40 @@ module smb_merger
   entry_t [7:0] pack;
   logic [3:0]   pack_fill;
   logic         window_closed;    // every entry of the window is packed
+  logic         streaming;        // the window's first beat has been sent
   logic         out_room;
   logic         emit;
   logic         emit_last;
   logic [3:0]   emit_count;
   logic [3:0]   kept;
+  logic         fits_kept;
+  logic         fits_emitted;
 
-  assign emit = out_room && (window_closed || pack_fill >= 4'd5
-                             || (pack_fill == 4'd4 && head_valid && head.count != 3'd0));
+  // The first beat of a window waits until the packing and input buffers are
+  // nearly full. The chain's first beats come in bursts while the stages
+  // fill, and this slack keeps the stream without gaps afterwards.
+  assign emit = out_room && (window_closed
+                             || ((streaming || in_fill == 2'd2) && pack_fill >= 4'd5)
+                             || (streaming && pack_fill == 4'd4 && head_valid && head.count != 3'd0));
   assign emit_count = pack_fill < 4'd4 ? pack_fill : 4'd4;
   assign emit_last = window_closed && pack_fill <= 4'd4;
   assign kept = emit ? pack_fill - emit_count : pack_fill;
-  assign in_pop = head_valid && !window_closed && kept + 4'(head.count) <= 4'd8;
+
+  // Both outcomes of the emit are sized from registers, so it only selects.
+  assign fits_kept = pack_fill + 4'(head.count) <= 4'd8;
+  assign fits_emitted = pack_fill - emit_count + 4'(head.count) <= 4'd8;
+  assign in_pop = head_valid && !window_closed && (emit ? fits_emitted : fits_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pack_fill <= '0;
       window_closed <= 1'b0;
+      streaming <= 1'b0;
       groups_done <= '0;
     end else begin
+      if (emit) begin
+        streaming <= !emit_last;
+      end
       pack_fill <= kept + (in_pop ? 4'(head.count) : 4'd0);
       if (in_pop) begin
         groups_done <= head_ends_window ? 8'd0 : groups_done + head_groups;
