@@ -188,8 +188,11 @@ window.
 
 The two streams are independent. A sink may take either one to its
 ``tlast`` before taking any beat of the other, and may hold ``tready`` low on
-either for any time. A stream that is held only delays the end of the window,
-and so the acceptance of the next one.
+either for any time. A held stream never loses data. Each lane reports its
+compaction finished once its rows have been read into its output buffers, so
+the next window can be accepted while the last pairs and offsets of the
+window before still wait in those buffers. Once they are full, a held stream
+delays the next window's acceptance.
 
 Rates
 -----
@@ -385,7 +388,7 @@ has.
 
 After the core domain leaves reset, each lane loads its free list before it
 takes records. ``s_axis_tready`` can be high meanwhile, since the input stage
-and distributor hold up to 36 records.
+and distributor hold up to 40 records.
 
 Scan
 ----

@@ -122,9 +122,11 @@ Lane output
 ~~~~~~~~~~~
 
 The lane offers the head of its output staging buffer to the chain stage.
-Each element is an entry ``{value, 11'b0, column}`` with an end-of-row flag,
-or a marker that stands for a row with no entries (``col_empty``, with
-``col_eor`` also set). Rows come in order 0 to 127, each ending exactly once.
+Each element is an entry ``{value, 11'b0, column}``, or a marker that stands
+for a row with no entries (``col_empty``). Rows come in order 0 to 127, each
+ending exactly once. The lane does not offer the elements one by one but the
+head row's run, worked out a cycle ahead from its own registers, so the
+stage's gather logic starts from flops.
 
 .. list-table::
    :header-rows: 1
@@ -132,21 +134,22 @@ or a marker that stands for a row with no entries (``col_empty``, with
    * - Signal
      - Dir
      - Use
-   * - ``col_avail[2:0]``
+   * - ``col_run[3:0]``
      - out
-     - elements at the head, 0 to 4
+     - bit ``k`` is set when element ``k`` is present and belongs to the head
+       row (no earlier element ends a row)
+   * - ``col_ends``
+     - out
+     - the head row ends within the elements marked in ``col_run``
    * - ``col_data[255:0]``
      - out
      - element ``i`` in bits ``64*i+63 : 64*i``
-   * - ``col_eor[3:0]``
-     - out
-     - element ``i`` is the last of its row
    * - ``col_empty[3:0]``
      - out
      - element ``i`` stands for an empty row
    * - ``col_take[2:0]``
      - in
-     - elements removed at this edge, at most ``col_avail``
+     - elements removed at this edge, never more than ``col_run`` marks
    * - ``cnt_valid``, ``cnt_value[10:0]``, ``cnt_ready``
      - out, out, in
      - row counts in row order, 128 a window
@@ -204,7 +207,7 @@ once, without a clock edge.
    * - ``smb_lane``
      - ``lane_index[3:0]``, ``ins_valid[3:0]``, ``ins_data[255:0]``,
        ``ins_last``, ``crd_return``, ``sts_drop``, ``sts_done``,
-       ``col_avail[2:0]``, ``col_data[255:0]``, ``col_eor[3:0]``,
+       ``col_run[3:0]``, ``col_ends``, ``col_data[255:0]``,
        ``col_empty[3:0]``, ``col_take[2:0]``, ``cnt_valid``,
        ``cnt_value[10:0]``, ``cnt_ready``, ``test_mode``
    * - ``smb_chain_stage``
