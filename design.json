@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=shuffled +seed=2",

@@ -51,7 +51,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_pair0",
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1 +period_ns=10",
       "+test=shuffled +seed=2 +period_ns=10",

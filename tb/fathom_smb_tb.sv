@@ -1284,6 +1284,7 @@ module fathom_smb_tb;
     hold_core_reset();
     wait_core_ready();
     wait_idle();
+    check_register(PLL_CFG, pll_setting);
     check_core_registers();
 
     // at once, with no access
@@ -1296,6 +1297,7 @@ module fathom_smb_tb;
     end_core_reset();
     wait_core_ready();
     wait_idle();
+    check_register(PLL_CFG, pll_setting);
     check_core_registers();
   endtask
 
