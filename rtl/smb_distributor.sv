@@ -148,26 +148,37 @@ module smb_distributor
   end
 
   // FREE BANKS
-  // The pool is 16 banks of two slots, and a bank takes at most one record a cycle, so the 4:1 record
-  // select is built once a bank rather than once a slot.
-  localparam int BANKS = SLOTS / 2;
+  // The pool is eight banks of four slots, and a bank takes at most one record a cycle, so the 4:1
+  // record select is built once a bank rather than once a slot. Banks with two or more free slots are
+  // filled first, which keeps free slots spread over enough banks for a whole beat.
+  localparam int BANK_SLOTS = 4;
+  localparam int BANKS = SLOTS / BANK_SLOTS;
 
-  logic [BANKS-1:0] bank_free;
-  logic [3:0]       bank_below [BANKS];
-  logic [3:0]       bank_total;
-  logic [3:0]       record_below [4];
-  logic [3:0]       record_need;
-  logic             in_fire;
+  logic [BANKS-1:0]   bank_free;
+  logic [BANKS-1:0]   bank_roomy;             // two or more slots free
+  logic [2*BANKS-1:0] bank_candidate;
+  logic [3:0]         bank_below [2*BANKS];
+  logic [3:0]         bank_total;
+  logic [3:0]         record_below [4];
+  logic [3:0]         record_need;
+  logic               in_fire;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_free
-    assign bank_free[bank] = ~(slot_valid[2*bank] & slot_valid[2*bank+1]);
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_state
+    logic [BANK_SLOTS-1:0] held;
+
+    assign held = slot_valid[BANK_SLOTS*bank +: BANK_SLOTS];
+
+    assign bank_free[bank]  = ~&held;
+    assign bank_roomy[bank] = ~((held[0] & held[1] & held[2]) | (held[0] & held[1] & held[3]) | (held[0] & held[2] & held[3]) | (held[1] & held[2] & held[3]));
   end
 
+  assign bank_candidate = {bank_free & ~bank_roomy, bank_roomy};
+
   smb_distributor_rank #(
-    .WIDTH(BANKS),
+    .WIDTH(2 * BANKS),
     .LIMIT(4)
   ) u_bank_rank (
-    .bits (bank_free),
+    .bits (bank_candidate),
     .below(bank_below),
     .total(bank_total)
   );
@@ -203,17 +214,20 @@ module smb_distributor
   end
 
   // BANK WRITES
-  // The k-th record present in a beat goes to the k-th bank with a free slot, and there to its lower free slot.
+  // The k-th record present in a beat goes to the k-th bank by priority, and there to its lowest free slot.
   logic [SLOTS-1:0] slot_write;
   logic [63:0]      bank_record [BANKS];
   logic [4:0]       bank_older [BANKS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_write
+    logic [3:0] rank;
     logic [3:0] source;
     logic       write;
 
+    assign rank = bank_roomy[bank] ? bank_below[bank] : bank_below[BANKS+bank];
+
     for (genvar record = 0; record < 4; record++) begin : g_source
-      assign source[record] = in_present[record] & (bank_below[bank] == record_below[record]);
+      assign source[record] = in_present[record] & (rank == record_below[record]);
     end
 
     assign write = in_fire & bank_free[bank] & (|source);
@@ -227,8 +241,12 @@ module smb_distributor
       end
     end
 
-    assign slot_write[2*bank]   = write & ~slot_valid[2*bank];
-    assign slot_write[2*bank+1] = write & slot_valid[2*bank];
+    for (genvar member = 0; member < BANK_SLOTS; member++) begin : g_member
+      logic [BANK_SLOTS-1:0] lower_held;
+
+      assign lower_held = slot_valid[BANK_SLOTS*bank +: BANK_SLOTS] | ~BANK_SLOTS'((1 << member) - 1);
+      assign slot_write[BANK_SLOTS*bank+member] = write & ~slot_valid[BANK_SLOTS*bank+member] & (&lower_held);
+    end
   end
 
   // POOL REGISTERS
@@ -245,7 +263,7 @@ module smb_distributor
     );
 
     always_ff @(posedge slot_clk) begin
-      record_q <= bank_record[slot/2];
+      record_q <= bank_record[slot/BANK_SLOTS];
     end
 
     assign slot_data[slot] = record_q;
@@ -264,7 +282,7 @@ module smb_distributor
     // The age is read only while the slot is valid, so it takes no reset.
     always_ff @(posedge clk) begin
       if (slot_write[slot]) begin
-        slot_older[slot] <= bank_older[slot/2];
+        slot_older[slot] <= bank_older[slot/BANK_SLOTS];
       end else begin
         slot_older[slot] <= slot_older[slot] - 5'(lane_moved[slot]);
       end
