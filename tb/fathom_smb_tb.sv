@@ -631,8 +631,8 @@ module fathom_smb_tb;
   endtask
 
   // Waits for PLL_STATUS to show lock and the core out of reset. Lock may not
-  // come before 128 ref_clk cycles from the release, less two for the time
-  // that the release takes to reach the PLL.
+  // come before 128 ref_clk cycles from the release. Two cycles are allowed
+  // off, because a release by a register write is noted only at its response.
   task automatic wait_core_ready();
     logic [31:0] status;
     real started;
