@@ -30,3 +30,32 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location during placement, so the RTL and the synthesized netlist have no chains"
+
+[vars]
+pair_views = "build/top/pair_views"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fathom_smb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fathom_smb_shift.sdc"]
+
+# PARTITION
+[[macro]]
+name = "smb_lane_pair"
+lef = "$pair_views/smb_lane_pair.lef"
+lib = { slow = "$pair_views/smb_lane_pair_slow.lib", typical = "$pair_views/smb_lane_pair_typical.lib", fast = "$pair_views/smb_lane_pair_fast.lib" }
+
+# LAYOUT
+[files]
+def = "build/top/place.def"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["sys_rst_n", "axi_rst_n"]
+reason = "asynchronous resets, released through the reset synchronizers"
+modes = ["func"]

@@ -29,3 +29,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location during placement, so the RTL and the synthesized netlist have no chains"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/smb_lane_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smb_lane_pair_shift.sdc"]
+
+# LAYOUT
+[files]
+synth = "build/pair/synth/synth.v"
+def = "build/pair/place.def"
+
+# PORT BUDGETS
+# Shares of the top's cycle, derived in the partition flow note.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.891]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "ins_*"
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = "chain_in_*"
+input_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = "cnt_in_*"
+input_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = "chain_out_ready"
+input_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = "cnt_out_ready"
+input_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
