@@ -106,7 +106,8 @@ module smb_distributor
   assign lane_issued   = taken_doubled[2*LANES-1:LANES];
 
   // BUS ORDER
-  // The k-th pick by priority goes out on bus slot k.
+  // The k-th pick by priority goes out on bus slot k. Candidate positions 16 to 31 stand for the same
+  // rotated lanes as 0 to 15, so the lane number keeps only the low four bits of the position.
   logic [3:0] bus_lane_next [4];
 
   for (genvar bus = 0; bus < 4; bus++) begin : g_bus_pick
