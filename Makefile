@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/top/top.mk
+include flow/test.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -15,6 +16,7 @@ PAIR_SHIFT_SDC := constraints/smb_lane_pair_shift.sdc
 COMMON_TCL := $(wildcard flow/common/*.tcl)
 FLOORPLAN_TCL := $(addprefix flow/pair/,floorplan.tcl macros.tcl power.tcl pins.tcl scan_swap.tcl)
 PLACE_TCL := $(addprefix flow/pair/,place.tcl pins.tcl scan_stitch.tcl shift.tcl)
+TIMING_TCL := flow/pair/timing.tcl
 MACRO_LIBS_SLOW := $(foreach name,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,/opt/orfs/flow/platforms/asap7/lib/NLDM/$(name).lib)
 
 # STAGES BY CONTENT
@@ -33,7 +35,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth-pair floorplan-pair place-pair eqcheck-pair early-pair check-floorplan-pair picture-pair model clean
+.PHONY: synth-pair floorplan-pair place-pair cts-pair global-route-pair route-pair gds-pair views-pair \
+  eqcheck-pair early-pair check-floorplan-pair picture-pair picture-routed-pair model clean
 
 # SYNTHESIS
 synth-pair:
@@ -57,6 +60,54 @@ place-pair: floorplan-pair
 	  PAIR_OUT=$(PAIR) PAIR_SHIFT_SDC=$(PAIR_SHIFT_SDC) \
 	  $(call layout,flow/pair/shift.tcl,$(PAIR)/shift.log))
 
+# CLOCK TREE
+# Tree on the registers with the memories hung on afterwards, then setup and
+# hold repair at the slow and fast corners
+cts-pair: place-pair
+	$(call stage,$(PAIR)/cts.odb,$(PAIR)/place.odb $(PAIR_SDC) $(COMMON_TCL) $(TIMING_TCL) flow/pair/cts.tcl tools/tools.mk,\
+	  PAIR_OUT=$(PAIR) PAIR_SDC=$(PAIR_SDC) \
+	  $(call layout,flow/pair/cts.tcl,$(PAIR)/cts.log))
+
+# ROUTING
+# Global route, antennas and repair, which stops the flow unless timing is
+# nearly met, then detailed route and fill
+global-route-pair: cts-pair
+	$(call stage,$(PAIR)/grt.odb,$(PAIR)/cts.odb $(PAIR_SDC) $(COMMON_TCL) $(TIMING_TCL) flow/pair/global_route.tcl tools/tools.mk,\
+	  PAIR_OUT=$(PAIR) PAIR_SDC=$(PAIR_SDC) \
+	  $(call layout,flow/pair/global_route.tcl,$(PAIR)/grt.log))
+
+route-pair: global-route-pair
+	$(call stage,$(PAIR)/route.odb,$(PAIR)/grt.odb $(PAIR_SDC) $(COMMON_TCL) $(TIMING_TCL) flow/pair/route.tcl tools/tools.mk,\
+	  PAIR_OUT=$(PAIR) PAIR_SDC=$(PAIR_SDC) \
+	  $(call layout,flow/pair/route.tcl,$(PAIR)/route.log))
+
+# GDS
+# KLayout streams the routed DEF with the platform's layer map. The
+# technology file names its LEFs from the DEF's folder, or the vias are lost.
+# The memories have no layout and stay empty.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PAIR_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach name,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM)/lef/$(name).lef)
+PAIR_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds-pair: route-pair
+	$(call stage,$(PAIR)/smb_lane_pair.gds,$(PAIR)/route.def $(PLATFORM)/KLayout/asap7.lyt,\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	    --output $(PAIR)/klayout.lyt --lef-files $(PAIR_LEFS) --reference-dir $(PAIR) && \
+	  GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=smb_lane_pair -rd in_def=$(PAIR)/route.def -rd in_files="$(PAIR_CELL_GDS)" \
+	    -rd seal_file= -rd out_file=$(PAIR)/smb_lane_pair.gds -rd tech_file=$(PAIR)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(PAIR)/gds.log 2>&1)
+
+# VIEWS
+# Abstract LEF and one timing view a corner for the top, each corner in a
+# session of its own, from constraints without the driving cell
+views-pair: route-pair
+	$(call stage,$(PAIR)/views/smb_lane_pair_fast.lib,$(PAIR)/route.odb $(PAIR_SDC) $(COMMON_TCL) $(TIMING_TCL) flow/pair/views.tcl tools/tools.mk,\
+	  mkdir -p $(PAIR)/views && grep -v set_driving_cell $(PAIR_SDC) > $(PAIR)/views/smb_lane_pair_func.sdc && \
+	  for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner PAIR_OUT=$(PAIR) VIEW_SDC=$(PAIR)/views/smb_lane_pair_func.sdc \
+	    $(call layout,flow/pair/views.tcl,$(PAIR)/views/$$corner.log) || exit 1; \
+	  done)
+
 # CHECKS
 check-floorplan-pair: place-pair
 	$(call layout,scripts/check_floorplan.tcl,$(PAIR)/check_floorplan.log) \
@@ -66,6 +117,10 @@ check-floorplan-pair: place-pair
 picture-pair: place-pair
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PAIR)/place.def PICTURE_PNG=$(PAIR)/place.png \
 	  openroad -no_splash -exit flow/pair/picture.tcl > $(PAIR)/picture.log 2>&1
+
+picture-routed-pair: route-pair
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PAIR)/route.def PICTURE_PNG=$(PAIR)/route.png PICTURE_RESOLUTION=0.25 \
+	  openroad -no_splash -exit flow/pair/picture.tcl > $(PAIR)/picture_routed.log 2>&1
 
 eqcheck-pair: place-pair
 	$(call stage,$(PAIR)/eqcheck/pass,$(PAIR)/place.v $(PAIR_RTL) tools/tools.mk $(EQUIVALENCE_SCRIPT),\

@@ -47,6 +47,10 @@ foreach lane {0 1} {
 # insert logic, and the columns hang from the north edge so that a band
 # along the south edge stays free for pins. The lanes' inner columns
 # stand back to back.
+#
+# Macros never abut. With no gap the router left spacing faults and
+# shorts between the memories' M4 shapes at every shared edge, and at pins
+# next to a corner, so neighbours keep 0.96 um (20 M4 tracks) apart.
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
@@ -56,21 +60,22 @@ set ram_width [expr {double([[[ord::get_db] findMaster fakeram_256x64] getWidth]
 # Macro pins sit on M4 tracks only if the origin is on the 48 nm grid, so
 # every column snaps inwards to it.
 set pitch 0.048
+set macro_gap 0.96
 set west_edge [expr {ceil($core_left / $pitch) * $pitch}]
 set east_edge [expr {floor(($core_right - $ram_width) / $pitch) * $pitch}]
-set lane_width [expr {($east_edge - $west_edge - 3 * $ram_width) / 2}]
+set lane_width [expr {($east_edge - $west_edge - 3 * $ram_width - $macro_gap) / 2}]
 set inner_west [expr {floor(($west_edge + $ram_width + $lane_width) / $pitch) * $pitch}]
-set inner_east [expr {ceil(($inner_west + $ram_width) / $pitch) * $pitch}]
+set inner_east [expr {ceil(($inner_west + $ram_width + $macro_gap) / $pitch) * $pitch}]
 set column_x [list $west_edge $inner_west $inner_east $east_edge]
 
 proc place_column {insts x orient top} {
-  global dbu pitch ram_width
-  set y $top
+  global dbu pitch ram_width macro_gap
+  set y [expr {$top + $macro_gap}]
   foreach inst $insts {
     set master [$inst getMaster]
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
-    set y [expr {floor(($y - $height) / $pitch) * $pitch}]
+    set y [expr {floor(($y - $macro_gap - $height) / $pitch) * $pitch}]
     # Narrow register files keep their pin edge in line with the column.
     set left $x
     if {$orient eq "MY"} { set left [expr {$x + $ram_width - $width}] }

@@ -8,4 +8,5 @@ read_def $env(PICTURE_DEF)
 foreach net [[ord::get_db_block] getNets] {
   foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
-save_image -resolution 0.1 $env(PICTURE_PNG)
+set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution $env(PICTURE_PNG)

@@ -1,0 +1,54 @@
+source flow/common/libraries.tcl
+source flow/common/layout.tcl
+source flow/common/design.tcl
+source flow/common/checks.tcl
+source flow/pair/timing.tcl
+
+set out $env(PAIR_OUT)
+read_views {slow fast}
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_flow_sdc $env(PAIR_SDC)
+set_propagated_clock [all_clocks]
+set_layout_rc
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTE
+# Without -allow_congestion the router stops on any overflow.
+global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+
+# ANTENNAS
+# The technology LEF has no antenna rules and the kit no diode, so this
+# normally finds nothing, and jumpers repair whatever it does find.
+if {[check_antennas -report_file $out/grt_antennas.rpt]} {
+  repair_antennas -jumper_only
+}
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/grt_congestion_final.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage grt $out
+report_clock_tree_figures $out/grt_clock.rpt
+
+write_db $out/grt.odb
+write_def $out/grt.def
+
+# JUDGEMENT
+# Detailed routing is worth its time only close to timing closure.
+set setup [corner_slack slow max]
+set hold [corner_slack fast min]
+if {$setup < -20.0 || $hold < 0.0} {
+  error "global route: setup $setup ps at slow and hold $hold ps at fast are too far from met for detailed routing"
+}

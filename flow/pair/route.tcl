@@ -1,0 +1,40 @@
+source flow/common/libraries.tcl
+source flow/common/layout.tcl
+source flow/common/design.tcl
+source flow/common/checks.tcl
+source flow/pair/timing.tcl
+
+set out $env(PAIR_OUT)
+read_views {slow fast}
+read_db $out/grt.odb
+set ::clock_tree_built 1
+read_flow_sdc $env(PAIR_SDC)
+set_propagated_clock [all_clocks]
+set_layout_rc
+set_dont_use $layout_dont_use
+
+# DETAILED ROUTE
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# FILL
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the wires.
+filler_placement [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+global_connect
+check_placement -verbose
+check_supplies
+check_macros
+set markers [detailed_route -check_only -output_drc $out/route_drc_final.rpt]
+set faults [check_wiring]
+puts "route: $markers markers, $faults wiring faults"
+
+# The database is written before extraction, which drops the router's patches.
+write_db $out/route.odb
+write_def $out/route.def
+write_verilog $out/route.v
+
+# REPORTS
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+report_stage route $out
+report_clock_tree_figures $out/route_clock.rpt

@@ -1,0 +1,67 @@
+# MARGINS
+# Hold inside the partition reads a few ps worse in flat timing across
+# both levels than alone, so repair keeps 10 ps of hold in hand. Times in ps.
+set setup_margin 10
+set hold_margin 10
+set clock_skew_limit 40
+set clock_slew_aim 55
+
+# The flow times scan shifting too: scan_en is left free, unlike in the
+# function-mode file, so that the chains get hold repair. Sign-off holds it
+# by case analysis in each mode.
+proc read_flow_sdc {file} {
+  read_sdc_checked $file
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Worst slack of one corner and one side, or an empty string without paths
+proc corner_slack {corner side} {
+  set slacks [lmap path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+    get_property $path slack
+  }]
+  if {![llength $slacks]} { return "" }
+  format %.1f [tcl::mathfunc::min {*}$slacks]
+}
+
+proc corner_tns {corner} {
+  set total 0.0
+  foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  format %.1f $total
+}
+
+# Insertion delay and skew at the register clock pins, corner by corner
+proc report_clock_tree_figures {file} {
+  set channel [open $file w]
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    puts $channel "$corner: mean register clock arrival [format %.1f [mean_clock_arrival core_clk $corner]]"
+  }
+  close $channel
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    report_clock_latency -corner $corner -digits 1 >> $file
+    report_clock_skew -setup -corner $corner -digits 1 >> $file
+    report_clock_skew -hold -corner $corner -digits 1 >> $file
+  }
+}
+
+# Setup at the slow corner, hold at both, with every figure of the run table
+proc report_stage {stage out} {
+  set summary $out/${stage}_summary.rpt
+  set channel [open $summary w]
+  foreach corner {slow fast} {
+    puts $channel "setup WNS $corner: [corner_slack $corner max]"
+    puts $channel "setup TNS $corner: [corner_tns $corner]"
+    puts $channel "hold WNS $corner: [corner_slack $corner min]"
+  }
+  close $channel
+  report_design_area >> $summary
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $out/${stage}_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
+      -digits 1 > $out/${stage}_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${stage}_electrical.rpt
+  report_cell_usage -verbose > $out/${stage}_cells.rpt
+}

@@ -1,0 +1,26 @@
+source flow/common/libraries.tcl
+source flow/common/layout.tcl
+source flow/common/design.tcl
+source flow/common/checks.tcl
+source flow/pair/timing.tcl
+
+# One corner a session, since with several loaded every view would take the
+# slow corner's clock to output.
+set corner $env(VIEW_CORNER)
+set out $env(PAIR_OUT)
+read_views $corner
+read_db $out/route.odb
+
+# The constraints have no driving cell, which would be counted into every
+# arc of the view. scan_en stays free, so the view has the shift arcs too.
+set ::clock_tree_built 1
+read_flow_sdc $env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+
+write_timing_model -library_name smb_lane_pair_$corner -cell_name smb_lane_pair $out/views/smb_lane_pair_$corner.lib
+report_clock_tree_figures $out/views/clock_$corner.rpt
+if {$corner eq "slow"} {
+  write_abstract_lef $out/views/smb_lane_pair.lef
+}
