@@ -38,11 +38,14 @@ module smb_merger
 
   // INPUT BUFFER
   // Two beats behind a registered ready, because the last stage sits in a
-  // partition across a long wire.
+  // partition across a long wire. A pop only moves the read pointer, so it
+  // never reaches the slots' enables.
   chain_beat_t       in_beat;
   chain_beat_t [1:0] in_slot;
   logic [1:0]        in_fill;
   logic [1:0]        in_fill_next;
+  logic              in_write;      // slot of the next beat
+  logic              in_read;       // slot of the head
   logic              in_push;
   logic              in_pop;
 
@@ -59,21 +62,20 @@ module smb_merger
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_fill <= '0;
+      in_write <= 1'b0;
+      in_read <= 1'b0;
       chain_in_ready <= 1'b0;
     end else begin
       in_fill <= in_fill_next;
+      in_write <= in_write ^ in_push;
+      in_read <= in_read ^ in_pop;
       chain_in_ready <= in_fill_next < 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_pop && in_fill == 2'd2) begin
-      in_slot[0] <= in_slot[1];
-    end else if (in_push && in_fill - 2'(in_pop) == 2'd0) begin
-      in_slot[0] <= in_beat;
-    end
-    if (in_push && in_fill - 2'(in_pop) == 2'd1) begin
-      in_slot[1] <= in_beat;
+    if (in_push) begin
+      in_slot[in_write] <= in_beat;
     end
   end
 
@@ -84,7 +86,7 @@ module smb_merger
   logic [7:0]  head_groups;
   logic        head_ends_window;
 
-  assign head = in_slot[0];
+  assign head = in_slot[in_read];
   assign head_valid = in_fill != 2'd0;
 
   always_comb begin
@@ -100,18 +102,20 @@ module smb_merger
 
   // PACKING BUFFER
   // One full beat is held back until another entry or the window end arrives,
-  // so that the window's last beat is never left without a pair.
+  // so that the window's last beat is never left without a pair. The eight
+  // entries form a ring. Every beat but a window's last takes four entries, so
+  // a beat is always one half of the ring, and entries never move.
   entry_t [7:0] pack;
   logic [3:0]   pack_fill;
+  logic [2:0]   pack_write;       // next free entry
+  logic         pack_read;        // half that the next beat takes
   logic         window_closed;    // every entry of the window is packed
   logic         streaming;        // the window's first beat has been sent
   logic         out_room;
   logic         emit;
   logic         emit_last;
   logic [3:0]   emit_count;
-  logic [3:0]   kept;
   logic         fits_kept;
-  logic         fits_emitted;
 
   // The first beat of a window waits until the packing and input buffers are
   // nearly full. The chain's first beats come in bursts while the stages
@@ -121,16 +125,17 @@ module smb_merger
                              || (streaming && pack_fill == 4'd4 && head_valid && head.count != 3'd0));
   assign emit_count = pack_fill < 4'd4 ? pack_fill : 4'd4;
   assign emit_last = window_closed && pack_fill <= 4'd4;
-  assign kept = emit ? pack_fill - emit_count : pack_fill;
 
-  // Both outcomes of the emit are sized from registers, so it only selects.
+  // A chain beat holds at most four entries and an emit leaves at most four,
+  // so after an emit the head always fits.
   assign fits_kept = pack_fill + 4'(head.count) <= 4'd8;
-  assign fits_emitted = pack_fill - emit_count + 4'(head.count) <= 4'd8;
-  assign in_pop = head_valid && !window_closed && (emit ? fits_emitted : fits_kept);
+  assign in_pop = head_valid && !window_closed && (emit || fits_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pack_fill <= '0;
+      pack_write <= '0;
+      pack_read <= 1'b0;
       window_closed <= 1'b0;
       streaming <= 1'b0;
       groups_done <= '0;
@@ -138,7 +143,18 @@ module smb_merger
       if (emit) begin
         streaming <= !emit_last;
       end
-      pack_fill <= kept + (in_pop ? 4'(head.count) : 4'd0);
+      pack_fill <= pack_fill - (emit ? emit_count : 4'd0) + (in_pop ? 4'(head.count) : 4'd0);
+      if (emit && emit_last) begin
+        pack_write <= '0;
+        pack_read <= 1'b0;
+      end else begin
+        if (in_pop) begin
+          pack_write <= pack_write + 3'(head.count);
+        end
+        if (emit) begin
+          pack_read <= !pack_read;
+        end
+      end
       if (in_pop) begin
         groups_done <= head_ends_window ? 8'd0 : groups_done + head_groups;
       end
@@ -152,23 +168,26 @@ module smb_merger
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (in_pop && 4'(i) >= kept && 4'(i) < kept + 4'(head.count)) begin
-        pack[i] <= head.entry[2'(4'(i) - kept)];
-      end else if (emit && i < 4) begin
-        pack[i] <= pack[i+4];
+      if (in_pop && 3'(i) - pack_write < 3'(head.count)) begin
+        pack[i] <= head.entry[2'(3'(i) - pack_write)];
       end
     end
   end
 
-  // OUTPUT SKID BUFFER
-  out_beat_t emit_beat;
-  out_beat_t out_main;
-  out_beat_t out_spare;
-  logic      main_valid;
-  logic      spare_valid;
+  // OUTPUT BUFFER
+  // Two beats written and read in turn. The ready input only moves the read
+  // pointer and the fill, and the beats load on the emit, which comes from
+  // registers, because ready arrives late from the port.
+  out_beat_t       emit_beat;
+  out_beat_t [1:0] out_slot;
+  out_beat_t       out_beat;
+  logic [1:0]      out_fill;
+  logic            out_write;     // slot of the next emit
+  logic            out_read;      // slot on the port
+  logic            out_take;
 
-  assign out_room = !spare_valid;
-  assign emit_beat.entry = pack[3:0];
+  assign out_room = !out_fill[1];
+  assign emit_beat.entry = pack_read ? pack[7:4] : pack[3:0];
   assign emit_beat.last = emit_last;
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -176,34 +195,35 @@ module smb_merger
     end
   end
 
+  assign out_take = out_fill != 2'd0 && m_axis_nz_tready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (!main_valid || m_axis_nz_tready) begin
-      main_valid <= spare_valid || emit;
-      spare_valid <= 1'b0;
-    end else if (emit) begin
-      spare_valid <= 1'b1;
+      out_fill <= '0;
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+    end else begin
+      out_fill <= out_fill + 2'(emit) - 2'(out_take);
+      out_write <= out_write ^ emit;
+      out_read <= out_read ^ out_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!main_valid || m_axis_nz_tready) begin
-      out_main <= spare_valid ? out_spare : emit_beat;
-    end
-    if (emit && main_valid && !m_axis_nz_tready) begin
-      out_spare <= emit_beat;
+    if (emit) begin
+      out_slot[out_write] <= emit_beat;
     end
   end
+
+  assign out_beat = out_slot[out_read];
 
   for (genvar k = 0; k < 4; k++) begin : g_out
-    assign m_axis_nz_tdata[64*k +: 64] = {out_main.entry[k][ENTRY-1:21], 11'd0, out_main.entry[k][20:0]};
-    assign m_axis_nz_tkeep[8*k +: 8] = {8{out_main.present[k]}};
+    assign m_axis_nz_tdata[64*k +: 64] = {out_beat.entry[k][ENTRY-1:21], 11'd0, out_beat.entry[k][20:0]};
+    assign m_axis_nz_tkeep[8*k +: 8] = {8{out_beat.present[k]}};
   end
-  assign m_axis_nz_tlast = out_main.last;
+  assign m_axis_nz_tlast = out_beat.last;
 
   // The reset is asserted without a clock edge, so valid falls with it at once.
-  assign m_axis_nz_tvalid = main_valid & rst_n;
+  assign m_axis_nz_tvalid = out_fill != 2'd0 && rst_n;
 
 endmodule

@@ -96,40 +96,44 @@ module smb_offset_sum
     end
   end
 
-  // OUTPUT SKID BUFFER
-  out_beat_t out_main;
-  out_beat_t out_spare;
-  logic      main_valid;
-  logic      spare_valid;
+  // OUTPUT BUFFER
+  // Two beats written and read in turn, so the late ready input only moves
+  // the read pointer and the fill.
+  out_beat_t [1:0] out_slot;
+  out_beat_t       out_beat;
+  logic [1:0]      out_fill;
+  logic            out_write;     // slot of the next emit
+  logic            out_read;      // slot on the port
+  logic            out_take;
 
-  assign out_room = !spare_valid;
+  assign out_room = !out_fill[1];
+  assign out_take = out_fill != 2'd0 && m_axis_offset_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (!main_valid || m_axis_offset_tready) begin
-      main_valid <= spare_valid || emit;
-      spare_valid <= 1'b0;
-    end else if (emit) begin
-      spare_valid <= 1'b1;
+      out_fill <= '0;
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+    end else begin
+      out_fill <= out_fill + 2'(emit) - 2'(out_take);
+      out_write <= out_write ^ emit;
+      out_read <= out_read ^ out_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!main_valid || m_axis_offset_tready) begin
-      out_main <= spare_valid ? out_spare : emit_beat;
-    end
-    if (emit && main_valid && !m_axis_offset_tready) begin
-      out_spare <= emit_beat;
+    if (emit) begin
+      out_slot[out_write] <= emit_beat;
     end
   end
 
-  assign m_axis_offset_tdata = {32'(out_main.high), 32'(out_main.low)};
-  assign m_axis_offset_tkeep = out_main.last ? 8'h0f : 8'hff;
-  assign m_axis_offset_tlast = out_main.last;
+  assign out_beat = out_slot[out_read];
+
+  assign m_axis_offset_tdata = {32'(out_beat.high), 32'(out_beat.low)};
+  assign m_axis_offset_tkeep = out_beat.last ? 8'h0f : 8'hff;
+  assign m_axis_offset_tlast = out_beat.last;
 
   // The reset is asserted without a clock edge, so valid falls with it at once.
-  assign m_axis_offset_tvalid = main_valid & rst_n;
+  assign m_axis_offset_tvalid = out_fill != 2'd0 && rst_n;
 
 endmodule
