@@ -184,6 +184,68 @@ unit_region $block distributor [list [list $gap_x $spine_y1 $pairs_east $spine_y
 unit_region $block east [list [list $pairs_east 0 $die_width $halo_y1]] \
     {u_merger.* u_offset_sum.* u_regs.* u_core_regs.* u_clock_mux.* u_reset_core.* u_reset_axi.* u_reset_top.*}
 
+# UNIT LOGIC
+# Only registers keep their unit's name after synthesis, and the placer keeps every cell outside a group out
+# of its region, so a unit's gates would land in the margins beside it. Each gate therefore joins the group
+# that all the registers in its fanout belong to, or, where it only drives ports, the group of its drivers.
+proc is_endpoint {inst} {
+    expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]}
+}
+
+proc fanout_units {inst} {
+    global units
+    if {[info exists units($inst)]} { return $units($inst) }
+    set units($inst) {}
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set next [$load getInst]
+            if {[is_endpoint $next]} {
+                set group [$next getGroup]
+                lappend found [expr {$group eq "NULL" ? "none" : [$group getName]}]
+            } else {
+                lappend found {*}[fanout_units $next]
+            }
+        }
+    }
+    set units($inst) [lsort -unique $found]
+}
+
+set joined 0
+set port_drivers {}
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [is_endpoint $inst] || ![[$inst getMaster] isCore]} continue
+    set found [fanout_units $inst]
+    if {[llength $found] == 1 && $found ne "none"} {
+        [$block findGroup $found] addInst $inst
+        incr joined
+    } elseif {![llength $found]} {
+        lappend port_drivers $inst
+    }
+}
+foreach inst $port_drivers {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set group [[$driver getInst] getGroup]
+            lappend found [expr {$group eq "NULL" ? "none" : [$group getName]}]
+        }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] == 1 && $found ne "none"} {
+        [$block findGroup $found] addInst $inst
+        incr joined
+    }
+}
+puts "unit logic: $joined gates joined their unit's group"
+foreach group [$block getGroups] {
+    puts "region [$group getName]: [llength [$group getInsts]] cells"
+}
+
 # Rows end at the halo, so that neither cells nor rails enter it.
 set halo_edge [expr {round([snap_down $halo_x1 $site_width] * $dbu)}]
 foreach row [$block getRows] {

@@ -18,6 +18,17 @@ check_top_constraints $out/place_constraints.rpt
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1 -incremental
+
+# The unit regions have done their work once the units are placed. The placer keeps every cell outside a
+# region's group out of it, so they are taken away before repair, which then puts its buffers where the
+# wires need them, also on nets shared between units.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
