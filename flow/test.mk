@@ -1,0 +1,7 @@
+# FUNCTION CHECKS
+# The sign-off command's function checks at both levels, each in its own folder.
+.PHONY: test
+
+test:
+	signoff run signoff/smb_lane_pair.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/test/smb_lane_pair
+	signoff run signoff/fathom_smb.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/test/fathom_smb
