@@ -262,3 +262,105 @@ The black-box PLL ``smb_pll`` has the pins ``ref_clk``, ``reset`` (active
 high), ``mult[7:0]``, ``ref_div[3:0]``, ``clk_out`` and ``lock``, and the
 supply pins ``VDD`` and ``VSS`` on M7. Its behavioural model is in
 ``models/``.
+
+Operation
+---------
+
+A window is handled in two phases, and the phases alternate.
+
+- Insert. The input stage takes one beat a cycle and the distributor issues
+  up to four records a cycle on the insert bus, at most one a lane, in
+  arrival order within each lane, each against the lane's six credits. The
+  lane appends the record to its row's last chunk and allocates the next
+  chunk when it writes a chunk's first entry.
+- Compaction. After ``tlast`` the input stage holds ``s_axis_tready`` low.
+  Each lane drains its insert pipeline, walks its rows in order, frees each
+  chunk as it reads it and reports done. The chains carry the pairs and the
+  counts to the merger and the row-offset sum. When all 16 lanes are done
+  the input stage takes the next window.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The insert pipeline has three stages: pop and row-table read, update, and
+write. A record's row state comes from the row table, or from the pipeline
+when one of the two records ahead of it is on the same row and its write has
+not landed yet. The same-row update is one stage beside the row-table macro,
+so records of one row are taken at one a cycle.
+
+- A new row needs two chunks (head and successor), and a record that writes
+  entry 0 of a chunk needs one (its successor). The successor's number is
+  written into the same word as entry 0, so every chunk write is a whole
+  word.
+- A record whose chunks are not all free is dropped before anything is
+  popped.
+- The free list is a stack of 32 words of eight chunk numbers in the
+  64x64 register file, with a 16-entry register cache that serves two pops
+  or one push a cycle.
+- The walker starts once ``ins_last`` has been seen and the input buffer,
+  the pipeline and the free-list cache refill are idle. It frees each chunk
+  as it reads it and the unused successor a cycle later. The count pass uses
+  the read-port cycles that the walker leaves free. Neither waits for the
+  other.
+
+Floorplan
+---------
+
+The partition and die outlines follow from the measured partition. The
+partition's first placement at the plan's 130 x 140 um reached 56.7%
+utilization (standard cells, taps and macros over the core) against the 54%
+limit, so the partition is 142 x 140 um. Its 12 macros take 6,648 um2 of its
+19,251 um2 core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts (um)
+     - Size (um)
+   * - width
+     - west margin 12, four partitions 4 x 142, three channels 3 x 12, east
+       region 45
+     - 661
+   * - height
+     - south margin 12, two partitions 2 x 140, spine 12, north margin 12
+     - 316
+
+The die is 2.09:1. Partitions ``u_pair4`` to ``u_pair7`` stand in the north
+row (R0) and ``u_pair3`` to ``u_pair0`` in the south row (R180), west to
+east, so the pins of every partition face the spine. The east region is
+45 um wide because it holds the 28 um PLL with a 6 um halo on both sides.
+Inside the partition each lane has two facing macro columns about 118 um
+tall, pins toward the lane's logic, with a 21 um band along the south edge
+for pins and the chain stage.
+
+Budgets
+-------
+
+- Wire. A repeated ASAP7 wire costs about 45 ps per 100 um at the slow
+  corner, so the 560 um from the distributor in the spine to the farthest
+  lane costs about 252 ps, 21% of the 1,176 ps period.
+- Credit loop. Issue register (cycle 0), bus wire and lane buffer write (1),
+  pop and credit register (2), credit wire back (3), counter update (4),
+  credit usable (5). Each lane buffers six records, so the limit is six
+  cycles and one repeater stage may be added once.
+- Partition ports. The insert bus arrives by 330 ps (75 ps clock to output
+  plus 252 ps of wire), chain inputs by 260 ps, and every output leaves
+  within 250 ps, which gives the receiver 891 ps. Across a chain link
+  891 + 260 ps covers the 1,141 ps that remain after uncertainty.
+- Clock. PLL to the mux and root buffers about 40 ps, root to the spine
+  centre (about 420 um) 190 ps, H-tree to the partition clock pins (about
+  255 um) 115 ps, partition tree 150 ps: about 495 ps against the 595 ps
+  limit. Skew between partitions and the top's registers is limited to
+  100 ps, and the top tree balances its registers to the partitions' mean
+  arrival.
+- IR drop. The 3% limit a rail is shared as 2% for the top, which covers
+  the PLL's supply pins, and 1% inside a partition. Supply comes from bumps
+  on M9, 40 um apart for each rail, the rails offset by 20 um, each bump
+  modelled as several source points under an 8 um pad. For IR each
+  ``fakeram_256x64`` draws 3 mW, each ``fakeregfile_128x64`` 2.5 mW and each
+  ``fakeregfile_64x64`` 1.5 mW (32 mW of macros a partition), and the PLL
+  2.1 mW.
+
+The implementation notes of each level (Partition flow through placement,
+and Top-level implementation) give the derivations in full.
