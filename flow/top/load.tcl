@@ -24,6 +24,4 @@ read_sdc_checked $env(TOP_SDC)
 set_layout_rc
 set_dont_use $layout_dont_use
 
-# The top routes M1 to M7; the partitions use M1 to M6 beneath.
-set top_signal_layers M2-M7
-set top_clock_layers M4-M7
+source flow/top/settings.tcl

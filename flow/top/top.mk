@@ -1,5 +1,7 @@
 -include tools/top_synth.mk
 
+# The including Makefile sets BUILD after this file is read, and prerequisites are expanded at once.
+BUILD ?= build
 TOP = $(BUILD)/top
 
 # TOP SOURCES
@@ -25,7 +27,7 @@ PAIR_LIB_SLOW = $(PAIR_VIEWS)/smb_lane_pair_slow.lib
 TOP_ENV = TOP_OUT=$(TOP) TOP_SDC=$(TOP_SDC) PAIR_LEF=$(PAIR_LEF) PAIR_LIB=$(PAIR_LIB_SLOW) \
 	PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB_SLOW) PAIR_INSERTION_PS=$(PAIR_INSERTION_PS)
 
-.PHONY: abstract-top pair-views-top synth-top floorplan-top place-top early-top picture-top
+.PHONY: abstract-top pair-views-top synth-top floorplan-top place-top check-floorplan-top early-top picture-top
 
 abstract-top:
 	$(call stage,$(TOP)/abstract/smb_lane_pair_slow.lib,flow/top/budget_abstract.py,\
@@ -49,6 +51,12 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(call stage,$(TOP)/place.odb,$(TOP)/floorplan.odb $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(COMMON_TCL) $(TOP_TCL) tools/tools.mk,\
 	  $(TOP_ENV) $(call layout,flow/top/place.tcl,$(TOP)/place.log))
+
+# CHECKS
+check-floorplan-top: place-top
+	CHECK_DEF=$(TOP)/place.def PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
+	  $(call layout,scripts/check_top_floorplan.tcl,$(TOP)/check_floorplan.log); \
+	  status=$$?; grep -E '^(PASS|FAIL|  chain|floorplan check)' $(TOP)/check_floorplan.log; exit $$status
 
 picture-top: place-top
 	$(call stage,$(TOP)/top_placed.png,$(TOP)/place.def flow/top/picture.tcl,\
