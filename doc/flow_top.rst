@@ -215,3 +215,60 @@ its scan twin, and after a first global placement the flops of each domain are
 stitched in bands 10 um tall, west to east and back, with the core flops split
 in two halves. The reset synchronizers stay off the chains, and no chain ends
 on a synchronizer's first stage.
+
+Placement
+---------
+
+The units are given regions after the scan swap: the distributor the spine,
+and the merger, the row-offset sum, the register block and the clock and reset
+logic the east region. Synthesis keeps a unit's name on its registers only, so
+each gate joins the group of the registers that its fanout reaches when they
+all belong to one group, or the group of its drivers when it only drives
+ports. The placer keeps every cell outside a group out of that group's region.
+We therefore destroy the regions once the timing-driven placement has placed
+the units, so that repair and legalization can use every row, also for the
+reset tree and the other nets shared between units.
+
+The ready inputs of the output streams arrive 590 ps after the clock. The
+merger and the row-offset sum take two output beats in turn, so that ready
+only moves a read pointer and a fill count, and the beats load on the emit,
+which comes from registers.
+
+.. image:: images/top_placed.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner, ideal clocks)
+     - Placed
+   * - setup WNS
+     - +108.1 ps
+   * - setup TNS
+     - 0
+   * - hold WNS
+     - -6.9 ps
+   * - standard cells without taps
+     - 29,162
+   * - repair buffers
+     - 6,386
+   * - design area with partitions
+     - 164,577 um2
+
+The hold figure comes from ideal clocks and input ports with a minimum delay
+of 0, before any hold repair. The clock tree, routing and the fast corner have
+not been run on the top.
+
+``make check-floorplan-top`` holds the placed DEF to the floorplan targets
+with ``scripts/check_top_floorplan.tcl``:
+
+* the channels between partitions, the spine and the west, north and south
+  margins are at most 12 um wide
+* ``u_pair4`` to ``u_pair7`` fill the north row in R0 and ``u_pair3`` to
+  ``u_pair0`` the south row in R180
+* the PLL stands in the northeast corner with a 6 um halo that holds no cell
+  and is blocked on M1 to M7 but for the pin corridors
+* ``s_axis`` pins are on the west edge, ``m_axis`` and ``core_clk_out`` on
+  the east edge below the PLL halo, AXI4-Lite, clocks and resets on the north
+  edge, and test and scan pins on the south edge
+* the flow's signal and clock layers and every signal pin end at M7
+* the three top scan chains hold every top scan flop
