@@ -68,7 +68,7 @@ The model has the tables and timing of the plan:
 - the count pass reads counts in cycles that the walker leaves the read port
   free, and gives zero for a row whose valid bit is clear
 - the free list is a ring of words in the macro with a pop cache of two words
-  and a push cache of one part word.
+  and a push cache of one part word
 
 The checker owns a ghost owner for every chunk. It checks that each chunk is in
 exactly one place (the free list or one row) in every state, that a pop takes a
