@@ -92,3 +92,14 @@ set pll_settings [get_pins [list $pll_name/reset $pll_name/mult* $pll_name/ref_d
 set_max_delay 1176 -ignore_clock_latency -from $pll_lock      ;# synchronized lock
 set_max_delay 1176 -ignore_clock_latency -to $pll_settings    ;# static while the PLL runs
 set_false_path -hold -to $pll_settings                        ;# static while the PLL runs
+
+# PARTITION CHAINS
+# Every chain stage ties the upper seven bits of its empty-group count low, so the partition's view has no arc
+# to them. They are held at 0 here, or the next partition's inputs that they feed would have no path.
+set empty_high {}
+foreach pair [get_cells -filter "ref_name == smb_lane_pair"] {
+    for {set bit 1} {$bit < 8} {incr bit} {
+        lappend empty_high "[get_full_name $pair]/chain_out_empty\[$bit\]"
+    }
+}
+set_case_analysis 0 [get_pins $empty_high]  ;# tied low in every chain stage

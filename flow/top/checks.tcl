@@ -1,7 +1,6 @@
 # Constraint gaps, as check_constraints finds them, but for what is untimed on purpose:
 # - the forwarded clock port, whose generated clock is its constraint
 # - the scan ports and the scan inputs that they feed, which only shift mode times
-# - the upper bits of the chains' empty-group count, which every chain stage drives from constants
 # - the synchronizers behind the PLL's lock pin, which has no arc in the PLL's view
 proc check_top_constraints {report} {
     check_setup -verbose > $report
@@ -9,7 +8,7 @@ proc check_top_constraints {report} {
     set lines [split [read $channel] "\n"]
     close $channel
 
-    set untimed {^(\[\S+ .*|Warning: There (is|are) \d+ .*|  core_clk_out|  scan_(in|out)\[\d+\]|  \S+/(scan_in\[\d+\]|SI)|  \S+/chain_in_empty\[[1-7]\]|)$}
+    set untimed {^(\[\S+ .*|Warning: There (is|are) \d+ .*|  core_clk_out|  scan_(in|out)\[\d+\]|  \S+/(scan_in\[\d+\]|SI)|)$}
     set gaps [lsearch -all -inline -not -regexp $lines $untimed]
     set behind_lock {}
     foreach inst [[ord::get_db_block] getInsts] {
