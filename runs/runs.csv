@@ -8,3 +8,4 @@ top_place_1,fathom_smb,placement,-216.2,-41848.4,-6.7,,,166057,,c2312fa
 top_place_2,fathom_smb,placement,-267.2,-85686.1,-5.8,,,165723,38708,c2312fa
 top_early_1,fathom_smb,early sign-off,,,,,,,,b048507
 top_place_3,fathom_smb,placement,108.1,0,-6.9,0.097,,164577,29162,beb5756
+top_early_2,fathom_smb,early sign-off,,,,,,,,0445a6c
