@@ -364,3 +364,35 @@ Budgets
 
 The implementation notes of each level (Partition flow through placement,
 and Top-level implementation) give the derivations in full.
+
+Protocol rules
+--------------
+
+Two Murphi models (Protocol models) checked the protocols before the lane
+RTL. These rules came out of them and hold in the RTL:
+
+- A chain stage passes on the upstream last entry of a group only once it
+  knows whether its own rows of the group are empty, because ``eog`` cannot
+  be set after the beat has left. A beat that ends the window's last group is
+  sent without waiting to fill it and never holds the next window's entries.
+- Chain beats may be short where empty groups follow, so the merger repacks
+  the entries into full output beats. It holds a full beat until it sees the
+  next pair or the window's last group end, so ``tlast`` rides on the beat
+  with the last pair.
+- A lane reports done when its walker and its count pass have finished, not
+  when its staging buffer is empty.
+- A dropped record neither writes the row table nor forwards a state.
+- The walk starts at least one cycle after the last record's row-table write
+  has landed. The walker has priority on the read port, and it pushes the
+  unused successor in a cycle of its own after the row's last chunk.
+- Admission compares the need with a free count that covers the free-list
+  caches, the word being read and the macro, so an admitted record never
+  waits for a chunk and the insert pipeline has no stall.
+- The valid bits are cleared one cycle after both the walker and the count
+  pass have finished. The model shows that a first pop in the cycle of the
+  last push would also be safe, so the one-cycle gap is margin.
+
+The models write the row table one stage after the pop, so that only the
+previous record is forwarded. The RTL's write lands a cycle later, and it
+forwards from both records ahead, which the lane's own test and the
+testbench's same-row runs cover but no model does.
