@@ -242,20 +242,21 @@ which comes from registers.
    * - Figure (slow corner, ideal clocks)
      - Placed
    * - setup WNS
-     - +108.1 ps
+     - +104.4 ps
    * - setup TNS
      - 0
    * - hold WNS
-     - -6.9 ps
+     - -6.8 ps
    * - standard cells without taps
-     - 29,162
+     - 29,415
    * - repair buffers
-     - 6,386
+     - 6,573
    * - design area with partitions
-     - 164,577 um2
+     - 164,605 um2
 
 The hold figure comes from ideal clocks and input ports with a minimum delay
-of 0, before any hold repair. The clock tree, routing and the fast corner have
+of 0, before any hold repair. In shift mode the placed top has +517.3 ps of
+setup slack. The clock tree, routing and the fast corner have
 not been run on the top.
 
 ``make check-floorplan-top`` holds the placed DEF to the floorplan targets
