@@ -272,4 +272,7 @@ with ``scripts/check_top_floorplan.tcl``:
   the east edge below the PLL halo, AXI4-Lite, clocks and resets on the north
   edge, and test and scan pins on the south edge
 * the flow's signal and clock layers and every signal pin end at M7
-* the three top scan chains hold every top scan flop
+* the three top scan chains hold every top scan flop, the core flops on
+  ``scan_in[32]`` and ``scan_in[33]`` and the AXI4-Lite flops on
+  ``scan_in[34]``, and chains 0 to 31 run through the partitions, four a
+  partition

@@ -179,19 +179,22 @@ if {[llength $high]} {
 }
 
 # SCAN CHAINS
-# The top's own chains run from scan_in[32], [33] and [34] to the same scan_out and hold every top scan
-# flop once. Repair may have put buffers or inverters into a link, so any cell with one input is followed.
-proc next_link {net port} {
+# The top's own chains run from scan_in[32] and [33] through the core flops and from scan_in[34] through the
+# AXI4-Lite flops, to the same scan_out, and hold every top scan flop once. Repair may have put buffers or
+# inverters into a link, so any cell with one input is followed. Chains 0 to 31 pass through the partitions,
+# four a partition in order.
+proc next_link {net stop} {
     set pending [list $net]
     set seen {}
     while {[llength $pending]} {
         set pending [lassign $pending net]
         if {$net in $seen} continue
         lappend seen $net
-        if {$port in [lmap term [$net getBTerms] { $term getName }]} { return end }
+        if {$stop in [lmap term [$net getBTerms] { $term getName }]} { return end }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            if {"[$inst getName]/[[$iterm getMTerm] getName]" eq $stop} { return end }
             if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
             set inputs [llength [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? 1 : [continue]} }]]
             if {$inputs == 1 && ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
@@ -204,36 +207,87 @@ proc next_link {net port} {
     return ""
 }
 
+# A flop's clock is the port or block pin that its clock net comes from, through buffers, inverters and clock
+# gates. The test clock mux passes the core clock.
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {$master eq "smb_pll" || [string match AO22* $master]} { return core_clk }
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 set on_chains 0
 set chains 0
-foreach chain {32 33 34} {
+foreach chain {32 33 34} clock {core_clk core_clk axi_clk} {
     set input [$block findBTerm "scan_in\[$chain\]"]
     set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    set length 0
+    set flops {}
     set ended 0
-    while {$net ne "NULL" && $length <= $scan_flops} {
+    while {$net ne "NULL" && [llength $flops] <= $scan_flops} {
         set next [next_link $net "scan_out\[$chain\]"]
         if {$next eq "end"} { set ended 1; break }
         if {$next eq ""} break
-        incr length
+        lappend flops $next
         set net [[$next findITerm QN] getNet]
     }
-    if {$ended && $length} {
-        incr chains
-        incr on_chains $length
-        puts "  chain $chain: $length flops"
-    } else {
-        fault "chain $chain breaks after $length flops"
+    if {!$ended || ![llength $flops]} {
+        fault "chain $chain breaks after [llength $flops] flops"
+        continue
     }
+    incr chains
+    incr on_chains [llength $flops]
+    puts "  chain $chain: [llength $flops] flops"
+    set strangers [lmap flop $flops { expr {[clock_of $flop] eq $clock ? [continue] : [$flop getName]} }]
+    if {[llength $strangers]} { fault "chain $chain holds [llength $strangers] flops not on $clock, such as [lrange $strangers 0 2]" }
 }
 if {$on_chains != $scan_flops} {
     fault "$on_chains flops on the chains, of $scan_flops scan flops"
 } elseif {$chains == 3} {
-    pass "3 top scan chains hold all $scan_flops scan flops"
+    pass "3 top scan chains hold all $scan_flops scan flops, each on its own clock"
+}
+
+set broken {}
+for {set pair 0} {$pair < 8} {incr pair} {
+    for {set bit 0} {$bit < 4} {incr bit} {
+        set chain [expr {4 * $pair + $bit}]
+        set input [$block findBTerm "scan_in\[$chain\]"]
+        set inst [$block findInst u_pair$pair]
+        if {$input eq "NULL" || $inst eq "NULL" || [$input getNet] eq "NULL"} {
+            lappend broken $chain
+            continue
+        }
+        set output [[$inst findITerm "scan_out\[$bit\]"] getNet]
+        if {[next_link [$input getNet] "u_pair$pair/scan_in\[$bit\]"] ne "end" ||
+            $output eq "NULL" || [next_link $output "scan_out\[$chain\]"] ne "end"} {
+            lappend broken $chain
+        }
+    }
+}
+if {[llength $broken]} {
+    fault "partition chains [lrange $broken 0 4] do not run from their ports through their partition"
+} else {
+    pass "chains 0 to 31 run through u_pair0 to u_pair7, four a partition"
 }
 
 if {[llength $faults]} {
