@@ -22,6 +22,11 @@ global_placement -density $density
 source flow/pair/scan_stitch.tcl
 check_constraints $out/place_constraints.rpt
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own, so that the top sees
+# one known load or driver at each pin.
+buffer_ports -inputs -outputs
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement

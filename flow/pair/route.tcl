@@ -16,6 +16,16 @@ set_dont_use $layout_dont_use
 # DETAILED ROUTE
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
 
+# REPAIR ON EXTRACTED WIRES
+# Extracted wires take most of the hold margin that the earlier stages
+# kept, and weak hold cells can break slew limits, so both are repaired
+# again with the router in the loop.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -design_args [list -slew_margin $slew_margin] -route_args {-droute_end_iter 64}
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 # FILL
 # Plain fillers only, since decap cells placed after routing can break
 # spacing to the wires.
@@ -24,9 +34,15 @@ global_connect
 check_placement -verbose
 check_supplies
 check_macros
-set markers [detailed_route -check_only -output_drc $out/route_drc_final.rpt]
+detailed_route -check_only -output_drc $out/route_drc_final.rpt
+set channel [open $out/route_drc_final.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
 set faults [check_wiring]
-puts "route: $markers markers, $faults wiring faults"
+puts "route: $markers router markers, $faults wiring faults"
+if {$markers || $faults} {
+  error "route: $markers router markers and $faults wiring faults left, see $out/route_drc_final.rpt"
+}
 
 # The database is written before extraction, which drops the router's patches.
 write_db $out/route.odb
@@ -34,7 +50,6 @@ write_def $out/route.def
 write_verilog $out/route.v
 
 # REPORTS
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage route $out
 report_clock_tree_figures $out/route_clock.rpt

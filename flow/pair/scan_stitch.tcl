@@ -7,11 +7,17 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 4
 set band [expr {round(2.16 * $dbu)}]
 
+# Flops behind one clock gate share a branch of the clock tree, and a link
+# between two branches sees their skew, which costs hold buffers. Within a
+# half strip the chain therefore takes one clock net's flops at a time.
 set flops {}
+set branches {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    set branch [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $branches $branch]} { dict set branches $branch [dict size $branches] }
+    lappend flops [list $inst $x $y [dict get $branches $branch]]
   }
 }
 if {[llength $flops] < $chain_count} { error "too few scan flops: [llength $flops]" }
@@ -26,13 +32,14 @@ proc snake {members direction} {
   global band
   set keyed {}
   foreach member $members {
-    lassign $member inst x y
+    lassign $member inst x y branch
     set row [expr {$y / $band}]
     if {$direction eq "down"} { set row [expr {-$row}] }
     set across [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $across $inst]
+    lappend keyed [list $branch $row $across $inst]
   }
-  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+  set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
+  lmap entry $sorted { lindex $entry 3 }
 }
 
 proc share {list parts part} {

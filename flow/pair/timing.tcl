@@ -3,6 +3,7 @@
 # both levels than alone, so repair keeps 10 ps of hold in hand. Times in ps.
 set setup_margin 10
 set hold_margin 10
+set slew_margin 10
 set clock_skew_limit 40
 set clock_slew_aim 55
 
