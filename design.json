@@ -68,6 +68,7 @@
       "+test=shuffled +seed=2",
       "+test=same_row +seed=3",
       "+test=overflow +seed=4",
+      "+test=reuse +seed=11",
       "+test=backpressure +seed=5",
       "+test=windows +seed=6",
       "+test=registers +seed=7",

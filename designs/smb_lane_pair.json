@@ -57,6 +57,7 @@
       "+test=shuffled +seed=2 +period_ns=10",
       "+test=same_row +seed=3 +period_ns=10",
       "+test=overflow +seed=4 +period_ns=10",
+      "+test=reuse +seed=11 +period_ns=10",
       "+test=backpressure +seed=5 +period_ns=10",
       "+test=windows +seed=6 +period_ns=10",
       "+test=registers +seed=7 +period_ns=10",

@@ -840,6 +840,12 @@ module fathom_smb_tb;
                closed[index].pairs_last - closed[index].pairs_first + 1);
       if (closed[index].pairs.size() != 6144)
         fail($sformatf("window %0d kept %0d of 6144 records", closed[index].number, closed[index].pairs.size()));
+      if (closed[index].insert_last - closed[index].insert_first + 1 != 1536)
+        fail($sformatf("window %0d: 1536 input beats took %0d cycles, not one a cycle", closed[index].number,
+                       closed[index].insert_last - closed[index].insert_first + 1));
+      if (closed[index].pairs_last - closed[index].pairs_first + 1 != 1536)
+        fail($sformatf("window %0d: 1536 m_axis_nz beats took %0d cycles, not one a cycle", closed[index].number,
+                       closed[index].pairs_last - closed[index].pairs_first + 1));
       if (insert_rate(closed[index]) < insert_lowest)
         insert_lowest = insert_rate(closed[index]);
       if (compact_rate(closed[index]) < compact_lowest)
@@ -929,6 +935,8 @@ module fathom_smb_tb;
     int drops_before;
     int long_row;
     real started;
+    bit new_row_beat[2][4];
+    new_row_beat = '{'{1, 1, 0, 1}, '{1, 0, 1, 1}};   // 1 for the new row
     power_up();
     for (int local_row = 0; local_row < 127; local_row++) begin
       records.push_back(random_record(16 * local_row));
@@ -978,6 +986,29 @@ module fathom_smb_tb;
     expected_overflow = '0;
     check_register(OVERFLOW, 32'h0);
 
+    // Every lane is left with one free chunk. A new row then arrives twice in
+    // a row and on both sides of a row with room, one lane at a time so that
+    // the lane takes them on consecutive cycles. Every record of the new row
+    // must be dropped, although a chunk is free.
+    records.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int local_row = 0; local_row < 127; local_row++)
+        records.push_back(random_record(16 * local_row + lane));
+      for (int entry = 0; entry < 4; entry++)
+        records.push_back(random_record(lane));
+    end
+    shuffle(records);
+    queue_records(records, PACK_FULL, 1'b0);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int order = 0; order < 2; order++) begin
+        records.delete();
+        foreach (new_row_beat[order][slot])
+          records.push_back(random_record(new_row_beat[order][slot] ? 16 * 127 + lane : lane));
+        queue_records(records, PACK_FULL, lane == LANES - 1 && order == 1, lane == 0 && order == 0 ? 64 : 12);
+      end
+    wait_idle();
+    check_core_registers();
+
     // every chunk must be free again
     queue_workload();
     wait_idle();
@@ -1014,6 +1045,50 @@ module fathom_smb_tb;
     wait_idle();
     if (closed[closed.size() - 1].pairs.size() != 512)
       fail("lane 3 did not take 512 records after the overflow");
+    check_core_registers();
+  endtask
+
+  // Each lane takes part of its chunks in one window and all of them in the
+  // next, in three rounds from a few chunks to nearly all. A chunk that came
+  // back to the free list under a wrong number is then taken twice, and two
+  // rows overwrite each other.
+  task automatic run_reuse();
+    word_t records[$];
+    int low;
+    int high;
+    int chunks;
+    int target;
+    int entries;
+    int local_row;
+    bit used[128];
+    power_up();
+    for (int round = 0; round < 3; round++) begin
+      low = round == 0 ? 20 : round == 1 ? 100 : 200;
+      high = round == 0 ? 100 : round == 1 ? 200 : 255;
+      records.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        target = int'($urandom_range(low, high));
+        chunks = 0;
+        foreach (used[row])
+          used[row] = 1'b0;
+        while (chunks + 2 <= target) begin
+          entries = int'($urandom_range(1, 8));
+          if (entries > 4 && chunks + 3 > target)
+            entries = 4;
+          do
+            local_row = int'($urandom_range(0, 127));
+          while (used[local_row]);
+          used[local_row] = 1'b1;
+          chunks += entries > 4 ? 3 : 2;
+          for (int entry = 0; entry < entries; entry++)
+            records.push_back(random_record(16 * local_row + lane));
+        end
+      end
+      shuffle(records);
+      queue_records(records, PACK_RANDOM);
+      queue_workload();
+    end
+    wait_idle();
     check_core_registers();
   endtask
 
@@ -1533,6 +1608,7 @@ module fathom_smb_tb;
       "shuffled": run_shuffled();
       "same_row": run_same_row();
       "overflow": run_overflow();
+      "reuse": run_reuse();
       "backpressure": run_backpressure();
       "windows": run_windows();
       "registers": run_registers();
