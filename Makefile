@@ -64,7 +64,7 @@ place-pair: floorplan-pair
 # Tree on the registers with the memories hung on afterwards, then setup and
 # hold repair at the slow and fast corners
 cts-pair: place-pair
-	$(call stage,$(PAIR)/cts.odb,$(PAIR)/place.odb $(PAIR_SDC) $(COMMON_TCL) $(TIMING_TCL) flow/pair/cts.tcl tools/tools.mk,\
+	$(call stage,$(PAIR)/cts.odb,$(PAIR)/place.odb $(PAIR_SDC) $(COMMON_TCL) $(TIMING_TCL) flow/pair/cts.tcl tools/layout_hooks.tcl tools/tools.mk,\
 	  PAIR_OUT=$(PAIR) PAIR_SDC=$(PAIR_SDC) \
 	  $(call layout,flow/pair/cts.tcl,$(PAIR)/cts.log))
 
@@ -77,7 +77,7 @@ global-route-pair: cts-pair
 	  $(call layout,flow/pair/global_route.tcl,$(PAIR)/grt.log))
 
 route-pair: global-route-pair
-	$(call stage,$(PAIR)/route.odb,$(PAIR)/grt.odb $(PAIR_SDC) $(COMMON_TCL) $(TIMING_TCL) flow/pair/route.tcl tools/tools.mk,\
+	$(call stage,$(PAIR)/route.odb,$(PAIR)/grt.odb $(PAIR_SDC) $(COMMON_TCL) $(TIMING_TCL) flow/pair/route.tcl tools/layout_hooks.tcl tools/tools.mk,\
 	  PAIR_OUT=$(PAIR) PAIR_SDC=$(PAIR_SDC) \
 	  $(call layout,flow/pair/route.tcl,$(PAIR)/route.log))
 

@@ -3,6 +3,7 @@ source flow/common/layout.tcl
 source flow/common/design.tcl
 source flow/common/checks.tcl
 source flow/pair/timing.tcl
+source tools/layout_hooks.tcl
 
 # Both corners are loaded for repair alone: slow for setup, fast for hold.
 set out $env(PAIR_OUT)
@@ -30,8 +31,7 @@ puts "clock tree: [llength $macro_clock_pins] macro clock pins held off the tree
 
 # CLOCK TREE
 set clock_buffers [lmap size {4 8 12 16f} { string cat BUFx${size}_ASAP7_75t_L }]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
-  -max_skew $clock_skew_limit -max_slew $clock_slew_aim
+build_clock_tree $clock_buffers BUFx24_ASAP7_75t_L $clock_skew_limit $clock_slew_aim
 
 # MACRO CLOCK BUFFERS
 # Each memory gets a buffer of its own beside its clock pins, so that it

@@ -3,6 +3,7 @@ source flow/common/layout.tcl
 source flow/common/design.tcl
 source flow/common/checks.tcl
 source flow/pair/timing.tcl
+source tools/layout_hooks.tcl
 
 set out $env(PAIR_OUT)
 read_views {slow fast}
@@ -20,10 +21,9 @@ detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
 # Extracted wires take most of the hold margin that the earlier stages
 # kept, and weak hold cells can break slew limits, so both are repaired
 # again with the router in the loop.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set rules $platform_dir/rcx_patterns.rules
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -design_args [list -slew_margin $slew_margin] -route_args {-droute_end_iter 64}
+repair_extracted $rules $setup_margin $hold_margin $slew_margin
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # FILL
@@ -34,11 +34,7 @@ global_connect
 check_placement -verbose
 check_supplies
 check_macros
-detailed_route -check_only -output_drc $out/route_drc_final.rpt
-set channel [open $out/route_drc_final.rpt]
-set markers [regexp -all -line {^violation type} [read $channel]]
-close $channel
-set faults [check_wiring]
+lassign [route_faults $out/route_drc_final.rpt] markers faults
 puts "route: $markers router markers, $faults wiring faults"
 if {$markers || $faults} {
   error "route: $markers router markers and $faults wiring faults left, see $out/route_drc_final.rpt"
@@ -50,6 +46,8 @@ write_def $out/route.def
 write_verilog $out/route.v
 
 # REPORTS
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $rules
+write_spef $out/route.spef
+read_spef $out/route.spef
 report_stage route $out
 report_clock_tree_figures $out/route_clock.rpt

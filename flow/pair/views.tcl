@@ -16,8 +16,9 @@ read_db $out/route.odb
 set ::clock_tree_built 1
 read_flow_sdc $env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/views/smb_lane_pair_$corner.spef
+read_spef $out/views/smb_lane_pair_$corner.spef
 
 write_timing_model -library_name smb_lane_pair_$corner -cell_name smb_lane_pair $out/views/smb_lane_pair_$corner.lib
 report_clock_tree_figures $out/views/clock_$corner.rpt
