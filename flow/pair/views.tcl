@@ -20,8 +20,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/views/smb_lane_pair_$corner.spef
 read_spef $out/views/smb_lane_pair_$corner.spef
 
-write_timing_model -library_name smb_lane_pair_$corner -cell_name smb_lane_pair $out/views/smb_lane_pair_$corner.lib
 report_clock_tree_figures $out/views/clock_$corner.rpt
+write_timing_model -library_name smb_lane_pair_$corner -cell_name smb_lane_pair $out/views/smb_lane_pair_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef $out/views/smb_lane_pair.lef
 }
