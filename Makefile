@@ -121,6 +121,7 @@ picture-pair: place-pair
 picture-routed-pair: route-pair
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PAIR)/route.def PICTURE_PNG=$(PAIR)/route.png PICTURE_RESOLUTION=0.25 \
 	  openroad -no_splash -exit flow/pair/picture.tcl > $(PAIR)/picture_routed.log 2>&1
+	convert $(PAIR)/route.png -resize 480x480 -colors 64 PNG8:$(PAIR)/route_small.png
 
 eqcheck-pair: place-pair
 	$(call stage,$(PAIR)/eqcheck/pass,$(PAIR)/place.v $(PAIR_RTL) tools/tools.mk $(EQUIVALENCE_SCRIPT),\

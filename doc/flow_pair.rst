@@ -1,10 +1,13 @@
-Partition flow through placement
-================================
+Partition flow
+==============
 
 The partition ``smb_lane_pair`` holds two lanes, their chain stage and their
 12 macros, and the top places it eight times. It is built by
-``make synth-pair`` through ``make place-pair``, and the tool behind each
-step is named in the Tools note.
+``make synth-pair`` through ``make route-pair``, and ``make gds-pair`` and
+``make views-pair`` write its GDS and the views that the top reads. Each
+stage keeps a database and a DEF in ``build/pair/`` and is rebuilt only
+when the content of its inputs changes. The tool behind each step is named
+in the Tools note.
 
 Outline
 -------
@@ -24,17 +27,18 @@ widens each lane's channel by 6 um. The core keeps four rows
      - 19,251
    * - macros (8 ``fakeram_256x64``, 2 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``)
      - 6,648
-   * - standard cells after placement, with scan flops
-     - 3,329
+   * - standard cells after placement, with scan flops and port buffers
+     - 3,379
    * - taps and end caps
      - 94
    * - utilization after placement
-     - 52.3%
+     - 52.6%
+   * - utilization after routing, as sign-off counts it
+     - 53.2%
 
-The 1.7 points left below 54% are for the clock tree and hold repair. Hold
-buffers at the memories' inputs are the largest part of that (about five an
-input at the pin edge), so the growth must be checked again after the
-clock tree.
+The 1.4 points left below 54% after placement are for the clock tree and
+hold repair, which took 0.6 of them. Hold cells on the scan links were the
+largest part until the chains were stitched by clock branch (see Scan).
 
 Macros
 ------
@@ -48,11 +52,15 @@ north core edge. The two lanes' inner columns stand back to back in the
 middle, so the layout from west to east is: column, lane 0 logic, column,
 column, lane 1 logic, column.
 
-- Lane channel width: (139.84 - 4 x 16.72) / 2 = 36.5 um, of which 32.5 um
-  are rows after the 2 um macro halos.
-- Column heights: 2 x 42.0 + 33.6 = 117.6 um (row table) and
-  2 x 42.0 + 28.0 = 112.0 um (free list).
-- South band: 21.2 um between the core's south edge and the lowest macro.
+No two macros abut. With abutting macros the router left spacing faults and
+shorts on M4 at every shared edge, so neighbours in a column and the two
+inner columns keep 0.96 um (20 M4 tracks) apart.
+
+- Lane channel width: (139.84 - 4 x 16.72 - 0.96) / 2 = 36.0 um, of which
+  32.0 um are rows after the 2 um macro halos.
+- Column heights: 2 x 42.0 + 33.6 + 2 x 0.96 = 119.5 um (row table) and
+  2 x 42.0 + 28.0 + 2 x 0.96 = 113.9 um (free list).
+- South band: 19.2 um between the core's south edge and the lowest macro.
 - Macro origins lie on the 48 nm grid, so that every M4 pin sits on an M4
   track. Narrow register files keep their pin edge in line with the wide
   chunk memories.
@@ -105,6 +113,10 @@ denser set of M5 straps (2.16 um pitch) picks up the memories' M4 supply
 bars, so that the narrow register files get at least two straps a rail.
 The flow stops if any supply pin is unconnected or a grid is broken.
 
+Sign-off feeds each rail over its 26 M6 pin shapes, with the memories at
+3, 2.5 and 1.5 mW as the specification gives them. The partition's share of
+the drop is 1% of the supply.
+
 Scan
 ----
 
@@ -115,7 +127,11 @@ asynchronous reset and stay off the chains. After a first global placement
 the flops are stitched into four chains by location: each chain takes an
 equal share of the flops in its own vertical strip, climbs the west half of
 the strip and comes back down the east half, so both ends lie near the scan
-pins. The chains hold 1,064, 1,065, 1,065 and 1,065 flops, all clocked by
+pins. Within a half strip the chain takes the flops of one clock net at a
+time (the free clock or one clock gate's output), snaking across bands of
+2.16 um. A link between two branches of the tree sees their skew, so the
+first stitching by location alone needed about 2,000 hold cells on scan
+links. The chains hold 1,064, 1,065, 1,064 and 1,065 flops, all clocked by
 ``core_clk``.
 
 Port budgets
@@ -182,7 +198,8 @@ equal, so that the register check and the equivalence check pair them.
 
 Cells by unit come from a run that keeps every module apart, where no logic
 is shared across a module's edge, so they add up to a little more than the
-flat netlist of the flow (19,229 cells, 4,263 flops):
+flat netlist of the flow (19,214 cells, 4,260 registers). Clock gates count
+with their unit, macros do not.
 
 .. list-table::
    :header-rows: 1
@@ -190,34 +207,36 @@ flat netlist of the flow (19,229 cells, 4,263 flops):
    * - Unit
      - Cells
    * - lane output staging (each lane)
-     - 4,044 and 3,979
+     - 3,915 and 3,702
    * - lane input buffer (each lane)
-     - 1,043 and 1,048
+     - 1,051 and 1,045
    * - lane free list (each lane)
-     - 846 and 850
+     - 844 and 850
    * - lane, its own logic (each lane)
-     - 846 and 847
+     - 782 and 774
    * - lane insert pipeline (each lane)
-     - 634 and 630
+     - 619 and 626
    * - lane walker (each lane)
-     - 183 and 185
+     - 174 and 176
    * - lane count pass (each lane)
-     - 132 and 134
+     - 133 and 132
    * - chain stage, its own logic
-     - 2,871
+     - 2,514
    * - chain stage FIFOs
-     - 1,864 and 130
+     - 1,837 and 132
    * - partition top and reset synchronizer
-     - 69
+     - 68
    * - flat netlist, with 12 macros and 27 clock gates
-     - 19,229
+     - 19,214
 
 Placement
 ---------
 
 Global placement runs twice before the chains are stitched (cells alone,
-then with the pins placed), and once more, timing-driven and
-routability-driven, at a target density of 0.6. Repair of slew,
+then with the pins placed). Every port that switches then gets a buffer of
+its own (522 inputs and 256 outputs), so that the top sees one known load
+or driver at each pin. A third global placement, timing-driven and
+routability-driven, runs at a target density of 0.6. Repair of slew,
 capacitance and fanout, detailed placement and a swap pass follow. The flow
 stops on a constraint that matches nothing, an unconstrained endpoint or
 port, an illegal macro (overlap, off the manufacturing grid, turned by 90
@@ -231,30 +250,143 @@ Results at the slow corner, with ideal clocks and placement parasitics:
    * - Figure
      - Value
    * - setup WNS, function mode
-     - +84.1 ps (target -59 ps or better)
+     - +52.4 ps
    * - setup TNS
      - 0
    * - hold WNS (ideal clocks)
-     - +2.1 ps
+     - +33.3 ps
    * - setup WNS, shift mode
-     - +84.1 ps
+     - +52.4 ps
    * - utilization
-     - 52.3%
+     - 52.6%
    * - placed cells, without taps
-     - 21,394
+     - 22,033
    * - SLVT share
-     - 4.4%
+     - 1.9%
    * - global placement overflow
      - 0.10
 
 The worst paths run from the chain stage's output registers to their ports
-(``cnt_out_data[3]`` +84.1 ps, ``cnt_out_valid`` +88.5 ps,
-``chain_out_data[142]`` +91.8 ps), then from ``u_stage.up_skipped[0]``
-through the packing logic to an output slot (+97.2 ps) and from the
-walker's row to the staging's room count (+97.4 ps). In an earlier state of
-the RTL the worst path ran from the lane staging's ``col_avail`` through the
-chain stage's packing logic, about 30 gates deep, back to the staging slots
-(+80.6 ps).
+(``chain_out_count[0]`` from ``u_stage.out_fill[3]`` +52.4 ps,
+``cnt_out_data[1]`` +73.8 ps, ``chain_out_data[246]`` +77.8 ps). The port
+buffers cost these paths about 25 ps against the placement before them.
+
+Clock tree
+----------
+
+The tree is built on the registers and clock gates alone, with LVT buffers
+(``BUFx4`` to ``BUFx16f``, ``BUFx24`` at the root), clock wires estimated
+on M5 and a skew bound of 40 ps. Gated branches are balanced against the
+free ones. The 16 clock pins of the memories are taken off the clock net
+before the tree is built, since the tree builder would give them a tree of
+their own. Afterwards each memory gets a ``BUFx12`` beside its clock pins.
+
+- The buffer is fed only from a branch with no clock gate behind it, because
+  the memories are clocked freely in the RTL.
+- The registers around the chunk memories are all gated, and the nearest
+  free leaf stood up to 110 um away. The buffer is fed one level above that
+  leaf's driver, so its long wire takes the place of the level it skips.
+
+Then the constraints are read again with the tree built, so the port
+budgets count from the tree's mean register arrival. Repair runs at the slow
+corner for setup and the fast corner for hold, both loaded in one session
+for this alone, with 10 ps of setup and 10 ps of hold kept in hand. Hold
+inside the partition reads a few ps worse in flat timing across both
+levels, which is what the hold margin is for. ``scan_en`` is left free in
+the flow, unlike in the function-mode constraints, so that the scan links
+get hold repair too. Hold repair may use the delay cells ``HB1xp67`` to
+``HB4xp67``, which the bar on small cells keeps out elsewhere, and repair
+of slews with a 10% margin follows it, since a weak hold cell can break a
+slew limit.
+
+Routing
+-------
+
+The router uses M2 to M6, clocks M4 to M6. Global routing stops the flow on
+any overflow, and after repair on the global routes it also stops the flow
+unless setup at the slow corner is within 20 ps of met and hold at the fast
+corner is met. The technology has no antenna rules, and the check after
+global routing finds nothing. After detailed routing, timing is repaired
+once more on extracted wires with the router in the loop, to regain the hold
+margin. The rows are then filled with ``FILLER`` and ``FILLERxp5`` cells of
+all three Vts, without decap cells, which could break spacing to wires
+placed before them. The flow stops on any router marker or wiring fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree
+     - Global route
+     - Detailed route
+   * - setup WNS, slow (ps)
+     - +51.0
+     - +29.3
+     - +54.6
+   * - hold WNS, fast (ps)
+     - +10.0
+     - +10.2
+     - +13.2
+   * - TNS (ps)
+     - 0
+     - 0
+     - 0
+   * - hold cells added
+     - 416
+     - 771
+     - 637
+   * - utilization
+     - 53.1%
+     - 53.3%
+     - 53.5%
+   * - overflow
+     -
+     - 0
+     -
+   * - router markers
+     -
+     -
+     - 0
+
+These are the flow's own figures (placement estimates, global routes, then
+the flow's extraction) with both corners in one session. Sign-off's figures
+follow below. The worst setup paths after routing run from the chain stage's
+output slots to ``chain_out_data`` (+54.6 ps). The worst hold paths are
+register to register inside the FIFOs and the staging (+13.2 ps).
+
+GDS and views
+-------------
+
+KLayout streams the routed DEF with the platform's layer map and the cells'
+GDS of all three Vts. Its technology file names the LEFs by their full
+paths, since a DEF streamed from another folder loses its vias. The
+memories have no layout and stay empty in the GDS.
+
+The views for the top are written from the routed database with extracted
+wires, one corner a session, because with several corners loaded every
+view takes the slow clock to output. Their constraints are the
+function-mode file without ``set_driving_cell``, which would be counted into
+every arc of the view, and ``scan_en`` stays free, so that the views hold
+the shift arcs too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/pair/views/``
+   * - abstract
+     - ``smb_lane_pair.lef``
+   * - slow, typical and fast timing
+     - ``smb_lane_pair_slow.lib``, ``smb_lane_pair_typical.lib``,
+       ``smb_lane_pair_fast.lib``
+
+The views give the tree inside the partition as a clock tree path that
+depends on the slew at the clock pin. At the slow corner its late end runs
+from 176 ps for a sharp edge to 219 ps for a slow one. With a ``BUFx4``
+driving the clock pin, as sign-off assumes, the mean register arrival is
+181 ps (slow), 137 ps (typical) and 114 ps (fast). The top's clock budget
+took 150 ps at the slow corner, so the top has about 30 ps less in hand
+than it planned, about 70 ps of the 595 ps limit.
 
 Checks
 ------
@@ -262,10 +394,58 @@ Checks
 ``make check-floorplan-pair`` holds the placed DEF to utilization, macro
 orientation, the pin band, macro halos, hold strips, pin sides, layers up to
 M6 with supply pins on M6, and four whole scan chains. It was seen to fail
-on a copy of the placed DEF with one row table turned to R90.
+on a copy of the placed DEF with one row table turned to R90, and it passes
+on the routed DEF as well (``CHECK_DEF``), with 53.4% by its own count.
 ``make eqcheck-pair`` proves the placed netlist equal to the RTL with
-``scan_en`` held at 0. ``make early-pair`` runs the early sign-off on the
-placed DEF.
+``scan_en`` held at 0.
+``make early-pair`` runs the early sign-off on the placed DEF.
 
-Not done yet: clock tree, hold at the fast corner, routing and extraction.
-Every figure that rests on the memories' typical view is an estimate.
+Sign-off
+--------
+
+Sign-off reads ``build/pair/synth/synth.v``, the routed
+``build/pair/route.def`` and ``build/pair/smb_lane_pair.gds``. Its last
+whole run passed every check of timing, layout and the decks. It failed
+gate simulation, whose failure comes from the bench's start-up or the top's
+reset path and shows on the synthesized netlist as well, and the record
+check, which needs a recorded run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - setup WNS, slow, function and shift mode
+     - +72.6 ps
+     - 0
+   * - hold WNS, fast
+     - +13.1 ps
+     - 0
+   * - clock skew, port skew
+     - 25.5 ps, 12.9 ps
+     - port skew 58.8 ps
+   * - clock slew, typical
+     - 37.9 ps
+     - 60 ps
+   * - utilization
+     - 53.2%
+     - 54%
+   * - IR drop, VDD and VSS
+     - 0.55%, 0.52%
+     - 1% (the partition's share)
+   * - router and DRC markers
+     - 0 and 0
+     - 0
+   * - power at the workload, memories included
+     - 72.7 mW
+     -
+
+.. image:: images/pair_routed.png
+   :alt: Routed partition, supply grid hidden
+
+The DRC deck ran on 42 of the die's 210 windows of 10 um, as sign-off
+samples a die of this size, and 18,249 markers of the classes that stock
+blocks break too were not judged. The memories have no layout, so DRC and
+LVS take them as their LEF pins. Every figure that rests on the memories'
+typical view is an estimate.

@@ -9,3 +9,7 @@ top_place_2,fathom_smb,placement,-267.2,-85686.1,-5.8,,,165723,38708,c2312fa
 top_early_1,fathom_smb,early sign-off,,,,,,,,b048507
 top_place_3,fathom_smb,placement,108.1,0,-6.9,0.097,,164577,29162,beb5756
 top_early_2,fathom_smb,early sign-off,,,,,,,,0445a6c
+pair_cts_1,smb_lane_pair,clock tree,36.5,0,10.0,,,10205,,d9d9a7e
+pair_route_1,smb_lane_pair,detailed route,48.3,0,10.0,0,14,10291,,5098d6f
+pair_signoff_1,smb_lane_pair,sign-off,62.6,0,3.8,0,0,10278,24228,d9d9a7e
+pair_signoff_2,smb_lane_pair,sign-off,72.6,0,13.1,0,0,10241,23683,41bf329
