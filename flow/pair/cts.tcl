@@ -119,9 +119,11 @@ repair_timing -setup -setup_margin $setup_margin
 # Hold repair may use the delay cells, which the bar on small drive
 # strengths would keep out. They take less area than chains of buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# A weak hold cell on a long wire can break a slew limit.
+repair_design -slew_margin $slew_margin
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -31,9 +31,11 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# A weak hold cell on a long wire can break a slew limit.
+repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/grt_congestion_final.rpt
