@@ -1136,7 +1136,45 @@ module fathom_smb_tb;
   task automatic run_windows();
     word_t records[$];
     longint taken_before;
+    int counts[ROWS];
+    int empty_groups[3];
+    int group;
+    int beats;
+    longint span;
+    smb_expected window;
+    empty_groups = '{1, 4, 12};
     power_up();
+
+    // Each row's records together, with whole groups of 16 rows empty. The
+    // input must still take one beat a cycle. An empty group reaches the
+    // merger as a short chain beat that the packing needs a few cycles to
+    // absorb, so m_axis_nz is allowed eight lost cycles for each.
+    foreach (empty_groups[round]) begin
+      records.delete();
+      foreach (counts[row])
+        counts[row] = int'($urandom_range(2, 4));
+      for (int index = 0; index < empty_groups[round]; index++) begin
+        do
+          group = int'($urandom_range(0, ROWS / 16 - 1));
+        while (counts[16 * group] == 0);
+        for (int lane = 0; lane < LANES; lane++)
+          counts[16 * group + lane] = 0;
+      end
+      rows_together(records, counts);
+      queue_records(records, PACK_FULL);
+      wait_idle();
+      window = closed[closed.size() - 1];
+      beats = (window.records + 3) / 4;
+      span = window.insert_last - window.insert_first + 1;
+      if (span != beats)
+        fail($sformatf("window %0d: %0d input beats took %0d cycles, not one a cycle", window.number, beats, span));
+      span = window.pairs_last - window.pairs_first + 1;
+      $display("window %0d with %0d empty groups: %0d m_axis_nz beats over %0d cycles", window.number,
+               empty_groups[round], window.pair_beats(), span);
+      if (span > window.pair_beats() + 8 * empty_groups[round])
+        fail($sformatf("window %0d: %0d m_axis_nz beats took %0d cycles with %0d empty groups", window.number,
+                       window.pair_beats(), span, empty_groups[round]));
+    end
 
     // empty windows back to back
     for (int index = 0; index < 3; index++)
