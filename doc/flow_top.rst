@@ -242,22 +242,23 @@ which comes from registers.
    * - Figure (slow corner, ideal clocks)
      - Placed
    * - setup WNS
-     - +104.4 ps
+     - +107.2 ps
    * - setup TNS
      - 0
    * - hold WNS
-     - -6.8 ps
+     - -6.5 ps
    * - standard cells without taps
-     - 29,415
+     - 27,881
    * - repair buffers
-     - 6,573
+     - 4,992
    * - design area with partitions
-     - 164,605 um2
+     - 164,464 um2
 
-The hold figure comes from ideal clocks and input ports with a minimum delay
-of 0, before any hold repair. In shift mode the placed top has +517.3 ps of
-setup slack. The clock tree, routing and the fast corner have
-not been run on the top.
+The worst paths run from the insert bus registers to ``u_pair4`` and from the
+input stage into the distributor's pool. The hold figure comes from ideal
+clocks and input ports with a minimum delay of 0, before any hold repair. In
+shift mode the placed top has +289.7 ps of setup slack. The clock tree,
+routing and the fast corner have not been run on the top.
 
 ``make check-floorplan-top`` holds the placed DEF to the floorplan targets
 with ``scripts/check_top_floorplan.tcl``:
