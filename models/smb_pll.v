@@ -18,8 +18,13 @@ module smb_pll (
   integer ref_count;
 
   // OUTPUT CLOCK
+  // A zero setting, which only a random start state gives, runs the
+  // oscillator at the reference rate instead of stopping the simulation.
   always @(*) begin
-    half_period = REF_PERIOD * ref_div / (2.0 * mult);
+    if (mult == 8'd0 || ref_div == 4'd0)
+      half_period = REF_PERIOD / 2.0;
+    else
+      half_period = REF_PERIOD * ref_div / (2.0 * mult);
   end
 
   // The oscillator restarts low on every release so the first period is whole.

@@ -36,8 +36,8 @@ module fathom_smb_tb;
   real ref_period = 10.0;
   logic ref_clk = 1'b0;
   logic axi_clk = 1'b0;
-  logic sys_rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
+  logic sys_rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
 
   // NONZERO INPUT
   logic [255:0] s_axis_tdata = '0;
@@ -1638,6 +1638,11 @@ module fathom_smb_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+
+    // Both resets fall at time 0 rather than start low, so that every reset
+    // synchronizer sees an edge from whatever state it starts in.
+    sys_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
     forget_core_state();
     closed.delete();
     $display("test %s, seed %0d, ref_clk %0.3f ns", test, seed, ref_period);
