@@ -198,8 +198,10 @@ Rates
 -----
 
 With each row's records together and no backpressure, the input takes one
-beat a cycle (four records) for the whole window, and ``m_axis_nz`` gives one
-full beat a cycle from its first beat to its last. The figures
+beat a cycle (four records) for the whole window. When every group of 16 rows
+(rows ``16g`` to ``16g+15``) has at least one pair, ``m_axis_nz`` then gives
+one full beat a cycle from its first beat to its last. A group with no pair
+at all may cost up to eight cycles of ``m_axis_nz``. The figures
 ``insert_rate`` and ``compact_rate`` are nonzeros per cycle from a phase's
 first transfer to its last. Back-to-back records of one row are taken at one
 a cycle.
