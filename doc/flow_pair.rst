@@ -322,10 +322,10 @@ placed before them. The flow stops on any router marker or wiring fault.
    * - setup WNS, slow (ps)
      - +51.0
      - +29.3
-     - +54.6
+     - +52.6
    * - hold WNS, fast (ps)
-     - +10.0
-     - +10.2
+     - -2.6
+     - +8.3
      - +13.2
    * - TNS (ps)
      - 0
@@ -333,8 +333,8 @@ placed before them. The flow stops on any router marker or wiring fault.
      - 0
    * - hold cells added
      - 416
-     - 771
-     - 637
+     - 777
+     - 642
    * - utilization
      - 53.1%
      - 53.3%
@@ -350,9 +350,11 @@ placed before them. The flow stops on any router marker or wiring fault.
 
 These are the flow's own figures (placement estimates, global routes, then
 the flow's extraction) with both corners in one session. Sign-off's figures
-follow below. The worst setup paths after routing run from the chain stage's
-output slots to ``chain_out_data`` (+54.6 ps). The worst hold paths are
-register to register inside the FIFOs and the staging (+13.2 ps).
+follow below. The slew repair that follows hold repair costs a little hold,
+which the next stage takes back. The worst setup paths after routing run
+from the chain stage's output slots to ``chain_out_data`` (+52.6 ps). The
+worst hold paths are scan links inside the FIFOs and the staging
+(+13.2 ps).
 
 GDS and views
 -------------
@@ -417,13 +419,13 @@ check, which needs a recorded run.
      - Result
      - Limit
    * - setup WNS, slow, function and shift mode
-     - +72.6 ps
+     - +70.2 ps
      - 0
    * - hold WNS, fast
      - +13.1 ps
      - 0
    * - clock skew, port skew
-     - 25.5 ps, 12.9 ps
+     - 25.3 ps, 12.8 ps
      - port skew 58.8 ps
    * - clock slew, typical
      - 37.9 ps
@@ -445,7 +447,7 @@ check, which needs a recorded run.
    :alt: Routed partition, supply grid hidden
 
 The DRC deck ran on 42 of the die's 210 windows of 10 um, as sign-off
-samples a die of this size, and 18,249 markers of the classes that stock
+samples a die of this size, and 18,209 markers of the classes that stock
 blocks break too were not judged. The memories have no layout, so DRC and
 LVS take them as their LEF pins. Every figure that rests on the memories'
 typical view is an estimate.
