@@ -657,7 +657,16 @@ module fathom_smb_tb;
     axi_reset_seen = 1'b1;
     axi_rst_n = 1'b1;
     end_core_reset();
-    powered_up = 1'b1;
+
+    // From a random start the reset tree's later stages take their reset on
+    // the first core clock edges, since the clock is stopped until lock, so
+    // the stream outputs are judged from then on.
+    fork
+      begin
+        repeat (2) @(posedge core_clk_out);
+        powered_up = 1'b1;
+      end
+    join_none
     wait_core_ready();
     repeat (300) @(posedge core_clk_out);
   endtask
