@@ -2,7 +2,7 @@
 package smb_pkg;
 
   // SIZING
-  localparam int STAGE_DEPTH = 7;  // lane output staging entries, 4 to 16
+  localparam int STAGE_DEPTH = 6;  // lane output staging entries, 4 to 16
 
   // WINDOW AND LANES
   localparam int ROWS = 2048;
