@@ -49,9 +49,10 @@ write_db $out/grt.odb
 write_def $out/grt.def
 
 # JUDGEMENT
-# Detailed routing is worth its time only close to timing closure.
+# Detailed routing is worth its time only close to timing closure. A few
+# ps of hold are left to the repair on extracted wires after routing.
 set setup [corner_slack slow max]
 set hold [corner_slack fast min]
-if {$setup < -20.0 || $hold < 0.0} {
+if {$setup < -20.0 || $hold < -10.0} {
   error "global route: setup $setup ps at slow and hold $hold ps at fast are too far from met for detailed routing"
 }
