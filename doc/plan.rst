@@ -38,7 +38,7 @@ Units
    * - merger
      - ``smb_merger``
      - top
-     - end of the collect chain, ``m_axis_nz`` skid buffer
+     - end of the collect chain, repacking, two-beat ``m_axis_nz`` output buffer
    * - row-offset sum
      - ``smb_offset_sum``
      - top
@@ -396,3 +396,43 @@ The models write the row table one stage after the pop, so that only the
 previous record is forwarded. The RTL's write lands a cycle later, and it
 forwards from both records ahead, which the lane's own test and the
 testbench's same-row runs cover but no model does.
+
+Size
+----
+
+``STAGE_DEPTH`` moves the size. We counted cells at each level's first
+synthesis and at placement (placed cells without taps, macros or fill), and
+set the depth to 6, which brings eight partitions and the top nearest
+192,000 placed cells (Output staging depth, sizing run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed
+     - Copies
+     - Placed in all
+   * - partition ``smb_lane_pair``, ``STAGE_DEPTH`` 6
+     - 17,624
+     - 20,354
+     - 8
+     - 162,832
+   * - top ``fathom_smb``
+     - 22,307
+     - 27,881
+     - 1
+     - 27,881
+   * - block
+     -
+     -
+     -
+     - 190,713
+
+The plan's first figures were about 22,000 cells a partition and 16,000 at
+the top. The top came out larger, mostly in the distributor (about 12,200
+cells, of which the 32-record window and its selects take most) and the
+merger's repacking buffer (about 4,200), and the partition smaller. By unit
+at depth 8 the partition's largest parts were the two lanes' staging
+buffers (about 4,000 cells each, 400 an entry), the chain stage (2,900) and
+its input buffer (1,900), and each lane's input buffer (1,000).
