@@ -414,7 +414,7 @@ set the depth to 6, which brings eight partitions and the top nearest
      - Copies
      - Placed in all
    * - partition ``smb_lane_pair``, ``STAGE_DEPTH`` 6
-     - 17,624
+     - 17,620
      - 20,354
      - 8
      - 162,832

@@ -27,7 +27,7 @@ views.
      - 27,881
      - 197,241
    * - 6
-     - 17,624 (estimate)
+     - 17,620
      - 20,354
      - 27,881
      - 190,713
