@@ -1,0 +1,8 @@
+# Steps of the top flow that use the router's own commands.
+
+# CLOCK TREE
+# The bound on skew keeps the tree builder from spending skew on data paths. Clock nets get no non-default
+# rule, because the spine has no tracks to spare for double spacing.
+proc build_top_clock_tree {buffers root skew_limit slew_aim} {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $skew_limit -max_slew $slew_aim -apply_ndr none
+}
