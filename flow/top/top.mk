@@ -9,25 +9,32 @@ TOP = $(BUILD)/top
 TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC := constraints/fathom_smb_func.sdc
 TOP_SHIFT_SDC := constraints/fathom_smb_shift.sdc
-TOP_TCL := $(wildcard flow/top/*.tcl)
+TOP_TCL := $(filter-out $(addprefix flow/top/,cts.tcl global_route.tcl route.tcl timing.tcl),$(wildcard flow/top/*.tcl))
 PLL_LEF := views/smb_pll.lef
 PLL_LIB_SLOW := views/smb_pll_ss.lib
+PLL_LIB_FAST := views/smb_pll_ff.lib
 
 # PARTITION VIEWS
-# The views of the placed partition, or the budget abstract until the partition flow has placed it. The
-# insertion is the partition's clock tree that its views leave to the top: the budget's, or none for a
+# The routed partition's views once the partition flow has written them, else those of the placed partition,
+# else the budget abstract. The insertion is the partition's mean register clock arrival that the tree must
+# put ahead of its clock pin: the routed views' own figure at the slow corner, the budget's, or none for a
 # partition placed with ideal clocks.
+PAIR_ROUTED = $(wildcard $(BUILD)/pair/views/smb_lane_pair_fast.lib)
 PAIR_PLACED = $(wildcard $(BUILD)/pair/place.odb)
-PAIR_VIEWS ?= $(if $(PAIR_PLACED),$(TOP)/pair_views,$(TOP)/abstract)
-PAIR_VIEWS_TARGET = $(if $(PAIR_PLACED),pair-views-top,abstract-top)
-PAIR_INSERTION_PS ?= $(if $(PAIR_PLACED),0,150)
+PAIR_VIEWS ?= $(if $(PAIR_ROUTED),$(BUILD)/pair/views,$(if $(PAIR_PLACED),$(TOP)/pair_views,$(TOP)/abstract))
+PAIR_VIEWS_TARGET = $(if $(PAIR_ROUTED),,$(if $(PAIR_PLACED),pair-views-top,abstract-top))
+PAIR_INSERTION_PS ?= $(if $(PAIR_ROUTED),$(shell awk '/mean register clock arrival/ { print $$NF; exit }' $(PAIR_VIEWS)/clock_slow.rpt),$(if $(PAIR_PLACED),0,150))
 PAIR_LEF = $(PAIR_VIEWS)/smb_lane_pair.lef
 PAIR_LIB_SLOW = $(PAIR_VIEWS)/smb_lane_pair_slow.lib
+PAIR_LIB_FAST = $(PAIR_VIEWS)/smb_lane_pair_fast.lib
+PAIR_GDS = $(BUILD)/pair/smb_lane_pair.gds
 
 TOP_ENV = TOP_OUT=$(TOP) TOP_SDC=$(TOP_SDC) PAIR_LEF=$(PAIR_LEF) PAIR_LIB=$(PAIR_LIB_SLOW) \
-	PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB_SLOW) PAIR_INSERTION_PS=$(PAIR_INSERTION_PS)
+	PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB_SLOW) PAIR_INSERTION_PS=$(PAIR_INSERTION_PS) \
+	PAIR_LIB_SLOW=$(PAIR_LIB_SLOW) PAIR_LIB_FAST=$(PAIR_LIB_FAST) PLL_LIB_SLOW=$(PLL_LIB_SLOW) PLL_LIB_FAST=$(PLL_LIB_FAST)
+TOP_LAYOUT_TCL := flow/top/settings.tcl flow/top/timing.tcl tools/layout_hooks.tcl tools/top_layout_hooks.tcl
 
-.PHONY: abstract-top pair-views-top synth-top floorplan-top place-top check-floorplan-top early-top picture-top
+.PHONY: abstract-top pair-views-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top check-floorplan-top early-top picture-top
 
 abstract-top:
 	$(call stage,$(TOP)/abstract/smb_lane_pair_slow.lib,flow/top/budget_abstract.py,\
@@ -51,6 +58,51 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(call stage,$(TOP)/place.odb,$(TOP)/floorplan.odb $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(COMMON_TCL) $(TOP_TCL) tools/tools.mk,\
 	  $(TOP_ENV) $(call layout,flow/top/place.tcl,$(TOP)/place.log))
+
+# CLOCK TREE
+# One tree to the top's registers and the partition clock pins, then setup and hold repair at the slow and
+# fast corners
+cts-top: place-top
+	$(call stage,$(TOP)/cts.odb,$(TOP)/place.odb $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(PAIR_LIB_FAST) $(PLL_LIB_FAST) $(COMMON_TCL) $(TOP_LAYOUT_TCL) flow/top/cts.tcl tools/tools.mk,\
+	  $(TOP_ENV) $(call layout,flow/top/cts.tcl,$(TOP)/cts.log))
+
+# ROUTING
+# Global route and repair, which stops the flow unless timing is nearly met, then detailed route and fill
+global-route-top: cts-top
+	$(call stage,$(TOP)/grt.odb,$(TOP)/cts.odb $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(PAIR_LIB_FAST) $(PLL_LIB_FAST) $(COMMON_TCL) $(TOP_LAYOUT_TCL) flow/top/global_route.tcl tools/tools.mk,\
+	  $(TOP_ENV) $(call layout,flow/top/global_route.tcl,$(TOP)/grt.log))
+
+route-top: global-route-top
+	$(call stage,$(TOP)/route.odb,$(TOP)/grt.odb $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(PAIR_LIB_FAST) $(PLL_LIB_FAST) $(COMMON_TCL) $(TOP_LAYOUT_TCL) flow/top/route.tcl tools/tools.mk,\
+	  $(TOP_ENV) $(call layout,flow/top/route.tcl,$(TOP)/route.log))
+
+# GDS
+# KLayout streams the routed DEF with the platform's layer map and takes in the partition's GDS. The PLL and
+# the memories inside the partition have no layout and stay empty.
+TOP_LEFS = $(PAIR_LEFS) $(PAIR_LEF) $(PLL_LEF)
+gds-top: route-top
+	$(call stage,$(TOP)/fathom_smb.gds,$(TOP)/route.def $(PAIR_GDS) $(PLATFORM)/KLayout/asap7.lyt,\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	    --output $(TOP)/klayout.lyt --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(TOP) && \
+	  GDS_ALLOW_EMPTY="fake.*|smb_pll" klayout -zz -rd design_name=fathom_smb -rd in_def=$(TOP)/route.def \
+	    -rd in_files="$(PAIR_CELL_GDS) $(PAIR_GDS)" -rd seal_file= -rd out_file=$(TOP)/fathom_smb.gds \
+	    -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/gds.log 2>&1)
+
+# CLOCK FIGURES
+# Insertion from the PLL output and skew between the partitions' and the top's mean register arrivals, on
+# the routed layout at the slow and fast corners
+INSERTION_LIMIT_PS ?= 595
+SKEW_LIMIT_PS ?= 100
+clock-report-top: route-top
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(TOP)/route.odb CLOCK_SPEF=$(TOP)/route.spef TOP_SDC=$(TOP_SDC) \
+	    PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
+	    PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
+	    PAIR_CLOCK_REPORT=$(PAIR_VIEWS)/clock_$$corner.rpt \
+	    INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+	    $(call layout,scripts/clock_report.tcl,$(TOP)/clock_$$corner.log) || status=1; \
+	  sed -n '/^group/,/^PASS\|^FAIL/p' $(TOP)/clock_$$corner.log; \
+	done; exit $${status:-0}
 
 # CHECKS
 check-floorplan-top: place-top

@@ -1,0 +1,57 @@
+source flow/top/settings.tcl
+source flow/common/libraries.tcl
+source flow/common/layout.tcl
+source flow/common/design.tcl
+source flow/common/checks.tcl
+source flow/top/timing.tcl
+source tools/layout_hooks.tcl
+source tools/top_layout_hooks.tcl
+
+# Both corners are loaded for repair: slow for setup, fast for hold.
+set out $env(TOP_OUT)
+read_top_views {slow fast}
+read_db $out/place.odb
+read_top_sdc $env(TOP_SDC)
+set_layout_rc
+set_dont_use $layout_dont_use
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+
+# CLOCK TREE
+# One tree from the clock mux in the east region to the top's registers and the eight partition clock pins.
+# The tree builder reads each partition's clock tree path from its view and balances the partition's
+# registers, not its pin, against the top's registers, so the pins come early by the partition's own
+# insertion. Placed cells keep out of the PLL halo, and the tree's wires take the blockages around it.
+build_top_clock_tree $clock_buffers $clock_root $clock_skew_limit $clock_slew_aim
+
+# TIMING REPAIR
+# Port budgets follow the tree's mean register arrival from here on.
+set ::clock_tree_built 1
+read_top_sdc $env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency -digits 1 > $out/cts_clock_built.rpt
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold repair may use the delay cells, which the bar on small drive strengths would keep out.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# A weak hold cell on a long wire can break a slew limit.
+repair_design -slew_margin $slew_margin
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_macros
+
+# REPORTS
+estimate_parasitics -placement
+report_stage cts $out
+
+write_db $out/cts.odb
+write_def $out/cts.def

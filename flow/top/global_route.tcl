@@ -1,0 +1,55 @@
+source flow/top/settings.tcl
+source flow/common/libraries.tcl
+source flow/common/layout.tcl
+source flow/common/design.tcl
+source flow/common/checks.tcl
+source flow/top/timing.tcl
+
+set out $env(TOP_OUT)
+read_top_views {slow fast}
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_top_sdc $env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_layout_rc
+set_dont_use $layout_dont_use
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+
+# GLOBAL ROUTE
+# The spine carries the insert bus to every partition and holds the distributor, so its horizontal layers
+# are full. The router is given more rounds than its default, and no early end, to clear their overflow.
+global_route -congestion_iterations 150 -congestion_report_file $out/grt_congestion.rpt -verbose
+
+# ANTENNAS
+# The technology LEF has no antenna rules, so this finds nothing unless the kit gains them.
+if {[check_antennas -report_file $out/grt_antennas.rpt]} {
+    repair_antennas -jumper_only
+}
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_design -slew_margin $slew_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/grt_congestion_final.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage grt $out
+
+write_db $out/grt.odb
+write_def $out/grt.def
+
+# JUDGEMENT
+# Detailed routing is worth its time only close to timing closure.
+set setup [corner_slack slow max]
+set hold [corner_slack fast min]
+if {$setup < -20.0 || $hold < 0.0} {
+    error "global route: setup $setup ps at slow and hold $hold ps at fast are too far from met for detailed routing"
+}

@@ -1,0 +1,83 @@
+source flow/common/libraries.tcl
+source flow/common/layout.tcl
+source flow/common/design.tcl
+
+set corner $env(CLOCK_CORNER)
+set insertion_limit $env(INSERTION_LIMIT_PS)
+set skew_limit $env(SKEW_LIMIT_PS)
+
+# VIEWS
+# One corner a session, so that every arrival is that corner's own.
+read_views $corner
+read_lef $env(PAIR_LEF)
+read_lef $env(PLL_LEF)
+read_liberty $env(PAIR_LIB)
+read_liberty $env(PLL_LIB)
+read_db $env(CLOCK_DB)
+set ::clock_tree_built 1
+read_sdc $env(TOP_SDC)
+set_propagated_clock [all_clocks]
+# Extracted wires on a routed database, estimates before it
+if {$env(CLOCK_SPEF) ne ""} {
+    read_spef $env(CLOCK_SPEF)
+} else {
+    set_layout_rc
+    estimate_parasitics -placement
+}
+
+# PARTITION INSERTION
+# The partition's own register arrivals behind its clock pin, from the report written with its views
+set channel [open $env(PAIR_CLOCK_REPORT)]
+set text [read $channel]
+close $channel
+regexp {mean register clock arrival ([-0-9.]+)} $text - pair_mean
+regexp {rise -> rise\s+min\s+max.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency} $text - pair_early pair_late
+
+# TOP REGISTERS
+# Arrivals are counted from the PLL output, where the clock is defined. Clock gates are no sinks.
+set top_early {}
+set top_late {}
+set top_mean {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    lappend top_early $early
+    lappend top_late $late
+    lappend top_mean [expr {($early + $late) / 2.0}]
+}
+if {![llength $top_mean]} { error "clock report: no top register of core_clk found" }
+set mean [expr {[tcl::mathop::+ {*}$top_mean] / [llength $top_mean]}]
+set groups [list [list top $mean [tcl::mathfunc::min {*}$top_early] [tcl::mathfunc::max {*}$top_late]]]
+
+# PARTITIONS
+foreach pin [lsort -dictionary [lmap pin [get_pins -hierarchical */clk] { expr {[get_property [get_cells -of_objects $pin] ref_name] eq "smb_lane_pair" ? [get_full_name $pin] : [continue]} }]] {
+    set early [get_property [get_pins $pin] arrival_min_rise]
+    set late [get_property [get_pins $pin] arrival_max_rise]
+    lappend groups [list [file dirname $pin] [expr {($early + $late) / 2.0 + $pair_mean}] \
+        [expr {$early + $pair_early}] [expr {$late + $pair_late}] $early $late]
+}
+if {[llength $groups] != 9} { error "clock report: [expr {[llength $groups] - 1}] partition clock pins found, 8 expected" }
+
+# FIGURES
+puts [format "%-10s %10s %10s %10s %10s" group mean earliest latest pin_late]
+foreach group $groups {
+    lassign $group name mean early late - pin_late
+    puts [format "%-10s %10.1f %10.1f %10.1f %10s" $name $mean $early $late [expr {$pin_late eq "" ? "-" : [format %.1f $pin_late]}]]
+}
+set means [lmap group $groups { lindex $group 1 }]
+set insertion [tcl::mathfunc::max {*}[lmap group $groups { lindex $group 3 }]]
+set spread [expr {[tcl::mathfunc::max {*}[lmap group $groups { lindex $group 3 }]] - [tcl::mathfunc::min {*}[lmap group $groups { lindex $group 2 }]]}]
+set skew [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+puts [format "corner %s: insertion %.1f ps (limit %s), skew between means %.1f ps (limit %s), earliest to latest register %.1f ps" \
+    $corner $insertion $insertion_limit $skew $skew_limit $spread]
+
+set faults {}
+if {$insertion > $insertion_limit} { lappend faults [format "insertion %.1f ps over %s" $insertion $insertion_limit] }
+if {$skew > $skew_limit} { lappend faults [format "skew %.1f ps over %s" $skew $skew_limit] }
+if {[llength $faults]} {
+    puts "FAIL clock $corner: [join $faults {, }]"
+    error "clock report: [join $faults {, }]"
+}
+puts "PASS clock $corner"
