@@ -16,6 +16,24 @@ set_layout_rc
 set_dont_use $layout_dont_use
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
+# FORWARDED CLOCK PORT
+# The port gets a buffer of its own beside it. Left on the mux output, its wire and load gave the mux a
+# 170 ps slew and cost the whole tree about 70 ps of insertion.
+set block [ord::get_db_block]
+set root_net [[[$block findInst u_clock_mux.u_mux] findITerm Y] getNet]
+set port [$block findBTerm core_clk_out]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_core_clk_out_port]
+$port_buffer setLocation [expr {[$port_box xMin] - round(2.0 * [$block getDbUnitsPerMicron])}] [$port_box yMin]
+$port_buffer setPlacementStatus PLACED
+set port_net [odb::dbNet_create $block core_clk_out_port]
+$port_net setSigType CLOCK
+$port disconnect
+$port connect $port_net
+[$port_buffer findITerm A] connect $root_net
+[$port_buffer findITerm Y] connect $port_net
+detailed_placement
+
 # CLOCK TREE
 # One tree from the clock mux in the east region to the top's registers and the eight partition clock pins.
 # The tree builder reads each partition's clock tree path from its view and balances the partition's

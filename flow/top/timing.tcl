@@ -7,7 +7,8 @@ set hold_margin 10
 set slew_margin 10
 set clock_skew_limit 40
 set clock_slew_aim 55
-set clock_buffers [lmap size {4 8 12 16f} { string cat BUFx${size}_ASAP7_75t_L }]
+# Small clock buffers made the tree two levels deeper across the die, so the tree keeps to the large ones.
+set clock_buffers [lmap size {12 16f 24} { string cat BUFx${size}_ASAP7_75t_L }]
 set clock_root BUFx24_ASAP7_75t_L
 
 # VIEWS
