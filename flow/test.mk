@@ -3,5 +3,5 @@
 .PHONY: test
 
 test:
-	signoff run signoff/smb_lane_pair.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/test/smb_lane_pair
-	signoff run signoff/fathom_smb.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/test/fathom_smb
+	signoff run signoff/smb_lane_pair.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/test/smb_lane_pair
+	signoff run signoff/fathom_smb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/test/fathom_smb
