@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include flow/top/top.mk
 include flow/test.mk
+include flow/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
