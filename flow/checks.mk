@@ -18,7 +18,7 @@ checks: scan-shift-pair scan-shift-top four-state slvt-share-pair slvt-share-top
 # check's counts and then flushed with a random pattern.
 SCAN_PAIR_NETLIST ?= build/pair/route.v
 SCAN_PAIR_LOG ?= build/pair/check_floorplan.log
-SCAN_TOP_NETLIST ?= build/top/place.v
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard build/top/route.v) build/top/place.v)
 SCAN_TOP_LOG ?= build/top/check_floorplan.log
 
 scan-shift-pair:

@@ -132,8 +132,24 @@ module four_state_check;
     end
   end
 
-  always @(posedge core_clk_out) if (core_watched) core_cycles++;
-  always @(posedge axi_clk) if (axi_watched) axi_cycles++;
+  // Cycles are counted on the rising edge, with a fault wherever an output
+  // was unknown at that edge.
+  int core_unknown_cycles = 0;
+  int axi_unknown_cycles = 0;
+
+  always @(posedge core_clk_out) begin
+    if (core_watched) begin
+      core_cycles++;
+      if (core_unknown) core_unknown_cycles++;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (axi_watched) begin
+      axi_cycles++;
+      if (axi_unknown) axi_unknown_cycles++;
+    end
+  end
 
   // RESETS AT THEIR MINIMUM LENGTHS
   // Both start low at time 0, with every register and memory unknown, and
@@ -162,8 +178,9 @@ module four_state_check;
 
     if (core_cycles < core_run || axi_cycles == 0) begin
       $error("FAIL four-state: clocks stopped, %0d core and %0d AXI4-Lite cycles watched", core_cycles, axi_cycles);
-    end else if (core_faults || axi_faults) begin
-      $error("FAIL four-state: %0d unknown core and %0d unknown AXI4-Lite output changes", core_faults, axi_faults);
+    end else if (core_faults || axi_faults || core_unknown_cycles || axi_unknown_cycles) begin
+      $error("FAIL four-state: outputs unknown in %0d of %0d core and %0d of %0d AXI4-Lite cycles after reset",
+             core_unknown_cycles, core_cycles, axi_unknown_cycles, axi_cycles);
     end else begin
       $display("PASS four-state: control outputs known for %0d core and %0d AXI4-Lite cycles after reset, qualifiers %s",
                core_cycles, axi_cycles, qualifiers_always ? "at all times" : "while valid");

@@ -13,8 +13,8 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()]*?)\s*\)", re.S)
 LOG_CHAIN = re.compile(r"^\s*chain (\d+): (\d+) flops")
 
 
-def fail(message):
-    print(f"FAIL scan shift: {message}")
+def fail(message, name=""):
+    print(f"FAIL scan shift{' ' + name if name else ''}: {message}")
     sys.exit(1)
 
 
@@ -256,7 +256,7 @@ def check(arguments):
     if faults:
         for fault in faults:
             print(f"  {fault}")
-        fail(f"{arguments.name} {len(faults)} faults on {count} chains")
+        fail(f"{len(faults)} faults on {count} chains", arguments.name)
     print(f"PASS scan shift {arguments.name}: {count} chains exact after {len(rows)} shifts, flops {' '.join(figures)} (i = inverted)")
 
 
