@@ -29,7 +29,7 @@ scan-shift-pair:
 	  --out $$dir/chains.json > $$dir/trace.log && \
 	printf '%s\n' $(abspath $(CELL_MODELS) $(MEMORY_MODELS) $(CHECKS_DIR)/scan_pair/netlist.v scripts/scan_shift_pair.sv) \
 	  > $$dir/files.f && \
-	shifts=$$(python3 scripts/scan_shift.py shifts $$dir/chains.json) && \
+	shifts=$$(python3 scripts/scan_shift.py shifts $$dir/chains.json --log $(SCAN_PAIR_LOG)) && \
 	{ $(call check_simulate_gates,$(CHECKS_DIR)/scan_pair,$(CHECKS_DIR)/scan_pair/files.f,scan_shift_pair,\
 	    $(CHECKS_DIR)/scan_pair/sim.log,+shifts=$$shifts +record=record.txt) || \
 	  { echo "FAIL scan shift pair: simulation failed, see $$dir/sim.log"; exit 1; }; } && \
@@ -47,7 +47,7 @@ scan-shift-top:
 	  --out $$dir/chains.json > $$dir/trace.log && \
 	printf '%s\n' $(abspath $(CELL_MODELS) $(MEMORY_MODELS) scripts/scan_shift_pll.sv \
 	  $(CHECKS_DIR)/scan_top/pair_netlist.v $(CHECKS_DIR)/scan_top/netlist.v scripts/scan_shift_top.sv) > $$dir/files.f && \
-	shifts=$$(python3 scripts/scan_shift.py shifts $$dir/chains.json) && \
+	shifts=$$(python3 scripts/scan_shift.py shifts $$dir/chains.json --log $(SCAN_TOP_LOG)) && \
 	{ $(call check_simulate_gates,$(CHECKS_DIR)/scan_top,$(CHECKS_DIR)/scan_top/files.f,scan_shift_top,\
 	    $(CHECKS_DIR)/scan_top/sim.log,+shifts=$$shifts +record=record.txt) || \
 	  { echo "FAIL scan shift top: simulation failed, see $$dir/sim.log"; exit 1; }; } && \

@@ -4,7 +4,7 @@ import json
 import re
 import sys
 
-PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
@@ -43,7 +43,6 @@ def split_bus(value):
 
 
 def instances(body):
-    """Yield (cell, instance, {pin: [nets]}) for every instance."""
     for statement in body.split(";"):
         match = STATEMENT.match(statement)
         if not match:
@@ -76,9 +75,9 @@ class Netlist:
             return not pin.startswith(("scan_out", "chain_out_", "cnt_out_", "crd_", "sts_", "chain_in_ready", "cnt_in_ready"))
         return pin not in ("Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN")
 
+    # Scan inputs, scan outputs and partition scan inputs that a net reaches
+    # through buffers and inverters, each with its inversion.
     def next_links(self, net, depth=0):
-        """Scan inputs, scan-out ports and partition inputs reached from net
-        through buffers and inverters, each with the inversions on the way."""
         found = []
         if re.fullmatch(r"\\?scan_out\[\d+\]", net):
             found.append(("port", net.lstrip("\\"), 0))
@@ -182,6 +181,13 @@ def trace_command(arguments):
 def shifts(arguments):
     chains = json.load(open(arguments.chains))
     longest = max(chain.get("length", 0) for chain in chains)
+    # An unreadable log is reported by the check itself.
+    for path in arguments.log:
+        try:
+            open(path).close()
+        except OSError:
+            continue
+        longest = max([longest] + list(read_log(path).values()))
     print(2 * longest + arguments.margin)
 
 
@@ -274,6 +280,7 @@ def main():
     step.add_argument("--out", required=True)
     step = commands.add_parser("shifts")
     step.add_argument("chains")
+    step.add_argument("--log", action="append", default=[])
     step.add_argument("--margin", type=int, default=64)
     step = commands.add_parser("check")
     step.add_argument("--name", required=True)
