@@ -1,0 +1,194 @@
+Project checks
+==============
+
+Three checks cover targets that the sign-off command does not measure: a
+scan shift through every chain of a netlist, a four-state simulation of the
+top after its resets, and the share of SLVT cells in a layout. Each is a make
+target that prints one PASS or FAIL line with its figure and fails on FAIL.
+A missing input is a FAIL, and so is a simulation that does not finish. No
+target rebuilds the layout that it reads, so the layout stages must run
+first. Products go to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Limit
+   * - ``scan-shift-pair``
+     - ``build/pair/route.v``, partition floorplan check log
+     - every chain exact, lengths as counted by the floorplan check
+   * - ``scan-shift-top``
+     - ``build/top/route.v`` or ``place.v``, the partition netlist, both
+       floorplan check logs
+     - the same, for all 35 chains
+   * - ``four-state``
+     - RTL of ``fathom_smb`` with the models
+     - no control output unknown after reset
+   * - ``slvt-share-pair``
+     - ``build/pair/route.def``
+     - ``SLVT_LIMIT``, 32% of cells
+   * - ``slvt-share-top``
+     - ``build/top/route.def`` or ``place.def``
+     - ``SLVT_LIMIT``, 32% of cells
+
+``make checks`` runs all five.
+
+Scan shift
+----------
+
+The netlist is copied without its taps, fill and decaps, and every cell of
+the L and SL flavours is mapped to its R twin, because the kit ships Verilog
+models of the R cells alone and the function is the same. Memories run on
+their models. The harness holds ``test_mode`` and ``scan_en`` at 1 and every
+other input at a known value, and shifts a random pattern into all chains at
+once from an unknown start, one bit each 10 ns cycle.
+
+Before the run, each chain is traced in the netlist from ``scan_in[n]`` to
+``scan_out[n]`` through the scan input of each flop and any buffers or
+inverters on the links. The trace gives the number of flops and the
+polarity. Every flop holds QN only, so a chain with an odd number of flops
+inverts. The check then requires:
+
+- the traced count equal to the count in the floorplan check's log,
+- the pattern at ``scan_out[n]`` equal to the pattern at ``scan_in[n]``
+  exactly that many shifts later, with the traced polarity, for at least
+  one more chain length after the first full flush,
+- no known bit at ``scan_out[n]`` before that many shifts.
+
+At the top, the partition's routed netlist is placed in all eight
+partitions, so chains 0 to 31 are checked end to end through the top's pins.
+The PLL is replaced by a silent model, because shift mode clocks the core
+from ``ref_clk`` through the test clock mux, and shifting moves random bits
+through ``PLL_CFG`` and ``PLL_CTRL.hold``, which made the behavioural model
+stop the run with an error on a zero setting. ``ref_clk`` and ``axi_clk`` run in phase at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Chains
+     - Flops a chain
+     - Result
+   * - partition
+     - routed
+     - 0 to 3
+     - 1,009, 1,010, 1,009, 1,010
+     - PASS, 2,084 shifts
+   * - top
+     - placed, with the routed partition
+     - 0 to 31
+     - 1,009 and 1,010 in turn
+     - PASS, 5,198 shifts
+   * - top
+     - placed
+     - 32, 33, 34
+     - 2,566, 2,567, 158
+     - PASS
+
+Chains of 1,009 and 2,567 flops come out inverted. The partition run takes
+about 4 s and the top run about 8 s on three threads.
+
+We saw the check fail on copies of the netlists in ``build/checks/bad``,
+which are not kept:
+
+- two links swapped between chains 0 and 1 of the partition: both chains end
+  on the other's output, and about half of the bits are wrong,
+- the scan input of flop 500 of chain 2 tied low: the trace stops there, and
+  500 known bits come out before the chain length,
+- two links swapped between chains 32 and 33 of the top: the same faults as
+  in the partition,
+- a missing netlist or log, and missing cell models, each give FAIL.
+
+Four-state reset
+----------------
+
+The harness instantiates the RTL top with the clock gate, memory and PLL
+models and starts with every register and memory unknown. Every input is
+held at a known value, with no traffic. Both resets are low from time 0 and
+rise at their minimum lengths from the interface specification (Clocks and
+resets): ``axi_rst_n`` after 8 ``axi_clk`` cycles (18.816 ns) and
+``sys_rst_n`` after 100 ns, each on a falling clock edge.
+
+The AXI4-Lite outputs are watched from the rise of ``axi_rst_n``. The core
+outputs are watched from the 34th rising edge of ``core_clk_out`` after the
+128th ``ref_clk`` edge that follows the rise of ``sys_rst_n``. That is where
+the lock has passed its two-edge synchronizer and the 32-cycle count has
+ended. A fault is counted at every change to an unknown value and at every
+rising edge of the domain's clock with an unknown value, for 3,000 core
+cycles.
+
+We count these as control outputs, which must be known at all times after
+reset:
+
+- ``s_axis_tready``, ``m_axis_nz_tvalid``, ``m_axis_offset_tvalid``,
+- ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+  ``s_axil_arready``, ``s_axil_rvalid``,
+- ``core_clk_out`` and ``scan_out``.
+
+``tlast``, ``tkeep``, ``bresp`` and ``rresp`` qualify a transfer, as the data
+buses do, and AXI lets them take any value while their valid is low. They
+are checked, with ``tdata`` and ``rdata``, only while their valid is high.
+``FOUR_STATE_ARGS=+qualifiers_always`` checks them at all times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - RTL as committed
+     - PASS, 3,000 core and 2,093 AXI4-Lite cycles
+   * - RTL, qualifiers at all times
+     - FAIL, 3,000 of 3,000 core cycles
+   * - merger with the reset of ``out_fill`` removed
+     - FAIL, 2,997 of 3,000 core cycles
+   * - register block with the reset of ``rvalid_reg`` removed
+     - FAIL, 2,091 of 2,093 AXI4-Lite cycles
+
+The strict run fails because ``m_axis_nz_tlast`` and ``m_axis_nz_tkeep``,
+and ``m_axis_offset_tlast`` and ``m_axis_offset_tkeep[7:4]``, come from
+output slots without a reset and stay unknown until the first beat.
+``bresp`` and ``rresp`` are known at all times. The two removed resets were
+made in scratch copies of the units under ``build/checks/bad``, passed in
+with ``FOUR_STATE_RTL``. The run issues no transfer, so outputs are seen
+only in their idle state after reset.
+
+SLVT share
+----------
+
+The script counts the components of a DEF whose master is an ASAP7 standard
+cell, leaves out taps, fill and decaps, which carry no logic, and keeps tie
+cells, which the netlist needs. Macros, the PLL and the partition instances
+are not standard cells. A master ending in ``_SL`` is SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SLVT cells
+     - Cells
+     - Share
+   * - partition, routed
+     - 110
+     - 22,457
+     - 0.49%
+   * - top, placed
+     - 2,047
+     - 27,543
+     - 7.43%
+
+Over the whole design, with eight partitions and the top, the share is
+2,927 of 207,199 cells (1.41%). We saw the check fail with
+``SLVT_LIMIT=0.4`` on the partition and on a missing DEF.
+
+Open points
+-----------
+
+- The top's scan and SLVT figures are from its placed layout. Hold buffers
+  that routing adds on scan links are traced and simulated the same way
+  once ``build/top/route.v`` exists.
+- The netlist runs have no timing, so they show the chain order and
+  polarity, not hold on the links.
+- The floorplan check's log must come from the same layout as the netlist.
+  The check holds the two to each other but does not compare their dates.
