@@ -1,6 +1,6 @@
 # PROJECT CHECKS
-# Each check prints one PASS or FAIL line with its figure and fails make on
-# FAIL. A missing input is a FAIL. None of them rebuilds the layout it reads.
+# None of these rebuilds the layout that it reads, so a stale or missing
+# input fails instead of starting the flow.
 include tools/check_sim.mk
 
 CHECKS_DIR := build/checks
