@@ -59,7 +59,7 @@ scan-shift-top:
 # minimum lengths from an unknown start.
 FOUR_STATE_RTL ?= $(shell python3 -c 'import json; design = json.load(open("designs/smb_lane_pair.json")); \
   print(" ".join(design["files"] + [name for name in design["bench"]["files"] if not name.startswith("tb/")]))')
-FOUR_STATE_ARGS ?=
+FOUR_STATE_ARGS ?= +qualifiers_always
 
 four-state:
 	@mkdir -p $(CHECKS_DIR)/four_state

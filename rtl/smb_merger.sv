@@ -217,13 +217,15 @@ module smb_merger
 
   assign out_beat = out_slot[out_read];
 
-  for (genvar k = 0; k < 4; k++) begin : g_out
-    assign m_axis_nz_tdata[64*k +: 64] = {out_beat.entry[k][ENTRY-1:21], 11'd0, out_beat.entry[k][20:0]};
-    assign m_axis_nz_tkeep[8*k +: 8] = {8{out_beat.present[k]}};
-  end
-  assign m_axis_nz_tlast = out_beat.last;
-
   // The reset is asserted without a clock edge, so valid falls with it at once.
   assign m_axis_nz_tvalid = out_fill != 2'd0 && rst_n;
+
+  // The output slots have no reset, so tkeep and tlast are held at 0 while
+  // no beat is offered, to keep them known after reset.
+  for (genvar k = 0; k < 4; k++) begin : g_out
+    assign m_axis_nz_tdata[64*k +: 64] = {out_beat.entry[k][ENTRY-1:21], 11'd0, out_beat.entry[k][20:0]};
+    assign m_axis_nz_tkeep[8*k +: 8] = {8{out_beat.present[k] && m_axis_nz_tvalid}};
+  end
+  assign m_axis_nz_tlast = out_beat.last && m_axis_nz_tvalid;
 
 endmodule

@@ -130,8 +130,10 @@ module smb_offset_sum
   assign out_beat = out_slot[out_read];
 
   assign m_axis_offset_tdata = {32'(out_beat.high), 32'(out_beat.low)};
-  assign m_axis_offset_tkeep = out_beat.last ? 8'h0f : 8'hff;
-  assign m_axis_offset_tlast = out_beat.last;
+  // The output slots have no reset, so tkeep and tlast are held at 0 while
+  // no beat is offered, to keep them known after reset.
+  assign m_axis_offset_tkeep = !m_axis_offset_tvalid ? 8'h00 : out_beat.last ? 8'h0f : 8'hff;
+  assign m_axis_offset_tlast = out_beat.last && m_axis_offset_tvalid;
 
   // The reset is asserted without a clock edge, so valid falls with it at once.
   assign m_axis_offset_tvalid = out_fill != 2'd0 && rst_n;
