@@ -127,28 +127,31 @@ reset:
   ``s_axil_arready``, ``s_axil_rvalid``,
 - ``core_clk_out`` and ``scan_out``.
 
-``tlast``, ``tkeep``, ``bresp`` and ``rresp`` qualify a transfer, as the data
-buses do, and AXI lets them take any value while their valid is low. They
-are checked, with ``tdata`` and ``rdata``, only while their valid is high.
-``FOUR_STATE_ARGS=+qualifiers_always`` checks them at all times.
+``tlast``, ``tkeep``, ``bresp`` and ``rresp`` qualify a transfer, and AXI
+lets them take any value while their valid is low. We still hold them to be
+known at all times after reset, which is the default
+(``FOUR_STATE_ARGS=+qualifiers_always``). The data buses ``tdata`` and
+``rdata`` are checked only while their valid is high.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-   * - RTL as committed
-     - PASS, 3,000 core and 2,093 AXI4-Lite cycles
-   * - RTL, qualifiers at all times
+   * - RTL before ``tkeep`` and ``tlast`` followed ``tvalid``, qualifiers at
+       all times
      - FAIL, 3,000 of 3,000 core cycles
+   * - RTL as committed, qualifiers at all times
+     - PASS, 3,000 core and 2,093 AXI4-Lite cycles
    * - merger with the reset of ``out_fill`` removed
      - FAIL, 2,997 of 3,000 core cycles
    * - register block with the reset of ``rvalid_reg`` removed
      - FAIL, 2,091 of 2,093 AXI4-Lite cycles
 
-The strict run fails because ``m_axis_nz_tlast`` and ``m_axis_nz_tkeep``,
-and ``m_axis_offset_tlast`` and ``m_axis_offset_tkeep[7:4]``, come from
-output slots without a reset and stay unknown until the first beat.
+The first run failed because ``m_axis_nz_tlast``, ``m_axis_nz_tkeep``,
+``m_axis_offset_tlast`` and ``m_axis_offset_tkeep[7:4]`` came from output
+slots without a reset and stayed unknown until the first beat. Both output
+units now hold ``tkeep`` and ``tlast`` at 0 while ``tvalid`` is low.
 ``bresp`` and ``rresp`` are known at all times. The two removed resets were
 made in scratch copies of the units under ``build/checks/bad``, passed in
 with ``FOUR_STATE_RTL``. The run issues no transfer, so outputs are seen
