@@ -2,6 +2,7 @@ include tools/tools.mk
 -include flow/top/top.mk
 include flow/test.mk
 include flow/checks.mk
+include flow/signoff.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

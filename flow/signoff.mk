@@ -1,0 +1,14 @@
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, the
+# partition first since the top's level check needs its pass, then the
+# project's own checks. Each run writes to the folder that the top's
+# configuration reads the partition's verdict from.
+.PHONY: signoff
+SIGNOFF_THREADS ?= 4
+
+signoff:
+	$(MAKE) route-pair gds-pair views-pair check-floorplan-pair THREADS=$(THREADS)
+	signoff run signoff/smb_lane_pair.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/smb_lane_pair
+	$(MAKE) gds-top check-floorplan-top clock-report-top THREADS=$(THREADS)
+	signoff run signoff/fathom_smb.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fathom_smb
+	$(MAKE) checks THREADS=$(THREADS)
