@@ -155,8 +155,9 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
 source flow/top/scan_swap.tcl
 
 # UNIT REGIONS
-# The distributor stays in the spine, along which every partition has its insert bus and credit pins. The output
-# streams, the register block and the clock and reset logic stay in the east region.
+# The distributor, the output streams, the register block and the clock and reset logic stay in the east region.
+# The spine carries the insert bus to every partition's pins, and with the distributor's window in it as well,
+# its horizontal layers were over capacity at global route (1,735 gcell edges).
 proc unit_region {block name boxes patterns} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
@@ -178,11 +179,9 @@ proc unit_region {block name boxes patterns} {
     puts "region $name: $members cells"
 }
 
-set spine_y1 [expr {$south_y + $pair_height}]
-set spine_y2 $north_y
-unit_region $block distributor [list [list $gap_x $spine_y1 $pairs_east $spine_y2]] {u_distributor.*}
+unit_region $block distributor [list [list $pairs_east 0 $die_width $halo_y1]] {u_distributor.*}
 unit_region $block east [list [list $pairs_east 0 $die_width $halo_y1]] \
-    {u_merger.* u_offset_sum.* u_regs.* u_core_regs.* u_clock_mux.* u_reset_core.* u_reset_axi.* u_reset_top.*}
+    {u_merger.* u_offset_sum.* u_regs.* u_core_regs.* u_clock_mux.* u_reset_core.* u_reset_axi.*}
 
 # UNIT LOGIC
 # Only registers keep their unit's name after synthesis, and the placer keeps every cell outside a group out

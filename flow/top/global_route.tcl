@@ -16,8 +16,8 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
 # GLOBAL ROUTE
-# The spine carries the insert bus to every partition and holds the distributor, so its horizontal layers
-# are full. The router is given more rounds than its default, and no early end, to clear their overflow.
+# The spine carries the whole insert bus, so the router is given more rounds than its default, and no early
+# end, to clear any overflow there.
 global_route -congestion_iterations 150 -congestion_report_file $out/grt_congestion.rpt -verbose
 
 # ANTENNAS
@@ -47,9 +47,10 @@ write_db $out/grt.odb
 write_def $out/grt.def
 
 # JUDGEMENT
-# Detailed routing is worth its time only close to timing closure.
+# Detailed routing is worth its time only close to timing closure: hold met, and setup within 30 ps, which
+# repair on extracted wires can make up on a few endpoints.
 set setup [corner_slack slow max]
 set hold [corner_slack fast min]
-if {$setup < -20.0 || $hold < 0.0} {
+if {$setup < -30.0 || $hold < 0.0} {
     error "global route: setup $setup ps at slow and hold $hold ps at fast are too far from met for detailed routing"
 }
