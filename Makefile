@@ -3,6 +3,7 @@ include tools/tools.mk
 include flow/test.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/flat.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
