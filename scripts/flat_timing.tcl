@@ -164,7 +164,7 @@ foreach side {max min} name {setup hold} {
     }
     if {$worst eq ""} { fail "no $name path crosses a partition boundary" }
     dict set figures boundary_$name $worst
-    puts $summary [format "%s across partition ports: %d endpoints, worst %.1f ps" $name [llength $paths] $worst]
+    puts $summary [format "%s across partition ports, worst %d endpoints: worst %.1f ps" $name [llength $paths] $worst]
     dict for {class slack} $classes { puts $summary [format "  %-16s worst %8.1f ps" $class $slack] }
     puts $summary "  worst ten:"
     foreach path [lrange $paths 0 9] { puts $summary "  [path_line $path]" }
