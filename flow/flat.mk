@@ -7,10 +7,12 @@ FLAT_DIR := build/flat
 # FLAT TIMING
 # The top's netlist with the partition's own netlist in all eight places, each level's extracted SPEF, and
 # one session for each mode and corner. FLAT_TOP_DB, once set to a stage database of the top, takes the
-# netlist from it and estimates the top's wires from placement instead of the top's sign-off outputs.
+# netlist from it and estimates the top's wires from placement, or from its global routes with
+# FLAT_TOP_ESTIMATE=global_routing, in place of the top's sign-off outputs.
 FLAT_PAIR_RUN ?= build/lead/pair_full
 FLAT_TOP_RUN ?= build/signoff/fathom_smb
 FLAT_TOP_DB ?=
+FLAT_TOP_ESTIMATE ?= placement
 FLAT_PAIR_NETLIST ?= $(FLAT_PAIR_RUN)/layout/final.v
 FLAT_PAIR_SPEF_SLOW ?= $(FLAT_PAIR_RUN)/parasitics/SS.spef
 FLAT_PAIR_SPEF_FAST ?= $(FLAT_PAIR_RUN)/parasitics/FF.spef
@@ -30,7 +32,7 @@ else
 FLAT_TOP_NETLIST ?= $(FLAT_DIR)/estimate/top.v
 FLAT_TOP_SPEF_SLOW ?= $(FLAT_DIR)/estimate/top.spef
 FLAT_TOP_SPEF_FAST ?= $(FLAT_DIR)/estimate/top.spef
-FLAT_STAGE ?= $(FLAT_TOP_DB) with placement estimates
+FLAT_STAGE ?= $(FLAT_TOP_DB) ($(shell sha256sum $(FLAT_TOP_DB) 2>/dev/null | cut -c1-12)) with $(subst _, ,$(FLAT_TOP_ESTIMATE)) estimates
 endif
 
 # The clock gates' clock arc loses its condition in a run-time copy of the sequential libraries.
@@ -42,7 +44,7 @@ $(FLAT_DIR)/liberty/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 flat-estimate:
 	@test -n "$(FLAT_TOP_DB)" && test -f "$(FLAT_TOP_DB)" || { echo "FAIL flat timing: no top database '$(FLAT_TOP_DB)'"; exit 1; }
 	@mkdir -p $(FLAT_DIR)/estimate
-	FLAT_ESTIMATE_DB=$(FLAT_TOP_DB) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_SLOW) \
+	FLAT_ESTIMATE_DB=$(FLAT_TOP_DB) FLAT_ESTIMATE=$(FLAT_TOP_ESTIMATE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_SLOW) \
 	  FLAT_PAIR_LEF=$(PAIR_LEF) FLAT_PAIR_LIB=$(PAIR_LIB_SLOW) FLAT_PLL_LEF=$(PLL_LEF) FLAT_PLL_LIB=$(FLAT_PLL_LIB_SLOW) \
 	  $(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/estimate/estimate.log)
 

@@ -22,7 +22,7 @@ if {[info exists env(FLAT_ESTIMATE_DB)]} {
     }
 
     set_layout_rc
-    estimate_parasitics -placement -spef_file $env(FLAT_TOP_SPEF)
+    estimate_parasitics -$env(FLAT_ESTIMATE) -spef_file $env(FLAT_TOP_SPEF)
     write_verilog -remove_cells [list $tap_master] $env(FLAT_TOP_NETLIST)
     exit 0
 }
@@ -43,8 +43,8 @@ proc fail {text} {
 # Each is named by the make include. A missing one fails the check.
 set inputs [dict create top_netlist $env(FLAT_TOP_NETLIST) top_spef $env(FLAT_TOP_SPEF) \
     pair_netlist $env(FLAT_PAIR_NETLIST) pair_spef $env(FLAT_PAIR_SPEF) sdc $env(FLAT_SDC) pll_lib $env(FLAT_PLL_LIB)]
-# The clock gates' library copies have the condition on their clock arc removed, because the timer passes no
-# clock through a gate whose enable is held at 1, which leaves the registers behind it untimed in shift mode.
+# Sign-off times with copies of the sequential libraries whose clock gates have no condition on their clock
+# arc, because OpenSTA passes no clock through a gate whose enable is held at 1. The flat run takes the same.
 set gate_lib_dir $env(FLAT_GATE_LIB_DIR)
 set libs {}
 foreach lib [corner_libs $corner] {
@@ -234,6 +234,18 @@ puts $channel [join $stopped \n]
 close $channel
 dict set figures insertion $insertion
 dict set figures skew $skew
+
+# PORT REFERENCE
+# The SDC's port budgets count from the register nearest the mean of every register that it sees, here
+# those of both levels. The top's own sign-off sees only the top's registers.
+set reference [lindex [at_mean_arrival $clock_name] end]
+if {[llength $reference] == 1 && ![string match -* $reference]} {
+    puts $summary [format "  port reference %s at %.1f ps, against the top registers' mean %.1f ps" \
+        [get_full_name $reference] [expr {([get_property $reference arrival_min_rise] + [get_property $reference arrival_max_rise]) / 2.0}] \
+        [dict get $means top]]
+} else {
+    fail "the SDC's port reference for $clock_name is not a pin"
+}
 
 # VERDICT
 set insertion_limit $env(FLAT_INSERTION_LIMIT_PS)
