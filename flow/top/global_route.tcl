@@ -4,6 +4,7 @@ source flow/common/layout.tcl
 source flow/common/design.tcl
 source flow/common/checks.tcl
 source flow/top/timing.tcl
+source tools/top_layout_hooks.tcl
 
 set out $env(TOP_OUT)
 read_top_views {slow fast}
@@ -14,6 +15,32 @@ set_propagated_clock [all_clocks]
 set_layout_rc
 set_dont_use $layout_dont_use
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+
+# INSERT BUS LAYERS
+# The bus runs up to 570 um from its registers in the east region, and where the router put it on M2 or
+# M3 it missed the partitions' budget by over 400 ps, so the bus and its repeaters keep to M4 and above.
+set block [ord::get_db_block]
+set bus_nets {}
+set pending {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_distributor\.(g_bus|ins_)} [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+    }
+}
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $bus_nets [$net getName]]} continue
+    dict set bus_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+}
+keep_to_layers [get_nets [dict keys $bus_nets]] M4-M7
+puts "insert bus: [dict size $bus_nets] nets kept to M4-M7"
 
 # GLOBAL ROUTE
 # The spine carries the whole insert bus, so the router is given more rounds than its default, and no early

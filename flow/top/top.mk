@@ -24,7 +24,8 @@ PAIR_PLACED = $(wildcard $(BUILD)/pair/place.odb)
 PAIR_VIEWS ?= $(if $(PAIR_ROUTED),$(BUILD)/pair/views,$(if $(PAIR_PLACED),$(TOP)/pair_views,$(TOP)/abstract))
 PAIR_VIEWS_TARGET = $(if $(PAIR_ROUTED),,$(if $(PAIR_PLACED),pair-views-top,abstract-top))
 PAIR_INSERTION_PS ?= $(if $(PAIR_ROUTED),$(shell awk '/mean register clock arrival/ { print $$NF; exit }' $(PAIR_VIEWS)/clock_slow.rpt),$(if $(PAIR_PLACED),0,150))
-PAIR_LEF = $(PAIR_VIEWS)/smb_lane_pair.lef
+PAIR_VIEWS_LEF = $(PAIR_VIEWS)/smb_lane_pair.lef
+PAIR_LEF = $(TOP)/pair_lef/smb_lane_pair.lef
 PAIR_LIB_SLOW = $(PAIR_VIEWS)/smb_lane_pair_slow.lib
 PAIR_LIB_FAST = $(PAIR_VIEWS)/smb_lane_pair_fast.lib
 PAIR_GDS = $(BUILD)/pair/smb_lane_pair.gds
@@ -34,11 +35,16 @@ TOP_ENV = TOP_OUT=$(TOP) TOP_SDC=$(TOP_SDC) PAIR_LEF=$(PAIR_LEF) PAIR_LIB=$(PAIR
 	PAIR_LIB_SLOW=$(PAIR_LIB_SLOW) PAIR_LIB_FAST=$(PAIR_LIB_FAST) PLL_LIB_SLOW=$(PLL_LIB_SLOW) PLL_LIB_FAST=$(PLL_LIB_FAST)
 TOP_LAYOUT_TCL := flow/top/settings.tcl flow/top/timing.tcl tools/layout_hooks.tcl tools/top_layout_hooks.tcl
 
-.PHONY: abstract-top pair-views-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top check-floorplan-top early-top picture-top
+.PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top check-floorplan-top early-top picture-top
 
 abstract-top:
 	$(call stage,$(TOP)/abstract/smb_lane_pair_slow.lib,flow/top/budget_abstract.py,\
 	  python3 flow/top/budget_abstract.py $(TOP)/abstract)
+
+# The partition's LEF with its side pins opened on M4, for the top's layout and sign-off
+pair-lef-top: $(PAIR_VIEWS_TARGET)
+	$(call stage,$(PAIR_LEF),$(PAIR_VIEWS_LEF) flow/top/pair_lef.py,\
+	  mkdir -p $(TOP)/pair_lef && python3 flow/top/pair_lef.py $(PAIR_VIEWS_LEF) $(PAIR_LEF))
 
 # SYNTHESIS
 synth-top: $(PAIR_VIEWS_TARGET)
@@ -48,7 +54,7 @@ synth-top: $(PAIR_VIEWS_TARGET)
 
 # FLOORPLAN
 # Partitions, PLL and its halo, taps, power grid and pins
-floorplan-top: synth-top
+floorplan-top: synth-top pair-lef-top
 	$(call stage,$(TOP)/floorplan.odb,$(TOP)/synth/synth.v $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(PLL_LEF) $(COMMON_TCL) $(TOP_TCL) tools/tools.mk,\
 	  $(TOP_ENV) TOP_NETLIST=$(TOP)/synth/synth.v \
 	  $(call layout,flow/top/floorplan.tcl,$(TOP)/floorplan.log))
