@@ -6,3 +6,9 @@
 proc build_top_clock_tree {buffers root skew_limit slew_aim} {
     clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $skew_limit -max_slew $slew_aim -apply_ndr none
 }
+
+# NET LAYERS
+# Routing layers for a list of nets, which the routers and repairs keep to
+proc keep_to_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
