@@ -9,7 +9,7 @@ FLAT_DIR := build/flat
 # one session for each mode and corner. FLAT_TOP_DB, once set to a stage database of the top, takes the
 # netlist from it and estimates the top's wires from placement, or from its global routes with
 # FLAT_TOP_ESTIMATE=global_routing, in place of the top's sign-off outputs.
-FLAT_PAIR_RUN ?= build/lead/pair_full
+FLAT_PAIR_RUN ?= build/signoff/smb_lane_pair
 FLAT_TOP_RUN ?= build/signoff/fathom_smb
 FLAT_TOP_DB ?=
 FLAT_TOP_ESTIMATE ?= placement
