@@ -27,7 +27,7 @@ ifeq ($(FLAT_TOP_DB),)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_TOP_SPEF_SLOW ?= $(FLAT_TOP_RUN)/parasitics/SS.spef
 FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_RUN)/parasitics/FF.spef
-FLAT_STAGE ?= top sign-off outputs
+FLAT_STAGE ?= top sign-off outputs in $(FLAT_TOP_RUN)
 else
 FLAT_TOP_NETLIST ?= $(FLAT_DIR)/estimate/top.v
 FLAT_TOP_SPEF_SLOW ?= $(FLAT_DIR)/estimate/top.spef
