@@ -89,10 +89,50 @@ foreach name $pairs {
     set x [expr {round($x * $dbu)}]
     set y [expr {round($y * $dbu)}]
     set x [expr {$x + [track_shift $block $pair_master M5 $orient x $x]}]
-    set y [expr {$y + [track_shift $block $pair_master M6 $orient y $y]}]
+
+    # M6 and M4 side pins both land on track where one shift serves them; else M6 does, and the M4 pins
+    # get a track pattern of their own below.
+    set shift [track_shift $block $pair_master M6 $orient y $y]
+    set m4_shift [track_shift $block $pair_master M4 $orient y $y]
+    foreach extra {0 64 128} {
+        if {($shift + $extra - $m4_shift) % 48 == 0} {
+            set shift [expr {$shift + $extra}]
+            break
+        }
+    }
+    set y [expr {$y + $shift}]
     place_macro -macro_name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -orientation $orient -exact
 }
+
+# SIDE PIN TRACKS
+# Under R180 the M4 side pins fall between the top's M4 tracks wherever the M6 pins are on theirs, so each
+# offset that they take gets a pattern of M4 tracks, which the wires across the channels follow.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+set m4_offsets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [$pair_master getName]} continue
+    foreach iterm [$inst getITerms] {
+        foreach box [[$iterm getMTerm] getMPins] {
+            foreach shape [$box getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "M4"} continue
+                set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                set bottom [[$inst getBBox] yMin]
+                set pin [expr {[$inst getOrient] eq "R0" ? $bottom + $centre : $bottom + [$pair_master getHeight] - $centre}]
+                set offset [expr {($pin - $m4_origin) % $m4_step}]
+                if {$offset && $offset ni $m4_offsets} { lappend m4_offsets $offset }
+                break
+            }
+            break
+        }
+        if {[llength $m4_offsets]} break
+    }
+}
+foreach offset $m4_offsets {
+    $m4_grid addGridPatternY [expr {$m4_origin + $offset}] $m4_count $m4_step
+}
+puts "side pin tracks: M4 patterns at offsets [list $m4_offsets]"
 
 # PLL
 set pll_x [snap_down [expr {$die_width - $pll_halo - $pll_width}] $site_width]

@@ -41,10 +41,12 @@ abstract-top:
 	$(call stage,$(TOP)/abstract/smb_lane_pair_slow.lib,flow/top/budget_abstract.py,\
 	  python3 flow/top/budget_abstract.py $(TOP)/abstract)
 
-# The partition's LEF with its side pins opened on M4, for the top's layout and sign-off
+# The top's abstract of the routed partition, with the partition's real shapes near its boundary
+PAIR_DB = $(BUILD)/pair/route.odb
 pair-lef-top: $(PAIR_VIEWS_TARGET)
-	$(call stage,$(PAIR_LEF),$(PAIR_VIEWS_LEF) flow/top/pair_lef.py,\
-	  mkdir -p $(TOP)/pair_lef && python3 flow/top/pair_lef.py $(PAIR_VIEWS_LEF) $(PAIR_LEF))
+	$(call stage,$(PAIR_LEF),$(PAIR_DB) flow/top/pair_lef.tcl $(COMMON_TCL),\
+	  mkdir -p $(TOP)/pair_lef && PAIR_DB=$(PAIR_DB) PAIR_TOP_LEF=$(PAIR_LEF) \
+	  $(call layout,flow/top/pair_lef.tcl,$(TOP)/pair_lef/pair_lef.log))
 
 # SYNTHESIS
 synth-top: $(PAIR_VIEWS_TARGET)
