@@ -1101,9 +1101,40 @@ module fathom_smb_tb;
     check_core_registers();
   endtask
 
+  task automatic queue_one_record(input int row);
+    word_t records[$];
+    records.push_back(random_record(row));
+    queue_records(records, PACK_SINGLE);
+  endtask
+
+  task automatic wait_closed(input int count, input string what);
+    real started;
+    started = $realtime;
+    while (closed.size() < count) begin
+      @(posedge core_clk_out);
+      if ($realtime - started > 60000.0)
+        abort($sformatf("%s: the window was not taken", what));
+    end
+  endtask
+
+  // Waits until one stream has given every closed window, the other held.
+  task automatic wait_stream_done(input bit pairs, input string what);
+    real started;
+    string free_stream;
+    free_stream = pairs ? "m_axis_nz" : "m_axis_offset";
+    started = $realtime;
+    while (pairs ? pair_queue.size() > 0 : offset_queue.size() > 0) begin
+      @(posedge core_clk_out);
+      if ($realtime - started > 60000.0)
+        abort($sformatf("%s: %s stopped", what, free_stream));
+    end
+  endtask
+
   task automatic run_backpressure();
+    word_t records[$];
     longint taken_before;
     int windows_before;
+    string what;
     power_up();
 
     // random tready on both streams
@@ -1116,35 +1147,66 @@ module fathom_smb_tb;
     queue_random_window(800, PACK_FULL);
     wait_idle();
 
-    // offsets held until the pairs' tlast, then pairs held until the offsets' tlast
-    for (int order = 0; order < 2; order++) begin
-      pair_ready_percent = order == 0 ? 100 : 0;
-      offset_ready_percent = order == 0 ? 0 : 100;
-      windows_before = closed.size();
-      queue_random_window(2000, PACK_FULL);
-      queue_random_window(64, PACK_FULL);
-      while (closed.size() == windows_before)
-        @(posedge core_clk_out);
-      taken_before = beats_taken;
-      if (order == 0)
-        while (pair_queue.size() > 0)
-          @(posedge core_clk_out);
-      else
-        while (offset_queue.size() > 0)
-          @(posedge core_clk_out);
-      repeat (200) @(posedge core_clk_out);
-      if (beats_taken != taken_before)
-        fail($sformatf("s_axis took the next window while the %s stream was held", order == 0 ? "offset" : "pair"));
-      pair_ready_percent = 100;
-      offset_ready_percent = 100;
-      wait_idle();
-    end
+    // Offsets held until the pairs' tlast, then pairs held until the offsets'
+    // tlast. A full window has a one-record window behind it, which must wait
+    // because the held stream's buffers fill. A one-record window of row 0
+    // has an empty window behind it, which may be taken.
+    for (int order = 0; order < 2; order++)
+      for (int size = 0; size < 3; size++) begin
+        pair_ready_percent = order == 0 ? 100 : 0;
+        offset_ready_percent = order == 0 ? 0 : 100;
+        what = order == 0 ? "m_axis_offset held" : "m_axis_nz held";
+        windows_before = closed.size();
+        case (size)
+          0: begin
+            what = {what, ", full window"};
+            queue_workload();
+            queue_one_record(int'($urandom_range(0, ROWS - 1)));
+          end
+          1: begin
+            what = {what, ", 2,000 records"};
+            queue_random_window(2000, PACK_FULL);
+            queue_random_window(64, PACK_FULL);
+          end
+          default: begin
+            what = {what, ", one record in row 0"};
+            queue_one_record(0);
+            records.delete();
+            queue_records(records, PACK_FULL);
+          end
+        endcase
+        wait_closed(windows_before + 1, what);
+        taken_before = beats_taken;
+        wait_stream_done(order == 0, what);
+        repeat (200) @(posedge core_clk_out);
+        if (size < 2 && beats_taken != taken_before)
+          fail($sformatf("%s: s_axis took the next window", what));
+        pair_ready_percent = 100;
+        offset_ready_percent = 100;
+        wait_idle();
+      end
+
+    // An empty window and the next one at once with the offsets held, so
+    // that the next window's record of row 0 waits while the count pass is
+    // stopped
+    pair_ready_percent = 100;
+    offset_ready_percent = 0;
+    windows_before = closed.size();
+    records.delete();
+    queue_records(records, PACK_FULL);
+    queue_one_record(0);
+    queue_random_window(300, PACK_RANDOM);
+    wait_closed(windows_before + 1, "empty window with m_axis_offset held");
+    repeat (400) @(posedge core_clk_out);
+    offset_ready_percent = 100;
+    wait_idle();
     check_core_registers();
   endtask
 
   task automatic run_windows();
     word_t records[$];
     longint taken_before;
+    int windows_before;
     int counts[ROWS];
     int empty_groups[3];
     int group;
@@ -1233,6 +1295,24 @@ module fathom_smb_tb;
     repeat (600) @(posedge core_clk_out);
     if (beats_taken != taken_before)
       fail("s_axis took a beat of the next window while the last one was still in compaction");
+    pair_ready_percent = 100;
+    offset_ready_percent = 100;
+    wait_idle();
+
+    // Empty windows back to back with tvalid high and both streams held. The
+    // offsets of the first cannot leave, so its compaction cannot finish and
+    // no beat may follow its tlast.
+    pair_ready_percent = 0;
+    offset_ready_percent = 0;
+    windows_before = closed.size();
+    records.delete();
+    for (int index = 0; index < 3; index++)
+      queue_records(records, PACK_FULL);
+    wait_closed(windows_before + 1, "empty windows with both streams held");
+    taken_before = beats_taken;
+    repeat (600) @(posedge core_clk_out);
+    if (beats_taken != taken_before)
+      fail("s_axis took a beat after an empty window's tlast while both streams were held");
     pair_ready_percent = 100;
     offset_ready_percent = 100;
     wait_idle();
