@@ -34,8 +34,11 @@ utilization, so the die grew by four times 12 um.
 The east region is 45 um wide because it must hold the 28 um PLL with a 6 um
 halo on both sides (40 um) and a few um of rows beside it. The flow starts every
 channel 0.1 um short of the limit and snaps it to the cell grid, then moves each
-partition up by less than one track pitch so that its M5 and M6 pins land on the
-top's tracks in both orientations. The built die is 660.690 x 315.630 um
+partition so that its pins land on the top's tracks. M5 sets the x position and
+M6 the y position. The north row moves up by another 128 nm, so that its M4 side
+pins land too. Under R180 the M4 and M6 side pins cannot both land, because the
+mirror leaves them 8 nm apart from the top's two grids, so the south row's M4
+offset gets a second pattern of M4 tracks. The built die is 660.690 x 315.630 um
 (2.09:1), and no channel or margin exceeds 12 um. The flow reads the
 partition's size from its LEF, so a partition that grows moves the outline with
 it.
@@ -59,11 +62,17 @@ Wire delay
 
 A repeated ASAP7 wire costs about 45 ps per 100 um at the slow corner. The
 longest top wires are the insert bus and the credit returns between the
-distributor in the spine and the farthest partition pins, at most 560 um, or
-about 252 ps. That is 21% of the 1,176 ps core period. Every partition has its
-insert bus, credit and status pins on the edge that faces the spine, so the
-flow keeps the distributor in the spine, and the merger, the row-offset sum,
-the register block and the clock and reset logic in the east region.
+distributor and the farthest partition pins. From the spine's centre these are
+at most 560 um, or about 252 ps, which is 21% of the 1,176 ps core period.
+
+The plan put the distributor in the spine. There its window and selects and
+the whole insert bus overflowed the spine's horizontal layers at global route,
+so the flow now keeps the distributor in the east region with the merger, the
+row-offset sum, the register block and the clock and reset logic. The bus then
+runs up to 570 um from its registers, which are clocked early to make up for
+it, and it keeps to M4 to M7. At global route it still misses the budget of
+``u_pair3`` and ``u_pair4`` by 50 to 150 ps. The credit loop leaves room for one
+repeater register, which would close it.
 
 Credit loop
 -----------
@@ -219,9 +228,10 @@ on a synchronizer's first stage.
 Placement
 ---------
 
-The units are given regions after the scan swap: the distributor the spine,
-and the merger, the row-offset sum, the register block and the clock and reset
-logic the east region. Synthesis keeps a unit's name on its registers only, so
+The units are given regions after the scan swap: the distributor, the merger,
+the row-offset sum, the register block and the clock and reset logic the east
+region. The input stage has none, because with a region at the west edge its
+path into the distributor missed by 426 ps. Synthesis keeps a unit's name on its registers only, so
 each gate joins the group of the registers that its fanout reaches when they
 all belong to one group, or the group of its drivers when it only drives
 ports. The placer keeps every cell outside a group out of that group's region.
@@ -242,23 +252,86 @@ which comes from registers.
    * - Figure (slow corner, ideal clocks)
      - Placed
    * - setup WNS
-     - +107.2 ps
+     - -139.7 ps
    * - setup TNS
-     - 0
+     - -2,939.1 ps
    * - hold WNS
-     - -6.5 ps
+     - -19.4 ps
    * - standard cells without taps
-     - 27,881
+     - 28,329
    * - repair buffers
-     - 4,992
+     - 5,545
    * - design area with partitions
-     - 164,464 um2
+     - 164,488 um2
 
-The worst paths run from the insert bus registers to ``u_pair4`` and from the
-input stage into the distributor's pool. The hold figure comes from ideal
-clocks and input ports with a minimum delay of 0, before any hold repair. In
-shift mode the placed top has +289.7 ps of setup slack. The clock tree,
-routing and the fast corner have not been run on the top.
+With ideal clocks the worst paths are the insert bus to ``u_pair3`` and
+``u_pair4``. The early bus registers are only put in with the clock tree.
+The picture shows the placement with the distributor in the spine.
+
+Clock tree
+----------
+
+One tree runs from the test clock mux to the top's registers and the eight
+partition clock pins. The tree builder reads the partitions' clock tree paths
+from their views and balances their registers against the top's, so the
+partitions' pins come early by their own insertion. The forwarded clock port
+has a buffer of its own, which took 70 ps off the whole tree, and the tree uses
+``BUFx12``, ``BUFx16f`` and ``BUFx24`` only. After the tree, the insert bus
+registers get a buffer of their own five levels above their leaves. Repair then
+runs at the slow and fast corners with 10 ps of setup and hold margin.
+
+``make clock-report-top`` runs ``scripts/clock_report.tcl`` on the routed
+database at the slow and fast corners. It adds each partition's register
+arrivals from its views' clock report to the arrival at its pin, and fails
+when the latest register is more than 595 ps after the PLL output or the mean
+arrivals of the eight partitions and the top lie more than 100 ps apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree (placement estimates)
+     - Distributor in the spine
+     - Distributor in the east region
+   * - insertion, slow corner
+     - 592.1 ps
+     - 612.5 ps
+   * - insertion, fast corner
+     - 401.5 ps
+     - 417.1 ps
+   * - skew between means, slow corner
+     - 32.4 ps
+     - 32.5 ps
+   * - setup WNS after repair, slow corner
+     - +70.3 ps
+     - +39.2 ps
+   * - hold WNS after repair, fast corner
+     - +10.0 ps
+     - +10.0 ps
+
+With the distributor in the east region the insertion is over the limit, and
+no figure has yet been measured on a routed database.
+
+Routing
+-------
+
+The top routes on M2 to M7 and only on M7 over the partitions, but for their
+edges. The top reads its own abstract of the routed partition, written with the
+real shapes within 2 um of the boundary and each busy layer closed further in,
+because the partition's abstract merges its shapes over the M4 side pins.
+Global routing takes up to 150 rounds, and detailed routing only follows if
+hold is met and setup is within 30 ps.
+
+With the distributor in the east region the global route has no overflow, but
+none of the runs so far has met the condition for detailed routing. A
+detailed route outside the flow left 48,369 router markers, most at the chain
+inputs of the south row, where the M4 side pins stand off the main M4 grid. The
+side pins must be moved in the partition, to one layer or to shapes that span
+two tracks, before the top can route. The run records have the figures.
+
+.. image:: images/top_routed.png
+
+The picture shows that layout, with the distributor in the east region and the
+insert bus along the spine.
 
 ``make check-floorplan-top`` holds the placed DEF to the floorplan targets
 with ``scripts/check_top_floorplan.tcl``:
