@@ -98,6 +98,12 @@ Notes on the flat session
 - The sequential libraries are read from copies whose clock gates lose the
   condition on their clock arc, as sign-off's are. In shift mode the router's
   timer gave the same figures with the stock libraries.
+- Each partition's constraints leave hold from ``rst_n`` unchecked,
+  because the partition releases it through its own reset synchronizer.
+  The top's constraints see the partition as a cell, so the flat session
+  sets the same exception through ``u_pairN/rst_n``. Without it the
+  synchronizers' removal check failed by 0.2 ps at the fast corner (Flat
+  timing, run 2).
 - The top's stage databases are read once in the router to write a
   netlist without taps and a SPEF of estimated wires. A net that shares a
   port's name without being on that port (``core_clk_out`` behind the clock
@@ -106,12 +112,12 @@ Notes on the flat session
 Results
 ~~~~~~~
 
-The top has no routed layout yet, so these results are on the top's clock
-tree database (``build/top/cts.odb``, d4f071a87da2) with placement estimates
-for the top's wires, and on the outputs of the partition's passing sign-off
-run (Partition sign-off, run 4). They are estimates until the top's own
-sign-off outputs exist, and paths through the memories rest on their typical
-views.
+The top has no routed layout yet, so these results are on the top's latest
+clock tree database (``build/top/cts.odb``, 785853a9541d) with placement
+estimates for the top's wires, and on the outputs of the partition's passing
+sign-off run (Partition sign-off, run 4). They are estimates until the top's
+own sign-off outputs exist, and paths through the memories rest on their
+typical views.
 
 .. list-table::
    :header-rows: 1
@@ -123,34 +129,33 @@ views.
      - Insertion, skew (ps)
      - Result
    * - func slow
-     - +41.8, 0
-     - +25.0, 0
-     - +73.8, +54.5
-     - 627.1, 55.2
+     - +30.0, 0
+     - +25.4, 0
+     - +87.5, +70.0
+     - 606.0, 32.4
      - FAIL (insertion)
    * - func fast
-     - +239.9, 0
-     - -2.4, -4.8
-     - +515.7, +10.5
-     - 433.2, 46.0
-     - FAIL (hold)
+     - +275.3, 0
+     - +10.0, 0
+     - +498.9, +12.7
+     - 410.4, 30.0
+     - PASS
    * - shift slow
-     - +38.8, 0
-     - +25.0, 0
-     - +6764.2, +54.5
-     - 669.6, 55.2
+     - +114.7, 0
+     - +25.4, 0
+     - +6790.6, +70.0
+     - 648.6, 32.4
      - PASS
    * - shift fast
-     - +387.7, 0
-     - -2.0, -3.0
-     - +7092.3, +10.5
-     - 455.3, 46.0
-     - FAIL (hold)
+     - +455.0, 0
+     - +10.0, 0
+     - +7102.1, +12.7
+     - 432.6, 30.0
+     - PASS
 
 The worst setup across a partition boundary is the insert bus from the
-distributor to ``u_pair4`` and ``u_pair3``, the two partitions farthest
-west. The worst hold across one is the collect chain from ``u_pair7`` into
-the merger.
+distributor to ``u_pair3``. The worst hold across one is the collect chain
+from ``u_pair7`` into the merger.
 
 Clock arrivals at the slow corner in function mode, in ps from the PLL
 output:
@@ -165,52 +170,44 @@ output:
      - Latest
    * - top
      - 5,153
-     - 564.3
-     - 406.8
-     - 627.1
+     - 523.9
+     - 375.5
+     - 582.2
    * - ``u_pair0``, ``u_pair7``
      - 3,790, 4,040
-     - 537.3, 537.0
-     - 488.4
-     - 594.1
+     - 517.0, 516.4
+     - 469.8
+     - 571.8
    * - ``u_pair1``, ``u_pair6``
      - 4,040
-     - 509.2
-     - 463.2
-     - 563.9
+     - 547.8, 548.0
+     - 499.3
+     - 605.2
    * - ``u_pair2``, ``u_pair5``
      - 4,040
-     - 516.8, 516.4
-     - 469.9
-     - 572.0
+     - 525.8, 525.6
+     - 478.6
+     - 581.4
    * - ``u_pair3``, ``u_pair4``
      - 4,040
-     - 522.9
-     - 475.5
-     - 578.9
+     - 548.4, 548.8
+     - 499.8
+     - 606.0
 
 The findings are:
 
-- Insertion is 627 ps at the slow corner against the 595 ps limit. The
-  latest registers are the top's input stage on the west edge
-  (``u_input_stage.skid_data``), which the tree reaches from the PLL in the
-  northeast corner.
-- The top's registers arrive on average 27 to 55 ps after the partitions'
-  registers, so the top tree is not yet balanced to the partitions' mean.
-  The skew between level means (55 ps) still meets the 100 ps limit.
-- Because the flat mean lies before the top's mean, the port reference moves
-  earlier by 37 ps at the slow corner and 28 ps at the fast one. The
-  ready inputs ``m_axis_nz_tready`` and ``m_axis_offset_tready`` then miss
-  hold into ``u_merger.out_read`` and ``u_offset_sum.out_read`` by up to
-  2.4 ps at the fast corner. Against the top registers' mean these paths
-  would hold about 25 ps. The fault goes away once the top's registers are
-  balanced to the partitions' mean.
+- Insertion is 606 ps at the slow corner against the 595 ps limit, at a
+  register of ``u_pair4``. The partitions add about 150 ps to their clock
+  pins, so the top's tree must bring the pins of ``u_pair1``, ``u_pair3``,
+  ``u_pair4`` and ``u_pair6`` in by at least 11 ps.
+- Skew between the level means is 32 ps, and the port reference that the
+  SDC picks lies 5 to 9 ps after the top registers' mean, which the top's
+  own sign-off takes.
 
-On the top's global route database of the same hour (f8925ab04037, a stage
-that stopped before detailed routing at -52.1 ps by its own report), the
-flat run with global route estimates gave -112.7 ps of setup at the slow
-corner (the ``s_axis_tready`` output path from ``u_reset_top``), -87.1 ps
-on the insert bus into ``u_pair3``, and 681 ps of insertion.
+Flat timing, run 1 records the clock tree database before this one
+(d4f071a87da2). There the top's registers arrived 27 to 55 ps after the
+partitions', which moved the flat port reference 28 to 37 ps earlier and
+made both ready inputs miss hold at the fast corner by up to 2.4 ps.
 
 PLL supply IR
 -------------
@@ -244,7 +241,8 @@ with no pin of ``u_pll.u_pll`` in either file.
 How each check was seen to fail
 -------------------------------
 
-All on the top's clock tree database with placement estimates:
+All on the top's clock tree database d4f071a87da2 with placement estimates,
+before the reset exception was added:
 
 .. list-table::
    :header-rows: 1

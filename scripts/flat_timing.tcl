@@ -83,6 +83,10 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
+# Each partition releases rst_n through its own reset synchronizer, and its own constraints check no hold
+# from that port. The top's constraints cannot name the pin, so the flat session carries the exception.
+set_false_path -hold -through [get_pins [lmap pair $pairs { string cat $pair /rst_n }]]  ;# partition reset synchronizer
+
 # The memories have a typical view only, so they take 10% instead of the SDC's 5%.
 foreach master $macro_masters {
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$master]
