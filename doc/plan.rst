@@ -436,3 +436,13 @@ merger's repacking buffer (about 4,200), and the partition smaller. By unit
 at depth 8 the partition's largest parts were the two lanes' staging
 buffers (about 4,000 cells each, 400 an entry), the chain stage (2,900) and
 its input buffer (1,900), and each lane's input buffer (1,000).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 83b457e. At that commit the testbench covers
+every line and branch of the RTL, the partition gives SIGNOFF PASS, and the
+die outline is fixed from the measured partition at 660.69 x 315.63 um,
+with partitions of 142 x 140 um. A later change to the RTL is made as an
+ECO: a patch and a script on the frozen design's database, with its own
+sign-off configuration.
