@@ -42,6 +42,7 @@ Each session fails on any of these:
 
 - negative setup or hold slack anywhere, recovery and removal included,
 - a net that has a load and can switch but carries no parasitics,
+- a combinational loop,
 - in function mode, an insertion delay from ``u_pll.u_pll/clk_out`` to any
   register over ``FLAT_INSERTION_LIMIT_PS`` (595), or a spread of more than
   ``FLAT_SKEW_LIMIT_PS`` (100) between the mean register arrivals of the
@@ -259,6 +260,10 @@ before the reset exception was added:
    * - no top sign-off run
      - ``FLAT_TOP_RUN``
      - FAIL in all four cases, missing ``layout/final.v``
+   * - the netlist of the top's first sign-off run, whose clock mux output
+       and port buffer both drive ``core_clk_out``
+     - ``FLAT_TOP_NETLIST``
+     - FAIL, one combinational loop through the clock tree root
    * - PLL IR on the partition's run
      - ``PLL_IR_RUN``
      - FAIL, no pin of ``u_pll.u_pll``

@@ -129,6 +129,11 @@ puts $channel [join $bare \n]
 close $channel
 puts [format "annotation: %d drivers without parasitics, %d of them loaded and switching, %d partly annotated" $unannotated [llength $bare] $partial]
 
+# LOOPS
+with_output_to_variable loops { check_setup -loops -verbose }
+puts "loops: [string trim $loops]"
+if {[string trim $loops] ne ""} { fail "combinational loops, see flat.log" }
+
 # SLACK
 proc level {pin} {
     if {[regexp {^(u_pair[0-9]+)/} $pin - pair]} { return $pair }
