@@ -242,8 +242,10 @@ with no pin of ``u_pll.u_pll`` in either file.
 How each check was seen to fail
 -------------------------------
 
-All on the top's clock tree database d4f071a87da2 with placement estimates,
-before the reset exception was added:
+The flat timing faults were made on the top's clock tree database
+d4f071a87da2 with placement estimates, before the reset exception was added,
+except where a row names another netlist. The IR faults were made on the
+partition's sign-off run.
 
 .. list-table::
    :header-rows: 1
