@@ -195,3 +195,28 @@ Open points
   polarity, not hold on the links.
 - The floorplan check's log must come from the same layout as the netlist.
   The check holds the two to each other but does not compare their dates.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant draws passed their bars at both levels, and
+we looked at each mutant that survived. None of them changes what is seen at
+the ports, for these reasons:
+
+- Free-list read enable stuck at 1: the read and write addresses never meet,
+  and read data is used only in the cycle after a real refill.
+- Chain stage upstream run, and the upstream empty-group count (``up_left``,
+  two mutants): they show only with two or more empty groups in one upstream
+  beat, and no stage ever sends more than one, since pair 0's upstream is
+  tied to zero.
+- Walker's empty flag in the row step: nothing is issued in that cycle, and
+  the flag is read only with its valid.
+- Staging output gate always enabled: only the data register of an
+  empty-row marker changes, and the chain stage never takes a marker's data.
+- Staging occupancy bit 4 inverted: it matters only with seven or more
+  entries in the slots and in flight, which a scratch induction proof shows
+  the room counter rules out at ``STAGE_DEPTH`` 6.
+- Input buffer entry 4 always enabled: it is seen only if a record waits two
+  cycles in the buffer, which never happened in any run, since the lane pops
+  every cycle while inserting. This one rests on measurement in the
+  testbench's runs, not on a proof.

@@ -177,7 +177,8 @@ order, and within a row in arrival order. Pair ``i`` of a beat sits in bits
 from slot 0 with no gaps, and every beat but a window's last holds four pairs.
 ``tkeep`` has eight ones for each pair present. ``tlast`` marks the window's
 last beat. A window with no pairs gives one beat with ``tkeep`` all zero and
-``tlast`` set.
+``tlast`` set. While ``tvalid`` is low, ``tkeep`` and ``tlast`` of both
+output streams are 0.
 
 ``m_axis_offset`` carries the 2,049 row offsets of the window: offset 0 is
 zero and offset ``k+1`` is offset ``k`` plus the number of pairs of row
