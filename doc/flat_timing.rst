@@ -113,8 +113,17 @@ Notes on the flat session
 Results
 ~~~~~~~
 
-The top has no routed layout yet, so these results are on the top's latest
-clock tree database (``build/top/cts.odb``, 785853a9541d) with placement
+The top's first sign-off run read a layout that was routed outside the flow
+and still has router markers. On its outputs all four sessions fail on a
+combinational loop through the root of the core clock tree, because the clock
+mux output and the port buffer both drive ``core_clk_out`` in its netlist.
+With that net renamed by hand, function mode at the slow corner misses setup
+by 87.8 ps on the insert bus into ``u_pair3`` and insertion by 6 ps, and the
+other three cases pass. The top's own sign-off gives the same insert bus
+path -89.8 ps from the partition's view (Flat timing on the top's sign-off
+outputs, run 1).
+
+The results below are on the top's latest clock tree database (``build/top/cts.odb``, 785853a9541d) with placement
 estimates for the top's wires, and on the outputs of the partition's passing
 sign-off run (Partition sign-off, run 4). They are estimates until the top's
 own sign-off outputs exist, and paths through the memories rest on their
@@ -280,7 +289,8 @@ session then stops with no result line, which make also reports as a FAIL.
 Not run
 -------
 
-- Flat timing on the top's routed layout with its extracted SPEF, and the
-  PLL's IR drop, both of which wait for the top's sign-off run.
+- Flat timing on a routed top without router markers, and on top outputs
+  without the loop, and the PLL's IR drop, which waits for the ir check of
+  the top's sign-off run.
 - Pulse width and slew, capacitance and fanout limits in the flat session,
   which each level's own sign-off covers.
