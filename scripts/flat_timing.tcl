@@ -168,7 +168,7 @@ foreach side {max min} name {setup hold} {
         set start [level [get_full_name [get_property $path startpoint]]]
         set end [level [get_full_name [get_property $path endpoint]]]
         set class [expr {$start eq "top" ? "top" : "partition"}]->[expr {$end eq "top" ? "top" : "partition"}]
-        if {$start ne "top" && $start eq $end} { set class partition-loop }
+        if {$start ne "top" && $start eq $end} { set class partition->same }
         if {![dict exists $classes $class] || $slack < [dict get $classes $class]} { dict set classes $class $slack }
     }
     if {$worst eq ""} { fail "no $name path crosses a partition boundary" }
