@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show with a failing case. A second reading of the
 plan later added two cases on the PLL settings and the register crossing
-(S1 and S2). Each fault below was fixed in the plan, and the last column names
+(S1 and S2). The top's first global route moved the distributor out of the
+spine, and that change was reviewed the same way by a reviewer who had no
+part in it (L1 to L6, at the end). Each fault below was fixed in the plan, and the last column names
 the testbench run (``+test=NAME``) or flow run that shows the fix.
 
 .. list-table::
@@ -153,3 +155,74 @@ the testbench run (``+test=NAME``) or flow run that shows the fix.
        never wait for the core.
      - ``registers`` (core register during core reset, pending access at
        reset)
+
+Later change: distributor in the east region
+--------------------------------------------
+
+The top's first global route overflowed 1,735 gcell edges in the spine,
+which held the distributor's window and selects (about 12,200 cells, 45% of
+the spine's rows) and the 261 wires of the insert bus. The flow moved the
+distributor and the input stage into the east region and clocked the insert
+bus registers early. The review of that change found these faults. They are
+open, and the top is not signed off until they are closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The insert bus starts at x 615.7 um or more and runs 536 to 570 um to
+       ``u_pair3``. The routed wire costs about 71 ps per 100 um, so clock to
+       output and wire take about 495 ps against the 330 ps budget. The early
+       clock gives about 79 ps, and the runs end at -26.5 to -145 ps.
+     - serious
+     - Keep the selects in the east region and spread the existing issue
+       registers (261 flops, no new stage) along the spine near x 300 to
+       360 um, so that the worst run is about 300 um; then drop the early
+       clock.
+     - open; top global route runs
+   * - L2
+     - A repeater register on the bus breaks the credit loop. The distributor
+       already has two issue stages, so the loop is at its limit of 6
+       cycles; a seventh cuts a same-row burst to 6/7 of a record a cycle.
+     - serious
+     - No repeater stage; use L1's fix.
+     - open; testbench run ``same_row``
+   * - L3
+     - Clock insertion is 612.5 ps at the slow corner on placement
+       estimates, over the 595 ps limit. The trunk from the PLL to the spine
+       centre is about 445 um, not 420, and the limit is to the latest
+       register with derate.
+     - serious
+     - Drop the early tap (L1), route the trunk on M6 and M7 with a wide,
+       spaced rule in fewer, larger stages, and keep 30 ps of margin.
+     - open; clock report and flat timing of the routed top
+   * - L4
+     - The ``s_axis`` inputs now run combinationally across about 620 um to
+       the input stage in the east region: 470 ps of input delay plus about
+       460 ps of wire leave about 210 ps for the skid select and its fanout.
+     - serious
+     - A two-entry skid buffer at the west edge that drives
+       ``s_axis_tready`` from its own register, one cycle of latency and no
+       loss of rate.
+     - open; top placement runs
+   * - L5
+     - The flow reads the partition's size from its LEF and moves the die
+       with it, so the outline is not fixed once the RTL is frozen.
+     - moderate
+     - Fix the outline at 660.69 x 315.63 um in the flow, and make the flow
+       fail when the partition does not fit.
+     - open
+   * - L6
+     - The skew check compares mean arrivals, so it cannot see the 79 ps by
+       which the bus registers are clocked early; the earliest-to-latest
+       spread is 236.9 ps at the slow corner.
+     - moderate
+     - Goes with the early tap (L1, L3); if the tap stays, state the
+       scheduled skew in the specification.
+     - open
