@@ -18,18 +18,21 @@ set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
 # FORWARDED CLOCK PORT
 # The port gets a buffer of its own beside it. Left on the mux output, its wire and load gave the mux a
-# 170 ps slew and cost the whole tree about 70 ps of insertion.
+# 170 ps slew and cost the whole tree about 70 ps of insertion. The port keeps its net, which carries the
+# port's name, and the mux and every sink move to a new root net.
 set block [ord::get_db_block]
-set root_net [[[$block findInst u_clock_mux.u_mux] findITerm Y] getNet]
-set port [$block findBTerm core_clk_out]
-set port_box [[lindex [$port getBPins] 0] getBBox]
+set mux_output [[$block findInst u_clock_mux.u_mux] findITerm Y]
+set port_net [$mux_output getNet]
+set root_net [odb::dbNet_create $block core_clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+set port_box [[lindex [[$block findBTerm core_clk_out] getBPins] 0] getBBox]
 set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_core_clk_out_port]
 $port_buffer setLocation [expr {[$port_box xMin] - round(2.0 * [$block getDbUnitsPerMicron])}] [$port_box yMin]
 $port_buffer setPlacementStatus PLACED
-set port_net [odb::dbNet_create $block core_clk_out_port]
-$port_net setSigType CLOCK
-$port disconnect
-$port connect $port_net
 [$port_buffer findITerm A] connect $root_net
 [$port_buffer findITerm Y] connect $port_net
 detailed_placement
