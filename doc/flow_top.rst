@@ -333,6 +333,18 @@ two tracks, before the top can route. The run records have the figures.
 The picture shows that layout, with the distributor in the east region and the
 insert bus along the spine.
 
+Sign-off
+--------
+
+The first whole sign-off ran on that layout. Hold passed in both modes at every
+corner (+9.2 ps at worst, shift mode at the fast corner), and so did the clock,
+constraint, grid, macro and placement checks. Setup missed by 89.8 ps on the
+insert bus to ``u_pair3``, and lvs found 353 shorts from the router's markers.
+A loop through the clock tree at the forwarded clock port failed the
+equivalence, RTL and gate simulation checks. With the port left on its own net
+behind its buffer, those checks pass on a layout routed from the same flow.
+The top is not signed off.
+
 ``make check-floorplan-top`` holds the placed DEF to the floorplan targets
 with ``scripts/check_top_floorplan.tcl``:
 

@@ -21,3 +21,4 @@ top_cts_1,fathom_smb,clock tree,70.3,0,10.0,,,164740,30481,a9e0a9c
 top_grt_1,fathom_smb,global route,,,,1735,,164740,30481,a9e0a9c
 top_grt_2,fathom_smb,global route,-145.0,-649.7,10.2,0,,165235,37142,6cf6bc3
 top_route_1,fathom_smb,detailed route,,,,0,48369,165235,37142,6cf6bc3
+top_signoff_1,fathom_smb,sign-off,-89.8,-189.8,9.2,0,,165235,37142,6cf6bc3
