@@ -25,7 +25,7 @@ PAIR_VIEWS ?= $(if $(PAIR_ROUTED),$(BUILD)/pair/views,$(if $(PAIR_PLACED),$(TOP)
 PAIR_VIEWS_TARGET = $(if $(PAIR_ROUTED),,$(if $(PAIR_PLACED),pair-views-top,abstract-top))
 PAIR_INSERTION_PS ?= $(if $(PAIR_ROUTED),$(shell awk '/mean register clock arrival/ { print $$NF; exit }' $(PAIR_VIEWS)/clock_slow.rpt),$(if $(PAIR_PLACED),0,150))
 PAIR_VIEWS_LEF = $(PAIR_VIEWS)/smb_lane_pair.lef
-PAIR_LEF = $(TOP)/pair_lef/smb_lane_pair.lef
+PAIR_LEF = $(if $(PAIR_ROUTED),$(TOP)/pair_lef/smb_lane_pair.lef,$(PAIR_VIEWS_LEF))
 PAIR_LIB_SLOW = $(PAIR_VIEWS)/smb_lane_pair_slow.lib
 PAIR_LIB_FAST = $(PAIR_VIEWS)/smb_lane_pair_fast.lib
 PAIR_GDS = $(BUILD)/pair/smb_lane_pair.gds
@@ -56,7 +56,7 @@ synth-top: $(PAIR_VIEWS_TARGET)
 
 # FLOORPLAN
 # Partitions, PLL and its halo, taps, power grid and pins
-floorplan-top: synth-top pair-lef-top
+floorplan-top: synth-top $(if $(PAIR_ROUTED),pair-lef-top)
 	$(call stage,$(TOP)/floorplan.odb,$(TOP)/synth/synth.v $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(PLL_LEF) $(COMMON_TCL) $(TOP_TCL) tools/tools.mk,\
 	  $(TOP_ENV) TOP_NETLIST=$(TOP)/synth/synth.v \
 	  $(call layout,flow/top/floorplan.tcl,$(TOP)/floorplan.log))
