@@ -11,4 +11,4 @@ signoff:
 	signoff run signoff/smb_lane_pair.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/smb_lane_pair
 	$(MAKE) gds-top check-floorplan-top clock-report-top THREADS=$(THREADS)
 	signoff run signoff/fathom_smb.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fathom_smb
-	$(MAKE) checks THREADS=$(THREADS)
+	$(MAKE) checks flat-timing pll-ir THREADS=$(THREADS)
