@@ -39,6 +39,9 @@ Results
    * - lvs
      - fail
      - 353 shorts, from the router's markers
+   * - routing
+     - fail
+     - 4 of 47 items, for example 233 corner spacing faults on M5, most in the east region and at the chain inputs of the south row
    * - electrical
      - fail
      - slew 428.5 ps at ``rebuffer5517/A`` (limit 320), 156 ports without a buffer
@@ -81,8 +84,9 @@ run of the checks that the loop had failed gave:
 What failed or was not checked
 ------------------------------
 
-* The layout does not route: the router's markers are behind the lvs shorts,
-  and drc, routing and ir read the same layout.
+* The layout does not route: the router's markers are behind the lvs shorts
+  and the routing faults. The drc, power, ir, levels and record checks had
+  not finished after 46 minutes and were stopped, so they have no result.
 * Setup misses on the insert bus to ``u_pair3`` and ``u_pair4``
   (``top_grt_2``).
 * The constant outputs, unread inputs and crossings need entries in the top's
