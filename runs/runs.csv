@@ -16,7 +16,7 @@ pair_signoff_2,smb_lane_pair,sign-off,72.6,0,13.1,0,0,10241,23683,41bf329
 top_place_4,fathom_smb,placement,107.2,0,-6.5,0.097,,164464,27881,b14b4cf
 pair_signoff_3,smb_lane_pair,sign-off,70.2,0,13.1,0,0,10242,23696,a336baf
 pair_sizing_1,smb_lane_pair,detailed route,55.0,0,13.3,2,0,10071,20354,613a7f0
-pair_signoff_4,smb_lane_pair,sign-off,81.0,0,13.2,0,0,10071,22457,0eb962c
+pair_signoff_4,smb_lane_pair,sign-off,81.0,0,13.2,0,0,10071,22457,613a7f0
 top_cts_1,fathom_smb,clock tree,70.3,0,10.0,,,164740,30481,a9e0a9c
 top_grt_1,fathom_smb,global route,,,,1735,,164740,30481,a9e0a9c
 top_grt_2,fathom_smb,global route,-145.0,-649.7,10.2,0,,165235,37142,6cf6bc3
