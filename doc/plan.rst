@@ -351,7 +351,10 @@ Budgets
 - Clock. PLL to the mux and root buffers about 40 ps, root to the spine
   centre (about 420 um) 190 ps, H-tree to the partition clock pins (about
   255 um) 115 ps, partition tree 150 ps: about 495 ps against the 595 ps
-  limit. Skew between partitions and the top's registers is limited to
+  limit. That sum of typical segments was too hopeful. The limit holds for
+  the latest register with derates, the trunk is nearer 445 um, and the
+  built tree reached 612.5 ps at the slow corner on placement estimates, an
+  open fault (design review, L3). Skew between partitions and the top's registers is limited to
   100 ps, and the top tree balances its registers to the partitions' mean
   arrival.
 - IR drop. The 3% limit a rail is shared as 2% for the top, which covers
