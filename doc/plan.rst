@@ -339,7 +339,15 @@ Budgets
 
 - Wire. A repeated ASAP7 wire costs about 45 ps per 100 um at the slow
   corner, so the 560 um from the distributor in the spine to the farthest
-  lane costs about 252 ps, 21% of the 1,176 ps period.
+  lane costs about 252 ps, 21% of the 1,176 ps period. The routed insert
+  bus costs about 71 ps per 100 um, and the spine could not hold the
+  distributor's window beside the bus, so the distributor now stands in the
+  east region and its bus misses the partitions' budget (design review, L1).
+- Credit loop, as built. The distributor picks in one cycle and registers
+  the bus in the next, so the loop is pick (0), issue register (1), lane
+  buffer (2), pop and credit register (3), credit register at the top (4),
+  counter (5) and the next pick (6): six cycles, the limit, with no spare
+  for a repeater stage (design review, L2).
 - Credit loop. Issue register (cycle 0), bus wire and lane buffer write (1),
   pop and credit register (2), credit wire back (3), counter update (4),
   credit usable (5). Each lane buffers six records, so the limit is six
