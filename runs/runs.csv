@@ -23,5 +23,5 @@ top_grt_2,fathom_smb,global route,-145.0,-649.7,10.2,0,,165235,37142,6cf6bc3
 top_route_1,fathom_smb,detailed route,,,,0,48369,165235,37142,6cf6bc3
 top_signoff_1,fathom_smb,sign-off,-89.8,-189.8,9.2,0,,165235,37142,6cf6bc3
 flat_cts_1,both levels,flat timing on the top's clock tree,41.8,0,-2.4,,,,,dab9f1c
-flat_cts_2,both levels,flat timing on the top's clock tree,41.8,0,25.4,,,,,fa724be
+flat_cts_2,both levels,flat timing on the top's clock tree,30.0,0,-0.2,,,,,fa724be
 flat_signoff_1,both levels,flat timing on the first sign-off outputs,-87.8,,,,,,,c36129c
