@@ -11,7 +11,7 @@ source tools/top_layout_hooks.tcl
 set out $env(TOP_OUT)
 read_top_views {slow fast}
 read_db $out/place.odb
-read_top_sdc $env(TOP_SDC)
+read_flow_sdc $env(TOP_SDC)
 set_layout_rc
 set_dont_use $layout_dont_use
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
@@ -108,7 +108,7 @@ puts "clock tree: [llength $bus_registers] bus registers on $bus_buffers early b
 # TIMING REPAIR
 # Port budgets follow the tree's mean register arrival from here on.
 set ::clock_tree_built 1
-read_top_sdc $env(TOP_SDC)
+read_flow_sdc $env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1 > $out/cts_clock_built.rpt
