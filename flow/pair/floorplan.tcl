@@ -22,7 +22,7 @@ set margin [expr {4 * $row_height}]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-source $platform_dir/openRoad/make_tracks.tcl
+make_layout_tracks
 
 # MACROS
 source flow/pair/macros.tcl

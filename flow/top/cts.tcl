@@ -44,67 +44,6 @@ detailed_placement
 # insertion. Placed cells keep out of the PLL halo, and the tree's wires take the blockages around it.
 build_top_clock_tree $clock_buffers $clock_root $clock_skew_limit $clock_slew_aim
 
-# EARLY BUS REGISTERS
-# The insert bus leaves the east region for partitions up to 570 um away, so its registers are clocked
-# early. A buffer of their own on the tree net this many levels above their leaves feeds one buffer for
-# each cluster of them, so that the net gains a single load. The window's selects ahead of these
-# registers have several hundred ps in hand.
-set bus_levels_up 5
-set bus_cluster 24
-
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
-proc place_clock_buffer {name master x y feed} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
-    set net [odb::dbNet_create $block clknet_[string range $name 7 end]]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    return $net
-}
-
-proc centre {insts} {
-    set x 0
-    set y 0
-    foreach inst $insts {
-        lassign [$inst getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
-    }
-    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
-}
-
-set bus_registers [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} \
-    [lmap inst [$block getInsts] { expr {[regexp {^u_distributor\.(g_bus|ins_)} [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]} }]]
-set feed [[[lindex $bus_registers 0] findITerm CLK] getNet]
-for {set level 0} {$level < $bus_levels_up} {incr level} {
-    set driver [clock_driver $feed]
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
-    set feed [[$driver findITerm A] getNet]
-}
-set bus_feed [place_clock_buffer clkbuf_bus_root BUFx24_ASAP7_75t_L {*}[centre $bus_registers] $feed]
-set bus_buffers 0
-for {set first 0} {$first < [llength $bus_registers]} {incr first $bus_cluster} {
-    set cluster [lrange $bus_registers $first [expr {$first + $bus_cluster - 1}]]
-    set net [place_clock_buffer clkbuf_bus_$bus_buffers BUFx12_ASAP7_75t_L {*}[centre $cluster] $bus_feed]
-    foreach inst $cluster {
-        set pin [$inst findITerm CLK]
-        $pin disconnect
-        $pin connect $net
-    }
-    incr bus_buffers
-}
-detailed_placement
-puts "clock tree: [llength $bus_registers] bus registers on $bus_buffers early buffers, fed $level levels above their leaves"
-
 # TIMING REPAIR
 # Port budgets follow the tree's mean register arrival from here on.
 set ::clock_tree_built 1

@@ -49,7 +49,7 @@ set die_height [snap_up [expr {$north_y + $pair_height + $gap_y}] $row_height]
 # FLOORPLAN
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site $site_name
-source $platform_dir/openRoad/make_tracks.tcl
+make_layout_tracks
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
 # PARTITIONS
@@ -62,6 +62,7 @@ proc track_shift {block master layer_name orient axis position} {
     set grid [$block findTrackGrid $layer]
     lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin - step
     foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
                 if {[[$box getTechLayer] getName] ne $layer_name} continue
@@ -90,49 +91,22 @@ foreach name $pairs {
     set y [expr {round($y * $dbu)}]
     set x [expr {$x + [track_shift $block $pair_master M5 $orient x $x]}]
 
-    # M6 and M4 side pins both land on track where one shift serves them; else M6 does, and the M4 pins
-    # get a track pattern of their own below.
+    # One shift puts both the M6 and the M4 side pins on track, in either orientation.
     set shift [track_shift $block $pair_master M6 $orient y $y]
     set m4_shift [track_shift $block $pair_master M4 $orient y $y]
+    set found 0
     foreach extra {0 64 128} {
         if {($shift + $extra - $m4_shift) % 48 == 0} {
             set shift [expr {$shift + $extra}]
+            set found 1
             break
         }
     }
+    if {!$found} { error "$name: no shift puts its M4 and M6 side pins on the top's tracks under $orient" }
     set y [expr {$y + $shift}]
     place_macro -macro_name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -orientation $orient -exact
 }
-
-# SIDE PIN TRACKS
-# Under R180 the M4 side pins fall between the top's M4 tracks wherever the M6 pins are on theirs, so each
-# offset that they take gets a pattern of M4 tracks, which the wires across the channels follow.
-set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
-set m4_offsets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne [$pair_master getName]} continue
-    foreach iterm [$inst getITerms] {
-        foreach box [[$iterm getMTerm] getMPins] {
-            foreach shape [$box getGeometry] {
-                if {[[$shape getTechLayer] getName] ne "M4"} continue
-                set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
-                set bottom [[$inst getBBox] yMin]
-                set pin [expr {[$inst getOrient] eq "R0" ? $bottom + $centre : $bottom + [$pair_master getHeight] - $centre}]
-                set offset [expr {($pin - $m4_origin) % $m4_step}]
-                if {$offset && $offset ni $m4_offsets} { lappend m4_offsets $offset }
-                break
-            }
-            break
-        }
-        if {[llength $m4_offsets]} break
-    }
-}
-foreach offset $m4_offsets {
-    $m4_grid addGridPatternY [expr {$m4_origin + $offset}] $m4_count $m4_step
-}
-puts "side pin tracks: M4 patterns at offsets [list $m4_offsets]"
 
 # PLL
 set pll_x [snap_down [expr {$die_width - $pll_halo - $pll_width}] $site_width]
@@ -208,6 +182,7 @@ proc unit_region {block name boxes patterns} {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 $group addInst $inst
@@ -219,6 +194,28 @@ proc unit_region {block name boxes patterns} {
     puts "region $name: $members cells"
 }
 
+# The insert bus registers stand at the spine's east end, east of the last partition's bus pins, and the
+# bus runs west from them. With the registers in the spine's centre, the selects into them and the bus out
+# to the east partitions crossed the spine's east half together, 522 wires on about 460 tracks, and global
+# route overflowed at the spine's mouth.
+set last_bus_pin 0.0
+foreach name $pairs {
+    set pair [$block findInst $name]
+    foreach iterm [$pair getITerms] {
+        if {![string match ins_* [[$iterm getMTerm] getName]]} continue
+        lassign [$iterm getAvgXY] - x -
+        set last_bus_pin [expr {max($last_bus_pin, $x / double($dbu))}]
+    }
+}
+set spine_bottom [expr {$south_y + $pair_height + 0.6}]
+set spine_top [expr {$north_y - 0.3}]
+unit_region $block bus [list [list [expr {$last_bus_pin + 2.0}] $spine_bottom $pairs_east $spine_top]] \
+    {u_distributor.g_bus* u_distributor.ins_*}
+
+# The input stage stands in the south margin. Its 262 input wires then come from the west edge along the
+# margin and enter the east region from below, not through the spine's mouth with the insert bus.
+unit_region $block input [list [list [lindex $column_x 0] 0.3 $pairs_east [expr {$south_y - 0.3}]]] \
+    {u_input_stage.*}
 unit_region $block distributor [list [list $pairs_east 0 $die_width $halo_y1]] {u_distributor.*}
 unit_region $block east [list [list $pairs_east 0 $die_width $halo_y1]] \
     {u_merger.* u_offset_sum.* u_regs.* u_core_regs.* u_clock_mux.* u_reset_core.* u_reset_axi.*}
@@ -256,7 +253,9 @@ set joined 0
 set port_drivers {}
 foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [is_endpoint $inst] || ![[$inst getMaster] isCore]} continue
-    set found [fanout_units $inst]
+    # The selects ahead of the bus registers stay with the window, so that only the bus crosses to the spine.
+    set found [lmap unit [fanout_units $inst] { expr {$unit eq "bus" ? "distributor" : $unit} }]
+    set found [lsort -unique $found]
     if {[llength $found] == 1 && $found ne "none"} {
         [$block findGroup $found] addInst $inst
         incr joined
@@ -323,7 +322,7 @@ set south [ports_like $ports {test_mode scan_en scan_in* scan_out*}]
 
 set east_top [expr {$halo_y1 - 1.0}]
 set north_end [expr {$halo_x1 - 1.0}]
-set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $west -region [list left:1.0-[expr {$south_y + 40.0}]]
 set_io_pin_constraint -pin_names $east -region [list right:0-$east_top]
 set_io_pin_constraint -pin_names $north -region [list top:[expr {$north_end - 200}]-$north_end]
 set_io_pin_constraint -pin_names $south -region [list bottom:[expr {$die_width / 4}]-[expr {$die_width * 3 / 4}]]

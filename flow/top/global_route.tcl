@@ -17,8 +17,8 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
 # INSERT BUS LAYERS
-# The bus runs up to 570 um from its registers in the east region, and where the router put it on M2 or
-# M3 it missed the partitions' budget by over 400 ps, so the bus and its repeaters keep to M4 and above.
+# The bus runs up to 300 um each way from its registers in the spine. Where the router put it on M2 or M3
+# it missed the partitions' budget by over 400 ps, so the bus and its repeaters keep to M4 and above.
 set block [ord::get_db_block]
 set bus_nets {}
 set pending {}
@@ -62,6 +62,13 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_design -slew_margin $slew_margin
+
+# The slew repair puts small buffers on long wires, which cost one path into the input stage's clock gate
+# 375 ps. A second setup repair takes that back, and hold is checked once more after it.
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/grt_congestion_final.rpt
