@@ -58,12 +58,113 @@ synth = "build/top/synth/synth.v"
 def = "$top_layout/route.def"
 gds = "$top_layout/fathom_smb.gds"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axis_nz_tdata[21]", "m_axis_nz_tdata[22]", "m_axis_nz_tdata[23]", "m_axis_nz_tdata[24]", "m_axis_nz_tdata[25]", "m_axis_nz_tdata[26]", "m_axis_nz_tdata[27]", "m_axis_nz_tdata[28]", "m_axis_nz_tdata[29]", "m_axis_nz_tdata[30]", "m_axis_nz_tdata[31]", "m_axis_nz_tdata[85]", "m_axis_nz_tdata[86]", "m_axis_nz_tdata[87]", "m_axis_nz_tdata[88]", "m_axis_nz_tdata[89]", "m_axis_nz_tdata[90]", "m_axis_nz_tdata[91]", "m_axis_nz_tdata[92]", "m_axis_nz_tdata[93]", "m_axis_nz_tdata[94]", "m_axis_nz_tdata[95]", "m_axis_nz_tdata[149]", "m_axis_nz_tdata[150]", "m_axis_nz_tdata[151]", "m_axis_nz_tdata[152]", "m_axis_nz_tdata[153]", "m_axis_nz_tdata[154]", "m_axis_nz_tdata[155]", "m_axis_nz_tdata[156]", "m_axis_nz_tdata[157]", "m_axis_nz_tdata[158]", "m_axis_nz_tdata[159]", "m_axis_nz_tdata[213]", "m_axis_nz_tdata[214]", "m_axis_nz_tdata[215]", "m_axis_nz_tdata[216]", "m_axis_nz_tdata[217]", "m_axis_nz_tdata[218]", "m_axis_nz_tdata[219]", "m_axis_nz_tdata[220]", "m_axis_nz_tdata[221]", "m_axis_nz_tdata[222]", "m_axis_nz_tdata[223]"]
+reason = "each 64-bit pair carries 11 zero bits between column and value, as the output format places them"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_offset_tdata[15]", "m_axis_offset_tdata[16]", "m_axis_offset_tdata[17]", "m_axis_offset_tdata[18]", "m_axis_offset_tdata[19]", "m_axis_offset_tdata[20]", "m_axis_offset_tdata[21]", "m_axis_offset_tdata[22]", "m_axis_offset_tdata[23]", "m_axis_offset_tdata[24]", "m_axis_offset_tdata[25]", "m_axis_offset_tdata[26]", "m_axis_offset_tdata[27]", "m_axis_offset_tdata[28]", "m_axis_offset_tdata[29]", "m_axis_offset_tdata[30]", "m_axis_offset_tdata[31]", "m_axis_offset_tdata[47]", "m_axis_offset_tdata[48]", "m_axis_offset_tdata[49]", "m_axis_offset_tdata[50]", "m_axis_offset_tdata[51]", "m_axis_offset_tdata[52]", "m_axis_offset_tdata[53]", "m_axis_offset_tdata[54]", "m_axis_offset_tdata[55]", "m_axis_offset_tdata[56]", "m_axis_offset_tdata[57]", "m_axis_offset_tdata[58]", "m_axis_offset_tdata[59]", "m_axis_offset_tdata[60]", "m_axis_offset_tdata[61]", "m_axis_offset_tdata[62]", "m_axis_offset_tdata[63]"]
+reason = "a window admits at most 16,384 records (four entries in each of 256 chunks in each of 16 lanes), so the running sum has 15 bits and bits 31 to 15 of each offset are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of both responses is zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every access is a whole 32-bit word, so the byte offset in address bits 1 and 0 is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot", "s_axil_wstrb"]
+reason = "the register block does not use the protection bits and ignores the write strobes, since every write takes the whole word"
+
 # CROSSINGS
+# The two status synchronizers come before the reset entry, which would take them too.
+[[crossing]]
+scheme = "synchroniser"
+from = ["sys_rst_n"]
+to = ["u_regs.u_sync_sys_rst.first_stage", "u_regs.u_sync_pll_reset.first_stage"]
+reason = "the AXI4-Lite side reads the system reset as a level through two-flop synchronizers, alone to keep PLL_CFG writable and joined with PLL_CTRL.hold for the pll_reset bit of PLL_STATUS"
+
 [[crossing]]
 scheme = "reset"
 from = ["sys_rst_n", "axi_rst_n"]
 reason = "asynchronous resets, released through the reset synchronizers"
 modes = ["func"]
+
+[[crossing]]
+scheme = "reset"
+from = ["sys_rst_n", "axi_rst_n"]
+to = ["u_reset_core.stages", "u_reset_axi.stages"]
+modes = ["shift"]
+reason = "in shift mode both resets still assert their reset synchronizers at once, and test_mode holds the synchronizer outputs inactive"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pll.u_pll.lock"]
+to = ["u_reset_core.stages"]
+reason = "the lock joins sys_rst_n in the core reset, so a loss of lock resets the core without a clock edge, and the release passes the two-stage synchronizer u_reset_core and then the 32-cycle count"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.stages[1]", "core_reset_count[5]"]
+to = ["u_regs.u_sync_core_reset.stages"]
+reason = "the core reset clears the AXI4-Lite side's synchronizer u_sync_core_reset at once, so a waiting core access ends with SLVERR, and its release passes two axi_clk edges. The count is cleared while the core synchronizer output is low and rises only while it is high, so the AND of the two flops never releases falsely"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_top.stages[1]"]
+to = ["u_regs.u_sync_acknowledge.first_stage"]
+reason = "the core registers' reset gates the acknowledge low at once and reaches the AXI4-Lite side only through the acknowledge synchronizer u_sync_acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.u_pll.lock"]
+to = ["u_regs.u_sync_lock.first_stage"]
+reason = "the lock is read as a level for bit 0 of PLL_STATUS through the two-flop synchronizer u_sync_lock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+to = ["u_core_regs.u_sync_request.first_stage"]
+reason = "the register request is a level from one AXI4-Lite flop, held high until the synchronized acknowledge returns, and enters the core through the two-flop synchronizer u_sync_request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.acknowledge_reg"]
+to = ["u_regs.u_sync_acknowledge.first_stage"]
+gated_by = ["u_reset_top.stages[1]"]
+reason = "the acknowledge is a level from one core flop that follows the synchronized request, and returns through the two-flop synchronizer u_sync_acknowledge. The core reset gates it low at once, since the core clock can stop in reset, and the flop is cleared before that reset ends, so the gate never raises it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.write", "u_regs.address", "u_regs.write_data"]
+reason = "hold registers that load only as a new request rises, while the crossing is idle (request and synchronized acknowledge both low), and stay still until the acknowledge returns. The core takes them only in the cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.read_data", "u_core_regs.error"]
+reason = "answer registers that load in the one core cycle that raises the acknowledge and hold until the next request, which the AXI4-Lite side raises only after the acknowledge has fallen. The AXI4-Lite side takes them only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_pair*.scan_in"]
+modes = ["func"]
+reason = "each partition chain input reaches only the scan input of its first scan flop, and the function mode holds scan_en at 0, so that flop takes its functional input and the idle chain is never captured"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.*"]
+to = ["scan_out[34]"]
+modes = ["func"]
+reason = "the layout stitches the AXI4-Lite flops into the chain that ends at scan_out[34]. With scan_en at 0 in function mode the port carries no data, and the core_clk bound that the function constraints put on every scan output only limits its wire"
 
 # POWER
 # Bumps on M9, 40 um apart for each rail and the rails 20 um apart: VDD at
