@@ -145,7 +145,7 @@ reason = "the acknowledge is a level from one core flop that follows the synchro
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.write", "u_regs.address", "u_regs.write_data"]
-reason = "hold registers that load only as a new request rises, while the crossing is idle (request and synchronized acknowledge both low), and stay still until the acknowledge returns. The core takes them only in the cycle after the synchronized request rises"
+reason = "hold registers that load only as a new request rises, while the crossing is idle (request and synchronized acknowledge both low), and stay still until the acknowledge returns. The core takes them only in the first cycle that the synchronized request is high, one core cycle or more after they settled"
 
 [[crossing]]
 scheme = "qualified"
