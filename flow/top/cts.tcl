@@ -42,7 +42,7 @@ detailed_placement
 # The tree builder reads each partition's clock tree path from its view and balances the partition's
 # registers, not its pin, against the top's registers, so the pins come early by the partition's own
 # insertion. Placed cells keep out of the PLL halo, and the tree's wires take the blockages around it.
-build_top_clock_tree $clock_buffers $clock_root $clock_skew_limit $clock_slew_aim
+build_top_clock_tree $clock_buffers $clock_root $clock_skew_limit $clock_slew_aim $clock_buffer_distance
 
 # TIMING REPAIR
 # Port budgets follow the tree's mean register arrival from here on.

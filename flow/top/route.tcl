@@ -25,22 +25,40 @@ repair_extracted $rules $setup_margin $hold_margin $slew_margin
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # CLEAN-UP
-# The reroute after repair left two end-of-line faults on M6 at a partition's edge, which the router did not
-# clear in place. Each net with a marker loses its wires and is routed again, for up to three rounds.
+# The reroute after repair left two end-of-line faults on M6 at a partition's side pins, where a via from
+# M7 landed on the pin's end and its M6 enclosure stood 11 nm past the partition's edge. The router's own
+# mending goes first, with vias on M6 kept inside their pins. Where markers remain, each net with a marker, and each net on a partition pin within
+# 0.5 um of a marker, loses its wires and is routed again with another seed, for up to three rounds.
+finish_route -via_in_pin_bottom_layer M6 -via_in_pin_top_layer M6
+set block [ord::get_db_block]
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
 for {set round 1} {$round <= 3} {incr round} {
     set report $out/route_drc_cleanup_$round.rpt
     if {![lindex [route_faults $report] 0]} break
     set channel [open $report]
-    set marked [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
+    set text [read $channel]
     close $channel
+    set nets [lmap item [regexp -all -inline {net:[^ \n]+} $text] { string range $item 4 end }]
+    foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set box [odb::Rect [expr {round($x1 * 1000) - $reach}] [expr {round($y1 * 1000) - $reach}] \
+            [expr {round($x2 * 1000) + $reach}] [expr {round($y2 * 1000) + $reach}]]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] || ![[[$inst getBBox] getBox] intersects $box]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+                if {[[$iterm getBBox] intersects $box]} { lappend nets [[$iterm getNet] getName] }
+            }
+        }
+    }
+    set nets [lsort -unique $nets]
     global_route -start_incremental
-    foreach item $marked {
-        set net [[ord::get_db_block] findNet [string range $item 4 end]]
+    foreach name $nets {
+        set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-    puts "clean-up round $round: [llength $marked] nets routed again"
+    detailed_route -output_drc $report -droute_end_iter 64 -or_seed $round -via_in_pin_bottom_layer M6 -via_in_pin_top_layer M6 -verbose 1
+    puts "clean-up round $round: [llength $nets] nets routed again"
 }
 
 # FILL

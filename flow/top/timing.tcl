@@ -10,6 +10,9 @@ set clock_slew_aim 55
 # Small clock buffers made the tree two levels deeper across the die, so the tree keeps to the large ones.
 set clock_buffers [lmap size {12 16f 24} { string cat BUFx${size}_ASAP7_75t_L }]
 set clock_root BUFx24_ASAP7_75t_L
+# With the tree builder's own spacing the trunk from the PLL corner had repeaters a few um apart, and at
+# 150 um it came 50 ps earlier on placement estimates.
+set clock_buffer_distance 150
 
 # VIEWS
 # Cells, memories, the partition and the PLL at each corner, the partition's own view for each.
