@@ -23,7 +23,13 @@ detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
 # again with the router in the loop.
 set rules $platform_dir/rcx_patterns.rules
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Case analysis holds the test mode net still, so no slew reaches its loads and repair never sees that net.
+# Sign-off measures its slew all the same (328 ps against 320 at the clock gates' test enables), so the case
+# is lifted while the repair runs.
+unset_case_analysis [get_ports test_mode]
 repair_extracted $rules $setup_margin $hold_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # FILL
