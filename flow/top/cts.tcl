@@ -38,11 +38,91 @@ $port_buffer setPlacementStatus PLACED
 detailed_placement
 
 # CLOCK TREE
-# One tree from the clock mux in the east region to the top's registers and the eight partition clock pins.
-# The tree builder reads each partition's clock tree path from its view and balances the partition's
-# registers, not its pin, against the top's registers, so the pins come early by the partition's own
-# insertion. Placed cells keep out of the PLL halo, and the tree's wires take the blockages around it.
+# The tree builder makes the tree of the top's own registers, with the branches behind its clock gates, and
+# the trees of the AXI4-Lite and reference clocks. The partition clock pins are taken off the clock first.
+# Placed cells keep out of the PLL halo, and the tree's wires take the blockages around it.
+set dbu [$block getDbUnitsPerMicron]
+set pair_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "smb_lane_pair"} continue
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] - x y
+    # The two rows are moved onto their tracks by different fractions of a um, so a column is found by rounding.
+    set column [expr {round([[$inst getBBox] xMin] / (50.0 * $dbu))}]
+    lappend pair_pins [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin $column]
+    $pin disconnect
+}
 build_top_clock_tree $clock_buffers $clock_root $clock_skew_limit $clock_slew_aim $clock_buffer_distance
+
+# PARTITION CLOCK TRUNK
+# The eight partition clock pins hang on a trunk of large buffers, with wide wires and one repeater every
+# 200 um at most, from the tree's root buffer: down the east
+# region to the spine, west along the spine to the centre of the pins, then an H to the four columns and the
+# two pins of each. With the pins in the tree builder's own tree, its trunk ran through the north margin and
+# the channels, and the partitions' latest registers came 60 ps over the insertion limit.
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set trunk_step 200.0
+set trunk_nets {}
+
+proc trunk_buffer {name x y input} {
+    global block dbu trunk_master trunk_nets
+    set buffer [odb::dbInst_create $block $trunk_master $name]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend trunk_nets [$net getName]
+    return $net
+}
+
+# Repeaters every trunk_step um along a straight run, the last one at its end
+proc trunk_run {prefix x1 y1 x2 y2 input} {
+    global trunk_step
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set count [expr {max(1, int(ceil($length / $trunk_step)))}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set share [expr {double($step) / $count}]
+        set input [trunk_buffer ${prefix}_$step [expr {$x1 + ($x2 - $x1) * $share}] [expr {$y1 + ($y2 - $y1) * $share}] $input]
+    }
+    return $input
+}
+
+set spine_y [expr {[tcl::mathop::+ {*}[lmap pin $pair_pins { lindex $pin 1 }]] / [llength $pair_pins]}]
+set columns [lsort -integer -unique [lmap pin $pair_pins { lindex $pin 3 }]]
+set column_x [lmap column $columns {
+    set xs [lmap pin $pair_pins { expr {[lindex $pin 3] == $column ? [lindex $pin 0] : [continue]} }]
+    expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}
+}]
+set left_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2.0}]
+set right_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2.0}]
+set centre_x [expr {($left_x + $right_x) / 2.0}]
+
+# The tree's root buffer is the load of the root net that is not the port's buffer.
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $port_buffer} { set tree_root [$iterm getInst] }
+}
+lassign [$tree_root getLocation] root_x root_y
+set root_x [expr {$root_x / double($dbu)}]
+set root_y [expr {$root_y / double($dbu)}]
+set net [trunk_run clkbuf_pair_down $root_x $root_y $root_x $spine_y [[$tree_root findITerm Y] getNet]]
+set net [trunk_run clkbuf_pair_west $root_x $spine_y $centre_x $spine_y $net]
+foreach side {left right} side_x [list $left_x $right_x] side_columns {{0 1} {2 3}} {
+    set side_net [trunk_buffer clkbuf_pair_$side $side_x $spine_y $net]
+    foreach index $side_columns {
+        set column_net [trunk_buffer clkbuf_pair_column_$index [lindex $column_x $index] $spine_y $side_net]
+        foreach pin $pair_pins {
+            if {[lindex $pin 3] == [lindex $columns $index]} { [lindex $pin 2] connect $column_net }
+        }
+    }
+}
+detailed_placement
+set_dont_touch [get_nets $trunk_nets]
+keep_to_layers [get_nets $trunk_nets] M6-M7
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+foreach name $trunk_nets { assign_ndr -ndr clock_trunk -net $name }
+puts "partition clock trunk: [llength $trunk_nets] buffers from [$tree_root getName], centre at [format %.1f $centre_x] um"
 
 # TIMING REPAIR
 # Port budgets follow the tree's mean register arrival from here on.

@@ -309,15 +309,18 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source flow/top/power.tcl
 
 # PARTITION EDGES
-# A via from M7 onto a partition's M6 side pin lands on the pin's outer end, and its M6 enclosure then stands
-# past the partition's edge, which breaks the end-of-line rule. M7 is kept out of a thin band inside each
-# side edge, so that side pins are reached on M6 from the channels.
+# A via from M7 onto a partition's M6 side pin, or from M5 onto an M4 one, lands on the pin's outer end, and
+# its enclosure then stands past the partition's edge, which breaks the end-of-line rule. The vertical layers
+# are kept out of a thin band inside each side edge, so that side pins are reached along their own layer from
+# the channels.
 set edge_band [expr {round(0.2 * $dbu)}]
-set m7 [$tech findLayer M7]
 foreach name $pairs {
     set box [[$block findInst $name] getBBox]
-    odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_band}] [$box yMax]
-    odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $edge_band}] [$box yMin] [$box xMax] [$box yMax]
+    foreach layer_name {M3 M5 M7} {
+        set layer [$tech findLayer $layer_name]
+        odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_band}] [$box yMax]
+        odb::dbObstruction_create $block $layer [expr {[$box xMax] - $edge_band}] [$box yMin] [$box xMax] [$box yMax]
+    }
 }
 
 # PINS
