@@ -29,6 +29,13 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. Case analysis holds test mode, which the port buffering
+# leaves out, so its buffer is put in by hand.
+buffer_ports -inputs -outputs
+insert_buffer -net [get_full_name [get_nets -of_objects [get_ports test_mode]]] -buffer_cell $buffer_cell \
+    -buffer_name test_mode_port
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
