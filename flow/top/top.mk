@@ -35,7 +35,7 @@ TOP_ENV = TOP_OUT=$(TOP) TOP_SDC=$(TOP_SDC) PAIR_LEF=$(PAIR_LEF) PAIR_LIB=$(PAIR
 	PAIR_LIB_SLOW=$(PAIR_LIB_SLOW) PAIR_LIB_FAST=$(PAIR_LIB_FAST) PLL_LIB_SLOW=$(PLL_LIB_SLOW) PLL_LIB_FAST=$(PLL_LIB_FAST)
 TOP_LAYOUT_TCL := flow/top/settings.tcl flow/top/timing.tcl tools/layout_hooks.tcl tools/top_layout_hooks.tcl
 
-.PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top check-floorplan-top early-top picture-top
+.PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top forwarded-clock-top check-floorplan-top early-top picture-top
 
 abstract-top:
 	$(call stage,$(TOP)/abstract/smb_lane_pair_slow.lib,flow/top/budget_abstract.py,\
@@ -110,6 +110,17 @@ clock-report-top: route-top
 	    INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
 	    $(call layout,scripts/clock_report.tcl,$(TOP)/clock_$$corner.log) || status=1; \
 	  sed -n '/^group/,/^PASS\|^FAIL/p' $(TOP)/clock_$$corner.log; \
+	done; exit $${status:-0}
+
+# Latency of the forwarded clock from the PLL output, and the mean clock arrival at the registers of each
+# stream port against it, on the routed layout at the slow and fast corners
+forwarded-clock-top: route-top
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(TOP)/route.odb CLOCK_SPEF=$(TOP)/route.spef TOP_SDC=$(TOP_SDC) \
+	    PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
+	    PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
+	    $(call layout,scripts/forwarded_clock.tcl,$(TOP)/forwarded_clock_$$corner.log) || status=1; \
+	  sed -n '/^forwarded clock/,/^DONE\|^FAIL/p' $(TOP)/forwarded_clock_$$corner.log; \
 	done; exit $${status:-0}
 
 # CHECKS
