@@ -103,7 +103,8 @@ the testbench run (``+test=NAME``) or flow run that shows the fix.
      - ``core_clk_out`` is a generated clock on its port. The integration
        notes give its latency to the mean port-register arrival at each
        corner.
-     - top timing report at SS and FF (not yet run)
+     - ``make forwarded-clock-top`` on the routed top at SS and FF; figures
+       in the integration notes (Forwarded clock)
    * - R10
      - The 12 macros (459 um of pin edges) do not fit along a 130 x 140 um
        partition's west and east edges with their pins facing the logic.

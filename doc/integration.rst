@@ -47,3 +47,167 @@ from the M8 and M9 straps that cross it.
 
 To use the PLL of another vendor, the integrator replaces the views named in
 the sign-off configuration and the behavioural model, keeping the pin names.
+
+Forwarded clock
+---------------
+
+The block forwards its core clock on ``core_clk_out``, which the constraints
+define as a clock generated from the PLL output (``u_pll.u_pll/clk_out``).
+The budgets of the stream ports (470 ps input delay on ``s_axis``, 590 ps
+output delay on ``m_axis_nz`` and ``m_axis_offset``) count from the mean clock
+arrival at the block's registers, not from the edge at ``core_clk_out``. A
+partner that clocks its stream registers from ``core_clk_out`` must therefore
+allow for the difference between the two arrivals.
+
+We measure both on the routed top with extracted wires, one corner a session,
+with ``make forwarded-clock-top``. The port registers are found by tracing
+each stream port through buffers and logic to the first ``core_clk``
+registers, forward from the inputs and back from the outputs. Outputs tied to
+a constant (44 bits of ``m_axis_nz_tdata`` and 34 of ``m_axis_offset_tdata``)
+have no register, and the two clock gates that take ``s_axis_tvalid`` are not
+counted. All times are in ps from the PLL output with the 5% derates of the
+constraints. A register's arrival is taken midway between its early and late
+arrival, as in the port budgets, and the mean is over the registers of the
+group. The last column is that mean minus the mean arrival at
+``core_clk_out``.
+
+The figures below come from the routed top at commit ``b538b8d``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arrival at
+     - Registers
+     - Mean
+     - Earliest
+     - Latest
+     - Minus ``core_clk_out``
+   * - SS
+     - ``core_clk_out`` port
+     -
+     - 525.7
+     - 488.2
+     - 563.1
+     -
+   * - SS
+     - ``s_axis`` input registers
+     - 527
+     - 507.6
+     - 465.5
+     - 548.5
+     - -18.1
+   * - SS
+     - ``m_axis_nz`` output registers
+     - 438
+     - 493.6
+     - 455.9
+     - 535.3
+     - -32.0
+   * - SS
+     - ``m_axis_offset`` output registers
+     - 66
+     - 495.1
+     - 456.0
+     - 535.3
+     - -30.5
+   * - SS
+     - ``s_axis_tready`` register
+     - 2
+     - 503.2
+     - 465.6
+     - 539.4
+     - -22.4
+   * - SS
+     - ``m_axis_nz_tready`` registers
+     - 3
+     - 495.2
+     - 459.4
+     - 531.2
+     - -30.4
+   * - SS
+     - ``m_axis_offset_tready`` registers
+     - 3
+     - 495.4
+     - 459.2
+     - 532.5
+     - -30.3
+   * - FF
+     - ``core_clk_out`` port
+     -
+     - 344.2
+     - 320.0
+     - 368.5
+     -
+   * - FF
+     - ``s_axis`` input registers
+     - 527
+     - 338.3
+     - 309.1
+     - 366.9
+     - -5.9
+   * - FF
+     - ``m_axis_nz`` output registers
+     - 438
+     - 327.2
+     - 301.8
+     - 359.4
+     - -17.1
+   * - FF
+     - ``m_axis_offset`` output registers
+     - 66
+     - 329.5
+     - 302.5
+     - 359.4
+     - -14.8
+   * - FF
+     - ``s_axis_tready`` register
+     - 2
+     - 337.3
+     - 312.5
+     - 361.1
+     - -6.9
+   * - FF
+     - ``m_axis_nz_tready`` registers
+     - 3
+     - 327.9
+     - 304.4
+     - 351.6
+     - -16.4
+   * - FF
+     - ``m_axis_offset_tready`` registers
+     - 3
+     - 328.3
+     - 304.3
+     - 353.2
+     - -15.9
+
+A partner times each stream against ``core_clk_out`` shifted by the last
+column at its corner. In its constraints this can be a clock generated from
+``core_clk_out`` with the difference as its source latency, against which the
+block's budgets apply. Equally, the difference can be taken into the
+partner's own budget. At this commit the block's port registers clock before
+``core_clk_out``, by up to 32 ps at SS and 17 ps at FF, so:
+
+- on ``m_axis_nz`` and ``m_axis_offset`` the data changes that much earlier
+  at the partner's capture registers, and its hold margin shrinks by the
+  same amount
+- on ``s_axis`` the block captures that much earlier, and the partner's
+  setup margin shrinks by the same amount
+
+The spread from the earliest to the latest register is covered by the
+block's own timing, which checks each port path with its register's own
+arrival against a budget counted from the mean. The partner needs only the
+difference.
+
+Note that these figures rest on the routed top at the commit above and change
+with each layout, so ``make forwarded-clock-top`` is run again after every
+route of the top and the table updated. In this layout ``core_clk_out`` is
+driven by the port buffer that placement inserts, from a leaf of the clock
+tree (``clkbuf_leaf_48_core_clk_root``), and so it follows the tree. The
+buffer that the clock tree step puts at the tree root for the port
+(``clkbuf_core_clk_out_port``) drives nothing. Once the port is driven from
+the root again, ``core_clk_out`` will lead the port registers by several
+hundred ps, and the sign of the difference will change. The same layout also
+misses the insertion limit (612.5 ps at SS), so the block is not yet signed
+off.
