@@ -16,26 +16,7 @@ set_layout_rc
 set_dont_use $layout_dont_use
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
-# FORWARDED CLOCK PORT
-# The port gets a buffer of its own beside it. Left on the mux output, its wire and load gave the mux a
-# 170 ps slew and cost the whole tree about 70 ps of insertion. The port keeps its net, which carries the
-# port's name, and the mux and every sink move to a new root net.
 set block [ord::get_db_block]
-set mux_output [[$block findInst u_clock_mux.u_mux] findITerm Y]
-set port_net [$mux_output getNet]
-set root_net [odb::dbNet_create $block core_clk_root]
-$root_net setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $root_net
-}
-set port_box [[lindex [[$block findBTerm core_clk_out] getBPins] 0] getBBox]
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_core_clk_out_port]
-$port_buffer setLocation [expr {[$port_box xMin] - round(2.0 * [$block getDbUnitsPerMicron])}] [$port_box yMin]
-$port_buffer setPlacementStatus PLACED
-[$port_buffer findITerm A] connect $root_net
-[$port_buffer findITerm Y] connect $port_net
-detailed_placement
 
 # CLOCK TREE
 # The tree builder makes the tree of the top's own registers, with the branches behind its clock gates, and
@@ -99,10 +80,13 @@ set left_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2.0}]
 set right_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2.0}]
 set centre_x [expr {($left_x + $right_x) / 2.0}]
 
-# The tree's root buffer is the load of the root net that is not the port's buffer.
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $port_buffer} { set tree_root [$iterm getInst] }
-}
+# The tree's root buffer is the one load of the clock mux. The forwarded clock port has its own buffer from
+# placement, which the tree takes as a sink, so the port follows the top's registers.
+set tree_roots [lmap iterm [[[[$block findInst u_clock_mux.u_mux] findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+}]
+if {[llength $tree_roots] != 1} { error "clock tree: the clock mux drives [llength $tree_roots] cells, not one root buffer" }
+set tree_root [lindex $tree_roots 0]
 lassign [$tree_root getLocation] root_x root_y
 set root_x [expr {$root_x / double($dbu)}]
 set root_y [expr {$root_y / double($dbu)}]
@@ -123,6 +107,50 @@ keep_to_layers [get_nets $trunk_nets] M6-M7
 create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
 foreach name $trunk_nets { assign_ndr -ndr clock_trunk -net $name }
 puts "partition clock trunk: [llength $trunk_nets] buffers from [$tree_root getName], centre at [format %.1f $centre_x] um"
+
+# TREE BALANCE
+# The top's own tree came out between 404 and 504 ps at its mean register, against about 560 ps at the
+# partitions' mean register, which is the pin's arrival plus the partition's own insertion. Buffers go in
+# ahead of the top's tree root until the top's mean is within 20 ps of its aim, so that the skew between
+# the means stays under its limit of 100 ps from one placement to the next. The aim is 60 ps over the
+# partitions' mean on placement estimates, because the trunk's wide M6 and M7 wires come about 80 ps
+# earlier once routed than the estimate, which takes every clock wire as M5, and the top's tree does not.
+set balance_aim 60.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc clock_means {} {
+    global env
+    set top {}
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        lappend top [get_property $pin arrival_max_rise]
+    }
+    set pairs [lmap pin [get_pins -hierarchical */clk] {
+        expr {[get_property [get_cells -of_objects $pin] ref_name] eq "smb_lane_pair" ? [get_property $pin arrival_max_rise] : [continue]}
+    }]
+    list [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] \
+        [expr {[tcl::mathop::+ {*}$pairs] / [llength $pairs] + $env(PAIR_INSERTION_PS)}]
+}
+set balance_buffers 0
+set loads {}
+foreach iterm [[[$tree_root findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkbuf_pair_* [[$iterm getInst] getName]]} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+lassign [clock_means] top_mean pair_mean
+while {$top_mean < $pair_mean + $balance_aim - 20.0 && $balance_buffers < 8} {
+    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $loads] -load_pins_on_diff_nets \
+        -buffer_name clkbuf_top_balance -net_name clknet_top_balance]
+    if {[catch {get_full_name $buffer} name]} { set name [$buffer getName] }
+    set loads [list $name/A]
+    incr balance_buffers
+    estimate_parasitics -placement
+    lassign [clock_means] top_mean pair_mean
+}
+detailed_placement
+puts "tree balance: $balance_buffers buffers ahead of [$tree_root getName], top mean [format %.1f $top_mean] ps,\
+    partition mean [format %.1f $pair_mean] ps"
 
 # TIMING REPAIR
 # Port budgets follow the tree's mean register arrival from here on.
