@@ -182,48 +182,55 @@ open, and the top is not signed off until they are closed.
        output and wire take about 495 ps against the 330 ps budget. The early
        clock gives about 79 ps, and the runs end at -26.5 to -145 ps.
      - serious
-     - Keep the selects in the east region and spread the existing issue
-       registers (261 flops, no new stage) along the spine near x 300 to
-       360 um, so that the worst run is about 300 um; then drop the early
-       clock.
-     - open; top global route runs
+     - The proposed fix (the issue registers in the spine's centre) placed at
+       +75.7 ps but overflowed at the spine's mouth, where the selects into
+       the registers and the bus out to the east partitions crossed together.
+       The 261 issue registers now stand at the spine's east end, east of
+       the last bus pin, with no new stage, and the input stage moved to the
+       south margin so that its 262 wires no longer use the spine. The early
+       clock is gone.
+     - runs ``top_grt_3`` and ``top_route_2`` (no overflow, setup met on
+       extracted wires)
    * - L2
      - A repeater register on the bus breaks the credit loop. The distributor
        already has two issue stages, so the loop is at its limit of 6
        cycles; a seventh cuts a same-row burst to 6/7 of a record a cycle.
      - serious
-     - No repeater stage; use L1's fix.
-     - open; testbench run ``same_row``
+     - No repeater stage was added.
+     - testbench run ``same_row``
    * - L3
      - Clock insertion is 612.5 ps at the slow corner on placement
        estimates, over the 595 ps limit. The trunk from the PLL to the spine
        centre is about 445 um, not 420, and the limit is to the latest
        register with derate.
      - serious
-     - Drop the early tap (L1), route the trunk on M6 and M7 with a wide,
-       spaced rule in fewer, larger stages, and keep 30 ps of margin.
-     - open; clock report and flat timing of the routed top
+     - The early tap is gone, the partition pins hang on a trunk of large
+       buffers with wide M6 and M7 wires, and the top's tree is balanced to
+       the partitions. The routed insertion is still 611.3 ps, 16 ps over,
+       set by the farthest partition (its pin at 415.7 ps plus its own
+       latest register).
+     - open; run ``top_route_2``, clock report of the routed top
    * - L4
      - The ``s_axis`` inputs now run combinationally across about 620 um to
        the input stage in the east region: 470 ps of input delay plus about
        460 ps of wire leave about 210 ps for the skid select and its fanout.
      - serious
-     - A two-entry skid buffer at the west edge that drives
-       ``s_axis_tready`` from its own register, one cycle of latency and no
-       loss of rate.
-     - open; top placement runs
+     - No RTL change after the freeze. The input stage stands in the south
+       margin, where the placer puts it between the west edge and the
+       window, and the ``s_axis`` paths meet timing on extracted wires.
+     - run ``top_route_2``; sign-off ``slack``
    * - L5
      - The flow reads the partition's size from its LEF and moves the die
        with it, so the outline is not fixed once the RTL is frozen.
      - moderate
-     - Fix the outline at 660.69 x 315.63 um in the flow, and make the flow
-       fail when the partition does not fit.
-     - open
+     - The top's floorplan stops unless the partitions give exactly the
+       frozen 660.69 x 315.63 um.
+     - floorplan stage, seen to fail with a changed width
    * - L6
      - The skew check compares mean arrivals, so it cannot see the 79 ps by
        which the bus registers are clocked early; the earliest-to-latest
        spread is 236.9 ps at the slow corner.
      - moderate
-     - Goes with the early tap (L1, L3); if the tap stays, state the
-       scheduled skew in the specification.
-     - open
+     - The early tap is gone, so no register is clocked early on purpose.
+       The earliest-to-latest spread is 144.3 ps at the slow corner.
+     - clock report of run ``top_route_2``

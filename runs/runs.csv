@@ -25,3 +25,6 @@ top_signoff_1,fathom_smb,sign-off,-89.8,-189.8,9.2,0,,165235,37142,6cf6bc3
 flat_cts_1,both levels,flat timing on the top's clock tree,41.8,0,-2.4,,,,,dab9f1c
 flat_cts_2,both levels,flat timing on the top's clock tree,30.0,0,-0.2,,,,,fa724be
 flat_signoff_1,both levels,flat timing on the first sign-off outputs,-87.8,,,,,,,c36129c
+top_grt_3,fathom_smb,global route,26.3,0,10.0,0,,165280,36393,8890c98
+top_route_2,fathom_smb,detailed route,53.0,0,10.2,0,0,165211,36822,b4fd946
+pair_signoff_5,smb_lane_pair,sign-off,69.4,0,10.1,0,0,10072,,b37f8f8
