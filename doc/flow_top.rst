@@ -34,14 +34,14 @@ utilization, so the die grew by four times 12 um.
 The east region is 45 um wide because it must hold the 28 um PLL with a 6 um
 halo on both sides (40 um) and a few um of rows beside it. The flow starts every
 channel 0.1 um short of the limit and snaps it to the cell grid, then moves each
-partition so that its pins land on the top's tracks. M5 sets the x position and
-M6 the y position. The north row moves up by another 128 nm, so that its M4 side
-pins land too. Under R180 the M4 and M6 side pins cannot both land, because the
-mirror leaves them 8 nm apart from the top's two grids, so the south row's M4
-offset gets a second pattern of M4 tracks. The built die is 660.690 x 315.630 um
-(2.09:1), and no channel or margin exceeds 12 um. The flow reads the
-partition's size from its LEF, so a partition that grows moves the outline with
-it.
+partition so that its pins land on the top's tracks. M5 sets the x position,
+and one shift of up to 191 nm puts both the M4 and the M6 side pins on track.
+That works in R0 and R180 alike because both levels move the platform's M6
+tracks up by 4 nm. The M4 and M6 tracks then differ in phase by half of their
+common 16 nm step, which a mirror keeps; with the platform's 4 nm, the mirror
+left the two layers 8 nm apart under R180. The built die is 660.690 x 315.630
+um (2.09:1), and no channel or margin exceeds 12 um. The outline is frozen, and
+the floorplan stops if the partitions no longer give exactly this die.
 
 Partitions ``u_pair4`` to ``u_pair7`` fill the north row west to east in R0,
 and ``u_pair3`` to ``u_pair0`` the south row west to east in R180. The
@@ -228,57 +228,83 @@ on a synchronizer's first stage.
 Placement
 ---------
 
-The units are given regions after the scan swap: the distributor, the merger,
-the row-offset sum, the register block and the clock and reset logic the east
-region. The input stage has none, because with a region at the west edge its
-path into the distributor missed by 426 ps. Synthesis keeps a unit's name on its registers only, so
-each gate joins the group of the registers that its fanout reaches when they
-all belong to one group, or the group of its drivers when it only drives
-ports. The placer keeps every cell outside a group out of that group's region.
-We therefore destroy the regions once the timing-driven placement has placed
-the units, so that repair and legalization can use every row, also for the
-reset tree and the other nets shared between units.
+The units are given regions after the scan swap. The distributor, the merger,
+the row-offset sum, the register block and the clock and reset logic go to the
+east region. The distributor's 261 issue registers (``g_bus`` and ``ins_``) go
+to the spine's east end, east of the last partition's bus pin, and the bus runs
+west from them. The input stage goes to the south margin, and the ``s_axis``
+pins sit on the lowest 52 um of the west edge.
+
+This keeps the spine's mouth clear. Over a partition the top has only M7, which
+runs north to south, so every wire between the east region and the rest of the
+die enters through the spine or one of the two margins, each about 12 um tall
+and about 460 router tracks wide. With the issue registers in the spine's
+centre, the selects into them and the bus out to the east partitions crossed
+the spine's east half together (522 wires), beside the input stage's 262, and
+global route overflowed there. The bus now crosses alone, and the input
+stage's wires enter the east region from below.
+
+Synthesis keeps a unit's name on its registers only, so each gate joins the
+group of the registers that its fanout reaches when they all belong to one
+group, or the group of its drivers when it only drives ports. The selects ahead
+of the issue registers stay with the distributor. The placer keeps every cell
+outside a group out of that group's region. We therefore destroy the regions
+once the timing-driven placement has placed the units, so that repair and
+legalization can use every row, also for the reset tree and the other nets
+shared between units. Every switching port gets a buffer of its own; test mode
+gets one by hand, since case analysis holds it and the port buffering leaves
+such ports alone.
 
 The ready inputs of the output streams arrive 590 ps after the clock. The
 merger and the row-offset sum take two output beats in turn, so that ready
 only moves a read pointer and a fill count, and the beats load on the emit,
 which comes from registers.
 
-.. image:: images/top_placed.png
-
 .. list-table::
    :header-rows: 1
 
-   * - Figure (slow corner, ideal clocks)
-     - Placed
+   * - Figure (slow corner)
+     - Placed, ideal clocks
+     - Global route
+     - Routed, extracted
    * - setup WNS
-     - -139.7 ps
-   * - setup TNS
-     - -2,939.1 ps
-   * - hold WNS
-     - -19.4 ps
-   * - standard cells without taps
-     - 28,329
-   * - repair buffers
-     - 5,545
-   * - design area with partitions
-     - 164,488 um2
+     - -37.3 ps
+     - +49.6 ps
+     - +53.0 ps
+   * - hold WNS, fast corner
+     -
+     - +10.0 ps
+     - +10.2 ps
 
-With ideal clocks the worst paths are the insert bus to ``u_pair3`` and
-``u_pair4``. The early bus registers are only put in with the clock tree.
-The picture shows the placement with the distributor in the spine.
+The figures are from run ``top_route_2`` (b4fd946). The placed figure is
+before the clock tree and repair.
 
 Clock tree
 ----------
 
-One tree runs from the test clock mux to the top's registers and the eight
-partition clock pins. The tree builder reads the partitions' clock tree paths
-from their views and balances their registers against the top's, so the
-partitions' pins come early by their own insertion. The forwarded clock port
-has a buffer of its own, which took 70 ps off the whole tree, and the tree uses
-``BUFx12``, ``BUFx16f`` and ``BUFx24`` only. After the tree, the insert bus
-registers get a buffer of their own five levels above their leaves. Repair then
-runs at the slow and fast corners with 10 ps of setup and hold margin.
+The tree builder makes the tree of the top's own registers, with the branches
+behind the top's 34 clock gates, from the test clock mux. It uses ``BUFx12``,
+``BUFx16f`` and ``BUFx24``, wider wires on its upper half and repeaters at most
+150 um apart. The forwarded clock port has a buffer of its own from placement,
+which the tree takes as a sink, so ``core_clk_out`` follows the top's
+registers.
+
+The eight partition clock pins are taken off the clock before the builder
+runs, and hang afterwards on a trunk of our own from the tree's root buffer:
+``BUFx24`` repeaters at most 200 um apart down the east region, west along the
+spine to the centre of the pins, and an H to the four columns and the two pins
+of each, on M6 and M7 at double width and spacing. The builder's own trunk ran
+through the north margin and the channels, with repeaters a few um apart in
+places, and put the partitions' latest registers 40 to 60 ps further out.
+
+The top's own tree came out between 404 and 504 ps at its mean register from
+one placement to the next, against about 550 ps for the partitions' mean
+register (the pin's arrival plus the partition's own 157 ps). The flow
+therefore puts ``BUFx12`` buffers ahead of the top's tree root until its mean
+lies within 20 ps of an aim 60 ps over the partitions' mean on placement
+estimates. The trunk's wide wires come out about 80 ps earlier once routed,
+and the top's tree does not. Repair then runs at the slow and fast corners
+with 10 ps of setup and hold margin.
 
 ``make clock-report-top`` runs ``scripts/clock_report.tcl`` on the routed
 database at the slow and fast corners. It adds each partition's register
@@ -289,27 +315,28 @@ arrivals of the eight partitions and the top lie more than 100 ps apart.
 .. list-table::
    :header-rows: 1
 
-   * - Clock tree (placement estimates)
-     - Distributor in the spine
-     - Distributor in the east region
-   * - insertion, slow corner
-     - 592.1 ps
-     - 612.5 ps
-   * - insertion, fast corner
-     - 401.5 ps
-     - 417.1 ps
-   * - skew between means, slow corner
-     - 32.4 ps
-     - 32.5 ps
-   * - setup WNS after repair, slow corner
-     - +70.3 ps
-     - +39.2 ps
-   * - hold WNS after repair, fast corner
-     - +10.0 ps
-     - +10.0 ps
+   * - Routed clock figures (run ``top_route_2``)
+     - Slow corner
+     - Fast corner
+   * - insertion to the latest register
+     - 611.3 ps (limit 595)
+     - 433.4 ps
+   * - partition clock pin, latest
+     - 415.7 ps
+     - 296.8 ps
+   * - top's mean register
+     - 513.2 ps
+     - 335.3 ps
+   * - skew between the means
+     - 34.5 ps
+     - 42.8 ps
+   * - earliest to latest register
+     - 144.3 ps
+     - 130.1 ps
 
-With the distributor in the east region the insertion is over the limit, and
-no figure has yet been measured on a routed database.
+The insertion is still 16 ps over the limit. The latest registers are inside
+the partitions, about 196 ps behind their pin with derate, and the farthest
+pin is about 660 um of wire from the PLL in the northeast corner.
 
 Routing
 -------
@@ -318,20 +345,23 @@ The top routes on M2 to M7 and only on M7 over the partitions, but for their
 edges. The top reads its own abstract of the routed partition, written with the
 real shapes within 2 um of the boundary and each busy layer closed further in,
 because the partition's abstract merges its shapes over the M4 side pins.
-Global routing takes up to 150 rounds, and detailed routing only follows if
+M3, M5 and M7 are kept out of a 0.2 um band inside each partition's side edges.
+A via from above had landed on a side pin's outer end there, with its
+enclosure standing past the partition's edge. The insert bus keeps to M4 to
+M7. Global routing takes up to 150 rounds, and detailed routing only follows if
 hold is met and setup is within 30 ps.
 
-With the distributor in the east region the global route has no overflow, but
-none of the runs so far has met the condition for detailed routing. A
-detailed route outside the flow left 48,369 router markers, most at the chain
-inputs of the south row, where the M4 side pins stand off the main M4 grid. The
-side pins must be moved in the partition, to one layer or to shapes that span
-two tracks, before the top can route. The run records have the figures.
+After the repair on extracted wires the route stage runs the router's own
+mending, and then up to three rounds in which each net with a marker, and each
+net on a partition pin within 0.5 um of one, is routed again with another seed.
+The stage fails on any marker or wiring fault left.
 
 .. image:: images/top_routed.png
 
-The picture shows that layout, with the distributor in the east region and the
-insert bus along the spine.
+The picture (``make picture-routed-top``, run ``top_route_2``) shows the routed
+top: the partitions in two rows, the spine between them with the insert bus,
+the south margin with the input stage and the east region with the PLL in its
+corner.
 
 Sign-off
 --------

@@ -122,7 +122,7 @@ block by its PLL from ``ref_clk`` and leaves on ``core_clk_out``.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 35
-     - ``ref_clk`` in shift
+     - ``ref_clk`` in shift, ``axi_clk`` for chain 34
      - scan chains (32 in the partitions, 2 core and 1 AXI at the top)
 
 The AXI4-Lite ports are ``s_axil_awaddr[11:0]``, ``s_axil_awprot[2:0]``,

@@ -330,6 +330,12 @@ The die is 2.09:1. Partitions ``u_pair4`` to ``u_pair7`` stand in the north
 row (R0) and ``u_pair3`` to ``u_pair0`` in the south row (R180), west to
 east, so the pins of every partition face the spine. The east region is
 45 um wide because it holds the 28 um PLL with a 6 um halo on both sides.
+It also holds the distributor, the merger, the row-offset sum, the register
+block and the clock and reset logic. The distributor's 261 issue registers
+stand at the spine's east end, east of the last bus pin, and the input stage
+in the south margin. Over a partition the top has only M7, which runs north to
+south, so the spine and the two margins carry every wire between the east
+region and the rest of the die, and the insert bus has the spine to itself.
 Inside the partition each lane has two facing macro columns about 118 um
 tall, pins toward the lane's logic, with a 21 um band along the south edge
 for pins and the chain stage.
@@ -340,9 +346,11 @@ Budgets
 - Wire. A repeated ASAP7 wire costs about 45 ps per 100 um at the slow
   corner, so the 560 um from the distributor in the spine to the farthest
   lane costs about 252 ps, 21% of the 1,176 ps period. The routed insert
-  bus costs about 71 ps per 100 um, and the spine could not hold the
-  distributor's window beside the bus, so the distributor now stands in the
-  east region and its bus misses the partitions' budget (design review, L1).
+  bus cost about 71 ps per 100 um while the spine was crowded. The spine
+  could not hold the distributor's window beside the bus, so the distributor
+  stands in the east region, with its issue registers at the spine's east
+  end. The bus then runs up to 540 um and meets the partitions' budget on
+  extracted wires (design review, L1).
 - Credit loop, as built. The distributor picks in one cycle and registers
   the bus in the next, so the loop is pick (0), issue register (1), lane
   buffer (2), pop and credit register (3), credit register at the top (4),
@@ -361,10 +369,10 @@ Budgets
   255 um) 115 ps, partition tree 150 ps: about 495 ps against the 595 ps
   limit. That sum of typical segments was too hopeful. The limit holds for
   the latest register with derates, the trunk is nearer 445 um, and the
-  built tree reached 612.5 ps at the slow corner on placement estimates, an
-  open fault (design review, L3). Skew between partitions and the top's registers is limited to
-  100 ps, and the top tree balances its registers to the partitions' mean
-  arrival.
+  routed tree with its own trunk to the partition pins reaches 611.3 ps at
+  the slow corner, an open fault (design review, L3). Skew between
+  partitions and the top's registers is limited to 100 ps, and the top's tree
+  is balanced against the partitions' mean register arrival.
 - IR drop. The 3% limit a rail is shared as 2% for the top, which covers
   the PLL's supply pins, and 1% inside a partition. Supply comes from bumps
   on M9, 40 um apart for each rail, the rails offset by 20 um, each bump

@@ -35,7 +35,7 @@ TOP_ENV = TOP_OUT=$(TOP) TOP_SDC=$(TOP_SDC) PAIR_LEF=$(PAIR_LEF) PAIR_LIB=$(PAIR
 	PAIR_LIB_SLOW=$(PAIR_LIB_SLOW) PAIR_LIB_FAST=$(PAIR_LIB_FAST) PLL_LIB_SLOW=$(PLL_LIB_SLOW) PLL_LIB_FAST=$(PLL_LIB_FAST)
 TOP_LAYOUT_TCL := flow/top/settings.tcl flow/top/timing.tcl tools/layout_hooks.tcl tools/top_layout_hooks.tcl
 
-.PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top forwarded-clock-top check-floorplan-top early-top picture-top
+.PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top forwarded-clock-top check-floorplan-top early-top picture-top picture-routed-top
 
 abstract-top:
 	$(call stage,$(TOP)/abstract/smb_lane_pair_slow.lib,flow/top/budget_abstract.py,\
@@ -133,6 +133,11 @@ picture-top: place-top
 	$(call stage,$(TOP)/top_placed.png,$(TOP)/place.def flow/top/picture.tcl,\
 	  PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(TOP)/top_placed.png PICTURE_RESOLUTION=1.2 PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1)
+
+picture-routed-top: route-top
+	$(call stage,$(TOP)/top_routed.png,$(TOP)/route.def flow/top/picture.tcl,\
+	  PICTURE_DEF=$(TOP)/route.def PICTURE_PNG=$(TOP)/top_routed.png PICTURE_RESOLUTION=1.2 PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture_routed.log 2>&1)
 
 early-top: place-top
 	signoff run signoff/fathom_smb.toml --early $(TOP)/place.def --out $(TOP)/early
