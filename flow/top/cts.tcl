@@ -112,10 +112,12 @@ puts "partition clock trunk: [llength $trunk_nets] buffers from [$tree_root getN
 # The top's own tree came out between 404 and 504 ps at its mean register, against about 560 ps at the
 # partitions' mean register, which is the pin's arrival plus the partition's own insertion. Buffers go in
 # ahead of the top's tree root until the top's mean is within 20 ps of its aim, so that the skew between
-# the means stays under its limit of 100 ps from one placement to the next. The aim is 60 ps over the
-# partitions' mean on placement estimates, because the trunk's wide M6 and M7 wires come about 80 ps
-# earlier once routed than the estimate, which takes every clock wire as M5, and the top's tree does not.
-set balance_aim 60.0
+# the means stays under its limit of 100 ps from one placement to the next. The aim is 30 ps over the
+# partitions' mean on placement estimates. The trunk's wide M6 and M7 wires come about 80 ps earlier once
+# routed than the estimate, which takes every clock wire as M5, and the top's tree does not, so the top ends
+# about 50 ps early. A later top costs the insert bus, which runs from top registers into the partitions
+# and missed by 53 ps at global route with an aim of 60 ps.
+set balance_aim 30.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc clock_means {} {

@@ -110,6 +110,9 @@ foreach name $pairs {
         }
     }
     if {!$found} { error "$name: no shift puts its M4 and M6 side pins on the top's tracks under $orient" }
+    # The south margin has only 0.12 um to spare, so the south row moves down instead, by the rest of the
+    # 192 nm after which both track grids repeat, wherever that is the shorter way.
+    if {$orient eq "R180" && $shift > 96} { set shift [expr {$shift - 192}] }
     set y [expr {$y + $shift}]
     place_macro -macro_name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -orientation $orient -exact
