@@ -43,7 +43,10 @@ repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 detailed_placement
 
 # SETUP REPAIR
+# The top has eight times its cells' area free, so repair may spend area freely on the insert bus, which
+# otherwise ended 60 ps short after legalization.
 estimate_parasitics -placement
+set_opt_config -area_per_period 10
 repair_timing -setup -setup_margin 0
 detailed_placement
 improve_placement
