@@ -206,7 +206,7 @@ open, and the top is not signed off until they are closed.
      - serious
      - The early tap is gone, the partition pins hang on a trunk of large
        buffers with wide M6 and M7 wires, and the top's tree is balanced to
-       the partitions. The routed insertion is still 611.3 ps, 16 ps over,
+       the partitions. The routed insertion is still 611.1 ps, 16 ps over,
        set by the farthest partition (its pin at 415.7 ps plus its own
        latest register).
      - open; run ``top_route_2``, clock report of the routed top
@@ -232,5 +232,5 @@ open, and the top is not signed off until they are closed.
        spread is 236.9 ps at the slow corner.
      - moderate
      - The early tap is gone, so no register is clocked early on purpose.
-       The earliest-to-latest spread is 144.3 ps at the slow corner.
+       The earliest-to-latest spread is 143.2 ps at the slow corner.
      - clock report of run ``top_route_2``

@@ -35,7 +35,9 @@ The east region is 45 um wide because it must hold the 28 um PLL with a 6 um
 halo on both sides (40 um) and a few um of rows beside it. The flow starts every
 channel 0.1 um short of the limit and snaps it to the cell grid, then moves each
 partition so that its pins land on the top's tracks. M5 sets the x position,
-and one shift of up to 191 nm puts both the M4 and the M6 side pins on track.
+and one shift of less than 192 nm puts both the M4 and the M6 side pins on
+track. The south row moves down instead of up where that is shorter, because
+the south margin has only 0.12 um to spare.
 That works in R0 and R180 alike because both levels move the platform's M6
 tracks up by 4 nm. The M4 and M6 tracks then differ in phase by half of their
 common 16 nm step, which a mirror keeps; with the platform's 4 nm, the mirror
@@ -268,16 +270,19 @@ which comes from registers.
      - Global route
      - Routed, extracted
    * - setup WNS
-     - -37.3 ps
-     - +49.6 ps
-     - +53.0 ps
+     - -52.9 ps
+     - +9.3 ps
+     - +21.4 ps
    * - hold WNS, fast corner
      -
-     - +10.0 ps
-     - +10.2 ps
+     - +10.1 ps
+     - +11.1 ps
 
-The figures are from run ``top_route_2`` (b4fd946). The placed figure is
-before the clock tree and repair.
+The figures are from run ``top_route_2`` (2d76abd). The placed figure is
+before the clock tree, with the partitions' pins clocked early by their own
+insertion. The placement's setup repair may spend area freely (the top has
+eight times its cells' area free); without that it ended at -60.3 ps after
+legalization.
 
 Clock tree
 ----------
@@ -301,9 +306,10 @@ The top's own tree came out between 404 and 504 ps at its mean register from
 one placement to the next, against about 550 ps for the partitions' mean
 register (the pin's arrival plus the partition's own 157 ps). The flow
 therefore puts ``BUFx12`` buffers ahead of the top's tree root until its mean
-lies within 20 ps of an aim 60 ps over the partitions' mean on placement
+lies within 20 ps of an aim 30 ps over the partitions' mean on placement
 estimates. The trunk's wide wires come out about 80 ps earlier once routed,
-and the top's tree does not. Repair then runs at the slow and fast corners
+and the top's tree does not, so the top ends somewhat early. A later top
+costs the insert bus, which runs from top registers into the partitions. Repair then runs at the slow and fast corners
 with 10 ps of setup and hold margin.
 
 ``make clock-report-top`` runs ``scripts/clock_report.tcl`` on the routed
@@ -319,20 +325,20 @@ arrivals of the eight partitions and the top lie more than 100 ps apart.
      - Slow corner
      - Fast corner
    * - insertion to the latest register
-     - 611.3 ps (limit 595)
-     - 433.4 ps
+     - 611.1 ps (limit 595)
+     - 433.1 ps
    * - partition clock pin, latest
      - 415.7 ps
-     - 296.8 ps
+     - 296.7 ps
    * - top's mean register
-     - 513.2 ps
-     - 335.3 ps
+     - 519.7 ps
+     - 341.4 ps
    * - skew between the means
-     - 34.5 ps
-     - 42.8 ps
+     - 27.9 ps
+     - 36.5 ps
    * - earliest to latest register
-     - 144.3 ps
-     - 130.1 ps
+     - 143.2 ps
+     - 125.3 ps
 
 The insertion is still 16 ps over the limit. The latest registers are inside
 the partitions, about 196 ps behind their pin with derate, and the farthest

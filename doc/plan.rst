@@ -369,7 +369,7 @@ Budgets
   255 um) 115 ps, partition tree 150 ps: about 495 ps against the 595 ps
   limit. That sum of typical segments was too hopeful. The limit holds for
   the latest register with derates, the trunk is nearer 445 um, and the
-  routed tree with its own trunk to the partition pins reaches 611.3 ps at
+  routed tree with its own trunk to the partition pins reaches 611.1 ps at
   the slow corner, an open fault (design review, L3). Skew between
   partitions and the top's registers is limited to 100 ps, and the top's tree
   is balanced against the partitions' mean register arrival.

@@ -26,5 +26,6 @@ flat_cts_1,both levels,flat timing on the top's clock tree,41.8,0,-2.4,,,,,dab9f
 flat_cts_2,both levels,flat timing on the top's clock tree,30.0,0,-0.2,,,,,fa724be
 flat_signoff_1,both levels,flat timing on the first sign-off outputs,-87.8,,,,,,,c36129c
 top_grt_3,fathom_smb,global route,26.3,0,10.0,0,,165280,36393,8890c98
-top_route_2,fathom_smb,detailed route,53.0,0,10.2,0,0,165211,36822,b4fd946
+top_place_5,fathom_smb,placement,-52.9,-276.2,-9.1,,,164557,29131,2d76abd
+top_route_2,fathom_smb,detailed route,21.4,0,11.1,0,0,165345,38106,2d76abd
 pair_signoff_5,smb_lane_pair,sign-off,69.4,0,10.1,0,0,10072,,b37f8f8

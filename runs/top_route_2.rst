@@ -72,21 +72,35 @@ apart in places.
    * - own partition trunk, top's tree balanced (b4fd946)
      - 611.3
      - 34.5
+   * - the same, aim 30 ps, south row moved down (2d76abd)
+     - 611.1
+     - 27.9
 
 The insertion limit is still missed by 16 ps. The partitions' latest
 register is the pin's arrival (415.7 ps) plus the partition's own latest
 register (about 196 ps with derate), and the pin is about 660 um of wire
-from the PLL in the northeast corner.
+from the PLL in the northeast corner. A partition tree with a tighter skew
+bound (15 ps instead of 40) made its latest register no earlier (194.9 ps),
+so it was not kept.
+
+Two more changes came with the last run. The new M6 tracks had moved the
+south row up by 160 nm, which made the south margin 12.040 um, over the
+limit, so that row now moves down where that is shorter (11.936 um at most).
+The aim of the balance was 60 ps at first; on the next placement the later
+top registers made the insert bus miss by 53 ps at global route, so the aim
+is 30 ps.
 
 Result
 ------
 
-Run at b4fd946, 8 threads::
+Run at 2d76abd, 8 threads::
 
-  route: 0 router markers, 0 wiring faults
-  setup WNS slow: 53.0
-  hold WNS fast: 10.2
-  corner slow: insertion 611.3 ps (limit 595), skew between means 34.5 ps (limit 100)
-  corner fast: insertion 433.4 ps (limit 595), skew between means 42.8 ps (limit 100)
+  place:  wns max -52.9
+  route:  0 router markers, 0 wiring faults
+          setup WNS slow: 21.4
+          hold WNS fast: 11.1
+  corner slow: insertion 611.1 ps (limit 595), skew between means 27.9 ps (limit 100)
+  corner fast: insertion 433.1 ps (limit 595), skew between means 36.5 ps (limit 100)
+  floorplan check: build/top/place.def passes
 
 The routed top went to its whole sign-off as run ``top_signoff_2``.
