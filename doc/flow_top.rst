@@ -364,7 +364,7 @@ The stage fails on any marker or wiring fault left.
 
 .. image:: images/top_routed.png
 
-The picture (``make picture-routed-top``, run ``top_route_2``) shows the routed
+The picture (``make picture-routed-top``, run ``top_route_2`` at 2d76abd) shows the routed
 top: the partitions in two rows, the spine between them with the insert bus,
 the south margin with the input stage and the east region with the PLL in its
 corner.
