@@ -278,7 +278,10 @@ which comes from registers.
      - +10.1 ps
      - +11.1 ps
 
-The figures are from run ``top_route_2`` (2d76abd). The placed figure is
+.. image:: images/top_placed.png
+
+The picture (``make picture-top``) shows the placement of run ``top_place_5``.
+The figures are from runs ``top_place_5`` and ``top_route_2`` (2d76abd). The placed figure is
 before the clock tree, with the partitions' pins clocked early by their own
 insertion. The placement's setup repair may spend area freely (the top has
 eight times its cells' area free); without that it ended at -60.3 ps after
