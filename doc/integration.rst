@@ -71,7 +71,8 @@ arrival, as in the port budgets, and the mean is over the registers of the
 group. The last column is that mean minus the mean arrival at
 ``core_clk_out``.
 
-The figures below come from the routed top at commit ``b538b8d``.
+The figures below come from the routed top at commit ``2d76abd`` (run
+top_route_2).
 
 .. list-table::
    :header-rows: 1
@@ -86,108 +87,108 @@ The figures below come from the routed top at commit ``b538b8d``.
    * - SS
      - ``core_clk_out`` port
      -
-     - 525.7
-     - 488.2
-     - 563.1
+     - 546.0
+     - 507.0
+     - 585.0
      -
    * - SS
      - ``s_axis`` input registers
      - 527
-     - 507.6
-     - 465.5
-     - 548.5
-     - -18.1
+     - 530.3
+     - 485.2
+     - 574.1
+     - -15.7
    * - SS
      - ``m_axis_nz`` output registers
      - 438
-     - 493.6
-     - 455.9
-     - 535.3
-     - -32.0
+     - 514.1
+     - 472.1
+     - 572.2
+     - -31.8
    * - SS
      - ``m_axis_offset`` output registers
      - 66
-     - 495.1
-     - 456.0
-     - 535.3
-     - -30.5
+     - 512.4
+     - 470.3
+     - 572.2
+     - -33.6
    * - SS
      - ``s_axis_tready`` register
      - 2
-     - 503.2
-     - 465.6
-     - 539.4
-     - -22.4
+     - 530.0
+     - 489.9
+     - 572.2
+     - -16.0
    * - SS
      - ``m_axis_nz_tready`` registers
      - 3
-     - 495.2
-     - 459.4
-     - 531.2
-     - -30.4
+     - 523.5
+     - 476.2
+     - 565.8
+     - -22.5
    * - SS
      - ``m_axis_offset_tready`` registers
      - 3
-     - 495.4
-     - 459.2
-     - 532.5
-     - -30.3
+     - 513.9
+     - 475.1
+     - 553.4
+     - -32.1
    * - FF
      - ``core_clk_out`` port
      -
-     - 344.2
-     - 320.0
-     - 368.5
+     - 355.0
+     - 330.0
+     - 379.9
      -
    * - FF
      - ``s_axis`` input registers
      - 527
-     - 338.3
-     - 309.1
-     - 366.9
-     - -5.9
+     - 350.4
+     - 319.2
+     - 380.3
+     - -4.5
    * - FF
      - ``m_axis_nz`` output registers
      - 438
-     - 327.2
-     - 301.8
-     - 359.4
-     - -17.1
+     - 338.1
+     - 310.2
+     - 380.4
+     - -16.8
    * - FF
      - ``m_axis_offset`` output registers
      - 66
-     - 329.5
-     - 302.5
-     - 359.4
-     - -14.8
+     - 337.5
+     - 309.1
+     - 380.4
+     - -17.5
    * - FF
      - ``s_axis_tready`` register
      - 2
-     - 337.3
-     - 312.5
-     - 361.1
-     - -6.9
+     - 352.7
+     - 326.0
+     - 380.4
+     - -2.2
    * - FF
      - ``m_axis_nz_tready`` registers
      - 3
-     - 327.9
-     - 304.4
-     - 351.6
-     - -16.4
+     - 345.2
+     - 314.7
+     - 372.7
+     - -9.8
    * - FF
      - ``m_axis_offset_tready`` registers
      - 3
-     - 328.3
-     - 304.3
-     - 353.2
-     - -15.9
+     - 338.9
+     - 313.5
+     - 364.9
+     - -16.1
 
 A partner times each stream against ``core_clk_out`` shifted by the last
 column at its corner. In its constraints this can be a clock generated from
 ``core_clk_out`` with the difference as its source latency, against which the
 block's budgets apply. Equally, the difference can be taken into the
 partner's own budget. At this commit the block's port registers clock before
-``core_clk_out``, by up to 32 ps at SS and 17 ps at FF, so:
+``core_clk_out``, by up to 34 ps at SS and 18 ps at FF, so:
 
 - on ``m_axis_nz`` and ``m_axis_offset`` the data changes that much earlier
   at the partner's capture registers, and its hold margin shrinks by the
@@ -202,12 +203,7 @@ difference.
 
 Note that these figures rest on the routed top at the commit above and change
 with each layout, so ``make forwarded-clock-top`` is run again after every
-route of the top and the table updated. In this layout ``core_clk_out`` is
-driven by the port buffer that placement inserts, from a leaf of the clock
-tree (``clkbuf_leaf_48_core_clk_root``), and so it follows the tree. The
-buffer that the clock tree step puts at the tree root for the port
-(``clkbuf_core_clk_out_port``) drives nothing. Once the port is driven from
-the root again, ``core_clk_out`` will lead the port registers by several
-hundred ps, and the sign of the difference will change. The same layout also
-misses the insertion limit (612.5 ps at SS), so the block is not yet signed
-off.
+route of the top and the table updated. ``core_clk_out`` is driven by the
+port buffer that placement inserts, which the clock tree takes as one of its
+sinks, so the port follows the top's registers. The same layout misses the
+insertion limit (611.1 ps at SS), so the block is not yet signed off.
