@@ -1,21 +1,6 @@
-source flow/common/libraries.tcl
-source flow/common/layout.tcl
-source flow/common/design.tcl
-
-set corner $env(CLOCK_CORNER)
-
-# VIEWS
-# One corner a session, on the routed database and its extracted wires only.
-read_views $corner
-read_lef $env(PAIR_LEF)
-read_lef $env(PLL_LEF)
-read_liberty $env(PAIR_LIB)
-read_liberty $env(PLL_LIB)
-read_db $env(CLOCK_DB)
-set ::clock_tree_built 1
-read_sdc $env(TOP_SDC)
-set_propagated_clock [all_clocks]
-read_spef $env(CLOCK_SPEF)
+# The figures are for the routed database and its extracted wires only.
+if {$env(CLOCK_SPEF) eq ""} { error "forwarded clock: no extracted wires given" }
+source scripts/clock_top.tcl
 
 # FORWARDED CLOCK PORT
 # Arrivals count from the PLL output, where core_clk is defined and core_clk_out takes its source. The port's

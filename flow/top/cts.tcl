@@ -37,10 +37,10 @@ build_top_clock_tree $clock_buffers $clock_root $clock_skew_limit $clock_slew_ai
 
 # PARTITION CLOCK TRUNK
 # The eight partition clock pins hang on a trunk of large buffers, with wide wires and one repeater every
-# 200 um at most, from the tree's root buffer: down the east
-# region to the spine, west along the spine to the centre of the pins, then an H to the four columns and the
-# two pins of each. With the pins in the tree builder's own tree, its trunk ran through the north margin and
-# the channels, and the partitions' latest registers came 60 ps over the insertion limit.
+# 200 um at most, from the tree's root buffer: down the east region to the spine, west along the spine to
+# the centre of the pins, then an H to the four columns and the two pins of each. With the pins in the tree
+# builder's own tree, its trunk ran through the north margin and the channels, and the partitions' latest
+# registers came 60 ps over the insertion limit.
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set trunk_step 200.0
 set trunk_nets {}

@@ -27,11 +27,13 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # CLEAN-UP
 # The reroute after repair left two end-of-line faults on M6 at a partition's side pins, where a via from
 # M7 landed on the pin's end and its M6 enclosure stood 11 nm past the partition's edge. The router's own
-# mending goes first, with vias on M6 kept inside their pins. Where markers remain, each net with a marker, and each net on a partition pin within
-# 0.5 um of a marker, loses its wires and is routed again with another seed, for up to three rounds.
+# mending goes first, with vias on M6 kept inside their pins. Where markers remain, each net with a marker,
+# and each net on a partition pin within 0.5 um of a marker, loses its wires and is routed again with
+# another seed, for up to three rounds.
 finish_route -via_in_pin_bottom_layer M6 -via_in_pin_top_layer M6
 set block [ord::get_db_block]
-set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(0.5 * $dbu)}]
 for {set round 1} {$round <= 3} {incr round} {
     set report $out/route_drc_cleanup_$round.rpt
     if {![lindex [route_faults $report] 0]} break
@@ -40,8 +42,8 @@ for {set round 1} {$round <= 3} {incr round} {
     close $channel
     set nets [lmap item [regexp -all -inline {net:[^ \n]+} $text] { string range $item 4 end }]
     foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-        set box [odb::Rect [expr {round($x1 * 1000) - $reach}] [expr {round($y1 * 1000) - $reach}] \
-            [expr {round($x2 * 1000) + $reach}] [expr {round($y2 * 1000) + $reach}]]
+        set box [odb::Rect [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+            [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]]
         foreach inst [$block getInsts] {
             if {![[$inst getMaster] isBlock] || ![[[$inst getBBox] getBox] intersects $box]} continue
             foreach iterm [$inst getITerms] {
