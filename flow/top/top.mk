@@ -35,18 +35,20 @@ TOP_ENV = TOP_OUT=$(TOP) TOP_SDC=$(TOP_SDC) PAIR_LEF=$(PAIR_LEF) PAIR_LIB=$(PAIR
 	PAIR_LIB_SLOW=$(PAIR_LIB_SLOW) PAIR_LIB_FAST=$(PAIR_LIB_FAST) PLL_LIB_SLOW=$(PLL_LIB_SLOW) PLL_LIB_FAST=$(PLL_LIB_FAST)
 TOP_LAYOUT_TCL := flow/top/settings.tcl flow/top/timing.tcl tools/layout_hooks.tcl tools/top_layout_hooks.tcl
 
-.PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top forwarded-clock-top check-floorplan-top early-top picture-top picture-routed-top
+.PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top forwarded-clock-top top-ir check-floorplan-top early-top picture-top picture-routed-top
 
 abstract-top:
 	$(call stage,$(TOP)/abstract/smb_lane_pair_slow.lib,flow/top/budget_abstract.py,\
 	  python3 flow/top/budget_abstract.py $(TOP)/abstract)
 
-# The top's abstract of the routed partition, with the partition's real shapes near its boundary
+# The top's abstract of the routed partition, with the partition's real shapes near its boundary, and the
+# wire pieces of each pin's own net that overlap the pin given to the pin
 PAIR_DB = $(BUILD)/pair/route.odb
 pair-lef-top: $(PAIR_VIEWS_TARGET)
-	$(call stage,$(PAIR_LEF),$(PAIR_DB) flow/top/pair_lef.tcl $(COMMON_TCL),\
-	  mkdir -p $(TOP)/pair_lef && PAIR_DB=$(PAIR_DB) PAIR_TOP_LEF=$(PAIR_LEF) \
-	  $(call layout,flow/top/pair_lef.tcl,$(TOP)/pair_lef/pair_lef.log))
+	$(call stage,$(PAIR_LEF),$(PAIR_DB) flow/top/pair_lef.tcl flow/top/pin_shapes.py $(COMMON_TCL),\
+	  mkdir -p $(TOP)/pair_lef && PAIR_DB=$(PAIR_DB) PAIR_TOP_LEF=$(TOP)/pair_lef/abstract.lef \
+	  $(call layout,flow/top/pair_lef.tcl,$(TOP)/pair_lef/pair_lef.log) && \
+	  python3 flow/top/pin_shapes.py $(TOP)/pair_lef/abstract.lef $(PAIR_LEF))
 
 # SYNTHESIS
 synth-top: $(PAIR_VIEWS_TARGET)
