@@ -1,8 +1,11 @@
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, the
 # partition first since the top's level check needs its pass, then the
-# project's own checks. Each run writes to the folder that the top's
-# configuration reads the partition's verdict from.
+# project's own checks, the top's IR check among them, since the command
+# does not run its power and IR checks on the top. The own checks run even
+# when the top's sign-off fails, and the target then fails. Each run writes
+# to the folder that the top's configuration reads the partition's verdict
+# from.
 .PHONY: signoff
 SIGNOFF_THREADS ?= 4
 
@@ -10,5 +13,8 @@ signoff:
 	$(MAKE) route-pair gds-pair views-pair check-floorplan-pair THREADS=$(THREADS)
 	signoff run signoff/smb_lane_pair.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/smb_lane_pair
 	$(MAKE) gds-top check-floorplan-top clock-report-top THREADS=$(THREADS)
-	signoff run signoff/fathom_smb.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fathom_smb
-	$(MAKE) checks flat-timing pll-ir THREADS=$(THREADS)
+	status=0; \
+	signoff run signoff/fathom_smb.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fathom_smb || status=1; \
+	$(MAKE) -k checks flat-timing top-ir THREADS=$(THREADS) || status=1; \
+	$(MAKE) pll-ir THREADS=$(THREADS) || status=1; \
+	exit $$status

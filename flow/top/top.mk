@@ -125,6 +125,27 @@ forwarded-clock-top: route-top
 	  sed -n '/^forwarded clock/,/^DONE\|^FAIL/p' $(TOP)/forwarded_clock_$$corner.log; \
 	done; exit $${status:-0}
 
+# IR DROP
+# The top's own static drop from the M9 bumps of the sign-off configuration, each partition drawing the total
+# power of the partition's sign-off, at the typical corner. It stands in while the sign-off command stops on the
+# top's power limits (see the pending list), and writes the voltage files that pll-ir reads.
+PAIR_SIGNOFF_REPORT ?= $(BUILD)/signoff/smb_lane_pair/report.json
+TOP_IR_LIMIT_PCT ?= 2.0
+SUPPLY_V ?= 0.7
+IR_ACTIVITY ?= 0.1
+top-ir: route-top
+	@mkdir -p $(TOP)/ir && \
+	pair_mw=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"])' \
+	  $(PAIR_SIGNOFF_REPORT)) || { echo "FAIL top ir: no partition power in $(PAIR_SIGNOFF_REPORT)"; exit 1; }; \
+	python3 scripts/ir_sources.py signoff/fathom_smb.toml $(TOP)/ir --supply $(SUPPLY_V) --size 3.2 || exit 1; \
+	IR_DB=$(TOP)/route.odb IR_SPEF=$(TOP)/route.spef PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
+	  PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_typical.lib PLL_LIB=views/smb_pll_tt.lib TOP_SDC=$(TOP_SDC) \
+	  IR_OUT=$(TOP)/ir IR_PAIR_MW=$$pair_mw IR_SUPPLY_V=$(SUPPLY_V) IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT) \
+	  IR_ACTIVITY=$(IR_ACTIVITY) IR_VSRC_VDD=$(TOP)/ir/VDD.vsrc IR_VSRC_VSS=$(TOP)/ir/VSS.vsrc \
+	  $(call layout,scripts/top_ir.tcl,$(TOP)/ir/top_ir.log); status=$$?; \
+	grep -E '^(PASS|FAIL) top ir' $(TOP)/ir/top_ir.log || { echo "FAIL top ir: no result, see $(TOP)/ir/top_ir.log"; status=1; }; \
+	exit $$status
+
 # CHECKS
 check-floorplan-top: place-top
 	CHECK_DEF=$(TOP)/place.def PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
