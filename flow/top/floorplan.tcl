@@ -294,13 +294,30 @@ foreach group [$block getGroups] {
     puts "region [$group getName]: [llength [$group getInsts]] cells"
 }
 
-# Rows end at the halo, so that neither cells nor rails enter it.
+# Rows end at the halo, so that neither cells nor rails enter it. Between the last partition column and the
+# PLL's west halo only a strip of 4 um is left. Its rails joined the grid by a via stack at the strip's east end,
+# beside the corridors of the PLL's pins, whose M4 pad stood at the line end of a PLL net's wire; the router
+# could not clear the end-of-line rule there (7 markers, with M7 straps every 5.4 um). Where a partition stands
+# less than 6 um before the halo, the row ends at that partition, so that the strip holds no cells, rails or
+# stacks.
 set halo_edge [expr {round([snap_down $halo_x1 $site_width] * $dbu)}]
+set short_row [expr {round(6.0 * $dbu)}]
+set dropped 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= round($halo_y1 * $dbu) || [$box xMax] <= $halo_edge} continue
+    if {[$box yMax] <= round($halo_y1 * $dbu) || [$box xMax] < $halo_edge} continue
     set origin [$row getOrigin]
-    set sites [expr {($halo_edge - [lindex $origin 0]) / [$row getSpacing]}]
+    set row_end [expr {min([$box xMax], $halo_edge)}]
+    # A partition whose east edge stands less than 6 um before the halo takes the row's end to its west edge.
+    foreach pair_name $pairs {
+        set pbox [[$block findInst $pair_name] getBBox]
+        if {[$pbox yMax] <= [$box yMin] || [$pbox yMin] >= [$box yMax]} continue
+        if {[$pbox xMax] <= $row_end && $row_end - [$pbox xMax] < $short_row} {
+            set row_end [$pbox xMin]
+            incr dropped
+        }
+    }
+    set sites [expr {($row_end - [lindex $origin 0]) / [$row getSpacing]}]
     set name [$row getName]
     set site [$row getSite]
     set orient [$row getOrient]
@@ -310,6 +327,7 @@ foreach row [$block getRows] {
         odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
     }
 }
+puts "rows ended at a partition's west edge beside the PLL halo: $dropped"
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
