@@ -104,7 +104,11 @@ foreach side {left right} side_x [list $left_x $right_x] side_columns {{0 1} {2 
 detailed_placement
 set_dont_touch [get_nets $trunk_nets]
 keep_to_layers [get_nets $trunk_nets] M6-M7
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# The extraction takes a wire's resistance from its length and layer alone, not from a rule's width, so a
+# wider rule only adds capacitance: at four times the width the partition pins came 65 ps later than at two.
+# The rule keeps the width and triples the spacing, which took 12 ps off the pins' arrival against double
+# width and spacing.
+create_ndr -name clock_trunk -width {M5:M7 *1} -spacing {M5:M7 *3}
 foreach name $trunk_nets { assign_ndr -ndr clock_trunk -net $name }
 puts "partition clock trunk: [llength $trunk_nets] buffers from [$tree_root getName], centre at [format %.1f $centre_x] um"
 

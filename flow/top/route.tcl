@@ -73,6 +73,8 @@ check_macros
 lassign [route_faults $out/route_drc_final.rpt] markers faults
 puts "route: $markers router markers, $faults wiring faults"
 if {$markers || $faults} {
+    # The routed database is kept under another name for the diagnosis.
+    write_db $out/route_failed.odb
     error "route: $markers router markers and $faults wiring faults left, see $out/route_drc_final.rpt"
 }
 
