@@ -206,16 +206,28 @@ so we share it as 2% for the top, which also covers the PLL's supply pins, and
 * Supply comes from bumps on M9, 40 um apart for each rail, with the VSS bumps
   20 um from the VDD bumps. Each bump is modelled as several source points on
   the M9 strap under an 8 um pad.
-* M9 straps (1.6 um) run north to south, one for each net every 40 um, so every
-  bump column stands on a strap of its own net. M8 straps (1.6 um) run east to
-  west every 20 um and cross the PLL. M7 straps (0.544 um) run north to south
-  every 10.8 um over the whole die but the PLL and its halo. They drop vias onto
-  the partitions' M6 supply straps and, through stacked vias, onto the M2 rails
-  of the rows in the channels and the east region.
+* M9 straps (3.2 um) run north to south, one for each net every 40 um, so every
+  bump column stands on a strap of its own net. M8 straps (2 um) run east to
+  west every 10 um and cross the PLL. M7 straps (0.544 um) run north to south
+  every 5.4 um over the whole die but the PLL and its halo. They drop vias onto
+  the partitions' M6 supply straps and, through stacked vias with V6 cuts 80 nm
+  apart, onto the M2 rails of the rows in the channels and the east region.
+  The first grid (M9 and M8 1.6 um wide, M8 every 20 um, M7 every 10.8 um)
+  dropped 2.65% on VDD and 2.85% on VSS at the spine's east end (run
+  ``top_ir_1``); M8 and M9 carry no signals and signals use 1.5% of M7, so
+  the straps grew there.
 * For IR, each ``fakeram_256x64`` draws 3 mW, each ``fakeregfile_128x64``
   2.5 mW and each ``fakeregfile_64x64`` 1.5 mW, which is 32 mW of macros a
   partition. The PLL draws 3 mA (2.1 mW at 0.7 V) through its M7 supply pins,
   which the M8 straps above it reach with V7 vias.
+* The sign-off command does not run its power and IR checks on the top (it
+  asks for the SRAMs as macros of the top's layout; see the pending list).
+  ``make top-ir`` (``scripts/top_ir.tcl``) stands in: the routed top at the
+  typical corner, each partition drawing the total power of its own sign-off
+  (72.7 mW), sources at the bump points of the sign-off configuration, and
+  the top's 2% as the limit. ``make pll-ir`` reads the PLL's supply pins from
+  its voltage files. On run ``top_route_3`` they read 0.82% (VDD) and 1.30%
+  (VSS), and 0.19% and 0.56% at the PLL.
 
 Scan
 ----
@@ -281,7 +293,9 @@ which comes from registers.
 .. image:: images/top_placed.png
 
 The picture (``make picture-top``) shows the placement of run ``top_place_5``.
-The figures are from runs ``top_place_5`` and ``top_route_2`` (2d76abd). The placed figure is
+The figures are from runs ``top_place_5`` and ``top_route_2`` (2d76abd); run
+``top_route_3`` placed at -31.9 ps on the same floorplan with the later grid and
+abstract. The placed figure is
 before the clock tree, with the partitions' pins clocked early by their own
 insertion. The placement's setup repair may spend area freely (the top has
 eight times its cells' area free); without that it ended at -60.3 ps after
@@ -301,7 +315,7 @@ The eight partition clock pins are taken off the clock before the builder
 runs, and hang afterwards on a trunk of our own from the tree's root buffer:
 ``BUFx24`` repeaters at most 200 um apart down the east region, west along the
 spine to the centre of the pins, and an H to the four columns and the two pins
-of each, on M6 and M7 at double width and spacing. The builder's own trunk ran
+of each, on M6 and M7 at triple spacing. The builder's own trunk ran
 through the north margin and the channels, with repeaters a few um apart in
 places, and put the partitions' latest registers 40 to 60 ps further out.
 
@@ -310,8 +324,12 @@ one placement to the next, against about 550 ps for the partitions' mean
 register (the pin's arrival plus the partition's own 157 ps). The flow
 therefore puts ``BUFx12`` buffers ahead of the top's tree root until its mean
 lies within 20 ps of an aim 30 ps over the partitions' mean on placement
-estimates. The trunk's wide wires come out about 80 ps earlier once routed,
-and the top's tree does not, so the top ends somewhat early. A later top
+estimates. The trunk comes out earlier once routed than the estimate,
+and the top's tree does not, so the top ends somewhat early. The layout
+flow's extraction takes a wire's resistance from its length and layer alone:
+at four times the width the trunk's resistance did not fall and its
+capacitance rose by half, so the rule keeps the width and only widens the
+spacing (run ``top_route_3``). A later top
 costs the insert bus, which runs from top registers into the partitions. Repair then runs at the slow and fast corners
 with 10 ps of setup and hold margin.
 
@@ -324,28 +342,30 @@ arrivals of the eight partitions and the top lie more than 100 ps apart.
 .. list-table::
    :header-rows: 1
 
-   * - Routed clock figures (run ``top_route_2``)
+   * - Routed clock figures (run ``top_route_3``)
      - Slow corner
      - Fast corner
    * - insertion to the latest register
-     - 611.1 ps (limit 595)
-     - 433.1 ps
+     - 626.8 ps (limit 595)
+     - 448.7 ps
    * - partition clock pin, latest
-     - 415.7 ps
-     - 296.7 ps
+     - 431.2 ps
+     - 312.2 ps
    * - top's mean register
-     - 519.7 ps
-     - 341.4 ps
+     - 535.8 ps
+     - 356.3 ps
    * - skew between the means
-     - 27.9 ps
-     - 36.5 ps
+     - 26.2 ps
+     - 36.1 ps
    * - earliest to latest register
-     - 143.2 ps
-     - 125.3 ps
+     - 143.1 ps
+     - 133.6 ps
 
-The insertion is still 16 ps over the limit. The latest registers are inside
-the partitions, about 196 ps behind their pin with derate, and the farthest
-pin is about 660 um of wire from the PLL in the northeast corner.
+The insertion is 31.8 ps over the limit; run ``top_route_2`` had 611.1 ps
+before the grid grew, and the trunk's extracted resistance rose by 18% on the
+same length of wire with it. The latest registers are inside the partitions,
+about 196 ps behind their pin with derate, and the farthest pin is about
+530 um of trunk from the root buffer below the PLL.
 
 Routing
 -------
@@ -354,6 +374,13 @@ The top routes on M2 to M7 and only on M7 over the partitions, but for their
 edges. The top reads its own abstract of the routed partition, written with the
 real shapes within 2 um of the boundary and each busy layer closed further in,
 because the partition's abstract merges its shapes over the M4 side pins.
+The abstract writer lists the partition's own wire piece that overlaps each
+pin as an obstruction, which sign-off's routing check took for a foreign
+shape at the pin's line end (3,596 faults in run ``top_signoff_2``);
+``flow/top/pin_shapes.py`` moves such pieces into their pin's port.
+Between the last partition column and the PLL's west halo the rows end at
+the partition, since a 4 um strip of rows there put a grid via stack beside
+the PLL pins' corridors, where the router left end-of-line markers.
 M3, M5 and M7 are kept out of a 0.2 um band inside each partition's side edges.
 A via from above had landed on a side pin's outer end there, with its
 enclosure standing past the partition's edge. The insert bus keeps to M4 to
@@ -367,7 +394,7 @@ The stage fails on any marker or wiring fault left.
 
 .. image:: images/top_routed.png
 
-The picture (``make picture-routed-top``, run ``top_route_2`` at 2d76abd) shows the routed
+The picture (``make picture-routed-top``, run ``top_route_3`` at 865a7f1) shows the routed
 top: the partitions in two rows, the spine between them with the insert bus,
 the south margin with the input stage and the east region with the PLL in its
 corner.

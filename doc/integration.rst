@@ -71,8 +71,8 @@ arrival, as in the port budgets, and the mean is over the registers of the
 group. The last column is that mean minus the mean arrival at
 ``core_clk_out``.
 
-The figures below come from the routed top at commit ``2d76abd`` (run
-top_route_2).
+The figures below come from the routed top of run top_route_3 (commit
+``865a7f1``).
 
 .. list-table::
    :header-rows: 1
@@ -87,108 +87,108 @@ top_route_2).
    * - SS
      - ``core_clk_out`` port
      -
-     - 546.0
-     - 507.0
-     - 585.0
+     - 567.1
+     - 526.8
+     - 607.4
      -
    * - SS
      - ``s_axis`` input registers
      - 527
-     - 530.3
-     - 485.2
-     - 574.1
-     - -15.7
+     - 532.6
+     - 483.9
+     - 581.3
+     - -34.5
    * - SS
      - ``m_axis_nz`` output registers
      - 438
-     - 514.1
-     - 472.1
-     - 572.2
-     - -31.8
+     - 534.2
+     - 487.6
+     - 599.7
+     - -32.9
    * - SS
      - ``m_axis_offset`` output registers
      - 66
-     - 512.4
-     - 470.3
-     - 572.2
-     - -33.6
+     - 535.2
+     - 495.1
+     - 599.7
+     - -31.8
    * - SS
      - ``s_axis_tready`` register
      - 2
-     - 530.0
-     - 489.9
-     - 572.2
-     - -16.0
+     - 552.8
+     - 507.8
+     - 599.7
+     - -14.3
    * - SS
      - ``m_axis_nz_tready`` registers
      - 3
-     - 523.5
-     - 476.2
-     - 565.8
-     - -22.5
+     - 540.7
+     - 496.4
+     - 581.6
+     - -26.4
    * - SS
      - ``m_axis_offset_tready`` registers
      - 3
-     - 513.9
-     - 475.1
-     - 553.4
-     - -32.1
+     - 535.2
+     - 496.3
+     - 574.7
+     - -31.9
    * - FF
      - ``core_clk_out`` port
      -
-     - 355.0
-     - 330.0
-     - 379.9
+     - 374.9
+     - 348.5
+     - 401.3
      -
    * - FF
      - ``s_axis`` input registers
      - 527
-     - 350.4
-     - 319.2
-     - 380.3
-     - -4.5
+     - 351.0
+     - 315.1
+     - 386.9
+     - -23.9
    * - FF
      - ``m_axis_nz`` output registers
      - 438
-     - 338.1
-     - 310.2
-     - 380.4
-     - -16.8
+     - 357.3
+     - 329.2
+     - 393.8
+     - -17.6
    * - FF
      - ``m_axis_offset`` output registers
      - 66
-     - 337.5
-     - 309.1
-     - 380.4
-     - -17.5
+     - 357.3
+     - 330.1
+     - 393.8
+     - -17.6
    * - FF
      - ``s_axis_tready`` register
      - 2
-     - 352.7
-     - 326.0
-     - 380.4
-     - -2.2
+     - 365.8
+     - 338.5
+     - 393.8
+     - -9.0
    * - FF
      - ``m_axis_nz_tready`` registers
      - 3
-     - 345.2
-     - 314.7
-     - 372.7
-     - -9.8
+     - 356.0
+     - 330.9
+     - 382.3
+     - -18.9
    * - FF
      - ``m_axis_offset_tready`` registers
      - 3
-     - 338.9
-     - 313.5
-     - 364.9
-     - -16.1
+     - 357.4
+     - 331.5
+     - 383.7
+     - -17.5
 
 A partner times each stream against ``core_clk_out`` shifted by the last
 column at its corner. In its constraints this can be a clock generated from
 ``core_clk_out`` with the difference as its source latency, against which the
 block's budgets apply. Equally, the difference can be taken into the
 partner's own budget. At this commit the block's port registers clock before
-``core_clk_out``, by up to 34 ps at SS and 18 ps at FF, so:
+``core_clk_out``, by up to 35 ps at SS and 24 ps at FF, so:
 
 - on ``m_axis_nz`` and ``m_axis_offset`` the data changes that much earlier
   at the partner's capture registers, and its hold margin shrinks by the
@@ -206,4 +206,4 @@ with each layout, so ``make forwarded-clock-top`` is run again after every
 route of the top and the table updated. ``core_clk_out`` is driven by the
 port buffer that placement inserts, which the clock tree takes as one of its
 sinks, so the port follows the top's registers. The same layout misses the
-insertion limit (611.1 ps at SS), so the block is not yet signed off.
+insertion limit (626.8 ps at SS), so the block is not yet signed off.
