@@ -205,11 +205,14 @@ open, and the top is not signed off until they are closed.
        register with derate.
      - serious
      - The early tap is gone, the partition pins hang on a trunk of large
-       buffers with wide M6 and M7 wires, and the top's tree is balanced to
-       the partitions. The routed insertion is still 611.1 ps, 16 ps over,
-       set by the farthest partition (its pin at 415.7 ps plus its own
-       latest register).
-     - open; run ``top_route_2``, clock report of the routed top
+       buffers on M6 and M7, and the top's tree is balanced to the
+       partitions. The routed insertion was 611.1 ps (run ``top_route_2``);
+       with the grid that the IR drop and the V6 spacing need it is 626.8
+       ps, 31.8 ps over, set by the farthest partition (its pin at 431.2 ps
+       plus its own latest register). Wider trunk wires did not help, since
+       the layout flow's extraction gives them no less resistance.
+     - open; runs ``top_route_2`` and ``top_route_3``, clock report of the
+       routed top
    * - L4
      - The ``s_axis`` inputs now run combinationally across about 620 um to
        the input stage in the east region: 470 ps of input delay plus about

@@ -369,8 +369,9 @@ Budgets
   255 um) 115 ps, partition tree 150 ps: about 495 ps against the 595 ps
   limit. That sum of typical segments was too hopeful. The limit holds for
   the latest register with derates, the trunk is nearer 445 um, and the
-  routed tree with its own trunk to the partition pins reaches 611.1 ps at
-  the slow corner, an open fault (design review, L3). Skew between
+  routed tree with its own trunk to the partition pins reached 611.1 ps at
+  the slow corner, and 626.8 ps with the final grid (run top_route_3), an
+  open fault (design review, L3). Skew between
   partitions and the top's registers is limited to 100 ps, and the top's tree
   is balanced against the partitions' mean register arrival.
 - IR drop. The 3% limit a rail is shared as 2% for the top, which covers
@@ -379,7 +380,10 @@ Budgets
   modelled as several source points under an 8 um pad. For IR each
   ``fakeram_256x64`` draws 3 mW, each ``fakeregfile_128x64`` 2.5 mW and each
   ``fakeregfile_64x64`` 1.5 mW (32 mW of macros a partition), and the PLL
-  2.1 mW.
+  2.1 mW. The top's drop is measured by the project's own check
+  (``make top-ir``), since the sign-off command does not run its IR check
+  on the top: 0.82% (VDD) and 1.30% (VSS) on run top_route_3, and 0.56% at
+  the PLL's supply pins.
 
 The implementation notes of each level (Partition flow through placement,
 and Top-level implementation) give the derivations in full.
