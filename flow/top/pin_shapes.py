@@ -6,7 +6,10 @@ shape at the pin's line end (an end-of-line keep-out fault), although it is the 
 that overlaps a pin on its layer is part of the pin's net, so this script moves such a piece into the pin's port
 when it touches no other obstruction on that layer; a piece joined to the closed interior stays where it is.
 
-Usage: pin_shapes.py IN.lef OUT.lef
+With --cuts FILE, the cut shapes listed in FILE (a line a cut: layer, then the rectangle in um, as
+flow/top/pair_cuts.py writes them) are added to the obstructions, since the abstract writer gives no cuts.
+
+Usage: pin_shapes.py IN.lef OUT.lef [--cuts FILE]
 The LEF must be as the abstract writer gives it: PORT and OBS geometry as LAYER and RECT lines only. Any other
 geometry statement, a RECT before a LAYER, or a piece that overlaps two pins stops the script with an error.
 """
@@ -38,6 +41,7 @@ def touches(a, b):
 def parse(lines):
     pins = {}  # name -> {"end": index of the PORT's END line, "rects": [(layer, rect)]}
     obs = []  # (line index, layer, rect)
+    obs_end = None
     pin = None
     in_port = in_obs = False
     layer = None
@@ -55,6 +59,7 @@ def parse(lines):
         if in_obs:
             if words[0] == "END":
                 in_obs = False
+                obs_end = i
                 continue
         elif not in_port:
             if words[0] == "PORT":
@@ -87,15 +92,37 @@ def parse(lines):
         raise SystemExit(f"line {i + 1}: unexpected line: {line.strip()}")
     if pin is not None or in_obs or in_port:
         raise SystemExit("the LEF ends inside a PIN, PORT or OBS")
-    return pins, obs
+    return pins, obs, obs_end
+
+
+def read_cuts(path):
+    cuts = []
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        try:
+            if len(fields) != 5 or not re.fullmatch(r"V\d", fields[0]):
+                raise ValueError
+            cuts.append((fields[0], tuple(round(float(v) * UNITS) for v in fields[1:])))
+        except ValueError:
+            raise SystemExit(f"{path} line {number}: not a cut: {line.strip()}")
+    if not cuts:
+        raise SystemExit(f"{path}: no cuts")
+    return cuts
 
 
 def main():
-    if len(sys.argv) != 3:
+    args = sys.argv[1:]
+    cuts = []
+    if len(args) == 4 and args[2] == "--cuts":
+        cuts = read_cuts(args[3])
+        args = args[:2]
+    if len(args) != 2:
         raise SystemExit(__doc__)
-    src, dst = sys.argv[1:]
+    src, dst = args
     lines = open(src).read().split("\n")
-    pins, obs = parse(lines)
+    pins, obs, obs_end = parse(lines)
     if not pins or not obs:
         raise SystemExit(f"{src}: no pins or no obstructions found")
     by_layer = {}
@@ -125,6 +152,8 @@ def main():
     for k, name in moved.items():
         _, layer, rect = obs[k]
         additions.setdefault(pins[name]["end"], []).append((layer, rect))
+    if cuts:
+        additions.setdefault(obs_end, []).extend(cuts)
     out = []
     for i, line in enumerate(lines):
         if i in additions:
@@ -143,10 +172,10 @@ def main():
         cleaned.append(line)
     with open(dst, "w") as f:
         f.write(f"# pin shapes joined by flow/top/pin_shapes.py: {len(moved)} obstruction rectangles moved into "
-                f"{len(set(moved.values()))} pins\n")
+                f"{len(set(moved.values()))} pins, {len(cuts)} cuts added\n")
         f.write("\n".join(cleaned))
     print(f"pin_shapes: {len(moved)} of {len(obs)} obstruction rectangles moved into {len(set(moved.values()))} of "
-          f"{len(pins)} pins")
+          f"{len(pins)} pins; {len(cuts)} cuts added to the obstructions")
 
 
 if __name__ == "__main__":

@@ -41,14 +41,16 @@ abstract-top:
 	$(call stage,$(TOP)/abstract/smb_lane_pair_slow.lib,flow/top/budget_abstract.py,\
 	  python3 flow/top/budget_abstract.py $(TOP)/abstract)
 
-# The top's abstract of the routed partition, with the partition's real shapes near its boundary, and the
-# wire pieces of each pin's own net that overlap the pin given to the pin
+# The top's abstract of the routed partition, with the partition's real shapes near its boundary, the wire
+# pieces of each pin's own net that overlap the pin given to the pin, and the partition's cuts near its
+# boundary, taken from its GDS, as obstructions
 PAIR_DB = $(BUILD)/pair/route.odb
-pair-lef-top: $(PAIR_VIEWS_TARGET)
-	$(call stage,$(PAIR_LEF),$(PAIR_DB) flow/top/pair_lef.tcl flow/top/pin_shapes.py $(COMMON_TCL),\
+pair-lef-top: $(PAIR_VIEWS_TARGET) $(if $(PAIR_ROUTED),gds-pair)
+	$(call stage,$(PAIR_LEF),$(PAIR_DB) $(PAIR_GDS) flow/top/pair_lef.tcl flow/top/pin_shapes.py flow/top/pair_cuts.py $(COMMON_TCL),\
 	  mkdir -p $(TOP)/pair_lef && PAIR_DB=$(PAIR_DB) PAIR_TOP_LEF=$(TOP)/pair_lef/abstract.lef \
 	  $(call layout,flow/top/pair_lef.tcl,$(TOP)/pair_lef/pair_lef.log) && \
-	  python3 flow/top/pin_shapes.py $(TOP)/pair_lef/abstract.lef $(PAIR_LEF))
+	  klayout -zz -rd gds=$(PAIR_GDS) -rd out=$(TOP)/pair_lef/cuts.txt -rd band=2.0 -r flow/top/pair_cuts.py && \
+	  python3 flow/top/pin_shapes.py $(TOP)/pair_lef/abstract.lef $(PAIR_LEF) --cuts $(TOP)/pair_lef/cuts.txt)
 
 # SYNTHESIS
 synth-top: $(PAIR_VIEWS_TARGET)
