@@ -207,11 +207,11 @@ open, and the top is not signed off until they are closed.
      - The early tap is gone, the partition pins hang on a trunk of large
        buffers on M6 and M7, and the top's tree is balanced to the
        partitions. The routed insertion was 611.1 ps (run ``top_route_2``);
-       with the grid that the IR drop and the V6 spacing need it is 626.8
-       ps, 31.8 ps over, set by the farthest partition (its pin at 431.2 ps
+       with the grid that the IR drop and the V6 spacing need it is 625.0
+       ps (run ``top_route_4``), 30.0 ps over, set by the farthest partition (its pin at 429.0 ps
        plus its own latest register). Wider trunk wires did not help, since
        the layout flow's extraction gives them no less resistance.
-     - open; runs ``top_route_2`` and ``top_route_3``, clock report of the
+     - open; runs ``top_route_2`` to ``top_route_4``, clock report of the
        routed top
    * - L4
      - The ``s_axis`` inputs now run combinationally across about 620 um to

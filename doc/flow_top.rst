@@ -226,7 +226,7 @@ so we share it as 2% for the top, which also covers the PLL's supply pins, and
   typical corner, each partition drawing the total power of its own sign-off
   (72.7 mW), sources at the bump points of the sign-off configuration, and
   the top's 2% as the limit. ``make pll-ir`` reads the PLL's supply pins from
-  its voltage files. On run ``top_route_3`` they read 0.82% (VDD) and 1.30%
+  its voltage files. On runs ``top_route_3`` and ``top_route_4`` they read 0.82% (VDD) and 1.30%
   (VSS), and 0.19% and 0.56% at the PLL.
 
 Scan
@@ -342,26 +342,26 @@ arrivals of the eight partitions and the top lie more than 100 ps apart.
 .. list-table::
    :header-rows: 1
 
-   * - Routed clock figures (run ``top_route_3``)
+   * - Routed clock figures (run ``top_route_4``)
      - Slow corner
      - Fast corner
    * - insertion to the latest register
-     - 626.8 ps (limit 595)
-     - 448.7 ps
+     - 625.0 ps (limit 595)
+     - 447.2 ps
    * - partition clock pin, latest
-     - 431.2 ps
-     - 312.2 ps
+     - 429.0 ps
+     - 310.2 ps
    * - top's mean register
-     - 535.8 ps
-     - 356.3 ps
+     - 542.1 ps
+     - 361.9 ps
    * - skew between the means
-     - 26.2 ps
-     - 36.1 ps
+     - 18.2 ps
+     - 29.0 ps
    * - earliest to latest register
-     - 143.1 ps
-     - 133.6 ps
+     - 138.9 ps
+     - 130.2 ps
 
-The insertion is 31.8 ps over the limit; run ``top_route_2`` had 611.1 ps
+The insertion is 30.0 ps over the limit; run ``top_route_2`` had 611.1 ps
 before the grid grew, and the trunk's extracted resistance rose by 18% on the
 same length of wire with it. The latest registers are inside the partitions,
 about 196 ps behind their pin with derate, and the farthest pin is about
@@ -381,6 +381,10 @@ shape at the pin's line end (3,596 faults in run ``top_signoff_2``);
 Between the last partition column and the PLL's west halo the rows end at
 the partition, since a 4 um strip of rows there put a grid via stack beside
 the PLL pins' corridors, where the router left end-of-line markers.
+The abstract writer gives no cuts either, and sign-off's deck found top vias
+beside the partition's own (69 V4 and 7 V5 faults in run ``top_signoff_3``):
+``flow/top/pair_cuts.py`` lists the partition GDS's cuts within 2 um of its
+edge, and they join the abstract's obstructions.
 M3, M5 and M7 are kept out of a 0.2 um band inside each partition's side edges.
 A via from above had landed on a side pin's outer end there, with its
 enclosure standing past the partition's edge. The insert bus keeps to M4 to
@@ -394,7 +398,7 @@ The stage fails on any marker or wiring fault left.
 
 .. image:: images/top_routed.png
 
-The picture (``make picture-routed-top``, run ``top_route_3`` at 865a7f1) shows the routed
+The picture (``make picture-routed-top``, run ``top_route_4`` at 9b6f497) shows the routed
 top: the partitions in two rows, the spine between them with the insert bus,
 the south margin with the input stage and the east region with the PLL in its
 corner.

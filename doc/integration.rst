@@ -71,8 +71,8 @@ arrival, as in the port budgets, and the mean is over the registers of the
 group. The last column is that mean minus the mean arrival at
 ``core_clk_out``.
 
-The figures below come from the routed top of run top_route_3 (commit
-``865a7f1``).
+The figures below come from the routed top of run top_route_4 (commit
+``9b6f497``).
 
 .. list-table::
    :header-rows: 1
@@ -87,108 +87,108 @@ The figures below come from the routed top of run top_route_3 (commit
    * - SS
      - ``core_clk_out`` port
      -
-     - 567.1
-     - 526.8
-     - 607.4
+     - 572.2
+     - 531.5
+     - 613.0
      -
    * - SS
      - ``s_axis`` input registers
      - 527
-     - 532.6
-     - 483.9
-     - 581.3
-     - -34.5
+     - 534.9
+     - 486.1
+     - 583.7
+     - -37.3
    * - SS
      - ``m_axis_nz`` output registers
      - 438
-     - 534.2
-     - 487.6
-     - 599.7
-     - -32.9
+     - 540.5
+     - 498.8
+     - 603.7
+     - -31.7
    * - SS
      - ``m_axis_offset`` output registers
      - 66
-     - 535.2
-     - 495.1
-     - 599.7
-     - -31.8
+     - 540.4
+     - 499.7
+     - 603.7
+     - -31.9
    * - SS
      - ``s_axis_tready`` register
      - 2
-     - 552.8
-     - 507.8
-     - 599.7
-     - -14.3
+     - 556.7
+     - 511.5
+     - 603.7
+     - -15.5
    * - SS
      - ``m_axis_nz_tready`` registers
      - 3
-     - 540.7
-     - 496.4
-     - 581.6
-     - -26.4
+     - 544.5
+     - 501.0
+     - 584.9
+     - -27.8
    * - SS
      - ``m_axis_offset_tready`` registers
      - 3
-     - 535.2
-     - 496.3
-     - 574.7
-     - -31.9
+     - 540.3
+     - 500.9
+     - 580.3
+     - -32.0
    * - FF
      - ``core_clk_out`` port
      -
-     - 374.9
-     - 348.5
-     - 401.3
+     - 379.4
+     - 352.7
+     - 406.2
      -
    * - FF
      - ``s_axis`` input registers
      - 527
-     - 351.0
-     - 315.1
-     - 386.9
-     - -23.9
+     - 353.0
+     - 317.0
+     - 390.6
+     - -26.4
    * - FF
      - ``m_axis_nz`` output registers
      - 438
-     - 357.3
-     - 329.2
-     - 393.8
-     - -17.6
+     - 362.9
+     - 333.4
+     - 401.6
+     - -16.6
    * - FF
      - ``m_axis_offset`` output registers
      - 66
-     - 357.3
-     - 330.1
-     - 393.8
+     - 361.8
+     - 334.3
+     - 397.3
      - -17.6
    * - FF
      - ``s_axis_tready`` register
      - 2
-     - 365.8
-     - 338.5
-     - 393.8
-     - -9.0
+     - 369.3
+     - 341.8
+     - 397.3
+     - -10.2
    * - FF
      - ``m_axis_nz_tready`` registers
      - 3
-     - 356.0
-     - 330.9
-     - 382.3
-     - -18.9
+     - 359.3
+     - 333.5
+     - 387.1
+     - -20.2
    * - FF
      - ``m_axis_offset_tready`` registers
      - 3
-     - 357.4
-     - 331.5
-     - 383.7
-     - -17.5
+     - 361.9
+     - 335.7
+     - 388.6
+     - -17.6
 
 A partner times each stream against ``core_clk_out`` shifted by the last
 column at its corner. In its constraints this can be a clock generated from
 ``core_clk_out`` with the difference as its source latency, against which the
 block's budgets apply. Equally, the difference can be taken into the
 partner's own budget. At this commit the block's port registers clock before
-``core_clk_out``, by up to 35 ps at SS and 24 ps at FF, so:
+``core_clk_out``, by up to 37 ps at SS and 26 ps at FF, so:
 
 - on ``m_axis_nz`` and ``m_axis_offset`` the data changes that much earlier
   at the partner's capture registers, and its hold margin shrinks by the
@@ -206,4 +206,4 @@ with each layout, so ``make forwarded-clock-top`` is run again after every
 route of the top and the table updated. ``core_clk_out`` is driven by the
 port buffer that placement inserts, which the clock tree takes as one of its
 sinks, so the port follows the top's registers. The same layout misses the
-insertion limit (626.8 ps at SS), so the block is not yet signed off.
+insertion limit (625.0 ps at SS), so the block is not yet signed off.

@@ -30,3 +30,6 @@ workload's simulation, and the partitions' current is spread over their
 supply pins as the solver does for a black box, not as their cells draw it.
 The check stops with FAIL when the partition's power, a source or a voltage
 file is missing.
+
+On the layout of run top_route_4 (9b6f497) the figures are the same:
+0.819% (VDD) and 1.300% (VSS), and 0.187% and 0.555% at the PLL.
