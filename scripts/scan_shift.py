@@ -76,7 +76,9 @@ class Netlist:
         return pin not in ("Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN")
 
     # Scan inputs, scan outputs and partition scan inputs that a net reaches
-    # through buffers and inverters, each with its inversion.
+    # through buffers and inverters, each with its inversion. Repair on the
+    # routed top strings up to 11 buffers between two scan flops, so the
+    # walk goes 32 cells deep.
     def next_links(self, net, depth=0):
         found = []
         if re.fullmatch(r"\\?scan_out\[\d+\]", net):
@@ -87,7 +89,7 @@ class Netlist:
                 found.append(("flop", name, 0))
             elif cell == "smb_lane_pair" and pin.startswith("scan_in"):
                 found.append(("pair", (name, pin), 0))
-            elif depth < 8 and (BUFFER.match(cell) or INVERTER.match(cell)):
+            elif depth < 32 and (BUFFER.match(cell) or INVERTER.match(cell)):
                 invert = 1 if INVERTER.match(cell) else 0
                 for kind, target, parity in self.next_links(self.outputs.get((name, "Y"), ""), depth + 1):
                     found.append((kind, target, parity ^ invert))
