@@ -413,7 +413,13 @@ insert bus to ``u_pair3``, and lvs found 353 shorts from the router's markers.
 A loop through the clock tree at the forwarded clock port failed the
 equivalence, RTL and gate simulation checks. With the port left on its own net
 behind its buffer, those checks pass on a layout routed from the same flow.
-The top is not signed off.
+
+The fourth whole sign-off (run ``top_signoff_4``, layout of run
+``top_route_4`` at 9b6f497) passes every check but power and ir: setup
++83.4 ps, hold +9.6 ps, routing and drc clean. The command stops on power and
+ir because the locked limits give SRAM power at the top, while the SRAMs
+stand inside the partition; those rows stay open as a fault of the command,
+and ``make top-ir`` stands in. The top is not signed off.
 
 ``make check-floorplan-top`` holds the placed DEF to the floorplan targets
 with ``scripts/check_top_floorplan.tcl``:

@@ -34,3 +34,4 @@ top_signoff_2,fathom_smb,sign-off,42.8,0,1.3,0,3596,165345,38106,2d76abd
 top_route_3,fathom_smb,detailed route,68.2,0,10.4,1,0,165576,37909,865a7f1
 top_route_4,fathom_smb,detailed route,70.0,0,10.3,1,0,165577,37935,9b6f497
 flat_signoff_3,both levels,flat timing on the fourth sign-off outputs,68.5,0,-23.5,,,,,9b6f497
+top_signoff_4,fathom_smb,sign-off,83.4,0,9.6,1,0,165577,37935,9b6f497
