@@ -21,6 +21,10 @@ if len(tops) != 1:
 top = tops[0]
 dbu = layout.dbu
 box = top.bbox()
+# The abstract counts from the partition's lower left corner; a GDS drawn elsewhere would shift every cut.
+if box.left != 0 or box.bottom != 0:
+    print(f"FAIL pair cuts: {top.name} starts at ({box.left * dbu}, {box.bottom * dbu}) um, not at the origin")
+    sys.exit(1)
 
 
 def ring(width):

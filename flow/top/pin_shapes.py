@@ -163,13 +163,15 @@ def main():
         if i not in drop:
             out.append(line)
     # an OBS LAYER statement left with no geometry is removed
+    # (walked from the end, so that each line knows the next line with text)
     cleaned = []
-    for i, line in enumerate(out):
-        if LAYER.match(line) and cleaned is not None:
-            nxt = next((l for l in out[i + 1:] if l.strip()), "")
-            if not RECT.match(nxt):
-                continue
-        cleaned.append(line)
+    following = ""
+    for line in reversed(out):
+        if not (LAYER.match(line) and not RECT.match(following)):
+            cleaned.append(line)
+        if line.strip():
+            following = line
+    cleaned.reverse()
     with open(dst, "w") as f:
         f.write(f"# pin shapes joined by flow/top/pin_shapes.py: {len(moved)} obstruction rectangles moved into "
                 f"{len(set(moved.values()))} pins, {len(cuts)} cuts added\n")
