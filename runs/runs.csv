@@ -35,3 +35,8 @@ top_route_3,fathom_smb,detailed route,68.2,0,10.4,1,0,165576,37909,865a7f1
 top_route_4,fathom_smb,detailed route,70.0,0,10.3,1,0,165577,37935,9b6f497
 flat_signoff_3,both levels,flat timing on the fourth sign-off outputs,68.5,0,-23.5,,,,,9b6f497
 top_signoff_4,fathom_smb,sign-off,83.4,0,9.6,1,0,165577,37935,9b6f497
+top_ir_1,fathom_smb,static IR check (2.65% VDD / 2.85% VSS on top_route_2; 0.82% / 1.30% on top_route_3 and top_route_4),,,,,,,,865a7f1
+top_trunk_wide_1,fathom_smb,detailed route with the trunk rule at four times the width (insertion 703.5 ps; taken back),22.1,0,10.0,,0,165576,,35aa823
+top_trunk_step_1,fathom_smb,global route stopped with repeaters every 100 um (setup -41.1 ps; taken back),-41.1,,10.0,,,,,35aa823
+top_signoff_3,fathom_smb,sign-off (76 V4 and V5 spacing faults),82.8,0,9.7,1,76,165576,37909,865a7f1
+top_route_obstructed_1,fathom_smb,detailed route stopped: cut obstructions over the partitions left 45 to 280 markers after 8 minutes (taken back),,,,1,,,,865a7f1

@@ -81,13 +81,14 @@ On the new grid the partition clock pins came 443 ps after the PLL output
 (413 ps in run 2), with 18% more extracted resistance on the same length of
 trunk wire. Two changes to the trunk's wire rule were tried:
 
-* four times the width: the extracted resistance did not fall (2,990 against
+* four times the width (run ``top_trunk_wide_1``): the extracted resistance did not fall (2,990 against
   2,967 ohm on one 150 um stage), the capacitance rose by half, and the pins
   came at 508 ps. The layout flow's extraction takes resistance from a
   wire's length and layer alone.
 * single width, triple spacing: pins at 431 ps. This went in.
 
-A repeater every 100 um in place of 200 um was tried as well: the placement
+A repeater every 100 um in place of 200 um was tried as well (run
+``top_trunk_step_1``): the placement
 estimate put the partitions' mean register at 632 ps, the balance then
 delayed the top's tree by seven buffers, and global route stopped at -41.1
 ps setup. It was taken back.

@@ -17,7 +17,7 @@ vias.
 
 Two fixes were tried, from the floorplan on, at ``THREADS=8``:
 
-* Obstructions on V1 to V6 over each partition, and on M1 to M6 over it but
+* Obstructions on V1 to V6 over each partition (run ``top_route_obstructed_1``), and on M1 to M6 over it but
   for a 0.2 um band along its edges. The first detailed route began with
   tens of thousands of markers and was still between 45 and 280 after eight
   minutes of repair rounds; it was stopped and taken back.
