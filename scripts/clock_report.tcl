@@ -8,8 +8,20 @@ set skew_limit $env(SKEW_LIMIT_PS)
 set channel [open $env(PAIR_CLOCK_REPORT)]
 set text [read $channel]
 close $channel
-regexp {mean register clock arrival ([-0-9.]+)} $text - pair_mean
-regexp {rise -> rise\s+min\s+max.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency} $text - pair_early pair_late
+# The registers take the rising edge, so the earliest and latest arrivals come from the rise section alone.
+# A single pattern across the text matched the last latency line, the fall section's: Tcl takes a pattern's
+# greed from its first quantifier, so the lazy one inside it ran on.
+if {![regexp {mean register clock arrival ([-0-9.]+)} $text - pair_mean]} {
+    error "clock report: no mean register arrival in $env(PAIR_CLOCK_REPORT)"
+}
+set rise_start [string first "rise -> rise" $text]
+set fall_start [string first "fall -> fall" $text]
+if {$rise_start < 0 || $fall_start < $rise_start} { error "clock report: no rise section in $env(PAIR_CLOCK_REPORT)" }
+set rise_section [string range $text $rise_start $fall_start]
+if {[regexp -all -line {^\s*[-0-9.]+\s+[-0-9.]+\s+latency$} $rise_section] != 1
+    || ![regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $rise_section - pair_early pair_late]} {
+    error "clock report: no single latency line in the rise section of $env(PAIR_CLOCK_REPORT)"
+}
 
 # TOP REGISTERS
 # Arrivals are counted from the PLL output, where the clock is defined. Clock gates are no sinks.
