@@ -155,6 +155,31 @@ foreach side {max min} name {setup hold} {
     puts $summary [format "%s WNS %.1f ps, TNS %.1f ps" $name $worst $tns]
 }
 
+# FAILING ENDPOINTS
+# Every endpoint with negative slack, not only the worst paths reported below, counted by kind and listed in
+# failing_setup.txt and failing_hold.txt.
+foreach side {max min} name {setup hold} {
+    set paths [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+    set kinds [dict create "output port" 0 "top register" 0 "partition register" 0]
+    set channel [open $out/failing_$name.txt w]
+    foreach path $paths {
+        set end [get_property $path endpoint]
+        set end_name [get_full_name $end]
+        if {[llength [get_ports -quiet $end_name]]} {
+            set kind "output port"
+        } elseif {[level $end_name] eq "top"} {
+            set kind "top register"
+        } else {
+            set kind "partition register"
+        }
+        dict incr kinds $kind
+        puts $channel [format "%8.1f  %-18s %s" [get_property $path slack] $kind $end_name]
+    }
+    close $channel
+    puts $summary [format "%s: %d failing endpoints (%s)" $name [llength $paths] \
+        [join [lmap {kind count} $kinds { format "%d %s" $count [expr {$count == 1 ? $kind : "${kind}s"}] }] ", "]]
+}
+
 # BOUNDARY PATHS
 # Paths through a partition's ports, worst first, by the level that launches and the level that captures
 set boundary [get_pins [lmap pair $pairs { string cat $pair /* }]]
