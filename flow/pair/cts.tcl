@@ -30,8 +30,10 @@ foreach iterm $macro_clock_pins { $iterm disconnect }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins held off the tree"
 
 # CLOCK TREE
-set clock_buffers [lmap size {4 8 12 16f} { string cat BUFx${size}_ASAP7_75t_L }]
-build_clock_tree $clock_buffers BUFx24_ASAP7_75t_L $clock_skew_limit $clock_slew_aim
+# SLVT buffers took the partition's mean register arrival from 157.1 to 136.2 ps and its latest clock pin
+# from 183.7 to 163.7 ps at the slow corner (run pair_route_2), which the top's insertion limit needed.
+set clock_buffers [lmap size {4 8 12 16f} { string cat BUFx${size}_ASAP7_75t_SL }]
+build_clock_tree $clock_buffers BUFx24_ASAP7_75t_SL $clock_skew_limit $clock_slew_aim
 
 # MACRO CLOCK BUFFERS
 # Each memory gets a buffer of its own beside its clock pins, so that it
@@ -69,7 +71,7 @@ foreach inst [$block getInsts] {
 }
 if {![llength $ungated_leaves]} { error "clock tree: no ungated leaf buffers found" }
 
-set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set dbu [$block getDbUnitsPerMicron]
 set macro_count 0
 foreach inst [$block getInsts] {
