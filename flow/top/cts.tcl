@@ -11,7 +11,7 @@ source tools/top_layout_hooks.tcl
 set out $env(TOP_OUT)
 read_top_views {slow fast}
 read_db $out/place.odb
-read_flow_sdc $env(TOP_SDC)
+read_top_sdc $env(TOP_SDC)
 set_layout_rc
 set_dont_use $layout_dont_use
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
@@ -35,13 +35,40 @@ foreach inst [$block getInsts] {
 }
 build_top_clock_tree $clock_buffers $clock_root $clock_skew_limit $clock_slew_aim $clock_buffer_distance
 
+# PLL OUTPUT
+# The tree builder gives the PLL output's net, whose one load is the clock mux 24 um of wire away, a root
+# buffer of its own, which cost 21 ps of insertion at the slow corner (run top_route_5). The mux takes the PLL output again, and the
+# buffer goes. The PLL's view gives its output no drive of its own, so that wire is timed as driven ideally.
+set pll_net [[[$block findInst u_pll.u_pll] findITerm clk_out] getNet]
+set pll_loads [lmap iterm [$pll_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+if {[llength $pll_loads] != 1} { error "clock tree: the PLL output has [llength $pll_loads] loads, not one" }
+set pll_load [lindex $pll_loads 0]
+set pll_buffer [$pll_load getInst]
+if {[$pll_buffer getName] ne "u_clock_mux.u_mux"} {
+    if {![string match BUF* [[$pll_buffer getMaster] getName]]} {
+        error "clock tree: the PLL output drives [$pll_buffer getName], neither the clock mux nor a buffer"
+    }
+    set buffered_net [[$pll_buffer findITerm Y] getNet]
+    set mux_inputs [lmap iterm [$buffered_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $mux_inputs] != 1 || [[[lindex $mux_inputs 0] getInst] getName] ne "u_clock_mux.u_mux"} {
+        error "clock tree: the PLL output's buffer [$pll_buffer getName] does not drive the clock mux alone"
+    }
+    set mux_input [lindex $mux_inputs 0]
+    $mux_input disconnect
+    $pll_load disconnect
+    $mux_input connect $pll_net
+    odb::dbInst_destroy $pll_buffer
+    odb::dbNet_destroy $buffered_net
+    puts "clock tree: PLL output buffer taken out, the clock mux is the PLL output's one load"
+}
+
 # PARTITION CLOCK TRUNK
-# The eight partition clock pins hang on a trunk of large buffers, with wide wires and one repeater every
-# 200 um at most, from the tree's root buffer: down the east region to the spine, west along the spine to
+# The eight partition clock pins hang on a trunk of large SLVT buffers, with widely spaced wires and one
+# repeater every 200 um at most, from the tree's root buffer: down the east region to the spine, west along the spine to
 # the centre of the pins, then an H to the four columns and the two pins of each. With the pins in the tree
 # builder's own tree, its trunk ran through the north margin and the channels, and the partitions' latest
 # registers came 60 ps over the insertion limit.
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set trunk_step 200.0
 set trunk_nets {}
 
@@ -113,14 +140,15 @@ foreach name $trunk_nets { assign_ndr -ndr clock_trunk -net $name }
 puts "partition clock trunk: [llength $trunk_nets] buffers from [$tree_root getName], centre at [format %.1f $centre_x] um"
 
 # TREE BALANCE
-# The top's own tree came out between 404 and 504 ps at its mean register, against about 560 ps at the
-# partitions' mean register, which is the pin's arrival plus the partition's own insertion. Buffers go in
-# ahead of the top's tree root until the top's mean is within 20 ps of its aim, so that the skew between
-# the means stays under its limit of 100 ps from one placement to the next. The aim is 30 ps over the
-# partitions' mean on placement estimates. The trunk's wide M6 and M7 wires come about 80 ps earlier once
-# routed than the estimate, which takes every clock wire as M5, and the top's tree does not, so the top ends
-# about 50 ps early. A later top costs the insert bus, which runs from top registers into the partitions
-# and missed by 53 ps at global route with an aim of 60 ps.
+# The top's own tree came out between 404 and 504 ps at its mean register on L buffers, against about
+# 560 ps at the partitions' mean register, which is the pin's arrival plus the partition's own insertion.
+# Buffers go in ahead of the top's tree root until the top's mean is within 20 ps of its aim, so that the
+# skew between the means stays under its limit of 100 ps from one placement to the next. The aim is 30 ps
+# over the partitions' mean on placement estimates, which take every clock wire as M5: once routed, the top
+# ends 13 to 23 ps before the partitions (run top_route_10). With the top's tree on L buffers and the trunk
+# and partitions on SLVT ones, the top fell 63 ps behind at the fast corner against 24 at the slow one (run
+# top_route_6), so all three use SLVT. A later top costs the insert bus, which runs from top registers into
+# the partitions and missed by 53 ps at global route with an aim of 60 ps.
 set balance_aim 30.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -146,7 +174,7 @@ foreach iterm [[[$tree_root findITerm Y] getNet] getITerms] {
 }
 lassign [clock_means] top_mean pair_mean
 while {$top_mean < $pair_mean + $balance_aim - 20.0 && $balance_buffers < 8} {
-    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $loads] -load_pins_on_diff_nets \
+    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $loads] -load_pins_on_diff_nets \
         -buffer_name clkbuf_top_balance -net_name clknet_top_balance]
     if {[catch {get_full_name $buffer} name]} { set name [$buffer getName] }
     set loads [list $name/A]
@@ -158,10 +186,27 @@ detailed_placement
 puts "tree balance: $balance_buffers buffers ahead of [$tree_root getName], top mean [format %.1f $top_mean] ps,\
     partition mean [format %.1f $pair_mean] ps"
 
+# INSERT BUS LAUNCH
+# The insert bus runs up to 300 um from its registers in the spine into the partitions' input logic, and its
+# paths are the top's longest: 5.4 ps of setup in flat timing on the layout's own extraction (run top_route_8). Its launch
+# registers take the SLVT flop, whose clock-to-output is shorter; their hold into the partitions had 38 ps.
+set bus_flops 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_distributor\.(g_bus|ins_)} [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFH|DFFH)[A-Za-z0-9]*_ASAP7_75t_[LR]$} $master]} continue
+    set faster [[ord::get_db] findMaster [regsub {_[LR]$} $master _SL]]
+    if {$faster eq "NULL"} { error "insert bus: no SLVT twin of $master" }
+    $inst swapMaster $faster
+    incr bus_flops
+}
+if {!$bus_flops} { error "insert bus: no launch register found" }
+puts "insert bus: $bus_flops launch registers on SLVT flops"
+
 # TIMING REPAIR
 # Port budgets follow the tree's mean register arrival from here on.
 set ::clock_tree_built 1
-read_flow_sdc $env(TOP_SDC)
+read_top_sdc $env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1 > $out/cts_clock_built.rpt

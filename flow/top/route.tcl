@@ -10,7 +10,7 @@ set out $env(TOP_OUT)
 read_top_views {slow fast}
 read_db $out/grt.odb
 set ::clock_tree_built 1
-read_flow_sdc $env(TOP_SDC)
+read_top_sdc $env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_layout_rc
 set_dont_use $layout_dont_use

@@ -1,15 +1,25 @@
 # MARGINS
 # Times in ps. Flat timing across both levels reads hold a few ps worse than the views do, so repair keeps
-# 10 ps of hold in hand. The skew bound leaves the tree room under the 100 ps limit across the partitions'
-# own spread.
-set setup_margin 10
+# 10 ps of hold in hand. Repair stops at its setup margin, and at 10 ps the insert bus ended between 3.9 and
+# 10.9 ps from one run to the next (runs top_route_8 to top_route_9); at 25 ps it ended at 21.7 (run
+# top_route_10). The skew bound leaves the tree room under the 100 ps limit across the partitions' own
+# spread.
+set setup_margin 25
 set hold_margin 10
 set slew_margin 10
 set clock_skew_limit 40
 set clock_slew_aim 55
+# Flat timing across both levels counts the port budgets from the register nearest the mean of every
+# register, the partitions' included, which stood 33.8 ps after the top registers' mean at the fast corner
+# (run flat_signoff_3), and the stream outputs then missed hold there by 23.5 ps. Once the tree is built,
+# repair holds those outputs to a hold budget this much tighter than the SDC's. At 35 ps the hold cells
+# took an output's setup to -0.2 ps in a flat trial (run top_route_7); at 20 both held (run top_route_8).
+set port_hold_margin 20
+# The top's tree, the partitions' trunk and the partitions' own trees all take SLVT buffers, so that their
+# arrivals move alike from corner to corner.
 # Small clock buffers made the tree two levels deeper across the die, so the tree keeps to the large ones.
-set clock_buffers [lmap size {12 16f 24} { string cat BUFx${size}_ASAP7_75t_L }]
-set clock_root BUFx24_ASAP7_75t_L
+set clock_buffers [lmap size {12 16f 24} { string cat BUFx${size}_ASAP7_75t_SL }]
+set clock_root BUFx24_ASAP7_75t_SL
 # With the tree builder's own spacing the trunk from the PLL corner had repeaters a few um apart, and at
 # 150 um it came 50 ps earlier on placement estimates.
 set clock_buffer_distance 150
@@ -28,6 +38,19 @@ proc read_top_views {corners} {
 }
 
 source flow/common/timing.tcl
+
+# FLOW CONSTRAINTS
+# The SDC as the flow reads it, and once the tree is built, the stream outputs' hold budget tightened by
+# port_hold_margin against the same reference register. Sign-off reads the SDC alone.
+proc read_top_sdc {file} {
+    global port_hold_margin
+    read_flow_sdc $file
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
+    if {![info exists ::m_axis_out]} { error "[file tail $file] sets no m_axis_out port list" }
+    set outputs [concat $::m_axis_out [get_ports s_axis_tready]]
+    set_output_delay {*}[at_mean_arrival core_clk] -min [expr {-$port_hold_margin}] $outputs
+    puts "flow constraints: [llength $outputs] stream outputs held [format %.0f $port_hold_margin] ps past the SDC's hold budget"
+}
 
 # STAGE REPORTS
 proc report_stage {stage out} {
