@@ -274,12 +274,17 @@ buffers cost these paths about 25 ps against the placement before them.
 Clock tree
 ----------
 
-The tree is built on the registers and clock gates alone, with LVT buffers
+The tree is built on the registers and clock gates alone, with SLVT buffers
 (``BUFx4`` to ``BUFx16f``, ``BUFx24`` at the root), clock wires estimated
 on M5 and a skew bound of 40 ps. Gated branches are balanced against the
 free ones. The 16 clock pins of the memories are taken off the clock net
 before the tree is built, since the tree builder would give them a tree of
 their own. Afterwards each memory gets a ``BUFx12`` beside its clock pins.
+On LVT buffers the mean register arrival was 157.1 ps and the latest clock
+pin 183.7 ps at the slow corner, which left the top over its insertion
+limit; on SLVT they are 136.2 ps and 163.7 ps (run ``pair_route_2``), and
+the top's tree and trunk take SLVT buffers too, so that the levels' arrivals
+move alike from corner to corner.
 
 - The buffer is fed only from a branch with no clock gate behind it, because
   the memories are clocked freely in the RTL.

@@ -305,67 +305,88 @@ Clock tree
 ----------
 
 The tree builder makes the tree of the top's own registers, with the branches
-behind the top's 34 clock gates, from the test clock mux. It uses ``BUFx12``,
-``BUFx16f`` and ``BUFx24``, wider wires on its upper half and repeaters at most
-150 um apart. The forwarded clock port has a buffer of its own from placement,
-which the tree takes as a sink, so ``core_clk_out`` follows the top's
-registers.
+behind the top's 34 clock gates, from the test clock mux. It uses SLVT
+``BUFx12``, ``BUFx16f`` and ``BUFx24``, wider wires on its upper half and
+repeaters at most 150 um apart. The forwarded clock port has a buffer of its
+own from placement, which the tree takes as a sink, so ``core_clk_out``
+follows the top's registers. The builder gives the PLL output's net, whose one
+load is the clock mux 24 um of wire away, a root buffer of its own; the flow
+takes it out again, which saved 21 ps of insertion (run ``top_route_5``). The
+PLL's view gives its output no drive, so that wire is timed as driven
+ideally.
 
 The eight partition clock pins are taken off the clock before the builder
 runs, and hang afterwards on a trunk of our own from the tree's root buffer:
-``BUFx24`` repeaters at most 200 um apart down the east region, west along the
-spine to the centre of the pins, and an H to the four columns and the two pins
-of each, on M6 and M7 at triple spacing. The builder's own trunk ran
-through the north margin and the channels, with repeaters a few um apart in
-places, and put the partitions' latest registers 40 to 60 ps further out.
+SLVT ``BUFx24`` repeaters at most 200 um apart down the east region, west
+along the spine to the centre of the pins, and an H to the four columns and
+the two pins of each, on M6 and M7 at triple spacing. The builder's own trunk
+ran through the north margin and the channels, with repeaters a few um apart
+in places, and put the partitions' latest registers 40 to 60 ps further out.
+The trunk is about as long as the farthest pin allows, some 650 um from the
+root buffer; on LVT repeaters each stage took 37 to 52 ps at the slow corner,
+and SLVT ones took the latest pin from 429.6 to 394.4 ps (runs
+``top_route_4`` and ``top_route_5``).
 
-The top's own tree came out between 404 and 504 ps at its mean register from
-one placement to the next, against about 550 ps for the partitions' mean
-register (the pin's arrival plus the partition's own 157 ps). The flow
-therefore puts ``BUFx12`` buffers ahead of the top's tree root until its mean
-lies within 20 ps of an aim 30 ps over the partitions' mean on placement
-estimates. The trunk comes out earlier once routed than the estimate,
-and the top's tree does not, so the top ends somewhat early. The layout
-flow's extraction takes a wire's resistance from its length and layer alone:
-at four times the width the trunk's resistance did not fall and its
-capacitance rose by half, so the rule keeps the width and only widens the
-spacing (run ``top_route_3``). A later top
-costs the insert bus, which runs from top registers into the partitions. Repair then runs at the slow and fast corners
-with 10 ps of setup and hold margin.
+The top's tree, the trunk and the partitions' own trees all take SLVT
+buffers. With an LVT tree at the top and SLVT ones elsewhere, the top fell
+24 ps behind the partitions at the slow corner and 63 ps at the fast one (run
+``top_route_6``): the two kinds do not move alike between corners.
+
+The flow puts ``BUFx12`` buffers ahead of the top's tree root until its mean
+lies within 20 ps of an aim 30 ps over the partitions' mean (the pin's
+arrival plus the partition's own 136 ps) on placement estimates. The
+estimates take every clock wire as M5, and the top ends 13 to 23 ps before
+the partitions once routed. The layout flow's extraction takes a wire's
+resistance from its length and layer alone: at four times the width the
+trunk's resistance did not fall and its capacitance rose by half, so the rule
+keeps the width and only widens the spacing (run ``top_route_3``). A later
+top costs the insert bus, which runs from top registers into the partitions;
+its 261 launch registers take SLVT flops for their shorter clock-to-output
+(run ``top_route_9``).
+
+Repair then runs at the slow and fast corners with 25 ps of setup margin and
+10 ps of hold margin. Repair stops at its setup margin, and at 10 ps the
+insert bus ended between 3.9 and 10.9 ps from one run to the next. The stream
+outputs (365 ports) are held 20 ps past the SDC's hold budget in the flow
+alone: flat timing counts the port budgets from the register nearest the
+mean of all registers, the partitions' included, which lay 33.8 ps after the
+top's mean at the fast corner in run ``flat_signoff_3``, where those outputs
+missed hold. At 35 ps the hold cells cost an output's setup in flat timing
+(run ``top_route_7``).
 
 ``make clock-report-top`` runs ``scripts/clock_report.tcl`` on the routed
-database at the slow and fast corners. It adds each partition's register
-arrivals from its views' clock report to the arrival at its pin, and fails
-when the latest register is more than 595 ps after the PLL output or the mean
-arrivals of the eight partitions and the top lie more than 100 ps apart.
+database at the slow and fast corners. It adds each partition's rising-edge
+register arrivals from its views' clock report to the arrival at its pin, and
+fails when the latest register is more than 595 ps after the PLL output or the
+mean arrivals of the eight partitions and the top lie more than 100 ps apart.
+Up to 77d1ecc it read the partition's falling-edge figures by mistake, 11.7 ps
+later than the rising edge's at the slow corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Routed clock figures (run ``top_route_4``)
+   * - Routed clock figures (run ``top_route_10``)
      - Slow corner
      - Fast corner
    * - insertion to the latest register
-     - 625.0 ps (limit 595)
-     - 447.2 ps
+     - 535.9 ps (limit 595)
+     - 403.9 ps
    * - partition clock pin, latest
-     - 429.0 ps
-     - 310.2 ps
+     - 372.2 ps
+     - 289.3 ps
    * - top's mean register
-     - 542.1 ps
-     - 361.9 ps
+     - 472.8 ps
+     - 339.8 ps
    * - skew between the means
-     - 18.2 ps
-     - 29.0 ps
+     - 12.8 ps
+     - 23.2 ps
    * - earliest to latest register
-     - 138.9 ps
-     - 130.2 ps
+     - 112.8 ps
+     - 100.4 ps
 
-The insertion is 30.0 ps over the limit; run ``top_route_2`` had 611.1 ps
-before the grid grew, and the trunk's extracted resistance rose by 18% on the
-same length of wire with it. The latest registers are inside the partitions,
-about 196 ps behind their pin with derate, and the farthest pin is about
-530 um of trunk from the root buffer below the PLL.
+The latest register is in ``u_pair4``, about 164 ps behind its pin. Run
+``top_route_4`` had 613.3 ps on the rising edge (625.0 ps as the report then
+read it).
 
 Routing
 -------

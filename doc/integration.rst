@@ -71,8 +71,8 @@ arrival, as in the port budgets, and the mean is over the registers of the
 group. The last column is that mean minus the mean arrival at
 ``core_clk_out``.
 
-The figures below come from the routed top of run top_route_4 (commit
-``9b6f497``).
+The figures below come from the routed top of run top_route_10 (commit
+``064664f``).
 
 .. list-table::
    :header-rows: 1
@@ -87,108 +87,108 @@ The figures below come from the routed top of run top_route_4 (commit
    * - SS
      - ``core_clk_out`` port
      -
-     - 572.2
-     - 531.5
-     - 613.0
+     - 507.4
+     - 471.7
+     - 543.1
      -
    * - SS
      - ``s_axis`` input registers
      - 527
-     - 534.9
-     - 486.1
-     - 583.7
-     - -37.3
+     - 469.0
+     - 433.6
+     - 504.1
+     - -38.4
    * - SS
      - ``m_axis_nz`` output registers
      - 438
-     - 540.5
-     - 498.8
-     - 603.7
-     - -31.7
+     - 474.4
+     - 431.8
+     - 528.1
+     - -32.9
    * - SS
      - ``m_axis_offset`` output registers
      - 66
-     - 540.4
-     - 499.7
-     - 603.7
-     - -31.9
+     - 476.4
+     - 440.3
+     - 528.1
+     - -31.0
    * - SS
      - ``s_axis_tready`` register
      - 2
-     - 556.7
-     - 511.5
-     - 603.7
-     - -15.5
+     - 484.3
+     - 442.7
+     - 528.1
+     - -23.1
    * - SS
      - ``m_axis_nz_tready`` registers
      - 3
-     - 544.5
-     - 501.0
-     - 584.9
-     - -27.8
+     - 474.4
+     - 439.5
+     - 509.8
+     - -33.0
    * - SS
      - ``m_axis_offset_tready`` registers
      - 3
-     - 540.3
-     - 500.9
-     - 580.3
-     - -32.0
+     - 477.8
+     - 443.9
+     - 511.9
+     - -29.6
    * - FF
      - ``core_clk_out`` port
      -
-     - 379.4
-     - 352.7
-     - 406.2
+     - 361.3
+     - 336.4
+     - 386.2
      -
    * - FF
      - ``s_axis`` input registers
      - 527
-     - 353.0
-     - 317.0
-     - 390.6
-     - -26.4
+     - 329.0
+     - 303.5
+     - 365.5
+     - -32.3
    * - FF
      - ``m_axis_nz`` output registers
      - 438
-     - 362.9
-     - 333.4
-     - 401.6
-     - -16.6
+     - 344.5
+     - 315.5
+     - 388.5
+     - -16.8
    * - FF
      - ``m_axis_offset`` output registers
      - 66
-     - 361.8
-     - 334.3
-     - 397.3
-     - -17.6
+     - 344.3
+     - 317.9
+     - 388.5
+     - -17.0
    * - FF
      - ``s_axis_tready`` register
      - 2
-     - 369.3
-     - 341.8
-     - 397.3
-     - -10.2
+     - 354.0
+     - 321.5
+     - 388.5
+     - -7.3
    * - FF
      - ``m_axis_nz_tready`` registers
      - 3
-     - 359.3
-     - 333.5
-     - 387.1
-     - -20.2
+     - 341.8
+     - 316.4
+     - 367.1
+     - -19.5
    * - FF
      - ``m_axis_offset_tready`` registers
      - 3
-     - 361.9
-     - 335.7
-     - 388.6
-     - -17.6
+     - 345.2
+     - 321.1
+     - 369.3
+     - -16.1
 
 A partner times each stream against ``core_clk_out`` shifted by the last
 column at its corner. In its constraints this can be a clock generated from
 ``core_clk_out`` with the difference as its source latency, against which the
 block's budgets apply. Equally, the difference can be taken into the
 partner's own budget. At this commit the block's port registers clock before
-``core_clk_out``, by up to 37 ps at SS and 26 ps at FF, so:
+``core_clk_out``, by up to 38 ps at SS and 32 ps at FF, so:
 
 - on ``m_axis_nz`` and ``m_axis_offset`` the data changes that much earlier
   at the partner's capture registers, and its hold margin shrinks by the
@@ -205,5 +205,4 @@ Note that these figures rest on the routed top at the commit above and change
 with each layout, so ``make forwarded-clock-top`` is run again after every
 route of the top and the table updated. ``core_clk_out`` is driven by the
 port buffer that placement inserts, which the clock tree takes as one of its
-sinks, so the port follows the top's registers. The same layout misses the
-insertion limit (625.0 ps at SS), so the block is not yet signed off.
+sinks, so the port follows the top's registers.

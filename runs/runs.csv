@@ -40,3 +40,13 @@ top_trunk_wide_1,fathom_smb,detailed route with the trunk rule at four times the
 top_trunk_step_1,fathom_smb,global route stopped with repeaters every 100 um (setup -41.1 ps; taken back),-41.1,,10.0,,,,,35aa823
 top_signoff_3,fathom_smb,sign-off (76 V4 and V5 spacing faults),82.8,0,9.7,1,76,165576,37909,865a7f1
 top_route_obstructed_1,fathom_smb,detailed route stopped: cut obstructions over the partitions left 45 to 280 markers after 8 minutes (taken back),,,,1,,,,865a7f1
+pair_signoff_6,smb_lane_pair,sign-off of the committed state rebuilt in an empty build folder on a new machine (SIGNOFF PASS; same figures as pair_signoff_5),69.4,0,10.1,0,0,10072,,51420a9
+top_route_5,fathom_smb,detailed route with the partition trunk and the tree root on SLVT buffers (insertion 578.1 ps),11.0,0,10.2,1,0,165240,,51420a9
+top_slack_1,fathom_smb,sign-off's parasitics slack and clocks checks alone on top_route_5 (SIGNOFF PARTIAL),30.2,0,5.0,,,,,51420a9
+pair_route_2,smb_lane_pair,detailed route with the clock tree on SLVT buffers (mean register arrival 136.2 ps; latest clock pin 163.7 ps),46.3,0,13.6,,,10006,,28e4397
+top_route_6,fathom_smb,detailed route on pair_route_2 with no PLL output buffer and a 35 ps hold margin on the stream outputs (insertion 548.5 ps; skew 63.4 ps FF),17.1,0,10.1,,,165680,,28e4397
+top_route_7,fathom_smb,detailed route with the top's tree on SLVT buffers (insertion 539.2 ps; flat setup -0.2 ps at an output),10.7,0,10.0,,,165675,,28e4397
+top_route_8,fathom_smb,detailed route with a 20 ps hold margin on the stream outputs (insertion 537.3 ps; flat met),3.9,0,10.0,,,165681,,28e4397
+top_route_9,fathom_smb,detailed route with SLVT launch flops on the insert bus (insertion 544.9 ps; flat met),10.9,0,10.3,,,165633,,28e4397
+top_route_10,fathom_smb,detailed route with a 25 ps setup margin (insertion 535.9 ps; flat met on the layout's extraction),21.7,0,10.3,1,0,165658,41249,064664f
+pair_signoff_7,smb_lane_pair,sign-off with the clock tree on SLVT buffers (SIGNOFF PASS),66.5,0,13.3,0,0,10006,,28e4397
