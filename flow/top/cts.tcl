@@ -37,8 +37,9 @@ build_top_clock_tree $clock_buffers $clock_root $clock_skew_limit $clock_slew_ai
 
 # PLL OUTPUT
 # The tree builder gives the PLL output's net, whose one load is the clock mux 24 um of wire away, a root
-# buffer of its own, which cost 21 ps of insertion at the slow corner (run top_route_5). The mux takes the PLL output again, and the
-# buffer goes. The PLL's view gives its output no drive of its own, so that wire is timed as driven ideally.
+# buffer of its own, which cost 21 ps of insertion at the slow corner (run top_route_5). The mux takes the
+# PLL output again, and the buffer goes. The PLL's view gives its output no drive of its own, so that wire
+# is timed as driven ideally.
 set pll_net [[[$block findInst u_pll.u_pll] findITerm clk_out] getNet]
 set pll_loads [lmap iterm [$pll_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 if {[llength $pll_loads] != 1} { error "clock tree: the PLL output has [llength $pll_loads] loads, not one" }
@@ -64,10 +65,10 @@ if {[$pll_buffer getName] ne "u_clock_mux.u_mux"} {
 
 # PARTITION CLOCK TRUNK
 # The eight partition clock pins hang on a trunk of large SLVT buffers, with widely spaced wires and one
-# repeater every 200 um at most, from the tree's root buffer: down the east region to the spine, west along the spine to
-# the centre of the pins, then an H to the four columns and the two pins of each. With the pins in the tree
-# builder's own tree, its trunk ran through the north margin and the channels, and the partitions' latest
-# registers came 60 ps over the insertion limit.
+# repeater every 200 um at most, from the tree's root buffer: down the east region to the spine, west along
+# the spine to the centre of the pins, then an H to the four columns and the two pins of each. With the pins
+# in the tree builder's own tree, its trunk ran through the north margin and the channels, and the
+# partitions' latest registers came 60 ps over the insertion limit.
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set trunk_step 200.0
 set trunk_nets {}
@@ -146,8 +147,8 @@ puts "partition clock trunk: [llength $trunk_nets] buffers from [$tree_root getN
 # skew between the means stays under its limit of 100 ps from one placement to the next. The aim is 30 ps
 # over the partitions' mean on placement estimates, which take every clock wire as M5: once routed, the top
 # ends 13 to 23 ps before the partitions (run top_route_10). With the top's tree on L buffers and the trunk
-# and partitions on SLVT ones, the top fell 63 ps behind at the fast corner against 24 at the slow one (run
-# top_route_6), so all three use SLVT. A later top costs the insert bus, which runs from top registers into
+# and partitions on SLVT ones, the top came 63 ps before them at the fast corner against 24 at the slow one
+# (run top_route_6), so all three use SLVT. A later top costs the insert bus, which runs from top registers into
 # the partitions and missed by 53 ps at global route with an aim of 60 ps.
 set balance_aim 30.0
 set_propagated_clock [all_clocks]
@@ -188,8 +189,9 @@ puts "tree balance: $balance_buffers buffers ahead of [$tree_root getName], top 
 
 # INSERT BUS LAUNCH
 # The insert bus runs up to 300 um from its registers in the spine into the partitions' input logic, and its
-# paths are the top's longest: 5.4 ps of setup in flat timing on the layout's own extraction (run top_route_8). Its launch
-# registers take the SLVT flop, whose clock-to-output is shorter; their hold into the partitions had 38 ps.
+# paths are the top's longest: 5.4 ps of setup in flat timing on the layout's own extraction (run
+# top_route_8). Its launch registers take the SLVT flop, whose clock-to-output is shorter; their hold into
+# the partitions had 38 ps.
 set bus_flops 0
 foreach inst [$block getInsts] {
     if {![regexp {^u_distributor\.(g_bus|ins_)} [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
