@@ -227,7 +227,8 @@ so we share it as 2% for the top, which also covers the PLL's supply pins, and
   (72.7 mW), sources at the bump points of the sign-off configuration, and
   the top's 2% as the limit. ``make pll-ir`` reads the PLL's supply pins from
   its voltage files. On runs ``top_route_3`` and ``top_route_4`` they read 0.82% (VDD) and 1.30%
-  (VSS), and 0.19% and 0.56% at the PLL.
+  (VSS), and 0.19% and 0.56% at the PLL; on run ``top_route_10`` 0.71% and
+  1.26%, and 0.19% and 0.56% at the PLL.
 
 Scan
 ----
@@ -328,8 +329,8 @@ and SLVT ones took the latest pin from 429.6 to 394.4 ps (runs
 ``top_route_4`` and ``top_route_5``).
 
 The top's tree, the trunk and the partitions' own trees all take SLVT
-buffers. With an LVT tree at the top and SLVT ones elsewhere, the top fell
-24 ps behind the partitions at the slow corner and 63 ps at the fast one (run
+buffers. With an LVT tree at the top and SLVT ones elsewhere, the top came
+24 ps before the partitions at the slow corner and 63 ps at the fast one (run
 ``top_route_6``): the two kinds do not move alike between corners.
 
 The flow puts ``BUFx12`` buffers ahead of the top's tree root until its mean

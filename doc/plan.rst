@@ -370,8 +370,10 @@ Budgets
   limit. That sum of typical segments was too hopeful. The limit holds for
   the latest register with derates, the trunk is nearer 445 um, and the
   routed tree with its own trunk to the partition pins reached 611.1 ps at
-  the slow corner, and 625.0 ps with the final grid (run top_route_4), an
-  open fault (design review, L3). Skew between
+  the slow corner, and 613.3 ps with the final grid (run top_route_4; the
+  clock report then read 625.0 ps from the partition's falling edge). With
+  every clock buffer of both levels on SLVT and no buffer between the PLL and
+  the clock mux it is 535.9 ps (run top_route_10; design review, L3). Skew between
   partitions and the top's registers is limited to 100 ps, and the top's tree
   is balanced against the partitions' mean register arrival.
 - IR drop. The 3% limit a rail is shared as 2% for the top, which covers
@@ -382,7 +384,7 @@ Budgets
   ``fakeregfile_64x64`` 1.5 mW (32 mW of macros a partition), and the PLL
   2.1 mW. The top's drop is measured by the project's own check
   (``make top-ir``), since the sign-off command does not run its IR check
-  on the top: 0.82% (VDD) and 1.30% (VSS) on run top_route_4, and 0.56% at
+  on the top: 0.71% (VDD) and 1.26% (VSS) on run top_route_10, and 0.56% at
   the PLL's supply pins.
 
 The implementation notes of each level (Partition flow through placement,

@@ -41,9 +41,9 @@ Steps
   13.6 ps at detailed route.
 * Run 6: on that partition, the PLL's output buffer taken out, and a 35 ps
   hold margin on the stream outputs (below). Insertion 548.5 ps, but the
-  top's tree, still on LVT buffers, fell 24.3 ps behind the partitions at the
-  slow corner and 63.4 ps at the fast one: SLVT and LVT trees do not move
-  alike from corner to corner.
+  top's tree, still on LVT buffers, came 24.3 ps before the partitions at
+  the slow corner and 63.4 ps at the fast one: SLVT and LVT trees do not
+  move alike from corner to corner.
 * Run 7: the top's tree on SLVT buffers too. Skew between the means 6.7 ps
   (slow) and 17.8 ps (fast), insertion 539.2 ps. In flat timing an output's
   setup fell to -0.2 ps: the 35 ps hold margin had put 270 ps of hold cells
