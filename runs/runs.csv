@@ -51,3 +51,5 @@ top_route_9,fathom_smb,detailed route with SLVT launch flops on the insert bus (
 top_route_10,fathom_smb,detailed route with a 25 ps setup margin (insertion 535.9 ps; flat met on the layout's extraction),21.7,0,10.3,1,0,165658,41249,064664f
 pair_signoff_7,smb_lane_pair,sign-off with the clock tree on SLVT buffers (SIGNOFF PASS),66.5,0,13.3,0,0,10006,,28e4397
 top_ir_2,fathom_smb,static IR check on top_route_10 (0.71% VDD / 1.26% VSS; 0.19% / 0.56% at the PLL pins),,,,,,,,064664f
+flat_signoff_4,both levels,flat timing on the fifth top sign-off outputs (all four sessions pass; insertion 560.0 ps),14.8,0,9.6,,,,,064664f
+top_signoff_5,fathom_smb,sign-off (SIGNOFF OPEN: 27 pass; power and ir stopped by the command),13.6,0,9.6,1,0,165658,41249,064664f
