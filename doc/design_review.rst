@@ -206,13 +206,17 @@ open, and the top is not signed off until they are closed.
      - serious
      - The early tap is gone, the partition pins hang on a trunk of large
        buffers on M6 and M7, and the top's tree is balanced to the
-       partitions. The routed insertion was 611.1 ps (run ``top_route_2``);
-       with the grid that the IR drop and the V6 spacing need it is 625.0
-       ps (run ``top_route_4``), 30.0 ps over, set by the farthest partition (its pin at 429.0 ps
-       plus its own latest register). Wider trunk wires did not help, since
-       the layout flow's extraction gives them no less resistance.
-     - open; runs ``top_route_2`` to ``top_route_4``, clock report of the
-       routed top
+       partitions. The routed insertion was 611.1 ps (run ``top_route_2``)
+       and 613.3 ps with the grid that the IR drop and the V6 spacing need
+       (run ``top_route_4``; the clock report then read 625.0 ps, from the
+       partition's falling edge). Wider trunk wires did not help, since the
+       layout flow's extraction gives them no less resistance. With every
+       clock buffer of both levels on SLVT, and no buffer between the PLL and
+       the clock mux, it is 535.9 ps on the layout's extraction (run
+       ``top_route_10``) and 560.0 ps in flat timing on the sign-off
+       extraction (run ``flat_signoff_4``).
+     - fixed; runs ``top_route_2`` to ``top_route_10``, clock report of the
+       routed top, flat timing
    * - L4
      - The ``s_axis`` inputs now run combinationally across about 620 um to
        the input stage in the east region: 470 ps of input delay plus about

@@ -113,21 +113,11 @@ Notes on the flat session
 Results
 ~~~~~~~
 
-The top's first sign-off run read a layout that was routed outside the flow
-and still has router markers. On its outputs all four sessions fail on a
-combinational loop through the root of the core clock tree, because the clock
-mux output and the port buffer both drive ``core_clk_out`` in its netlist.
-With that net renamed by hand, function mode at the slow corner misses setup
-by 87.8 ps on the insert bus into ``u_pair3`` and insertion by 6 ps, and the
-other three cases pass. The top's own sign-off gives the same insert bus
-path -89.8 ps from the partition's view (Flat timing on the top's sign-off
-outputs, run 1).
-
-The results below are on the top's latest clock tree database (``build/top/cts.odb``, 785853a9541d) with placement
-estimates for the top's wires, and on the outputs of the partition's passing
-sign-off run (Partition sign-off, run 4). They are estimates until the top's
-own sign-off outputs exist, and paths through the memories rest on their
-typical views.
+The results below are on the outputs of the top's fifth whole sign-off (run
+``top_signoff_5``, layout of run ``top_route_10`` at 064664f) and of the
+partition's seventh (run ``pair_signoff_7``): both netlists and each level's
+extracted SPEF from the sign-off command (run ``flat_signoff_4``). Paths
+through the memories rest on their typical views.
 
 .. list-table::
    :header-rows: 1
@@ -139,33 +129,34 @@ typical views.
      - Insertion, skew (ps)
      - Result
    * - func slow
-     - +30.0, 0
-     - +25.4, 0
-     - +87.5, +70.0
-     - 606.0, 32.4
-     - FAIL (insertion)
+     - +14.8, 0
+     - +26.3, 0
+     - +14.8, +76.6
+     - 560.0, 18.6
+     - PASS
    * - func fast
-     - +275.3, 0
-     - +10.0, 0
-     - +498.9, +12.7
-     - 410.4, 30.0
+     - +275.1, 0
+     - +9.6, 0
+     - +492.9, +33.0
+     - 422.8, 26.8
      - PASS
    * - shift slow
-     - +114.7, 0
-     - +25.4, 0
-     - +6790.6, +70.0
-     - 648.6, 32.4
+     - +128.1, 0
+     - +26.3, 0
+     - +6544.0, +76.6
+     - 626.8, 18.6
      - PASS
    * - shift fast
-     - +455.0, 0
-     - +10.0, 0
-     - +7102.1, +12.7
-     - 432.6, 30.0
+     - +472.8, 0
+     - +9.6, 0
+     - +7010.6, +33.0
+     - 461.5, 26.8
      - PASS
 
-The worst setup across a partition boundary is the insert bus from the
-distributor to ``u_pair3``. The worst hold across one is the collect chain
-from ``u_pair7`` into the merger.
+No endpoint fails in any session. The worst setup path is the insert bus from
+the distributor into ``u_pair4``. The insertion limit is the core clock's
+from the PLL output, so the shift rows, which count from ``ref_clk``, only
+report theirs.
 
 Clock arrivals at the slow corner in function mode, in ps from the PLL
 output:
@@ -180,44 +171,34 @@ output:
      - Latest
    * - top
      - 5,153
-     - 523.9
-     - 375.5
-     - 582.2
-   * - ``u_pair0``, ``u_pair7``
-     - 3,790, 4,040
-     - 517.0, 516.4
-     - 469.8
-     - 571.8
-   * - ``u_pair1``, ``u_pair6``
-     - 4,040
-     - 547.8, 548.0
-     - 499.3
-     - 605.2
-   * - ``u_pair2``, ``u_pair5``
-     - 4,040
-     - 525.8, 525.6
-     - 478.6
-     - 581.4
-   * - ``u_pair3``, ``u_pair4``
-     - 4,040
-     - 548.4, 548.8
-     - 499.8
-     - 606.0
+     - 489.9
+     - 442.1
+     - 550.7
+   * - ``u_pair0``
+     - 3,790
+     - 505.7
+     - 456.2
+     - 556.9
+   * - ``u_pair1`` to ``u_pair7``
+     - 4,040 each
+     - 505.8 to 508.5
+     - 456.3 to 458.9
+     - 557.1 to 560.0
 
-The findings are:
+The port reference that the SDC picks in the flat session is a partition
+register 14.9 ps after the top registers' mean at the slow corner and 22.0 ps
+after it at the fast corner. The top's flow holds the stream outputs 20 ps
+past their hold budget for this (Top-level implementation, Clock tree), and
+hold at the outputs is met in every session. The insertion, 560.0 ps, is
+24.1 ps more than the top's clock report on the layout's own extraction
+(535.9 ps): the sign-off extraction gave the trunk's wires 10 to 17% more
+capacitance than the layout's own, on the layout of run ``top_route_5``.
 
-- Insertion is 606 ps at the slow corner against the 595 ps limit, at a
-  register of ``u_pair4``. The partitions add about 150 ps to their clock
-  pins, so the top's tree must bring the pins of ``u_pair1``, ``u_pair3``,
-  ``u_pair4`` and ``u_pair6`` in by at least 11 ps.
-- Skew between the level means is 32 ps, and the port reference that the
-  SDC picks lies 5 to 9 ps after the top registers' mean, which the top's
-  own sign-off takes.
-
-Flat timing, run 1 records the clock tree database before this one
-(d4f071a87da2). There the top's registers arrived 27 to 55 ps after the
-partitions', which moved the flat port reference 28 to 37 ps earlier and
-made both ready inputs miss hold at the fast corner by up to 2.4 ps.
+Earlier runs: the first, on a layout routed outside the flow, missed setup on
+the insert bus by 87.8 ps (``flat_signoff_1``); the third missed hold at the
+fast corner by 23.5 ps at output ports (only the ten worst paths were listed
+then), from the flat port reference, and insertion at 646.3 ps
+(``flat_signoff_3``).
 
 PLL supply IR
 -------------

@@ -420,7 +420,7 @@ The stage fails on any marker or wiring fault left.
 
 .. image:: images/top_routed.png
 
-The picture (``make picture-routed-top``, run ``top_route_4`` at 9b6f497) shows the routed
+The picture (``make picture-routed-top``, run ``top_route_10`` at 064664f) shows the routed
 top: the partitions in two rows, the spine between them with the insert bus,
 the south margin with the input stage and the east region with the PLL in its
 corner.
@@ -437,11 +437,14 @@ equivalence, RTL and gate simulation checks. With the port left on its own net
 behind its buffer, those checks pass on a layout routed from the same flow.
 
 The fourth whole sign-off (run ``top_signoff_4``, layout of run
-``top_route_4`` at 9b6f497) passes every check but power and ir: setup
-+83.4 ps, hold +9.6 ps, routing and drc clean. The command stops on power and
-ir because the locked limits give SRAM power at the top, while the SRAMs
-stand inside the partition; those rows stay open as a fault of the command,
-and ``make top-ir`` stands in. The top is not signed off.
+``top_route_4`` at 9b6f497) passed every check but power and ir: setup
++83.4 ps, hold +9.6 ps, routing and drc clean. The fifth (run
+``top_signoff_5``, layout of run ``top_route_10`` at 064664f, with the clock
+insertion met) does the same: setup +13.6 ps on the insert bus into
+``u_pair3``, hold +9.6 ps. The command stops on power and ir because the
+locked limits give SRAM power at the top, while the SRAMs stand inside the
+partition; those rows stay open as a fault of the command, and
+``make top-ir`` stands in. The top is not signed off.
 
 ``make check-floorplan-top`` holds the placed DEF to the floorplan targets
 with ``scripts/check_top_floorplan.tcl``:
