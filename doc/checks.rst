@@ -77,15 +77,18 @@ stop the run with an error on a zero setting. ``ref_clk`` and ``axi_clk`` run in
      - 1,009, 1,010, 1,009, 1,010
      - PASS, 2,084 shifts
    * - top
-     - placed, with the routed partition
+     - routed, with the routed partition
      - 0 to 31
      - 1,009 and 1,010 in turn
      - PASS, 5,198 shifts
    * - top
-     - placed
+     - routed
      - 32, 33, 34
      - 2,566, 2,567, 158
      - PASS
+
+The figures are from ``make checks`` on runs ``pair_route_2`` and
+``top_route_10``.
 
 Chains of 1,009 and 2,567 flops come out inverted. The partition run takes
 about 4 s and the top run about 8 s on three threads.
@@ -172,25 +175,24 @@ are not standard cells. A master ending in ``_SL`` is SLVT.
      - SLVT cells
      - Cells
      - Share
-   * - partition, routed
-     - 110
-     - 22,457
-     - 0.49%
-   * - top, placed
-     - 2,047
-     - 27,543
-     - 7.43%
+   * - partition, routed (run ``pair_route_2``)
+     - 575
+     - 22,002
+     - 2.61%
+   * - top, routed (run ``top_route_10``)
+     - 11,040
+     - 41,249
+     - 26.76%
 
 Over the whole design, with eight partitions and the top, the share is
-2,927 of 207,199 cells (1.41%). We saw the check fail with
-``SLVT_LIMIT=0.4`` on the partition and on a missing DEF.
+15,640 of 217,265 cells (7.20%). The clock buffers of both levels, the
+partitions' clock trunk and the insert bus's launch flops are SLVT for
+timing. We saw the check
+fail with ``SLVT_LIMIT=0.4`` on the partition and on a missing DEF.
 
 Open points
 -----------
 
-- The top's scan and SLVT figures are from its placed layout. Hold buffers
-  that routing adds on scan links are traced and simulated the same way
-  once ``build/top/route.v`` exists.
 - The netlist runs have no timing, so they show the chain order and
   polarity, not hold on the links.
 - The floorplan check's log must come from the same layout as the netlist.
