@@ -53,3 +53,4 @@ pair_signoff_7,smb_lane_pair,sign-off with the clock tree on SLVT buffers (SIGNO
 top_ir_2,fathom_smb,static IR check on top_route_10 (0.71% VDD / 1.26% VSS; 0.19% / 0.56% at the PLL pins),,,,,,,,064664f
 flat_signoff_4,both levels,flat timing on the fifth top sign-off outputs (all four sessions pass; insertion 560.0 ps),14.8,0,9.6,,,,,064664f
 top_signoff_5,fathom_smb,sign-off (SIGNOFF OPEN: 27 pass; power and ir stopped by the command),13.6,0,9.6,1,0,165658,41249,064664f
+make_signoff_1,both levels,make signoff in a clean clone (partition SIGNOFF PASS; top SIGNOFF OPEN on power and ir; own checks pass),13.6,0,9.6,,,,,cf2921a
