@@ -15,3 +15,4 @@ layout = $(LAYOUT) -threads $(THREADS) -no_splash -log $(2) -exit $(1) > /dev/nu
 # $(call prove_placed,BUILD DIR,TOP,RTL FILES)
 prove_placed = THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIVALENCE=$(EQUIVALENCE) tools/eqcheck.sh $(1) $(2) "$(3)"
 EQUIVALENCE_SCRIPT := tools/eqcheck.sh
+EQUIVALENCE_PASS := eqcheck/pass
