@@ -39,7 +39,7 @@ define stage
 endef
 
 .PHONY: synth-pair floorplan-pair place-pair cts-pair global-route-pair route-pair gds-pair views-pair \
-  eqcheck-pair early-pair check-floorplan-pair picture-pair picture-routed-pair model clean
+  equivalence-pair early-pair check-floorplan-pair picture-pair picture-routed-pair model clean
 
 # SYNTHESIS
 synth-pair:
@@ -113,7 +113,7 @@ views-pair: route-pair
 
 # CHECKS
 check-floorplan-pair: place-pair
-	$(call layout,scripts/check_floorplan.tcl,$(PAIR)/check_floorplan.log) \
+	CHECK_DEF=$(PAIR)/place.def $(call layout,scripts/check_floorplan.tcl,$(PAIR)/check_floorplan.log) \
 	  && tail -n 20 $(PAIR)/check_floorplan.log
 
 # OpenROAD draws the picture, since the router draws none.
@@ -126,8 +126,8 @@ picture-routed-pair: route-pair
 	  openroad -no_splash -exit flow/pair/picture.tcl > $(PAIR)/picture_routed.log 2>&1
 	convert $(PAIR)/route.png -resize 480x480 -colors 64 PNG8:$(PAIR)/route_small.png
 
-eqcheck-pair: place-pair
-	$(call stage,$(PAIR)/eqcheck/pass,$(PAIR)/place.v $(PAIR_RTL) tools/tools.mk $(EQUIVALENCE_SCRIPT),\
+equivalence-pair: place-pair
+	$(call stage,$(PAIR)/$(EQUIVALENCE_PASS),$(PAIR)/place.v $(PAIR_RTL) tools/tools.mk $(EQUIVALENCE_SCRIPT),\
 	  $(call prove_placed,$(PAIR),smb_lane_pair,$(PAIR_RTL)))
 
 early-pair: place-pair

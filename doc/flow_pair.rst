@@ -403,7 +403,7 @@ orientation, the pin band, macro halos, hold strips, pin sides, layers up to
 M6 with supply pins on M6, and four whole scan chains. It was seen to fail
 on a copy of the placed DEF with one row table turned to R90, and it passes
 on the routed DEF as well (``CHECK_DEF``), with 53.4% by its own count.
-``make eqcheck-pair`` proves the placed netlist equal to the RTL with
+``make equivalence-pair`` proves the placed netlist equal to the RTL with
 ``scan_en`` held at 0.
 ``make early-pair`` runs the early sign-off on the placed DEF.
 
