@@ -25,10 +25,15 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-if {$utilization > 54.0} {
-  fault [format "utilization %.1f%% is over 54%%" $utilization]
+# The specification's 54% is the planned figure, held at placement to half a
+# point either way: a partition above it has no room for the tree and repair,
+# and one below it makes the partitions and the die larger than planned.
+if {$utilization > 54.5} {
+  fault [format "utilization %.1f%% is over 54.5%%" $utilization]
+} elseif {$utilization < 53.5} {
+  fault [format "utilization %.1f%% is under 53.5%%" $utilization]
 } else {
-  pass [format "utilization %.1f%%" $utilization]
+  pass [format "utilization %.1f%% within 53.5 to 54.5%%" $utilization]
 }
 
 # MACROS

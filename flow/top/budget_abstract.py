@@ -2,10 +2,22 @@
 
 import argparse
 import pathlib
+import re
 
 # OUTLINE AND LAYERS
-WIDTH = 142.0
-HEIGHT = 140.0
+# The outline is the partition floorplan's own, so the abstract can't drift from it.
+FLOORPLAN = pathlib.Path(__file__).resolve().parents[1] / "pair" / "floorplan.tcl"
+
+
+def outline_size(name):
+    found = re.search(rf"^set {name} ([0-9.]+)$", FLOORPLAN.read_text(), re.MULTILINE)
+    if not found:
+        raise SystemExit(f"budget abstract: no {name} in {FLOORPLAN}")
+    return float(found.group(1))
+
+
+WIDTH = outline_size("die_width")
+HEIGHT = outline_size("die_height")
 SOUTH_LAYER = "M5"          # vertical, pins on the south edge
 SIDE_LAYER = "M4"           # horizontal, pins on the west and east edges
 SOUTH_PITCH = 0.192         # four M5 tracks

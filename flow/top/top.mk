@@ -38,7 +38,7 @@ TOP_LAYOUT_TCL := flow/top/settings.tcl flow/top/timing.tcl tools/layout_hooks.t
 .PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top forwarded-clock-top top-ir check-floorplan-top early-top picture-top picture-routed-top
 
 abstract-top:
-	$(call stage,$(TOP)/abstract/smb_lane_pair_slow.lib,flow/top/budget_abstract.py,\
+	$(call stage,$(TOP)/abstract/smb_lane_pair_slow.lib,flow/top/budget_abstract.py flow/pair/floorplan.tcl,\
 	  python3 flow/top/budget_abstract.py $(TOP)/abstract)
 
 # The top's abstract of the routed partition, with the partition's real shapes near its boundary, the wire
