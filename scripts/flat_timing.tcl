@@ -215,12 +215,14 @@ report_checks -sort_by_slack -path_delay min -through $boundary -group_path_coun
 
 # CLOCK
 # Arrivals count from where the mode's clock is defined: the PLL output in function mode, ref_clk in shift
-# mode. Memories and clock gates are no sinks. Each group's mean is the midpoint of early and late over its
-# registers, and skew is the spread of the group means.
+# mode. Clock gates are no sinks. Each group's mean is the midpoint of early and late over its registers.
+# Skew is the spread of the late-derated arrival over every register and memory clock pin, as insertion is
+# counted.
 set clock_name [expr {$mode eq "func" ? "core_clk" : "ref_clk"}]
 set groups {}
 set stopped {}
 set macro_latest 0.0
+set sink_late {}
 foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set cell [get_property [get_cells -of_objects $pin] ref_name]
@@ -228,6 +230,7 @@ foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] 
     set late [get_property $pin arrival_max_rise]
     if {$cell in $macro_masters} {
         set macro_latest [expr {max($macro_latest, $late)}]
+        lappend sink_late $late
         continue
     }
     if {[string match ICG* $cell]} continue
@@ -237,6 +240,7 @@ foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] 
         continue
     }
     dict lappend groups [level $name] [list $early $late $name]
+    lappend sink_late $late
 }
 if {[dict size $groups] != 9} { fail "$clock_name reaches [dict size $groups] of the 9 levels" }
 
@@ -258,10 +262,13 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     puts $summary [format "  %-8s %9d %9.1f %9.1f %9.1f" $group [llength $pins] $mean [lindex $first 0] [lindex $last 1]]
 }
 set insertion [lindex $latest 1]
-set skew [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+set insertion [tcl::mathfunc::max $insertion $macro_latest]
+set skew [expr {[tcl::mathfunc::max {*}$sink_late] - [tcl::mathfunc::min {*}$sink_late]}]
+set mean_skew [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
 puts $summary [format "  insertion %.1f ps at %s" $insertion [lindex $latest 2]]
-puts $summary [format "  earliest %.1f ps at %s" [lindex $earliest 0] [lindex $earliest 2]]
-puts $summary [format "  skew between level means %.1f ps, memories' latest clock pin %.1f ps" $skew $macro_latest]
+puts $summary [format "  earliest %.1f ps at %s, with the early derate" [lindex $earliest 0] [lindex $earliest 2]]
+puts $summary [format "  skew %.1f ps over %d register and memory pins, between level means %.1f ps, memories' latest clock pin %.1f ps" \
+    $skew [llength $sink_late] $mean_skew $macro_latest]
 puts $summary [format "  %d registers with a stopped clock, listed in stopped_clock.txt" [llength $stopped]]
 set channel [open $out/stopped_clock.txt w]
 puts $channel [join $stopped \n]

@@ -10,11 +10,29 @@ set clock_slew_aim 55
 source flow/common/timing.tcl
 
 # Insertion delay and skew at the register clock pins, corner by corner
+# Earliest and latest rising-edge arrival at every register and memory clock
+# pin, both with the late derate, as the top's clock report counts skew
+proc clock_sink_range {clock} {
+  set arrivals [lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+  }]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match *clk [[$iterm getMTerm] getName]]} continue
+      lappend arrivals [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]
+}
+
 proc report_clock_tree_figures {file} {
   set channel [open $file w]
   foreach corner [lmap scene [sta::scenes] { $scene name }] {
     puts $channel "$corner: mean register clock arrival [format %.1f [mean_clock_arrival core_clk $corner]]"
   }
+  lassign [clock_sink_range core_clk] earliest latest count
+  puts $channel [format "late-derate clock arrival at %d register and memory pins: earliest %.1f latest %.1f" $count $earliest $latest]
   close $channel
   foreach corner [lmap scene [sta::scenes] { $scene name }] {
     report_clock_latency -corner $corner -digits 1 >> $file
