@@ -4,6 +4,7 @@ include flow/test.mk
 include flow/checks.mk
 include flow/signoff.mk
 include flow/flat.mk
+include flow/handoff.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
