@@ -81,9 +81,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
 
 [power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeregfile_128x64 = 2.5
-macro_mw.fakeregfile_64x64 = 1.5
 macro_mw.smb_pll = 2.1
 
 [[goal]]
@@ -93,3 +90,7 @@ min = 4.0
 [[goal]]
 figure = "bench_compact_rate"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 201500
