@@ -54,3 +54,5 @@ top_ir_2,fathom_smb,static IR check on top_route_10 (0.71% VDD / 1.26% VSS; 0.19
 flat_signoff_4,both levels,flat timing on the fifth top sign-off outputs (all four sessions pass; insertion 560.0 ps),14.8,0,9.6,,,,,064664f
 top_signoff_5,fathom_smb,sign-off (SIGNOFF OPEN: 27 pass; power and ir stopped by the command),13.6,0,9.6,1,0,165658,41249,064664f
 make_signoff_1,both levels,make signoff in a clean clone (partition SIGNOFF PASS; top SIGNOFF OPEN on power and ir; own checks pass),13.6,0,9.6,,,,,cf2921a
+pair_route_3,smb_lane_pair,routed on the 135 x 140 um outline (54.0% at placement; 1,859 hold cells),58.3,0,13.3,0,0,10034,22057,dd966c9
+pair_signoff_8,smb_lane_pair,sign-off on the 135 x 140 um outline (SIGNOFF PASS),77.7,0,13.2,0,0,10034,22057,bbeafcd

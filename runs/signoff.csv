@@ -15,16 +15,16 @@ fathom_smb,timed_endpoints,29728
 fathom_smb,wire_length_um,701254
 smb_lane_pair,bench_compact_rate,4
 smb_lane_pair,bench_insert_rate,4
-smb_lane_pair,cell_area_um2,3263.32
-smb_lane_pair,core_area_um2,19251.3
-smb_lane_pair,die_area_um2,19880
+smb_lane_pair,cell_area_um2,3292.19
+smb_lane_pair,core_area_um2,18292.1
+smb_lane_pair,die_area_um2,18900
 smb_lane_pair,excepted_endpoints,7108
 smb_lane_pair,exceptions,10
-smb_lane_pair,hold_slack_ns,0.013343
+smb_lane_pair,hold_slack_ns,0.013204
 smb_lane_pair,max_delays_ns,1.176
 smb_lane_pair,period_ns,1.176
-smb_lane_pair,power_mw,72.6625
-smb_lane_pair,setup_slack_ns,0.06646
+smb_lane_pair,power_mw,72.7047
+smb_lane_pair,setup_slack_ns,0.077674
 smb_lane_pair,synth_cells,17608
 smb_lane_pair,timed_endpoints,18420
-smb_lane_pair,wire_length_um,213860
+smb_lane_pair,wire_length_um,208739
