@@ -82,3 +82,11 @@ slvt-share-pair:
 
 slvt-share-top:
 	@python3 scripts/slvt_share.py --name top --limit $(SLVT_LIMIT) $(SLVT_TOP_DEF)
+
+# CELLS BY KIND
+# What placement, the clock tree and each repair add at each level, counted
+# from the stage DEFs by the names that each step gives its cells
+.PHONY: cell-kinds
+cell-kinds:
+	@echo "partition smb_lane_pair"; python3 scripts/cell_kinds.py $(foreach stage,place cts grt route,build/pair/$(stage).def)
+	@echo "top fathom_smb"; python3 scripts/cell_kinds.py $(foreach stage,place cts grt route,build/top/$(stage).def)
