@@ -71,10 +71,8 @@ flat-timing: $(FLAT_GATE_LIBS) $(if $(FLAT_TOP_DB),flat-estimate)
 	exit $$status
 
 # PLL SUPPLY IR
-# The static drop at the PLL's own supply pins, from the voltage files of the top's own IR check (top-ir),
-# since the sign-off command does not run its ir check on the top (see the pending list). A sign-off output
-# folder that holds ir/ can be given as PLL_IR_RUN instead. Run top-ir first.
-PLL_IR_RUN ?= $(TOP)
+# The static drop at the PLL's own supply pins, from the voltage files of the top's sign-off ir check
+PLL_IR_RUN ?= $(BUILD)/signoff/fathom_smb
 PLL_IR_INSTANCE ?= u_pll.u_pll
 PLL_IR_LIMIT_PCT ?= 2.0
 PLL_IR_SUPPLY_V ?= 0.7

@@ -1,9 +1,9 @@
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, the
 # partition first since the top's level check needs its pass, then the
-# project's own checks, the top's IR check among them, since the command
-# does not run its power and IR checks on the top. The own checks run even
-# when the top's sign-off fails, and the target then fails. Each run writes
+# project's own checks, the drop at the PLL's pins from the top's sign-off
+# among them. The own checks run even when the top's sign-off fails, and the
+# target then fails. Each run writes
 # to the folder that the top's configuration reads the partition's verdict
 # from.
 .PHONY: signoff
@@ -15,6 +15,6 @@ signoff:
 	$(MAKE) gds-top check-floorplan-top clock-report-top THREADS=$(THREADS)
 	status=0; \
 	signoff run signoff/fathom_smb.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fathom_smb || status=1; \
-	$(MAKE) -k checks flat-timing top-ir THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k checks flat-timing THREADS=$(THREADS) || status=1; \
 	$(MAKE) pll-ir THREADS=$(THREADS) || status=1; \
 	exit $$status

@@ -35,7 +35,7 @@ TOP_ENV = TOP_OUT=$(TOP) TOP_SDC=$(TOP_SDC) PAIR_LEF=$(PAIR_LEF) PAIR_LIB=$(PAIR
 	PAIR_LIB_SLOW=$(PAIR_LIB_SLOW) PAIR_LIB_FAST=$(PAIR_LIB_FAST) PLL_LIB_SLOW=$(PLL_LIB_SLOW) PLL_LIB_FAST=$(PLL_LIB_FAST)
 TOP_LAYOUT_TCL := flow/top/settings.tcl flow/top/timing.tcl tools/layout_hooks.tcl tools/top_layout_hooks.tcl
 
-.PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top forwarded-clock-top top-ir check-floorplan-top early-top picture-top picture-routed-top
+.PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top forwarded-clock-top budget-slack-top check-floorplan-top early-top picture-top picture-routed-top picture-overview-top
 
 abstract-top:
 	$(call stage,$(TOP)/abstract/smb_lane_pair_slow.lib,flow/top/budget_abstract.py flow/pair/floorplan.tcl,\
@@ -101,8 +101,8 @@ gds-top: route-top
 	    -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/gds.log 2>&1)
 
 # CLOCK FIGURES
-# Insertion from the PLL output and skew between the partitions' and the top's mean register arrivals, on
-# the routed layout at the slow and fast corners
+# Insertion from the PLL output and skew over every register and memory clock pin of both levels, on the
+# routed layout at the slow and fast corners
 INSERTION_LIMIT_PS ?= 595
 SKEW_LIMIT_PS ?= 100
 clock-report-top: route-top
@@ -127,26 +127,22 @@ forwarded-clock-top: route-top
 	  sed -n '/^forwarded clock/,/^DONE\|^FAIL/p' $(TOP)/forwarded_clock_$$corner.log; \
 	done; exit $${status:-0}
 
-# IR DROP
-# The top's own static drop from the M9 bumps of the sign-off configuration, each partition drawing the total
-# power of the partition's sign-off, at the typical corner. It stands in while the sign-off command stops on the
-# top's power limits (see the pending list), and writes the voltage files that pll-ir reads.
-PAIR_SIGNOFF_REPORT ?= $(BUILD)/signoff/smb_lane_pair/report.json
-TOP_IR_LIMIT_PCT ?= 2.0
-SUPPLY_V ?= 0.7
-IR_ACTIVITY ?= 0.1
-top-ir: route-top
-	@mkdir -p $(TOP)/ir && \
-	pair_mw=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"])' \
-	  $(PAIR_SIGNOFF_REPORT)) || { echo "FAIL top ir: no partition power in $(PAIR_SIGNOFF_REPORT)"; exit 1; }; \
-	python3 scripts/ir_sources.py signoff/fathom_smb.toml $(TOP)/ir --supply $(SUPPLY_V) --size 3.2 || exit 1; \
-	IR_DB=$(TOP)/route.odb IR_SPEF=$(TOP)/route.spef PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
-	  PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_typical.lib PLL_LIB=views/smb_pll_tt.lib TOP_SDC=$(TOP_SDC) \
-	  IR_OUT=$(TOP)/ir IR_PAIR_MW=$$pair_mw IR_SUPPLY_V=$(SUPPLY_V) IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT) \
-	  IR_ACTIVITY=$(IR_ACTIVITY) IR_VSRC_VDD=$(TOP)/ir/VDD.vsrc IR_VSRC_VSS=$(TOP)/ir/VSS.vsrc \
-	  $(call layout,scripts/top_ir.tcl,$(TOP)/ir/top_ir.log); status=$$?; \
-	grep -E '^(PASS|FAIL) top ir' $(TOP)/ir/top_ir.log || { echo "FAIL top ir: no result, see $(TOP)/ir/top_ir.log"; status=1; }; \
-	exit $$status
+# Worst setup and hold slack of the top's paths through each port group of the eight partitions, on the routed
+# layout at the slow and fast corners, the scan pins in shift mode. The layout is read as it stands, and only
+# a missing one is built.
+BUDGET_SLACK = $(TOP)/budget_slack
+budget-slack-top: $(TOP)/route.odb
+	@mkdir -p $(BUDGET_SLACK); \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    BUDGET_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(TOP)/route.odb CLOCK_SPEF=$(TOP)/route.spef \
+	      TOP_SDC=$$(if [ $$mode = func ]; then echo $(TOP_SDC); else echo $(TOP_SHIFT_SDC); fi) \
+	      PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
+	      PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
+	      $(call layout,scripts/budget_slack.tcl,$(BUDGET_SLACK)/$${mode}_$$corner.log) || status=1; \
+	    sed -n '/^budget slack/,/^DONE\|^FAIL/p' $(BUDGET_SLACK)/$${mode}_$$corner.log; \
+	  done; \
+	done; exit $${status:-0}
 
 # CHECKS
 check-floorplan-top: place-top
@@ -163,6 +159,14 @@ picture-routed-top: route-top
 	$(call stage,$(TOP)/top_routed.png,$(TOP)/route.def flow/top/picture.tcl,\
 	  PICTURE_DEF=$(TOP)/route.def PICTURE_PNG=$(TOP)/top_routed.png PICTURE_RESOLUTION=1.2 PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture_routed.log 2>&1)
+
+# Overview for the README, with the memories inside the partitions and without the supply grid and fill
+picture-overview-top: route-top
+	$(call stage,$(TOP)/top_overview.png,$(TOP)/route.def $(BUILD)/pair/route.def $(PAIR_LEF) $(PLL_LEF) flow/top/picture_overview.tcl $(COMMON_TCL),\
+	  PICTURE_DEF=$(TOP)/route.def PAIR_DEF=$(BUILD)/pair/route.def PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
+	  PICTURE_PNG=$(TOP)/top_overview_full.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads 4 -exit flow/top/picture_overview.tcl > $(TOP)/picture_overview.log 2>&1 && \
+	  convert $(TOP)/top_overview_full.png -colors 64 PNG8:$(TOP)/top_overview.png)
 
 early-top: place-top
 	signoff run signoff/fathom_smb.toml --early $(TOP)/place.def --out $(TOP)/early
