@@ -3,7 +3,8 @@ Project checks
 
 Three checks cover targets that the sign-off command does not measure: a
 scan shift through every chain of a netlist, a four-state simulation of the
-top after its resets, and the share of SLVT cells in a layout. Each is a make
+top after its resets, and the share of SLVT cells in a layout. The layout
+figures further down cover the floorplan, the clock and the hand-off. Each is a make
 target that prints one PASS or FAIL line with its figure and fails on FAIL.
 A missing input is a FAIL, and so is a simulation that does not finish. No
 target rebuilds the layout that it reads, so the layout stages must run
@@ -189,6 +190,53 @@ Over the whole design, with eight partitions and the top, the share is
 partitions' clock trunk and the insert bus's launch flops are SLVT for
 timing. We saw the check
 fail with ``SLVT_LIMIT=0.4`` on the partition and on a missing DEF.
+
+Layout figures
+--------------
+
+Further targets read the routed layouts or the sign-off command's own
+results, and fail on a missing input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Fails when
+   * - ``check-floorplan-pair``
+     - the placed partition
+     - utilization outside 53.5 to 54.5%, a macro turned by 90 degrees, a
+       pin off its side, a chain short of the scan flops (seen on the
+       142 um placement, 51.3%)
+   * - ``clock-report-top``
+     - routed top, the partition's clock report, one corner a session
+     - insertion over 595 ps or skew over 100 ps at either corner (seen
+       with a 50 ps limit, and on a partition report without its sink
+       range)
+   * - ``pll-ir``
+     - the voltage files of the top's sign-off ir check
+     - a drop over 2% at the PLL's supply pins, a missing file or no PLL
+       pin in it (seen on both)
+   * - ``check-handoff``
+     - ``build/handoff``
+     - a missing view, ports that differ between LEF, Liberty, netlist and
+       SDC, an outline that differs between LEF and GDS (seen on a LEF with
+       one pin renamed)
+   * - ``budget-slack-top``
+     - routed top, both modes and corners
+     - a partition port group that matches no pin or no path
+   * - ``cell-kinds``
+     - the stage DEFs of both levels
+     - a missing DEF or one without components
+
+Skew in the clock report is the spread of the rising edge's arrival over
+every register and memory clock pin of the top and the eight partitions,
+each taken with the late derate, as insertion is. The partition's side comes
+from its views' clock report, which gives its earliest and latest such
+arrival behind its clock pin. The report also prints the spread between the
+levels' mean arrivals and the spread from the early-derated earliest pin to
+the late-derated latest one, which counts the derates' difference on the
+shared trunk and is not held to the limit.
 
 Open points
 -----------

@@ -164,8 +164,8 @@ The top's first global route overflowed 1,735 gcell edges in the spine,
 which held the distributor's window and selects (about 12,200 cells, 45% of
 the spine's rows) and the 261 wires of the insert bus. The flow moved the
 distributor and the input stage into the east region and clocked the insert
-bus registers early. The review of that change found these faults. They are
-open, and the top is not signed off until they are closed.
+bus registers early. The review of that change found these faults, each
+handled as its row says.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,8 @@ open, and the top is not signed off until they are closed.
        with it, so the outline is not fixed once the RTL is frozen.
      - moderate
      - The top's floorplan stops unless the partitions give exactly the
-       frozen 660.69 x 315.63 um.
+       frozen die, 660.69 x 315.63 um at first and 632.664 x 315.63 um
+       since L7.
      - floorplan stage, seen to fail with a changed width
    * - L6
      - The skew check compares mean arrivals, so it cannot see the 79 ps by
@@ -241,3 +242,72 @@ open, and the top is not signed off until they are closed.
      - The early tap is gone, so no register is clocked early on purpose.
        The earliest-to-latest spread is 143.2 ps at the slow corner.
      - clock report of run ``top_route_2``
+
+Later change: outline at 54% utilization
+----------------------------------------
+
+At 142 x 140 um the partition placed at 51.3%, so the partitions and the
+die (208,534 um2) were about 5% larger than the specification's 54% gives.
+The partition was narrowed to 135 um and the die follows at 632.664 x
+315.63 um (199,688 um2), with the RTL unchanged. The change had one
+independent read before layout, on trial layouts of both levels. These are
+its findings and what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L7
+     - The floorplan check bounded utilization from above only, so an
+       outline larger than 54% gives passed it.
+     - moderate
+     - The check holds placement between 53.5 and 54.5%. The partition
+       places at 54.0%, 54.3% after the clock tree and 54.9% routed.
+     - ``check-floorplan-pair``, seen to fail on the 142 um placement
+       (51.3%)
+   * - L8
+     - The top's budget abstract, used before the partition is placed, kept
+       its own copy of the 142 um width, so the frozen-die check stops an
+       abstract-based top.
+     - moderate
+     - The abstract reads the outline from the partition's floorplan
+       script. An abstract-based top floorplan still stops, on the side
+       pins' track shift under R180, and stays open; the flow uses the
+       placed or routed partition's views.
+     - floorplan stage of a top built before its partition
+   * - L9
+     - The lanes' logic between facing macro columns is 32.4 um wide, 9.8%
+       less than before, and global routing peaks at 118% in one spot
+       (114% before), with 0.9% of the area over capacity.
+     - minor
+     - None needed. The partition routes with no DRC fault, and setup at
+       the slow corner is +58.3 ps on the layout's extraction.
+     - run ``pair_route_3``
+   * - L10
+     - The partition's latest clock pin is 175.3 ps at the slow corner,
+       11.6 ps later than before, and hold at the fast corner reads -15.3 ps
+       after the clock tree (+1.4 ps before), so repair adds more hold cells
+       (1,859 routed, 134 more).
+     - minor
+     - None needed. Insertion at the top is 562.6 ps against 595 ps, skew
+       65.4 ps, and the routed partition holds +13.3 ps at the fast corner.
+     - runs ``pair_route_3`` and ``top_route_11``, clock report
+   * - L11
+     - The insert bus from the issue registers to the farthest bus pins and
+       the clock trunk to the farthest partition pin shorten, from 547 to
+       528 um and from 659 to 635 um.
+     - none
+     - None needed. The top's slow-corner setup is +32.2 ps on the layout's
+       extraction (+21.7 ps before).
+     - run ``top_route_11``
+   * - L12
+     - The plan, the implementation notes, the README and this review's L5
+       still gave the 142 um outline.
+     - moderate
+     - Updated with the change.
+     - this document and the notes

@@ -44,13 +44,16 @@ Each session fails on any of these:
 - a net that has a load and can switch but carries no parasitics,
 - a combinational loop,
 - in function mode, an insertion delay from ``u_pll.u_pll/clk_out`` to any
-  register over ``FLAT_INSERTION_LIMIT_PS`` (595), or a spread of more than
-  ``FLAT_SKEW_LIMIT_PS`` (100) between the mean register arrivals of the
-  nine levels (the top and each partition).
+  register or memory clock pin over ``FLAT_INSERTION_LIMIT_PS`` (595), or a
+  skew over ``FLAT_SKEW_LIMIT_PS`` (100): the spread of the late-derated
+  arrival over every register and memory clock pin of the nine levels (the
+  top and each partition). The spread between the levels' mean arrivals is
+  printed beside it.
 
 Shift mode reports its clock figures from ``ref_clk`` but is not held to
-these limits, which belong to the core clock. Memories and clock gates are
-no sinks of the clock figures, as in sign-off.
+these limits, which belong to the core clock. Clock gates are no sinks of
+the clock figures, and memories count in the insertion and the skew but not
+in the levels' means.
 
 The summary of each case (``build/flat/MODE_CORNER/summary.rpt``) also gives
 the worst paths through partition ports, sorted by the level that launches

@@ -12,33 +12,32 @@ in the Tools note.
 Outline
 -------
 
-We started from the first cut of 130 x 140 um. Its first placement reached
-56.7% utilization (standard cells, taps and macros over the core), over the
-54% limit, so the partition is now 142 x 140 um, which keeps the height and
-widens each lane's channel by 6 um. The core keeps four rows
-(1.08 um) clear of each die edge for the pins.
+The partition is 135 x 140 um. The height holds a column of two chunk
+memories and a register file with the pin band below, and the width gives
+the specification's 54% utilization (standard cells, taps and macros over
+the core) at placement. The first cut of 130 um placed at 56.7% and a
+142 um partition at 51.3%. The core keeps four rows (1.08 um) clear of each
+die edge for the pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - core, 139.84 x 137.84 um
-     - 19,251
+   * - core, 132.84 x 137.70 um in rows
+     - 18,292
    * - macros (8 ``fakeram_256x64``, 2 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``)
      - 6,648
-   * - standard cells after placement, with scan flops and port buffers
-     - 3,379
-   * - taps and end caps
-     - 94
-   * - utilization after placement
-     - 52.6%
-   * - utilization after routing, as sign-off counts it
-     - 53.2%
+   * - standard cells, taps and end caps after placement
+     - 3,223
+   * - utilization after placement (the floorplan check holds 53.5 to 54.5%)
+     - 54.0%
+   * - utilization after the clock tree and after routing
+     - 54.3%, 54.9%
 
-The 1.4 points left below 54% after placement are for the clock tree and
-hold repair, which took 0.6 of them. Hold cells on the scan links were the
-largest part until the chains were stitched by clock branch (see Scan).
+The clock tree and hold repair add about a point after placement (run
+pair_route_3). Hold cells on the scan links were the largest part of the
+repair until the chains were stitched by clock branch (see Scan).
 
 Macros
 ------
@@ -56,8 +55,8 @@ No two macros abut. With abutting macros the router left spacing faults and
 shorts on M4 at every shared edge, so neighbours in a column and the two
 inner columns keep 0.96 um (20 M4 tracks) apart.
 
-- Lane channel width: (139.84 - 4 x 16.72 - 0.96) / 2 = 36.0 um, of which
-  32.0 um are rows after the 2 um macro halos.
+- Lane channel width: 32.4 um between the facing columns, of which 28.4 um
+  are rows after the 2 um macro halos.
 - Column heights: 2 x 42.0 + 33.6 + 2 x 0.96 = 119.5 um (row table) and
   2 x 42.0 + 28.0 + 2 x 0.96 = 113.9 um (free list).
 - South band: 19.2 um between the core's south edge and the lowest macro.

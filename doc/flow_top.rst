@@ -14,9 +14,8 @@ Outline
 -------
 
 The outline follows from the partition's size, the channel limit of 12 um and
-the PLL with its halo. The partition's first cut was 130 x 140 um, which gave a
-die of 613 x 316 um. Its first placement needed 142 x 140 um for 54%
-utilization, so the die grew by four times 12 um.
+the PLL with its halo. The partition is 135 x 140 um, the width at which it
+places at the specification's 54% utilization (plan, Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +24,11 @@ utilization, so the die grew by four times 12 um.
      - Parts
      - Size (um)
    * - width
-     - west margin 12, four partitions 4 x 142, three channels 3 x 12, east region 45
-     - 661
+     - west margin 12, four partitions 4 x 135, three channels 3 x 12, east region 45
+     - 632.664
    * - height
      - south margin 12, two partitions 2 x 140, spine 12, north margin 12
-     - 316
+     - 315.630
 
 The east region is 45 um wide because it must hold the 28 um PLL with a 6 um
 halo on both sides (40 um) and a few um of rows beside it. The flow starts every
@@ -41,9 +40,10 @@ the south margin has only 0.12 um to spare.
 That works in R0 and R180 alike because both levels move the platform's M6
 tracks up by 4 nm. The M4 and M6 tracks then differ in phase by half of their
 common 16 nm step, which a mirror keeps; with the platform's 4 nm, the mirror
-left the two layers 8 nm apart under R180. The built die is 660.690 x 315.630
-um (2.09:1), and no channel or margin exceeds 12 um. The outline is frozen, and
-the floorplan stops if the partitions no longer give exactly this die.
+left the two layers 8 nm apart under R180. The built die is 632.664 x 315.630
+um (2.00:1, 199,688 um2), and no channel or margin exceeds 12 um. The outline
+is frozen, and the floorplan stops if the partitions no longer give exactly
+this die.
 
 Partitions ``u_pair4`` to ``u_pair7`` fill the north row west to east in R0,
 and ``u_pair3`` to ``u_pair0`` the south row west to east in R180. The
@@ -189,12 +189,13 @@ mean arrival at the port registers.
      -
      - about 495
 
-The plan's 215 um for the H-tree was for 130 um partitions; at 142 um the
-farthest clock pin is about 255 um from the spine centre. The limit is 595 ps
+The plan's 215 um for the H-tree was for 130 um partitions; at 135 um the
+farthest clock pin is about 220 um along the spine from the trunk's centre. The limit is 595 ps
 from the PLL output, so the tree has about 100 ps in hand.
-Skew between partitions and the top's registers is limited to 100 ps. The
-partitions are identical, so their clock pins need the same arrival, and the top
-tree balances its own registers to the partitions' mean register arrival.
+Skew, the spread of clock arrival over every register and memory clock pin of
+both levels with the late derate, is limited to 100 ps. The partitions are
+identical, so their clock pins need the same arrival, and the top tree balances
+its own registers to the partitions' mean register arrival.
 
 IR drop
 -------
@@ -207,28 +208,30 @@ so we share it as 2% for the top, which also covers the PLL's supply pins, and
   20 um from the VDD bumps. Each bump is modelled as several source points on
   the M9 strap under an 8 um pad.
 * M9 straps (3.2 um) run north to south, one for each net every 40 um, so every
-  bump column stands on a strap of its own net. M8 straps (2 um) run east to
-  west every 10 um and cross the PLL. M7 straps (0.544 um) run north to south
-  every 5.4 um over the whole die but the PLL and its halo. They drop vias onto
-  the partitions' M6 supply straps and, through stacked vias with V6 cuts 80 nm
-  apart, onto the M2 rails of the rows in the channels and the east region.
-  The first grid (M9 and M8 1.6 um wide, M8 every 20 um, M7 every 10.8 um)
-  dropped 2.65% on VDD and 2.85% on VSS at the spine's east end (run
-  ``top_ir_1``); M8 and M9 carry no signals and signals use 1.5% of M7, so
-  the straps grew there.
+  bump column stands on a strap of its own net. M8 straps (2 um, the widest
+  the layer allows) run east to west, one of each net every 6 um, which keeps
+  the 1 um that the wide-metal rule asks between them, and cross the PLL. M7
+  straps (0.544 um) run north to south, one of each net every 5.4 um over the
+  channels, the spine, the margins and the east region, and every 2.7 um over
+  the partitions, where each partition has a grid of its own on the same
+  pattern. They drop vias onto the partitions' M6 supply straps and, through
+  stacked vias with V6 cuts 80 nm apart, onto the M2 rails of the rows in
+  the channels and the east region.
 * For IR, each ``fakeram_256x64`` draws 3 mW, each ``fakeregfile_128x64``
   2.5 mW and each ``fakeregfile_64x64`` 1.5 mW, which is 32 mW of macros a
   partition. The PLL draws 3 mA (2.1 mW at 0.7 V) through its M7 supply pins,
   which the M8 straps above it reach with V7 vias.
-* The sign-off command does not run its power and IR checks on the top (it
-  asks for the SRAMs as macros of the top's layout; see the pending list).
-  ``make top-ir`` (``scripts/top_ir.tcl``) stands in: the routed top at the
-  typical corner, each partition drawing the total power of its own sign-off
-  (72.7 mW), sources at the bump points of the sign-off configuration, and
-  the top's 2% as the limit. ``make pll-ir`` reads the PLL's supply pins from
-  its voltage files. On runs ``top_route_3`` and ``top_route_4`` they read 0.82% (VDD) and 1.30%
-  (VSS), and 0.19% and 0.56% at the PLL; on run ``top_route_10`` 0.71% and
-  1.26%, and 0.19% and 0.56% at the PLL.
+* The sign-off command's ir check draws each partition's power (72.7 mW, from
+  the partition's own sign-off) from the partition's M6 straps at the
+  partition's middle. That current reaches the top's M7 straps through up to
+  2.5 um of 0.288 um M6 strap, and the M9 straps of its net up to 20 um away
+  through M8. With M7 every 5.4 um and M8 every 10 um the drop was 2.7% on
+  both nets, against the 2% share. M8 every 6 um gave 2.2%. M7 every 2.7 um
+  over the whole die gave 1.4% (VDD) and 1.7% (VSS), but its extra straps and
+  stacked vias over the spine slowed the clock trunk by 88 ps (618 ps of
+  insertion). Over the partitions alone it gives 1.43% and 1.74%, with the
+  PLL's pins at 0.16% and 0.37% (``make pll-ir``), and leaves the trunk as it
+  was (run top_route_11).
 
 Scan
 ----
@@ -441,10 +444,11 @@ The fourth whole sign-off (run ``top_signoff_4``, layout of run
 +83.4 ps, hold +9.6 ps, routing and drc clean. The fifth (run
 ``top_signoff_5``, layout of run ``top_route_10`` at 064664f, with the clock
 insertion met) does the same: setup +13.6 ps on the insert bus into
-``u_pair3``, hold +9.6 ps. The command stops on power and ir because the
-locked limits give SRAM power at the top, while the SRAMs stand inside the
-partition; those rows stay open as a fault of the command, and
-``make top-ir`` stands in. The top is not signed off.
+``u_pair3``, hold +9.6 ps. The command stopped on power and ir because the
+locked limits then gave SRAM power at the top. With the limits corrected
+and the grid above, power and ir pass on the 54% outline (run
+top_route_11), and the whole sign-off of that layout is run
+``make_signoff_2``.
 
 ``make check-floorplan-top`` holds the placed DEF to the floorplan targets
 with ``scripts/check_top_floorplan.tcl``:

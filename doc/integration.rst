@@ -7,43 +7,110 @@ accelerator carries four such blocks, one a memory stack. These notes give
 what chip integration needs beyond the ports and registers of the interface
 note (Fathom-SMB interface).
 
-PLL
----
+Hand-off views
+--------------
 
-The PLL (``smb_pll``, instance ``u_pll``) is delivered as a black box. We
-wrote its views from the figures of the requirements:
+``make handoff`` puts what chip integration needs into ``build/handoff/``,
+taken from the routed layouts of both levels. A layout file that is missing
+is built through its flow target, but a stale one is not refreshed, so the
+flow (or ``make signoff``) is run first.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - Size
-     - 28 x 28 um, placed in the northeast corner of the block
-   * - Halo
-     - 6 um on every side: no cells and no M1 to M7 routing of other nets
-   * - Body
-     - blocked on M1 to M7 by its LEF; M8 and M9 power may cross it
-   * - Signal pins
-     - west edge: ``ref_clk``, ``reset``, ``mult[7:0]``, ``ref_div[3:0]``,
-       ``clk_out``, ``lock``
-   * - Supply pins
-     - ``VDD`` and ``VSS`` on M7
-   * - Supply current
-     - 3 mA (2.1 mW at 0.7 V)
-   * - Reference
-     - 100 MHz on ``ref_clk``
-   * - Output
-     - 100 MHz x ``mult`` / ``ref_div``; 850 MHz at the reset values 17 and 2
-   * - Lock
-     - ``lock`` rises 128 reference cycles after ``reset`` falls (model
-       figure) and falls at once when ``reset`` rises
+   * - View
+     - Files
+     - Contents
+   * - stream
+     - ``fathom_smb.gds``
+     - the top with the partition merged into all eight places. The
+       memories and the PLL are empty cells of their LEF, since the kit gives
+       them no layout.
+   * - abstract
+     - ``fathom_smb.lef``
+     - the 632.664 x 315.63 um outline, signal pins on M4 at the west and
+       east edges and on M5 at the north and south edges, VDD and VSS as the
+       M9 straps, M1 to M7 blocked over the outline, the M8 straps as
+       obstructions, and the PLL with its 6 um halo blocked on M8 and M9
+   * - timing models
+     - ``fathom_smb_slow.lib``, ``fathom_smb_typical.lib``,
+       ``fathom_smb_fast.lib``
+     - the block's timing, written in one session a corner from the
+       function-mode SDC without its driving cell. The stream ports are timed
+       against ``core_clk_out`` from the mean edge at the port, and AXI4-Lite
+       against ``axi_clk``.
+   * - parasitics
+     - ``fathom_smb_slow.spef``, ``fathom_smb_typical.spef``,
+       ``fathom_smb_fast.spef``
+     - the top's extracted wires
+   * - netlist and constraints
+     - ``fathom_smb.v``, ``fathom_smb_func.sdc``, ``fathom_smb_shift.sdc``
+     - the routed netlist and the constraints of both modes
+   * - partition
+     - ``smb_lane_pair.lef``, ``smb_lane_pair.v``,
+       ``smb_lane_pair_{slow,typical,fast}.lib`` and ``.spef``,
+       ``smb_lane_pair_func.sdc``, ``smb_lane_pair_shift.sdc``
+     - the partition's views as the top used them
+   * - PLL
+     - ``smb_pll.lef``, ``smb_pll_ss.lib``, ``smb_pll_tt.lib``,
+       ``smb_pll_ff.lib``
+     - the black-box views (see PLL)
+
+The views have these limits:
+
+- Figures that rest on the SRAMs come from typical-only views and are
+  estimates.
+- The PLL is a black box with no arc from ``ref_clk`` to ``clk_out``.
+- The timing models cover function mode only.
+- One set of RC rules is used, so the three SPEF files carry the same wires.
+- An OpenSTA-based timer warns once for each arc counted from the output pin
+  ``core_clk_out`` (1,297 in the slow model) but times them.
+
+``make check-handoff`` reads the folder as it stands and fails on a missing
+view. It holds the ports of the LEF, Liberty, netlist and SDC files to each
+other, checks that every stream port has arcs to ``core_clk_out``, that the
+LEF outline equals the GDS, that the partition is merged at every place and
+that the memories and the PLL are empty. On the layout of run top_route_11 it
+passes with 846 port bits at the top and 876 at the partition, and an outline
+of 632.664 by 315.63 um in both the LEF and the GDS.
+
+PLL
+---
+
+The PLL (``smb_pll``, instance ``u_pll``) is a black box. We wrote its views
+from the figures of the requirements. It is 28 x 28 um and is placed in the
+northeast corner of the block. A 6 um halo on every side holds no cells and
+no M1 to M7 routing of other nets, and its LEF blocks the body on M1 to M7.
+M8 and M9 power may cross it.
+
+The PLL draws 3 mA (2.1 mW at 0.7 V) through ``VDD`` and ``VSS`` on M7, which
+the grid feeds from the M8 and M9 straps that cross it. The static drop at
+these pins is held to 2% of the supply. ``make pll-ir`` reads it at the PLL's
+own pins from the sign-off command's ir results of the top
+(``build/signoff/fathom_smb/ir``). The figure is in the IR table of the plan
+(Fathom-SMB plan, Budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin (west edge)
+     - Use
+   * - ``ref_clk``
+     - 100 MHz reference
+   * - ``reset``
+     - active high, holds the PLL in reset
+   * - ``mult[7:0]``, ``ref_div[3:0]``
+     - settings, output at 100 MHz x ``mult`` / ``ref_div`` (850 MHz at the
+       reset values 17 and 2)
+   * - ``clk_out``
+     - core clock
+   * - ``lock``
+     - rises 128 reference cycles after ``reset`` falls (model figure) and
+       falls at once when ``reset`` rises
 
 The settings pins are driven from ``PLL_CFG`` and are still while the PLL
 runs. They can change only while the PLL is held in reset, by ``sys_rst_n``
-or by ``PLL_CTRL.hold``. The static drop at the PLL supply pins is held to 2%
-of the supply, and the block's grid is designed so that the PLL's 3 mA comes
-from the M8 and M9 straps that cross it.
+or by ``PLL_CTRL.hold``.
 
 To use the PLL of another vendor, the integrator replaces the views named in
 the sign-off configuration and the behavioural model, keeping the pin names.
@@ -53,156 +120,222 @@ Forwarded clock
 
 The block forwards its core clock on ``core_clk_out``, which the constraints
 define as a clock generated from the PLL output (``u_pll.u_pll/clk_out``).
-The budgets of the stream ports (470 ps input delay on ``s_axis``, 590 ps
-output delay on ``m_axis_nz`` and ``m_axis_offset``) count from the mean clock
+The port is driven by the port buffer that placement inserts, which the clock
+tree takes as one of its sinks, so the port follows the top's registers. The
+budgets of the stream ports (470 ps input delay on ``s_axis``, 590 ps output
+delay on ``m_axis_nz`` and ``m_axis_offset``) count from the mean clock
 arrival at the block's registers, not from the edge at ``core_clk_out``. A
 partner that clocks its stream registers from ``core_clk_out`` must therefore
 allow for the difference between the two arrivals.
 
-We measure both on the routed top with extracted wires, one corner a session,
-with ``make forwarded-clock-top``. The port registers are found by tracing
-each stream port through buffers and logic to the first ``core_clk``
-registers, forward from the inputs and back from the outputs. Outputs tied to
-a constant (44 bits of ``m_axis_nz_tdata`` and 34 of ``m_axis_offset_tdata``)
-have no register, and the two clock gates that take ``s_axis_tvalid`` are not
-counted. All times are in ps from the PLL output with the 5% derates of the
-constraints. A register's arrival is taken midway between its early and late
-arrival, as in the port budgets, and the mean is over the registers of the
-group. The last column is that mean minus the mean arrival at
-``core_clk_out``.
-
-The figures below come from the routed top of run top_route_10 (commit
-``064664f``).
+``make forwarded-clock-top`` measures both on the routed top with extracted
+wires, one corner a session. Times are in ps from the PLL output with the 5%
+derates of the constraints. A register's arrival is taken midway between its
+early and late arrival, and the mean is over the registers of the group. The
+difference is that mean minus the mean arrival at ``core_clk_out``. The
+figures come from the routed top of run top_route_10 (commit ``064664f``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Arrival at
+   * - Arrival at
      - Registers
-     - Mean
-     - Earliest
-     - Latest
-     - Minus ``core_clk_out``
-   * - SS
-     - ``core_clk_out`` port
+     - Mean, SS
+     - Difference, SS
+     - Mean, FF
+     - Difference, FF
+   * - ``core_clk_out`` port
      -
      - 507.4
-     - 471.7
-     - 543.1
-     -
-   * - SS
-     - ``s_axis`` input registers
-     - 527
-     - 469.0
-     - 433.6
-     - 504.1
-     - -38.4
-   * - SS
-     - ``m_axis_nz`` output registers
-     - 438
-     - 474.4
-     - 431.8
-     - 528.1
-     - -32.9
-   * - SS
-     - ``m_axis_offset`` output registers
-     - 66
-     - 476.4
-     - 440.3
-     - 528.1
-     - -31.0
-   * - SS
-     - ``s_axis_tready`` register
-     - 2
-     - 484.3
-     - 442.7
-     - 528.1
-     - -23.1
-   * - SS
-     - ``m_axis_nz_tready`` registers
-     - 3
-     - 474.4
-     - 439.5
-     - 509.8
-     - -33.0
-   * - SS
-     - ``m_axis_offset_tready`` registers
-     - 3
-     - 477.8
-     - 443.9
-     - 511.9
-     - -29.6
-   * - FF
-     - ``core_clk_out`` port
      -
      - 361.3
-     - 336.4
-     - 386.2
      -
-   * - FF
-     - ``s_axis`` input registers
+   * - ``s_axis`` input registers
      - 527
+     - 469.0
+     - -38.4
      - 329.0
-     - 303.5
-     - 365.5
      - -32.3
-   * - FF
-     - ``m_axis_nz`` output registers
+   * - ``m_axis_nz`` output registers
      - 438
+     - 474.4
+     - -32.9
      - 344.5
-     - 315.5
-     - 388.5
      - -16.8
-   * - FF
-     - ``m_axis_offset`` output registers
+   * - ``m_axis_offset`` output registers
      - 66
+     - 476.4
+     - -31.0
      - 344.3
-     - 317.9
-     - 388.5
      - -17.0
-   * - FF
-     - ``s_axis_tready`` register
+   * - ``s_axis_tready`` register
      - 2
+     - 484.3
+     - -23.1
      - 354.0
-     - 321.5
-     - 388.5
      - -7.3
-   * - FF
-     - ``m_axis_nz_tready`` registers
+   * - ``m_axis_nz_tready`` registers
      - 3
+     - 474.4
+     - -33.0
      - 341.8
-     - 316.4
-     - 367.1
      - -19.5
-   * - FF
-     - ``m_axis_offset_tready`` registers
+   * - ``m_axis_offset_tready`` registers
      - 3
+     - 477.8
+     - -29.6
      - 345.2
-     - 321.1
-     - 369.3
      - -16.1
 
-A partner times each stream against ``core_clk_out`` shifted by the last
-column at its corner. In its constraints this can be a clock generated from
-``core_clk_out`` with the difference as its source latency, against which the
-block's budgets apply. Equally, the difference can be taken into the
-partner's own budget. At this commit the block's port registers clock before
-``core_clk_out``, by up to 38 ps at SS and 32 ps at FF, so:
+A partner times each stream against ``core_clk_out`` shifted by the difference
+at its corner, for example as a clock generated from ``core_clk_out`` with the
+difference as its source latency. At this commit the block's port registers
+clock before ``core_clk_out``, by up to 38 ps at SS and 32 ps at FF, so the
+partner's hold margin on ``m_axis_nz`` and ``m_axis_offset`` and its setup
+margin on ``s_axis`` shrink by that much. The figures change with each layout,
+so ``make forwarded-clock-top`` is run again after every route of the top and
+the table updated.
 
-- on ``m_axis_nz`` and ``m_axis_offset`` the data changes that much earlier
-  at the partner's capture registers, and its hold margin shrinks by the
-  same amount
-- on ``s_axis`` the block captures that much earlier, and the partner's
-  setup margin shrinks by the same amount
+Partition budgets
+-----------------
 
-The spread from the earliest to the latest register is covered by the
-block's own timing, which checks each port path with its register's own
-arrival against a budget counted from the mean. The partner needs only the
-difference.
+The top meets the eight copies of ``smb_lane_pair`` at their pins, on
+budgets that share the 1,176 ps core period between the two levels. The plan
+derives them (Fathom-SMB plan, Budgets), and the partition's constraints
+carry the figures below.
 
-Note that these figures rest on the routed top at the commit above and change
-with each layout, so ``make forwarded-clock-top`` is run again after every
-route of the top and the table updated. ``core_clk_out`` is driven by the
-port buffer that placement inserts, which the clock tree takes as one of its
-sinks, so the port follows the top's registers.
+Every budget counts from the partition's mean register clock arrival, which
+the partition's constraints take once its clock tree is built (the ideal clock
+edge before that), with 35 ps of setup and 8 ps of hold uncertainty. An input
+budget is the time outside the partition, by which the input must arrive after
+that clock. An output budget of 891 ps leaves the partition's register 250 ps
+to its pin. Every minimum delay is 0. The scan pins are budgeted in shift
+mode, on the 10 ns reference clock.
+
+``make budget-slack-top`` (``scripts/budget_slack.tcl``) reports the top's
+worst setup and hold slack over every path through each group's pins of all
+eight partitions. It reads the routed top with its extracted wires, one
+corner a session, with the partition timed by its own views of that corner,
+and writes its logs to ``build/top/budget_slack/``. The slack is that of the
+whole path across both levels as the views time it, not a margin against the
+budget. The script fails when a group matches no pin on one of the
+partitions or when no constrained path passes through it. The figures below
+are in ps, from the layout of run top_route_11 (commit ``1c96773``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Budget
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - insert bus
+     - ``ins_*``
+     - input 330
+     - 32.2
+     - 300.6
+     - 542.7
+     - 125.6
+   * - credits
+     - ``crd_return``
+     - output 891
+     - 240.0
+     - 104.6
+     - 656.5
+     - 57.7
+   * - collect chain in
+     - ``chain_in_*`` inputs
+     - input 260
+     - 464.4
+     - 152.2
+     - 790.4
+     - 64.9
+   * -
+     - ``chain_in_ready``
+     - output 891
+     - 228.0
+     - 230.2
+     - 678.1
+     - 106.6
+   * - collect chain out
+     - ``chain_out_*`` outputs
+     - output 891
+     - 461.7
+     - 81.0
+     - 752.5
+     - 47.2
+   * -
+     - ``chain_out_ready``
+     - input 260
+     - 65.0
+     - 230.2
+     - 600.7
+     - 106.6
+   * - count chain in
+     - ``cnt_in_valid``, ``cnt_in_data``
+     - input 260
+     - 576.2
+     - 162.8
+     - 859.7
+     - 72.1
+   * -
+     - ``cnt_in_ready``
+     - output 891
+     - 397.9
+     - 240.8
+     - 761.9
+     - 103.2
+   * - count chain out
+     - ``cnt_out_valid``, ``cnt_out_data``
+     - output 891
+     - 447.9
+     - 96.4
+     - 766.2
+     - 55.7
+   * -
+     - ``cnt_out_ready``
+     - input 260
+     - 153.0
+     - 240.8
+     - 659.2
+     - 103.2
+   * - status
+     - ``sts_done``, ``sts_drop``
+     - output 891
+     - 264.0
+     - 208.1
+     - 599.9
+     - 117.8
+   * - scan (shift mode)
+     - ``scan_in``
+     - input 2,800
+     - 6,716.6
+     - 226.4
+     - 7,127.4
+     - 57.3
+   * -
+     - ``scan_out``
+     - output 2,800
+     - 7,023.0
+     - 183.1
+     - 7,179.8
+     - 117.6
+   * - reset
+     - ``rst_n``
+     - input 330, at most 1,176 to any endpoint
+     - 800.6
+     - not checked
+     - 996.2
+     - not checked
+
+Every group meets both checks at both corners. The tightest setup is the
+insert bus into ``u_pair7`` (32.2 ps at SS), then ``chain_out_ready`` from the
+merger into ``u_pair7`` (65.0 ps). The tightest hold is the last chain beat
+into the merger (47.2 ps at FF). The reset has no hold check because it is
+asserted at once and released through the partition's own synchronizer. The
+clock pin carries no data path, and its insertion and skew are given by
+``make clock-report-top``. ``pair_index`` is tied at the top and
+``test_mode`` and ``scan_en`` are held in each mode, so they carry no path.

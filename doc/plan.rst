@@ -306,11 +306,15 @@ so records of one row are taken at one a cycle.
 Floorplan
 ---------
 
-The partition and die outlines follow from the measured partition. The
-partition's first placement at the plan's 130 x 140 um reached 56.7%
-utilization (standard cells, taps and macros over the core) against the 54%
-limit, so the partition is 142 x 140 um. Its 12 macros take 6,648 um2 of its
-19,251 um2 core.
+The partition and die outlines follow from the measured partition and the
+specification's 54% utilization (standard cells, taps and macros over the
+core, counted at placement). The partition keeps its 140 um height, which
+holds a column of two chunk memories and a register file, and takes its
+width from the placed area: 9,871 um2 of cells and macros at 54% need a core
+of 18,280 um2, which a 135 um partition gives (132.84 x 137.70 um core,
+54.0% at placement). The floorplan check holds placement between 53.5 and
+54.5%. Earlier outlines placed at 56.7% (130 um) and 51.3% (142 um). The 12
+macros take 6,648 um2 of the core.
 
 .. list-table::
    :header-rows: 1
@@ -319,14 +323,15 @@ limit, so the partition is 142 x 140 um. Its 12 macros take 6,648 um2 of its
      - Parts (um)
      - Size (um)
    * - width
-     - west margin 12, four partitions 4 x 142, three channels 3 x 12, east
+     - west margin 12, four partitions 4 x 135, three channels 3 x 12, east
        region 45
-     - 661
+     - 632.664
    * - height
      - south margin 12, two partitions 2 x 140, spine 12, north margin 12
-     - 316
+     - 315.63
 
-The die is 2.09:1. Partitions ``u_pair4`` to ``u_pair7`` stand in the north
+The die is 199,688 um2, within the 201,500 um2 that the specification's
+utilization gives, and 2.00:1. Partitions ``u_pair4`` to ``u_pair7`` stand in the north
 row (R0) and ``u_pair3`` to ``u_pair0`` in the south row (R180), west to
 east, so the pins of every partition face the spine. The east region is
 45 um wide because it holds the 28 um PLL with a 6 um halo on both sides.
@@ -337,8 +342,9 @@ in the south margin. Over a partition the top has only M7, which runs north to
 south, so the spine and the two margins carry every wire between the east
 region and the rest of the die, and the insert bus has the spine to itself.
 Inside the partition each lane has two facing macro columns about 118 um
-tall, pins toward the lane's logic, with a 21 um band along the south edge
-for pins and the chain stage.
+tall, pins toward the lane's logic, with a 19.2 um band along the south
+edge for pins and the chain stage. Between the facing columns each lane has
+32.4 um for its logic.
 
 Budgets
 -------
@@ -351,41 +357,73 @@ Budgets
   stands in the east region, with its issue registers at the spine's east
   end. The bus then runs up to 540 um and meets the partitions' budget on
   extracted wires (design review, L1).
-- Credit loop, as built. The distributor picks in one cycle and registers
-  the bus in the next, so the loop is pick (0), issue register (1), lane
-  buffer (2), pop and credit register (3), credit register at the top (4),
-  counter (5) and the next pick (6): six cycles, the limit, with no spare
-  for a repeater stage (design review, L2).
-- Credit loop. Issue register (cycle 0), bus wire and lane buffer write (1),
-  pop and credit register (2), credit wire back (3), counter update (4),
-  credit usable (5). Each lane buffers six records, so the limit is six
-  cycles and one repeater stage may be added once.
+- Credit loop. Each lane buffers six records, so the loop may take six
+  cycles. The distributor picks in one cycle and registers the bus in the
+  next, so the loop is pick (0), issue register (1), lane buffer (2), pop
+  and credit register (3), credit register at the top (4), counter (5) and
+  the next pick (6): six cycles, the limit, with no spare for a repeater
+  stage on the bus or the credits (design review, L2).
 - Partition ports. The insert bus arrives by 330 ps (75 ps clock to output
   plus 252 ps of wire), chain inputs by 260 ps, and every output leaves
   within 250 ps, which gives the receiver 891 ps. Across a chain link
   891 + 260 ps covers the 1,141 ps that remain after uncertainty.
-- Clock. PLL to the mux and root buffers about 40 ps, root to the spine
-  centre (about 420 um) 190 ps, H-tree to the partition clock pins (about
-  255 um) 115 ps, partition tree 150 ps: about 495 ps against the 595 ps
-  limit. That sum of typical segments was too hopeful. The limit holds for
-  the latest register with derates, the trunk is nearer 445 um, and the
-  routed tree with its own trunk to the partition pins reached 611.1 ps at
-  the slow corner, and 613.3 ps with the final grid (run top_route_4; the
-  clock report then read 625.0 ps from the partition's falling edge). With
-  every clock buffer of both levels on SLVT and no buffer between the PLL and
-  the clock mux it is 535.9 ps (run top_route_10; design review, L3). Skew between
-  partitions and the top's registers is limited to 100 ps, and the top's tree
-  is balanced against the partitions' mean register arrival.
+- Clock. Insertion counts from the PLL output to the latest register or
+  memory clock pin, with the late derate. The PLL drives the clock mux
+  directly, and the tree's root buffer feeds the top's own tree and a trunk
+  of SLVT repeaters, at most 200 um apart, down the east region, west along
+  the spine and on to the four columns' pins. The partition's own SLVT tree
+  adds about 135 ps at its mean register. On the final layout the latest
+  pin is reached at 562.6 ps at the slow corner and 417.1 ps at the fast one,
+  against 595 ps (run top_route_11; design review, L3).
+- Skew. The 100 ps limit holds for the spread of the rising edge's arrival
+  over every register and memory clock pin of the eight partitions and the
+  top, earliest to latest, at the slow and at the fast corner, with every
+  pin taken with the late derate. The top's tree is balanced against the
+  partitions' mean register arrival. On the final layout the skew is
+  65.4 ps (slow) and 73.7 ps (fast), from the top's earliest register to a
+  partition's latest pin (run top_route_11). The partition's own tree spans
+  about 45 ps (its memories and registers, 516.9 to 561.5 ps at the slow
+  corner), the top's registers 37 ps (497.2 to 534.3 ps), and the eight
+  partition clock pins lie within 2 ps of each other. From the early-derated
+  earliest pin to the late-derated latest one the spread is 127.4 and
+  117.1 ps, but that figure also counts the 5% derates' difference on the
+  shared trunk, about 60 ps at the slow corner on a single pin, and is no
+  skew between two registers.
 - IR drop. The 3% limit a rail is shared as 2% for the top, which covers
   the PLL's supply pins, and 1% inside a partition. Supply comes from bumps
   on M9, 40 um apart for each rail, the rails offset by 20 um, each bump
   modelled as several source points under an 8 um pad. For IR each
   ``fakeram_256x64`` draws 3 mW, each ``fakeregfile_128x64`` 2.5 mW and each
   ``fakeregfile_64x64`` 1.5 mW (32 mW of macros a partition), and the PLL
-  2.1 mW. The top's drop is measured by the project's own check
-  (``make top-ir``), since the sign-off command does not run its IR check
-  on the top: 0.71% (VDD) and 1.26% (VSS) on run top_route_10, and 0.56% at
-  the PLL's supply pins.
+  2.1 mW. The sign-off command's ir check measures each level, at the
+  typical corner and the power of the testbench's sustained run. At the top
+  each partition draws the power of its own sign-off run (72.7 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition (limit 1%)
+     - Top (limit 2%)
+     - Sum (limit 3%)
+     - PLL supply pins (limit 2%)
+   * - VDD
+     - 0.547%
+     - 1.43%
+     - 1.98%
+     - 0.16%
+   * - VSS
+     - 0.536%
+     - 1.74%
+     - 2.28%
+     - 0.37%
+
+The partition's figures come from run pair_signoff_8, the top's and the
+PLL's from the top's sign-off on the layout of run top_route_11 (the PLL's
+pins read by ``make pll-ir`` from the command's voltage files). The top's
+figure holds the drop from the bumps to the middle of each partition, where
+the command draws the partition's current, so the sum counts the
+partition's own grid twice in part and is an upper bound.
 
 The implementation notes of each level (Partition flow through placement,
 and Top-level implementation) give the derivations in full.
@@ -428,46 +466,65 @@ Size
 ``STAGE_DEPTH`` moves the size. We counted cells at each level's first
 synthesis and at placement (placed cells without taps, macros or fill), and
 set the depth to 6, which brings eight partitions and the top nearest
-192,000 placed cells (Output staging depth, sizing run).
+192,000 placed cells (Output staging depth, sizing run). The table gives
+each level's planned size beside its measured counts on the final outline
+(runs pair_route_3 and top_route_11, whose synthesis and placement stages
+these are).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Planned
      - Synthesized
      - Placed
      - Copies
      - Placed in all
    * - partition ``smb_lane_pair``, ``STAGE_DEPTH`` 6
+     - 22,000
      - 17,620
-     - 20,354
+     - 20,319
      - 8
-     - 162,832
+     - 162,552
    * - top ``fathom_smb``
-     - 22,307
-     - 27,881
+     - about 28,800 (first 16,000)
+     - 22,420
+     - 28,765
      - 1
-     - 27,881
+     - 28,765
    * - block
+     - 192,000
      -
      -
      -
-     - 190,713
+     - 191,317
 
-The plan's first figures were about 22,000 cells a partition and 16,000 at
-the top. The top came out larger, mostly in the distributor (about 12,200
-cells, of which the 32-record window and its selects take most) and the
-merger's repacking buffer (about 4,200), and the partition smaller. By unit
-at depth 8 the partition's largest parts were the two lanes' staging
-buffers (about 4,000 cells each, 400 an entry), the chain stage (2,900) and
-its input buffer (1,900), and each lane's input buffer (1,000).
+The first plan gave about 22,000 cells a partition and 16,000 at the top.
+The top measures larger, and its planned size is now what it measures,
+because two units grew with the design review rather than with padding:
+the distributor (about 12,200 cells) holds a 32-record window with its
+selects, since a 16-record window stalled when a row's records arrive
+together (design review, R13), and the merger (about 4,200) holds the
+buffer that repacks short chain beats into full output beats (Protocol
+rules). The partition came out smaller than its estimate. By unit at depth
+8 its largest parts were the two lanes' staging buffers (about 4,000 cells
+each, 400 an entry), the chain stage (2,900) and its input buffer (1,900),
+and each lane's input buffer (1,000).
+
+The locked ``cells`` figure of each level (44,000 for the partition,
+32,000 for the top) is not the planned size. It is the ceiling of the
+sign-off command's size check, which allows 1.5 times it, set at twice each
+level's estimate because synthesis settings alone move a count by half.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 83b457e. At that commit the testbench covers
 every line and branch of the RTL, the partition gives SIGNOFF PASS, and the
-die outline is fixed from the measured partition at 660.69 x 315.63 um,
-with partitions of 142 x 140 um. A later change to the RTL is made as an
+die outline was fixed from the measured partition at 660.69 x 315.63 um,
+with partitions of 142 x 140 um. The outline was then brought to the
+specification's 54% utilization (135 x 140 um partitions, a 632.664 x
+315.63 um die; design review, L7), with the RTL unchanged. A later change
+to the RTL is made as an
 ECO: a patch and a script on the frozen design's database, with its own
 sign-off configuration.
