@@ -266,7 +266,25 @@ the ports, for these reasons:
 - Staging occupancy bit 4 inverted: it matters only with seven or more
   entries in the slots and in flight, which a scratch induction proof shows
   the room counter rules out at ``STAGE_DEPTH`` 6.
-- Input buffer entry 4 always enabled: it is seen only if a record waits two
-  cycles in the buffer, which never happened in any run, since the lane pops
-  every cycle while inserting. This one rests on measurement in the
-  testbench's runs, not on a proof.
+- Input buffer entry 4 always enabled: it shows only if a record stays in
+  the buffer past the cycle after it was written, and no input at the ports
+  allows that. A lane pops in every cycle in which it inserts, and records
+  reach it only then: it hands out its six credits only once it inserts,
+  and after a window's last record the input stage holds ``s_axis_tready``
+  low until every lane has reported done, so nothing arrives during
+  compaction. After compaction a lane refills its free-list cache and
+  inserts again at most three cycles after its ``sts_done``, and the next
+  window's first record reaches it six cycles after the last ``sts_done`` at
+  the earliest. Output backpressure only lengthens compaction, and a core
+  reset clears the buffers and the credit counters at the same edge. A
+  scratch proof by induction (SymbiYosys) showed this for lane 0, on the RTL
+  of the lane, the input stage, the distributor and the reset tree, with the
+  memories' read data, the chains and the other lanes left free and the
+  clock gates taken as load enables; the distributor's bookkeeping was
+  proved in 123 parts joined by a written argument. The lane still holds if
+  records may arrive two cycles after ``sts_done``, so there are four cycles
+  of margin. With the credit rule or the gap removed, the proof found real
+  failing traces, and in every testbench run no buffer held more than one
+  record. The mutant survives in the partition's own draw, which sees the
+  partition alone, and the bar is met there (27 of 30). No test can catch
+  it, so none was added.

@@ -133,7 +133,7 @@ wires, one corner a session. Times are in ps from the PLL output with the 5%
 derates of the constraints. A register's arrival is taken midway between its
 early and late arrival, and the mean is over the registers of the group. The
 difference is that mean minus the mean arrival at ``core_clk_out``. The
-figures come from the routed top of run top_route_10 (commit ``064664f``).
+figures come from the routed top of run top_route_11 (commit ``1c96773``).
 
 .. list-table::
    :header-rows: 1
@@ -146,51 +146,51 @@ figures come from the routed top of run top_route_10 (commit ``064664f``).
      - Difference, FF
    * - ``core_clk_out`` port
      -
-     - 507.4
+     - 515.8
      -
-     - 361.3
+     - 351.3
      -
    * - ``s_axis`` input registers
      - 527
-     - 469.0
-     - -38.4
-     - 329.0
-     - -32.3
+     - 484.8
+     - -31.0
+     - 331.3
+     - -20.0
    * - ``m_axis_nz`` output registers
      - 438
-     - 474.4
-     - -32.9
-     - 344.5
-     - -16.8
+     - 483.5
+     - -32.3
+     - 333.6
+     - -17.7
    * - ``m_axis_offset`` output registers
      - 66
-     - 476.4
-     - -31.0
-     - 344.3
-     - -17.0
+     - 478.6
+     - -37.1
+     - 330.4
+     - -20.9
    * - ``s_axis_tready`` register
      - 2
-     - 484.3
-     - -23.1
-     - 354.0
-     - -7.3
+     - 483.9
+     - -31.9
+     - 337.1
+     - -14.2
    * - ``m_axis_nz_tready`` registers
      - 3
-     - 474.4
-     - -33.0
-     - 341.8
-     - -19.5
+     - 488.3
+     - -27.5
+     - 338.3
+     - -13.0
    * - ``m_axis_offset_tready`` registers
      - 3
-     - 477.8
-     - -29.6
-     - 345.2
-     - -16.1
+     - 479.8
+     - -36.0
+     - 331.1
+     - -20.2
 
 A partner times each stream against ``core_clk_out`` shifted by the difference
 at its corner, for example as a clock generated from ``core_clk_out`` with the
 difference as its source latency. At this commit the block's port registers
-clock before ``core_clk_out``, by up to 38 ps at SS and 32 ps at FF, so the
+clock before ``core_clk_out``, by up to 37 ps at SS and 21 ps at FF, so the
 partner's hold margin on ``m_axis_nz`` and ``m_axis_offset`` and its setup
 margin on ``s_axis`` shrink by that much. The figures change with each layout,
 so ``make forwarded-clock-top`` is run again after every route of the top and

@@ -362,7 +362,11 @@ Budgets
   next, so the loop is pick (0), issue register (1), lane buffer (2), pop
   and credit register (3), credit register at the top (4), counter (5) and
   the next pick (6): six cycles, the limit, with no spare for a repeater
-  stage on the bus or the credits (design review, L2).
+  stage on the bus or the credits (design review, L2). The six entries
+  back the six credits that keep a record a cycle flowing around that loop.
+  A lane pops in every cycle in which it inserts and receives records only
+  then, so its buffer never holds more than one record (a scratch proof, in
+  the checks note under Surviving mutants).
 - Partition ports. The insert bus arrives by 330 ps (75 ps clock to output
   plus 252 ps of wire), chain inputs by 260 ps, and every output leaves
   within 250 ps, which gives the receiver 891 ps. Across a chain link
