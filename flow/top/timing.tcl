@@ -12,9 +12,10 @@ set clock_slew_aim 55
 # Flat timing across both levels counts the port budgets from the register nearest the mean of every
 # register, the partitions' included, which stood 33.8 ps after the top registers' mean at the fast corner
 # (run flat_signoff_3), and the stream outputs then missed hold there by 23.5 ps. Once the tree is built,
-# repair holds those outputs to a hold budget this much tighter than the SDC's. At 35 ps the hold cells
-# took an output's setup to -0.2 ps in a flat trial (run top_route_7); at 20 both held (run top_route_8).
-set port_hold_margin 20
+# repair holds those outputs to a hold budget this much tighter than the SDC's. On the 54% outline the
+# partitions' mean stood 35.4 ps after the top's at the fast corner, and at 20 ps the outputs missed hold by
+# 22.0 ps in flat timing (run make_signoff_2). At 50 ps they held in a flat trial, with setup +47.6 ps.
+set port_hold_margin 50
 # The top's tree, the partitions' trunk and the partitions' own trees all take SLVT buffers, so that their
 # arrivals move alike from corner to corner.
 # Small clock buffers made the tree two levels deeper across the die, so the tree keeps to the large ones.
