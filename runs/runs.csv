@@ -59,3 +59,4 @@ pair_signoff_8,smb_lane_pair,sign-off on the 135 x 140 um outline (SIGNOFF PASS)
 top_route_11,fathom_smb,routed on the 632.664 x 315.63 um die with M8 every 6 um and M7 every 2.7 um over the partitions (insertion 562.6 ps; skew 65.4 ps),32.2,0,10.3,0,0,157595,39249,1c96773
 top_preview,fathom_smb,sign-off checks placement grid power macros electrical slack clocks ir routing on top_route_11 (all pass; IR 1.43% VDD / 1.74% VSS),,,,,,,,1c96773
 make_signoff_2,both levels,make signoff in a clean clone (partition SIGNOFF PASS; top SIGNOFF FAIL on record alone; flat hold -22.0 ps at FF on stream outputs),24.7,0,9.8,0,0,199688,39249,745d78f
+top_route_12,fathom_smb,routed with the stream outputs held 50 ps past their hold budget (flat trial: hold +10.1 ps at FF; insertion 557.8 ps; skew 61.8 ps),47.6,0,10.1,0,0,157332,36053,685a866
