@@ -32,6 +32,6 @@ four sessions pass::
 
 The worst hold endpoints are now the top's own registers (the merger and
 the distributor's bus registers), at the slack that the top's sign-off
-reads. The flat skew is larger than the clock report's (61.8 ps) because
-the sign-off extraction gives the top's trunk and the partitions' trees
-more capacitance than the layout's own.
+reads. The flat skew is larger than the clock report's (61.8 ps), which
+reads the layout's own extraction; the sign-off extraction gave 10 to 17%
+more capacitance than the layout's on earlier runs.
