@@ -61,3 +61,4 @@ top_preview,fathom_smb,sign-off checks placement grid power macros electrical sl
 make_signoff_2,both levels,make signoff in a clean clone (partition SIGNOFF PASS; top SIGNOFF FAIL on record alone; flat hold -22.0 ps at FF on stream outputs),24.7,0,9.8,0,0,199688,39249,745d78f
 top_route_12,fathom_smb,routed with the stream outputs held 50 ps past their hold budget (flat trial: hold +10.1 ps at FF; insertion 557.8 ps; skew 61.8 ps),47.6,0,10.1,0,0,157332,36053,685a866
 flat_signoff_5,both levels,flat timing on the sign-off outputs of pair_signoff_8 and top_signoff_6 (all four sessions pass; insertion 581.6 ps; skew 75.7 ps),47.5,0,9.9,,,,,685a866
+top_signoff_6,fathom_smb,sign-off with --record on top_route_12 (SIGNOFF PASS; power and ir by the command; IR 1.43% VDD / 1.74% VSS),61.1,0,9.8,0,0,199688,36053,685a866

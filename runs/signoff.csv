@@ -1,18 +1,19 @@
 name,figure,value
 fathom_smb,bench_compact_rate,4
 fathom_smb,bench_insert_rate,4
-fathom_smb,cell_area_um2,5468.13
-fathom_smb,core_area_um2,208534
-fathom_smb,die_area_um2,208534
+fathom_smb,cell_area_um2,4983.78
+fathom_smb,core_area_um2,199688
+fathom_smb,die_area_um2,199688
 fathom_smb,excepted_endpoints,1559
 fathom_smb,exceptions,28
-fathom_smb,hold_slack_ns,0.00964
+fathom_smb,hold_slack_ns,0.009849
 fathom_smb,max_delays_ns,1.176
 fathom_smb,period_ns,10
-fathom_smb,setup_slack_ns,0.01363
-fathom_smb,synth_cells,22459
+fathom_smb,power_mw,598.592
+fathom_smb,setup_slack_ns,0.06109
+fathom_smb,synth_cells,22411
 fathom_smb,timed_endpoints,29728
-fathom_smb,wire_length_um,701254
+fathom_smb,wire_length_um,640015
 smb_lane_pair,bench_compact_rate,4
 smb_lane_pair,bench_insert_rate,4
 smb_lane_pair,cell_area_um2,3292.19
