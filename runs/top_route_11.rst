@@ -26,6 +26,8 @@ partitions were those whose middle lay farthest from both.
 Trials
 ------
 
+The trials are rows ``top_grid_1`` to ``top_grid_5`` and ``pair_grid_1`` of the run table.
+
 Each grid was judged first on the floorplan database with the command's own
 solver script (the partitions draw nearly all the current, so the figure
 came within 0.01% of the routed one), then routed.
@@ -64,6 +66,11 @@ came within 0.01% of the routed one), then routed.
      - not routed
      - the top's own straps over the partitions lost their M8 vias to the
        partition grids
+   * - partition M6 straps 0.544 um wide, in place of 0.288
+     - not measured
+     - not routed
+     - the partition's router stopped on 3 markers on M5 and hold read
+       -0.7 ps at global route, so the partition was left as it was
    * - M7 every 2.7 um over the partitions, in a grid for each partition
      - 1.43% / 1.74%
      - 562.6 ps, skew 65.4 ps
