@@ -6,13 +6,15 @@ The whole sign-off of the top on the layout of run ``top_route_12``
 top sign-off with power and ir run by the command, and it gives SIGNOFF
 PASS::
 
-  PASS  slack        45 of 45 items passed
-  PASS  clocks       16 of 16 items passed
-  PASS  power        4 of 4 items passed
-  PASS  ir           2 of 2 items passed
-  PASS  routing      6 of 6 items passed
-  PASS  drc / lvs
-  PASS  levels / goals
+  PASS  lvs          7 of 7 items passed, 1396 s
+  PASS  power        4 of 4 items passed, 1500 s
+  PASS  slack        45 of 45 items passed, 1691 s
+  PASS  clocks       16 of 16 items passed, 2258 s
+  PASS  ir           2 of 2 items passed, 2441 s
+  PASS  routing      6 of 6 items passed, 3167 s
+  PASS  drc          3 of 3 items passed, 5841 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
   SIGNOFF PASS fathom_smb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
