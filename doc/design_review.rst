@@ -295,16 +295,19 @@ its findings and what was done about each.
        (1,859 routed, 134 more).
      - minor
      - None needed. Insertion at the top is 562.6 ps against 595 ps, skew
-       65.4 ps, and the routed partition holds +13.3 ps at the fast corner.
-     - runs ``pair_route_3`` and ``top_route_11``, clock report
+       65.4 ps (run ``top_route_11``), and 557.8 ps and 61.8 ps on the final
+       layout (run ``top_route_12``). The routed partition holds +13.3 ps at
+       the fast corner.
+     - runs ``pair_route_3``, ``top_route_11`` and ``top_route_12``, clock
+       report
    * - L11
      - The insert bus from the issue registers to the farthest bus pins and
        the clock trunk to the farthest partition pin shorten, from 547 to
        528 um and from 659 to 635 um.
      - none
      - None needed. The top's slow-corner setup is +32.2 ps on the layout's
-       extraction (+21.7 ps before).
-     - run ``top_route_11``
+       extraction (+21.7 ps before), and +47.6 ps on the final layout.
+     - runs ``top_route_11`` and ``top_route_12``
    * - L12
      - The plan, the implementation notes, the README and this review's L5
        still gave the 142 um outline.

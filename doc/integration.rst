@@ -133,7 +133,7 @@ wires, one corner a session. Times are in ps from the PLL output with the 5%
 derates of the constraints. A register's arrival is taken midway between its
 early and late arrival, and the mean is over the registers of the group. The
 difference is that mean minus the mean arrival at ``core_clk_out``. The
-figures come from the routed top of run top_route_11 (commit ``1c96773``).
+figures come from the routed top of run top_route_12 (commit ``685a866``).
 
 .. list-table::
    :header-rows: 1
@@ -146,45 +146,45 @@ figures come from the routed top of run top_route_11 (commit ``1c96773``).
      - Difference, FF
    * - ``core_clk_out`` port
      -
-     - 515.8
+     - 516.5
      -
-     - 351.3
+     - 351.6
      -
    * - ``s_axis`` input registers
      - 527
-     - 484.8
-     - -31.0
-     - 331.3
-     - -20.0
+     - 484.5
+     - -32.0
+     - 330.9
+     - -20.7
    * - ``m_axis_nz`` output registers
      - 438
-     - 483.5
-     - -32.3
+     - 483.6
+     - -32.8
      - 333.6
-     - -17.7
+     - -18.0
    * - ``m_axis_offset`` output registers
      - 66
-     - 478.6
-     - -37.1
-     - 330.4
-     - -20.9
+     - 479.1
+     - -37.3
+     - 330.8
+     - -20.8
    * - ``s_axis_tready`` register
      - 2
-     - 483.9
-     - -31.9
+     - 483.7
+     - -32.7
      - 337.1
-     - -14.2
+     - -14.6
    * - ``m_axis_nz_tready`` registers
      - 3
-     - 488.3
-     - -27.5
-     - 338.3
-     - -13.0
+     - 487.5
+     - -28.9
+     - 337.8
+     - -13.9
    * - ``m_axis_offset_tready`` registers
      - 3
-     - 479.8
-     - -36.0
-     - 331.1
+     - 480.2
+     - -36.3
+     - 331.5
      - -20.2
 
 A partner times each stream against ``core_clk_out`` shifted by the difference
@@ -220,7 +220,7 @@ and writes its logs to ``build/top/budget_slack/``. The slack is that of the
 whole path across both levels as the views time it, not a margin against the
 budget. The script fails when a group matches no pin on one of the
 partitions or when no constrained path passes through it. The figures below
-are in ps, from the layout of run top_route_11 (commit ``1c96773``).
+are in ps, from the layout of run top_route_12 (commit ``685a866``).
 
 .. list-table::
    :header-rows: 1
@@ -235,106 +235,108 @@ are in ps, from the layout of run top_route_11 (commit ``1c96773``).
    * - insert bus
      - ``ins_*``
      - input 330
-     - 32.2
-     - 300.6
-     - 542.7
-     - 125.6
+     - 75.2
+     - 151.4
+     - 529.9
+     - 34.9
    * - credits
      - ``crd_return``
      - output 891
-     - 240.0
-     - 104.6
-     - 656.5
-     - 57.7
+     - 238.7
+     - 104.8
+     - 609.9
+     - 56.0
    * - collect chain in
      - ``chain_in_*`` inputs
      - input 260
-     - 464.4
-     - 152.2
-     - 790.4
-     - 64.9
+     - 464.5
+     - 148.2
+     - 790.1
+     - 61.7
    * -
      - ``chain_in_ready``
      - output 891
-     - 228.0
-     - 230.2
-     - 678.1
-     - 106.6
+     - 229.7
+     - 229.1
+     - 678.9
+     - 105.7
    * - collect chain out
      - ``chain_out_*`` outputs
      - output 891
-     - 461.7
-     - 81.0
-     - 752.5
-     - 47.2
+     - 360.2
+     - 78.7
+     - 707.4
+     - 44.9
    * -
      - ``chain_out_ready``
      - input 260
-     - 65.0
-     - 230.2
-     - 600.7
-     - 106.6
+     - 128.7
+     - 229.1
+     - 633.4
+     - 105.7
    * - count chain in
      - ``cnt_in_valid``, ``cnt_in_data``
      - input 260
-     - 576.2
-     - 162.8
-     - 859.7
-     - 72.1
+     - 630.1
+     - 157.0
+     - 880.3
+     - 68.0
    * -
      - ``cnt_in_ready``
      - output 891
-     - 397.9
-     - 240.8
-     - 761.9
-     - 103.2
+     - 398.4
+     - 241.1
+     - 760.1
+     - 102.9
    * - count chain out
      - ``cnt_out_valid``, ``cnt_out_data``
      - output 891
-     - 447.9
-     - 96.4
-     - 766.2
-     - 55.7
+     - 502.1
+     - 92.8
+     - 787.6
+     - 51.9
    * -
      - ``cnt_out_ready``
      - input 260
-     - 153.0
-     - 240.8
-     - 659.2
-     - 103.2
+     - 237.6
+     - 241.1
+     - 698.1
+     - 102.9
    * - status
      - ``sts_done``, ``sts_drop``
      - output 891
-     - 264.0
-     - 208.1
-     - 599.9
-     - 117.8
+     - 191.2
+     - 238.1
+     - 619.1
+     - 120.5
    * - scan (shift mode)
      - ``scan_in``
      - input 2,800
-     - 6,716.6
-     - 226.4
-     - 7,127.4
-     - 57.3
+     - 6,718.6
+     - 140.4
+     - 7,132.7
+     - 21.4
    * -
      - ``scan_out``
      - output 2,800
-     - 7,023.0
-     - 183.1
-     - 7,179.8
-     - 117.6
+     - 6,987.8
+     - 203.0
+     - 7,173.4
+     - 123.2
    * - reset
      - ``rst_n``
      - input 330, at most 1,176 to any endpoint
-     - 800.6
+     - 783.7
      - not checked
-     - 996.2
+     - 984.0
      - not checked
 
 Every group meets both checks at both corners. The tightest setup is the
-insert bus into ``u_pair7`` (32.2 ps at SS), then ``chain_out_ready`` from the
-merger into ``u_pair7`` (65.0 ps). The tightest hold is the last chain beat
-into the merger (47.2 ps at FF). The reset has no hold check because it is
+insert bus into ``u_pair3`` (75.2 ps at SS), then ``chain_out_ready`` from the
+merger into ``u_pair7`` (128.7 ps). The tightest hold is ``scan_in`` into
+``u_pair2`` in shift mode (21.4 ps at FF), then the insert bus into
+``u_pair7`` (34.9 ps at FF) and the chain beat from ``u_pair7`` into the
+merger (44.9 ps at FF). The reset has no hold check because it is
 asserted at once and released through the partition's own synchronizer. The
 clock pin carries no data path, and its insertion and skew are given by
 ``make clock-report-top``. ``pair_index`` is tied at the top and

@@ -377,20 +377,20 @@ Budgets
   of SLVT repeaters, at most 200 um apart, down the east region, west along
   the spine and on to the four columns' pins. The partition's own SLVT tree
   adds about 135 ps at its mean register. On the final layout the latest
-  pin is reached at 562.6 ps at the slow corner and 417.1 ps at the fast one,
-  against 595 ps (run top_route_11; design review, L3).
+  pin is reached at 557.8 ps at the slow corner and 412.8 ps at the fast one,
+  against 595 ps (run top_route_12; design review, L3).
 - Skew. The 100 ps limit holds for the spread of the rising edge's arrival
   over every register and memory clock pin of the eight partitions and the
   top, earliest to latest, at the slow and at the fast corner, with every
   pin taken with the late derate. The top's tree is balanced against the
   partitions' mean register arrival. On the final layout the skew is
-  65.4 ps (slow) and 73.7 ps (fast), from the top's earliest register to a
-  partition's latest pin (run top_route_11). The partition's own tree spans
-  about 45 ps (its memories and registers, 516.9 to 561.5 ps at the slow
-  corner), the top's registers 37 ps (497.2 to 534.3 ps), and the eight
-  partition clock pins lie within 2 ps of each other. From the early-derated
-  earliest pin to the late-derated latest one the spread is 127.4 and
-  117.1 ps, but that figure also counts the 5% derates' difference on the
+  61.8 ps (slow) and 70.7 ps (fast), from the top's earliest register to a
+  partition's latest pin (run top_route_12). The partition's own tree spans
+  about 45 ps (its memories and registers, 511.0 to 557.8 ps over the eight
+  copies at the slow corner), the top's registers 37 ps (496.1 to
+  533.1 ps), and the eight partition clock pins lie within 2.2 ps of each
+  other. From the early-derated earliest pin to the late-derated latest one
+  the spread is 123.5 and 113.9 ps, but that figure also counts the 5% derates' difference on the
   shared trunk, about 60 ps at the slow corner on a single pin, and is no
   skew between two registers.
 - IR drop. The 3% limit a rail is shared as 2% for the top, which covers
@@ -423,7 +423,8 @@ Budgets
      - 0.37%
 
 The partition's figures come from run pair_signoff_8, the top's and the
-PLL's from the top's sign-off on the layout of run top_route_11 (the PLL's
+PLL's from the top's sign-off (run top_signoff_6) on the layout of run
+top_route_12 (the PLL's
 pins read by ``make pll-ir`` from the command's voltage files). The top's
 figure holds the drop from the bumps to the middle of each partition, where
 the command draws the partition's current, so the sum counts the
@@ -472,8 +473,9 @@ synthesis and at placement (placed cells without taps, macros or fill), and
 set the depth to 6, which brings eight partitions and the top nearest
 192,000 placed cells (Output staging depth, sizing run). The table gives
 each level's planned size beside its measured counts on the final outline
-(runs pair_route_3 and top_route_11, whose synthesis and placement stages
-these are).
+(runs pair_route_3 and top_route_12, whose synthesis and placement stages
+these are; run top_route_12 places the same 28,765 cells as run
+top_route_11).
 
 .. list-table::
    :header-rows: 1
