@@ -296,8 +296,9 @@ which comes from registers.
 
 .. image:: images/top_placed.png
 
-The picture (``make picture-top``) shows the placement of run ``top_place_5``.
-The figures are from runs ``top_place_5`` and ``top_route_2`` (2d76abd); run
+The picture (``make picture-top``) shows the placement of the final layout
+(run ``top_route_12``, 685a866), most of it the supply grid; the README's
+overview picture shows the cells. The figures are from runs ``top_place_5`` and ``top_route_2`` (2d76abd); run
 ``top_route_3`` placed at -31.9 ps on the same floorplan with the later grid and
 abstract. The placed figure is
 before the clock tree, with the partitions' pins clocked early by their own
@@ -423,10 +424,10 @@ The stage fails on any marker or wiring fault left.
 
 .. image:: images/top_routed.png
 
-The picture (``make picture-routed-top``, run ``top_route_10`` at 064664f) shows the routed
+The picture (``make picture-routed-top``, run ``top_route_12`` at 685a866) shows the routed
 top: the partitions in two rows, the spine between them with the insert bus,
 the south margin with the input stage and the east region with the PLL in its
-corner.
+corner. The M7 to M9 supply grid covers most of it.
 
 Sign-off
 --------
