@@ -448,8 +448,10 @@ insertion met) does the same: setup +13.6 ps on the insert bus into
 ``u_pair3``, hold +9.6 ps. The command stopped on power and ir because the
 locked limits then gave SRAM power at the top. With the limits corrected
 and the grid above, power and ir pass on the 54% outline (run
-top_route_11), and the whole sign-off of that layout is run
-``make_signoff_2``.
+top_route_11, whose clean build is run ``make_signoff_2``). The final layout
+(run ``top_route_12``) gives SIGNOFF PASS (run ``top_signoff_6``), and again
+under the release bars in the clean build of release 1.0 (run
+``make_signoff_3``).
 
 ``make check-floorplan-top`` holds the placed DEF to the floorplan targets
 with ``scripts/check_top_floorplan.tcl``:
