@@ -119,8 +119,8 @@ the testbench run (``+test=NAME``) or flow run that shows the fix.
      - PLL pins are on its west edge. The halo keeps out cells and other
        nets, with corridors for the PLL's own nets. The PLL body is blocked
        by its LEF.
-     - top floorplan check in CI; routed top of run top_route_12, whose PLL pins route and pass LVS
-       at sign-off (run make_signoff_3)
+     - top floorplan check in CI; routed top of run top_route_12, whose
+       PLL pins route and pass LVS at sign-off (run make_signoff_3)
    * - R12
      - The plan called every partition-to-edge gap a channel of at most
        12 um, yet the east strip is 45 um.
