@@ -70,9 +70,10 @@ The views have these limits:
 view. It holds the ports of the LEF, Liberty, netlist and SDC files to each
 other, checks that every stream port has arcs to ``core_clk_out``, that the
 LEF outline equals the GDS, that the partition is merged at every place and
-that the memories and the PLL are empty. In the clean build of release 1.0 (run
-make_signoff_3, layout of run top_route_12) it passes with 846 port bits at the top and 876 at the partition, and an outline
-of 632.664 by 315.63 um in both the LEF and the GDS.
+that the memories and the PLL are empty. In the clean build of release 1.0
+(run make_signoff_3, layout of run top_route_12) it passes with 846 port
+bits at the top and 876 at the partition, and an outline of 632.664 by
+315.63 um in both the LEF and the GDS.
 
 PLL
 ---

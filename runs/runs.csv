@@ -58,10 +58,10 @@ pair_route_3,smb_lane_pair,routed on the 135 x 140 um outline (54.0% at placemen
 pair_signoff_8,smb_lane_pair,sign-off on the 135 x 140 um outline (SIGNOFF PASS),77.7,0,13.2,0,0,10034,22057,bbeafcd
 top_route_11,fathom_smb,routed on the 632.664 x 315.63 um die with M8 every 6 um and M7 every 2.7 um over the partitions (insertion 562.6 ps; skew 65.4 ps),32.2,0,10.3,0,0,157595,39249,1c96773
 top_preview,fathom_smb,sign-off checks placement grid power macros electrical slack clocks ir routing on top_route_11 (all pass; IR 1.43% VDD / 1.74% VSS),,,,,,,,1c96773
-make_signoff_2,both levels,make signoff in a clean clone (partition SIGNOFF PASS; top SIGNOFF FAIL on record alone; flat hold -22.0 ps at FF on stream outputs),24.7,0,9.8,0,0,199688,39249,745d78f
+make_signoff_2,both levels,make signoff in a clean clone (partition SIGNOFF PASS; top SIGNOFF FAIL on record alone; flat hold -22.0 ps at FF on stream outputs),24.7,0,9.8,0,0,157595,39249,745d78f
 top_route_12,fathom_smb,routed with the stream outputs held 50 ps past their hold budget (flat trial: hold +10.1 ps at FF; insertion 557.8 ps; skew 61.8 ps),47.6,0,10.1,0,0,157332,36053,685a866
 flat_signoff_5,both levels,flat timing on the sign-off outputs of pair_signoff_8 and top_signoff_6 (all four sessions pass; insertion 581.6 ps; skew 75.7 ps),47.5,0,9.9,,,,,685a866
-top_signoff_6,fathom_smb,sign-off with --record on top_route_12 (SIGNOFF PASS; power and ir by the command; IR 1.43% VDD / 1.74% VSS),61.1,0,9.8,0,0,199688,36053,685a866
+top_signoff_6,fathom_smb,sign-off with --record on top_route_12 (SIGNOFF PASS; power and ir by the command; IR 1.43% VDD / 1.74% VSS),61.1,0,9.8,0,0,157332,36053,685a866
 top_grid_1,fathom_smb,trial: M8 every 5 um (router stopped on 125 M8 wide-metal spacing markers),,,,,125,,,1c96773
 top_grid_2,fathom_smb,trial: M8 every 6 um routed (sign-off IR 2.22% VDD / 2.18% VSS over the 2% share; insertion 562.8 ps),37.5,0,11.3,0,0,157452,37398,1c96773
 top_grid_3,fathom_smb,trial: M7 every 2.7 um over the whole die (IR 1.40% / 1.68% on the floorplan; insertion 618.0 ps and skew 129.3 ps over their limits),37.6,0,10.1,0,0,157534,,1c96773
@@ -69,4 +69,4 @@ top_grid_4,fathom_smb,trial: one M7 strap of each net at each partition's middle
 top_grid_5,fathom_smb,trial: a second M7 strap between the top's over the partitions (IR 1.99% / 2.14% on the floorplan; the top's straps lost their M8 vias),,,,,,,,1c96773
 pair_grid_1,smb_lane_pair,trial: partition M6 straps 0.544 um wide for the top's IR (3 router markers on M5; hold -0.7 ps at global route),30.0,0,-0.7,,3,10039,,1c96773
 pair_skew_1,smb_lane_pair,trial: clock tree skew bound 20 ps in place of 40 (same tree; routed spread 129.8 to 174.3 ps; bound kept),61.8,0,13.3,0,0,10033,,dd966c9
-make_signoff_3,both levels,make signoff --release in a clean clone of the release commit (SIGNOFF PASS at both levels; flat timing and every project check pass; hand-off check passes),61.1,0,9.8,0,0,199688,36053,6beec2a
+make_signoff_3,both levels,make signoff --release in a clean clone of the release commit (SIGNOFF PASS at both levels; flat timing and every project check pass; hand-off check passes),61.1,0,9.8,0,0,157332,36053,6beec2a

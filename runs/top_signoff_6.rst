@@ -52,4 +52,6 @@ The figures were written to ``runs/signoff.csv``. Flat timing on these
 outputs passes (run ``flat_signoff_5``). The layout is not yet the product
 of a clean build at one commit: run ``make_signoff_2`` built the previous
 one, and a second clean ``make signoff`` at the final commit has not run.
+Run ``make_signoff_3`` later rebuilt a layout with the same figures from a
+clean clone of 6beec2a and signed it off again under the release bars.
 The DRC deck ran on the windows that the command samples.
