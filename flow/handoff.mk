@@ -86,7 +86,7 @@ handoff: handoff-lef handoff-models $(HANDOFF_TOP)/fathom_smb.gds $(HANDOFF_TOP)
 # The views held to each other, read from the folder as it stands, so a missing view fails
 check-handoff:
 	$(HANDOFF_PYTHON) scripts/check_handoff.py $(HANDOFF) --pair-gds $(HANDOFF_PAIR)/smb_lane_pair.gds \
-	  --config signoff/fathom_smb.toml
+	  --config signoff/fathom_smb.common.toml
 
 clean::
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
