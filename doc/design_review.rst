@@ -315,3 +315,193 @@ its findings and what was done about each.
      - moderate
      - Updated with the change.
      - this document and the notes
+
+Later change: clearing DROPS (release 1.1)
+------------------------------------------
+
+From release 1.1 a write of any value to ``DROPS[l]`` clears that lane's
+count with OKAY. A drop of lane ``l`` in the core cycle of the clear leaves
+the count at 1, and reads, saturation and reset are unchanged. No register
+is added, so the clear is decoded from the hold registers of the core
+access. The change was read before its RTL was written, by a reader who had
+no part in the design, against the core registers, the register block, the
+top, the interface note, the crossing entries of the sign-off configuration
+and the top's scan flow. The rows below are therefore rules for the patch,
+not fixes already made. The planned run ``+test=drops_clear`` holds the
+directed tests: a clear of every lane, a drop in the clearing cycle, a
+clear at saturation, a write during core reset and a read in the first
+access after a clear. Apart from the AXI reset case of L18, which is older
+than the change, we found no fault in the crossing, the answer registers or
+the reset handling once the clear follows L13 to L15. L16, L17 and L19 say
+what was checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L13
+     - ``DROPS[5]`` holds 7 and ``lane_drop[5]`` is high in the core cycle
+       in which the write is first seen (``access``). With the clear as a
+       branch ahead of the count (``drops <= '0``) the count ends at 0, and
+       that drop is never reported.
+     - serious
+     - The clear takes the count's own branch, below the reset, and loads
+       ``{15'd0, lane_drop[l]}``. It acts in the ``access`` cycle itself.
+     - ``drops_clear`` (drop in the clearing cycle), but only through an
+       assertion on ``u_core_regs`` in the RTL run, with a cover of the
+       case. The request synchronizer picks the cycle, so a test at the
+       ports cannot place a drop in it or tell 0 from 1, and the mutant
+       that clears to zero survives it. A lane dropping a record a cycle
+       (the long row of ``overflow``) makes every clear meet a drop.
+       Netlist runs do not cover it.
+   * - L14
+     - ``DROPS[l]`` reads 0xFFFF and the clear meets a drop. A single sum,
+       ``drops <= (clear ? '0 : drops) + (drop & (drops != 16'hFFFF))``,
+       tests saturation on the count from before the clear and ends at 0
+       instead of 1. Without the drop the count must end at 0.
+     - moderate
+     - Saturation holds back only the increment. The clear branch never
+       reads the old count.
+     - ``drops_clear`` (clear at saturation) at the ports for the case
+       without a drop. The case with a drop needs the assertion of L13 and
+       a cover at 0xFFFF. Reaching 0xFFFF takes at least 65,535 core cycles
+       of one lane dropping.
+   * - L15
+     - Every lane ``l`` holds ``l`` + 1 and ``DROPS[2]`` (0x048) is
+       written. A clear decoded from the block alone
+       (``access & write & hit_drops``) zeroes all 16 counts. One taken from
+       ``write_data`` bits, as ``OVERFLOW`` does, clears nothing on a write
+       of 0. A drop of lane 9 in the cycle that clears lane 2 must still
+       raise ``DROPS[9]`` by one.
+     - moderate
+     - ``drops_clear[l] = access & write & hit_drops & (word[3:0] == l)``.
+       ``write_data`` is not read.
+     - ``drops_clear`` (clear of every lane), if every lane holds a
+       distinct nonzero count first, all 16 are read after each clear and
+       one write carries 0. The other lane's drop only by the assertion of
+       L13.
+   * - L16
+     - A clear at 0 leaves 0, or 1 with a drop. A read of ``DROPS[l]``
+       after its clear, back to back or arriving in the same cycle (the
+       write goes first): the clear acts on the edge that raises
+       ``acknowledge_reg``, the write response waits for that acknowledge,
+       and the read's request rises only once the handshake is idle again,
+       several ``axi_clk`` cycles later. The read sees the cleared count
+       plus later drops, and no cycle can return the count from before the
+       clear. Two clears in a row act once each.
+     - none
+     - None needed while the clear acts in the ``access`` cycle.
+     - ``drops_clear`` (read in the first access after a clear, issued
+       together with the write and back to back)
+   * - L17
+     - We checked that the clear keeps the qualified argument of the hold
+       registers. Outside reset ``access`` is high for one core cycle a
+       request, at least one core cycle after ``write``, ``address`` and
+       ``write_data`` have settled, and ``write`` is 0 on a read, so a read
+       never clears. The 256 new endpoints fall under the existing
+       1,176 ps bound from ``axi_clk`` to ``core_clk``. Both qualified
+       crossing entries name only their sources, so their wording needs no
+       change.
+     - none
+     - The clear is decoded with ``access``, never from the hold registers
+       alone, which the crossing check would also refuse. The ECO meets the
+       1,176 ps bound on the new paths.
+     - crossing and timing checks of the ECO's sign-off; ``overflow`` reads
+       nonzero counts repeatedly, so a clear on a read fails it
+   * - L18
+     - The last core access was a write to ``DROPS[5]``, so the hold
+       registers hold ``write`` 1 and 0x054. A read of ``WINDOWS`` starts
+       at an ``axi_clk`` edge and ``axi_rst_n`` falls just before it. The
+       synchronized AXI reset falls at once and takes ``start_read`` and
+       ``start_core`` with it. Where the request flop still sees the enable
+       and the hold registers, on longer paths, do not, the core repeats the
+       write and clears ``DROPS[5]`` a second time, losing the drops counted
+       since the first clear. A mix of old and new address bits can clear a
+       lane that nobody wrote. R7's "whole or not at all" fails the same way
+       in release 1.0, for ``SCRATCH``.
+     - moderate
+     - ``start_write`` and ``start_read`` drop their ``axi_rst_n`` term, so
+       the request and the 43 hold registers load from one enable that the
+       AXI reset no longer reaches. Every other flop that they load takes
+       the reset first.
+       ``core_running`` can still split them, but only as the core enters
+       reset, where every core register is held. If the patch must stay in
+       the core registers, the interface note must say that an AXI reset
+       can repeat the last core-register access.
+     - Nothing yet. RTL simulation has no path delays, so ``reset_axi``
+       cannot show it.
+   * - L19
+     - We checked the answer registers and the core reset. A write to
+       ``DROPS`` already loads ``read_data`` 0 and ``error`` 0 (OKAY), and
+       the clear does not touch them. In core reset the AXI side answers
+       SLVERR from ``core_running`` and sends no request. A request in
+       flight as the reset asserts can keep ``access`` high for several
+       cycles inside it, because ``acknowledge_reg`` is held at 0. A write
+       applied just before the reset is answered SLVERR, and the reset then
+       zeroes the count anyway. After the release the first ``access`` comes
+       at least three core cycles after ``top_rst_n`` rises. If ``axi_clk``
+       stops during the reset with a request pending, the core applies it in
+       its first cycle out of reset, when every count is 0.
+     - none
+     - The clear stays below the reset (``if (!rst_n)`` first), as for
+       every core register.
+     - ``drops_clear`` (write during core reset: SLVERR, count 0 after the
+       release); ``registers`` (pending access at reset)
+   * - L20
+     - The 256 count flops are scan flops (``SDFHx1``) on chain 33, places
+       2,196 to 2,489 of 2,567 in the frozen top. The clear changes only the
+       logic in front of their D pins, and with ``scan_en`` at 1 they take
+       their scan input. The clear decode, which toggles in shift as the hold
+       registers (chain 34), the request synchronizer and
+       ``acknowledge_reg`` (chain 33) shift, is never captured, and the
+       chains keep 2,566, 2,567 and 158 flops. A clear held in a register
+       would add 16 flops that the ECO leaves as plain ``DFFHQN``, since the
+       swap to scan flops runs only at placement. The floorplan check and
+       ``scan-shift-top`` count and trace only scan flops, so both would
+       still pass with 16 flops off every chain.
+     - moderate
+     - No new flop. The ECO only adds gates in front of the 256 D pins, so
+       no start cell moves or goes, and its clear term includes the reset so
+       that the next state matches the RTL for the equivalence checker.
+       ``scan-shift-top`` runs on the ECO's netlist against the frozen chain
+       counts, and that netlist holds no ``DFFHQN`` (the frozen top holds
+       none, and its reset synchronizers use ``DFFASRHQN``).
+     - ``scan-shift-top`` and the floorplan check on the ECO's netlist.
+       Nothing yet counts flops that are not scan flops.
+   * - L21
+     - Lane 3 drops a record a cycle on a long row, as in ``overflow``.
+       Software reads ``DROPS[3]`` and then writes it. The two accesses are
+       at least one whole handshake apart, several ``axi_clk`` cycles, and
+       the drops between them are counted and then cleared without being
+       read, so software's total is short by them. Only the clearing
+       cycle's own drop is kept.
+     - moderate
+     - The interface note says that a read followed by a clear gives an
+       exact total only while no records reach the lane, for example with
+       the source held between windows.
+     - Nothing. It is a limit of the requested behaviour, which the note
+       must state.
+   * - L22
+     - The interface note lists ``DROPS`` as RO. Its table of requests that
+       meet says that a read arriving with a write returns the written
+       value, which is false for ``DROPS`` (after a write of 0xFFFF_FFFF an
+       idle lane reads 0), and has no row for a drop meeting the clear. A
+       clear leaves ``OVERFLOW`` set, and since ``wstrb`` is ignored a write
+       with no strobe set also clears. The ``registers`` test writes
+       0xFFFF_FFFF to ``DROPS[3]`` while it is 0 and expects it kept, which
+       passes with or without the clear, and the reference model gives
+       drop counts per window only.
+     - minor
+     - The note gives ``DROPS`` a write-clears access, defined once, the
+       same-cycle row says that the read sees the write's effect, a new row
+       gives the count of 1, and the register text says that ``OVERFLOW``
+       and the strobes play no part. The bench expects OKAY and a zero
+       count after that write, and checks a clear made in a dropping window
+       against a bound (at most that window's drops of the lane), since the
+       model cannot place the clear within the window.
+     - ``drops_clear`` (with one write of ``wstrb`` 0); ``registers``
