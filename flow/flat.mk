@@ -2,7 +2,7 @@
 # Both read finished layouts and never rebuild them, so a missing input fails the check.
 FLAT_DIR := build/flat
 
-.PHONY: flat-timing flat-estimate pll-ir
+.PHONY: flat-timing flat-estimate pll-ir pll-terminal
 
 # FLAT TIMING
 # The top's netlist with the partition's own netlist in all eight places, each level's extracted SPEF, and
@@ -71,11 +71,24 @@ flat-timing: $(FLAT_GATE_LIBS) $(if $(FLAT_TOP_DB),flat-estimate)
 	exit $$status
 
 # PLL SUPPLY IR
-# The static drop at the PLL's own supply pins, from the voltage files of the top's sign-off ir check
+# The static drop on the PLL's M7 supply pin shapes, from the current and voltage files of the top's
+# sign-off ir check. The solver's terminal node of the PLL anchors the drop along each pin shape, so
+# pll-terminal first confirms on a single strap that this node is tied to its pin node.
 PLL_IR_RUN ?= $(BUILD)/signoff/fathom_smb
 PLL_IR_INSTANCE ?= u_pll.u_pll
+PLL_IR_LEF ?= views/smb_pll.lef
 PLL_IR_LIMIT_PCT ?= 2.0
 PLL_IR_SUPPLY_V ?= 0.7
+PLL_TERMINAL_DIR := $(BUILD)/pll_terminal
 
-pll-ir:
-	@python3 scripts/pll_ir.py $(PLL_IR_RUN) --instance '$(PLL_IR_INSTANCE)' --limit $(PLL_IR_LIMIT_PCT) --supply $(PLL_IR_SUPPLY_V)
+pll-terminal:
+	@mkdir -p $(PLL_TERMINAL_DIR)
+	@status=0; \
+	PLL_TERMINAL_OUT=$(PLL_TERMINAL_DIR) openroad -no_splash -no_init -threads 1 -exit tests/cases/pll_terminal.tcl \
+	  > $(PLL_TERMINAL_DIR)/run.log 2>&1 || status=1; \
+	grep -h '^\(PASS\|FAIL\) pll terminal' $(PLL_TERMINAL_DIR)/run.log || { echo "FAIL pll terminal: no result, see $(PLL_TERMINAL_DIR)/run.log"; status=1; }; \
+	exit $$status
+
+pll-ir: pll-terminal
+	@python3 scripts/pll_ir.py $(PLL_IR_RUN) --lef $(PLL_IR_LEF) --instance '$(PLL_IR_INSTANCE)' \
+	  --limit $(PLL_IR_LIMIT_PCT) --supply $(PLL_IR_SUPPLY_V)
