@@ -367,7 +367,7 @@ def main():
         if percent > args.limit:
             faults.append(f"{net} drop {percent:.3f}% over {args.limit}%")
 
-    summary = f"pll ir {instance} pins in {args.run}: " + ", ".join(results)
+    summary = f"pll ir {instance} pins in {args.run}" + (": " + ", ".join(results) if results else "")
     if faults:
         print(f"FAIL {summary}; {'; '.join(faults)}")
         return 1
