@@ -214,9 +214,12 @@ results, and fail on a missing input.
        with a 50 ps limit, and on a partition report without its sink
        range)
    * - ``pll-ir``
-     - the voltage files of the top's sign-off ir check
-     - a drop over 2% at the PLL's supply pins, a missing file or no PLL
-       pin in it (seen on both)
+     - the voltage and current files of the top's sign-off ir check, its
+       DEF and the PLL's LEF, after ``pll-terminal`` on a single strap
+     - a drop over 2% on a node of the PLL's M7 supply shapes, a missing
+       file, a row that does not parse, a shape without M7 nodes, currents
+       that do not balance (seen on each), or a terminal tie over 10 mOhm
+       (seen on a wrong sheet resistance)
    * - ``check-handoff``
      - ``build/handoff``
      - a missing view, ports that differ between LEF, Liberty, netlist and

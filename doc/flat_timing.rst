@@ -206,12 +206,34 @@ then), from the flat port reference, and insertion at 646.3 ps
 PLL supply IR
 -------------
 
-The sign-off ``ir`` check writes the voltage of every supply pin to
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` in its output folder.
-``scripts/pll_ir.py`` finds the rows of ``u_pll.u_pll`` with the net's own
-terminal, takes the lowest VDD and the highest VSS voltage, and gives each
-as a drop in percent of the 0.7 V supply of the typical corner at which the
-check runs. The limit is 2% on each pin.
+The sign-off ``ir`` check writes one row for each supply terminal to
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, and the current in every
+resistor of the grid to ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``.
+The PLL's row is no node of the grid. The solver puts the terminal in the
+middle of the bounding box of the pin's shapes and labels it M1 (for VDD at
+610.244, 295.616 um, which is over a VSS shape), and ties it through 1 mOhm
+to one node on each of the four M7 shapes, the one nearest the shape's
+middle, where it draws the whole of the PLL's current.
+
+``scripts/pll_ir.py`` therefore reads the grid's nodes on the M7 shapes
+themselves. It places the shapes of ``views/smb_pll.lef`` by the PLL's
+placement in ``layout/final.def`` of the same run, takes every M7 node
+inside them from the current file, and finds on each shape the one node
+whose currents do not balance. The currents at those four nodes must add up
+to the PLL's current in the check's own script (``ir/VDD.tcl``). The files
+give no current its direction, so the script works outward from that node
+along the shape, takes each segment's direction from the balance at the
+node before it, and adds the segment's drop from the M7 sheet resistance of
+the same script and the shape's width. A direction that the balance leaves
+open is a FAIL, unless the current is within rounding, in which case the
+worse direction is taken. The worst node of each rail is held to 2% of the
+0.7 V supply of the typical corner at which the check runs.
+
+``make pll-terminal`` runs first. It places the PLL alone on one M7 strap
+fed from its north end (``tests/cases/pll_terminal.tcl``), solves it, and
+passes if the terminal's voltage differs from the strap's own drop by
+10 mOhm at most, so that the check's anchor still holds with the installed
+solver.
 
 .. list-table::
    :header-rows: 1
@@ -219,18 +241,26 @@ check runs. The limit is 2% on each pin.
    * - Variable
      - Default
    * - ``PLL_IR_RUN``
-     - ``FLAT_TOP_RUN``
+     - ``build/signoff/fathom_smb``
    * - ``PLL_IR_INSTANCE``
      - ``u_pll.u_pll``
+   * - ``PLL_IR_LEF``
+     - ``views/smb_pll.lef``
    * - ``PLL_IR_LIMIT_PCT``
      - 2.0
    * - ``PLL_IR_SUPPLY_V``
      - 0.7
 
-A missing file, a file without the expected columns, or no pin of the
-instance in it is a FAIL. The top has no sign-off run yet, so the PLL's drop
-has not been measured. On the partition's run the check fails as it must,
-with no pin of ``u_pll.u_pll`` in either file.
+A missing file or column, a row that does not parse, a shape without M7
+nodes or with other than one node that draws current, currents that do not
+balance, or a total that differs from the PLL's current is a FAIL. On run
+make_signoff_3 the worst VDD node is at 0.163% (1.14 mV) of 100 and the
+worst VSS node at 0.366% (2.56 mV) of 88, each in the middle of a shape and
+equal to the terminal row. The nodes at the ends of the shapes lie 0.8 to
+1.1 mV (VDD) and 2.0 to 2.4 mV (VSS) lower, because the solver draws the
+whole 6.0 mA at those four middle nodes rather than along the shapes. On
+VSS these nodes lie between two vias, 1.6 and 2.4 um of 0.544 um M7 away,
+and on VDD under one.
 
 How each check was seen to fail
 -------------------------------
@@ -238,7 +268,8 @@ How each check was seen to fail
 The flat timing faults were made on the top's clock tree database
 d4f071a87da2 with placement estimates, before the reset exception was added,
 except where a row names another netlist. The IR faults were made on the
-partition's sign-off run.
+top's sign-off run of make_signoff_3, or on a copy of its ``ir`` folder with
+one file changed.
 
 .. list-table::
    :header-rows: 1
@@ -261,11 +292,26 @@ partition's sign-off run.
      - FAIL, one combinational loop through the clock tree root
    * - PLL IR on the partition's run
      - ``PLL_IR_RUN``
-     - FAIL, no pin of ``u_pll.u_pll``
-   * - IR limit below the figure, with a chunk memory of the partition in
-       place of the PLL
-     - ``PLL_IR_INSTANCE``, ``PLL_IR_LIMIT_PCT=0.1``
-     - FAIL, VDD 0.162% and VSS 0.167% over 0.1% (PASS at 2%)
+     - FAIL, no component ``u_pll.u_pll`` in its DEF
+   * - IR limit below the figure
+     - ``PLL_IR_LIMIT_PCT=0.01``
+     - FAIL, VDD 0.163% and VSS 0.366% over 0.01% (PASS at 2%)
+   * - VDD current file without its M7 rows
+     - ``PLL_IR_RUN``
+     - FAIL, no M7 node on the first VDD shape (VSS passes)
+   * - VDD current file with one current written as ``1.688e-0x``
+     - ``PLL_IR_RUN``
+     - FAIL, the line cannot be read
+   * - no VDD current file
+     - ``PLL_IR_RUN``
+     - FAIL, missing ``ir/VDD.current.csv``
+   * - VDD current file without one M7 to M8 via at 613.444, 290.25 um
+     - ``PLL_IR_RUN``
+     - FAIL, 2 nodes draw current on the third VDD shape
+   * - single-strap case with the solver's M7 at 0.45 in place of
+       0.401 ohm per square
+     - a copy of ``tests/cases/pll_terminal.tcl``
+     - FAIL pll terminal, 2254.640 mOhm over 10 mOhm
 
 A partition SPEF that is empty past its header does not parse, and the
 session then stops with no result line, which make also reports as a FAIL.
@@ -274,7 +320,9 @@ Not run
 -------
 
 - Flat timing on a routed top without router markers, and on top outputs
-  without the loop, and the PLL's IR drop, which waits for the ir check of
-  the top's sign-off run.
+  without the loop.
+- The PLL IR check on a PLL placed other than N, S, FN or FS, which it
+  refuses, and a check of the drops it rebuilds against the solver's own
+  voltages on the M7 shapes, which the solver does not write.
 - Pulse width and slew, capacitance and fanout limits in the flat session,
   which each level's own sign-off covers.

@@ -86,10 +86,15 @@ M8 and M9 power may cross it.
 
 The PLL draws 3 mA (2.1 mW at 0.7 V) through ``VDD`` and ``VSS`` on M7, which
 the grid feeds from the M8 and M9 straps that cross it. The static drop at
-these pins is held to 2% of the supply. ``make pll-ir`` reads it at the PLL's
-own pins from the sign-off command's ir results of the top
-(``build/signoff/fathom_smb/ir``). The figure is in the IR table of the plan
-(Fathom-SMB plan, Budgets).
+these pins is held to 2% of the supply on every node of the grid that lies
+on the PLL's four M7 shapes of each net. ``make pll-ir`` rebuilds their
+voltages from the sign-off command's ir results of the top
+(``build/signoff/fathom_smb/ir``), in which the PLL draws 6.0 mA, twice its
+own current. In run make_signoff_3, the clean-clone run of release 1.0, the
+worst of the 100 VDD nodes is at 0.163% (1.14 mV) and the worst of the 88
+VSS nodes at 0.366% (2.56 mV), both in the middle of a shape, where the
+solver draws the PLL's current. The IR table of the plan (Fathom-SMB plan,
+Budgets) holds these figures.
 
 .. list-table::
    :header-rows: 1

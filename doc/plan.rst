@@ -399,7 +399,9 @@ Budgets
   modelled as several source points under an 8 um pad. For IR each
   ``fakeram_256x64`` draws 3 mW, each ``fakeregfile_128x64`` 2.5 mW and each
   ``fakeregfile_64x64`` 1.5 mW (32 mW of macros a partition), and the PLL
-  2.1 mW. The sign-off command's ir check measures each level, at the
+  2.1 mW. The command adds the PLL's 2.1 mW to the 2.1 mW of its Liberty
+  view, so the PLL draws 6.0 mA in the analysis, twice its own current.
+  The sign-off command's ir check measures each level, at the
   typical corner and the power of the testbench's sustained run. At the top
   each partition draws the power of its own sign-off run (72.7 mW).
 
@@ -422,13 +424,16 @@ Budgets
      - 2.28%
      - 0.37%
 
-The partition's figures come from run pair_signoff_8, the top's and the
-PLL's from the top's sign-off (run top_signoff_6) on the layout of run
-top_route_12 (the PLL's
-pins read by ``make pll-ir`` from the command's voltage files). The top's
-figure holds the drop from the bumps to the middle of each partition, where
-the command draws the partition's current, so the sum counts the
-partition's own grid twice in part and is an upper bound.
+The partition's figures come from run pair_signoff_8, the top's from the
+top's sign-off (run top_signoff_6) on the layout of run top_route_12. The
+PLL's 2% is held on every node of the grid on the PLL's M7 supply pin
+shapes, 100 on VDD and 88 on VSS, as ``make pll-ir`` rebuilds them from the
+ir check's current files. The worst is the node in the middle of each shape,
+where the solver draws the PLL's current, at 0.163% (1.14 mV) on VDD and
+0.366% (2.56 mV) on VSS in run make_signoff_3, the clean-clone run of
+release 1.0. The top's figure holds the drop from the bumps to the middle of
+each partition, where the command draws the partition's current, so the sum
+counts the partition's own grid twice in part and is an upper bound.
 
 The implementation notes of each level (Partition flow through placement,
 and Top-level implementation) give the derivations in full.
