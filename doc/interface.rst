@@ -241,7 +241,8 @@ Requests that meet
    * - Record needing two chunks when one is free
      - Dropped, counted, flagged; no chunk is taken
    * - AXI4-Lite write and read arriving in the same cycle
-     - The write is served first; the read returns the written value
+     - The write is served first, and the read sees its effect: the written
+       value, or for ``DROPS[l]`` the count since the clear
    * - AXI4-Lite write and read to one register in flight together
      - Served in the order of acceptance; only one access is served at a time
    * - Write to ``PLL_CFG`` while the PLL runs
@@ -251,6 +252,10 @@ Requests that meet
        waiting for the core is ended with SLVERR
    * - Overflow flag set by a lane in the cycle that a write clears it
      - The flag stays set
+   * - Drop by lane ``l`` in the core cycle that a write clears ``DROPS[l]``
+     - The count is 1 after the write, so the drop is not lost
+   * - Write to ``DROPS[l]`` while the core is in reset
+     - Answered with SLVERR from the AXI4-Lite domain; no count changes
 
 Registers
 ---------
@@ -313,16 +318,26 @@ ignored. An address not listed reads as zero and ignores writes, with OKAY.
      - bit ``l``: lane ``l`` dropped a record since last cleared
    * - 0x040 + 4l
      - ``DROPS[l]``
-     - RO
+     - WC
      - core
      - 0
      - records dropped by lane ``l``, ``l`` = 0 to 15, saturates at 2^16-1;
-       bits 31:16 read zero
+       bits 31:16 read zero; a write of any value clears the count
 
 A write to ``PLL_CFG`` is accepted (OKAY) only while the PLL is held in reset,
 that is while ``sys_rst_n`` is low or ``PLL_CTRL.hold`` is 1. Otherwise it
 returns SLVERR and changes nothing. The PLL's settings pins are driven from
 ``PLL_CFG`` at all times, so they are still while the PLL runs.
+
+A write to ``DROPS[l]`` (access WC, write clears) clears lane ``l``'s count whatever the
+value written, and answers OKAY. The other lanes' counts and ``OVERFLOW`` are
+not changed. The clear takes effect in the core cycle that serves the write,
+so the first read after it returns zero, or the drops counted since. Drops
+that come between a read of ``DROPS[l]`` and the write that clears it are
+lost to software, so a read followed by a clear is exact only while no records
+reach the lane, for example between a window's compaction and the next
+window's first record. Release 1.0 has no clear: there ``DROPS[l]`` is
+read-only, and a write to it is ignored with OKAY.
 
 Core registers (``SCRATCH`` and above) cross to the core domain by a request
 and acknowledge handshake and take several ``axi_clk`` cycles. While the core
