@@ -35,6 +35,7 @@ top_files = {
     "gds": "fathom_smb.gds", "lef": "fathom_smb.lef", "netlist": "fathom_smb.v",
     "func sdc": "fathom_smb_func.sdc", "shift sdc": "fathom_smb_shift.sdc",
     **{f"{corner} lib": f"fathom_smb_{corner}.lib" for corner in CORNERS},
+    **{f"{corner} shift lib": f"fathom_smb_shift_{corner}.lib" for corner in CORNERS},
     **{f"{corner} spef": f"fathom_smb_{corner}.spef" for corner in CORNERS},
 }
 pair_files = {
@@ -45,8 +46,10 @@ pair_files = {
 }
 top_paths = {key: os.path.join(arguments.folder, name) for key, name in top_files.items()}
 pair_paths = {key: os.path.join(arguments.folder, name) for key, name in pair_files.items()}
-pll_paths = [os.path.join(arguments.folder, name) for name in ("smb_pll.lef", "smb_pll_ss.lib", "smb_pll_tt.lib", "smb_pll_ff.lib")]
-views = [*top_paths.values(), *pair_paths.values(), *pll_paths]
+PLL_CORNERS = {"slow": "ss", "typical": "tt", "fast": "ff"}
+pll_paths = {"lef": os.path.join(arguments.folder, "smb_pll.lef"),
+             **{f"{corner} lib": os.path.join(arguments.folder, f"smb_pll_{tag}.lib") for corner, tag in PLL_CORNERS.items()}}
+views = [*top_paths.values(), *pair_paths.values(), *pll_paths.values()]
 missing = [path for path in [*views, arguments.pair_gds, arguments.config] if not os.path.isfile(path) or not os.path.getsize(path)]
 report("views present", [f"no {path}" for path in missing], f"{len(views)} views")
 if missing:
@@ -115,6 +118,7 @@ def lef_ports(path):
 def liberty_ports(path):
     ports = {}
     arcs = {}
+    clocks = set()
     name = None
     related = kind = None
     with open(path) as lines:
@@ -129,6 +133,8 @@ def liberty_ports(path):
             found = re.match(r"\s*direction : (\w+);", line)
             if found and related is None and kind is None:
                 ports.setdefault(name, found.group(1))
+            if re.match(r"\s*clock : true;", line) and related is None and kind is None:
+                clocks.add(name)
             found = re.match(r'\s*related_pin : "([^"]+)"', line)
             if found:
                 related = found.group(1)
@@ -140,14 +146,34 @@ def liberty_ports(path):
             if related and kind:
                 arcs.setdefault(name, set()).add((related, kind))
                 related = kind = None
-    return ports, arcs
+    return ports, arcs, clocks
+
+
+def liberty_header(path):
+    library = None
+    cells = []
+    nominal = {}
+    with open(path) as lines:
+        for line in lines:
+            found = re.match(r"\s*library\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if found and library is None:
+                library = found.group(1)
+            found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if found:
+                cells.append(found.group(1))
+            found = re.match(r"\s*nom_(process|temperature|voltage)\s*:\s*([-0-9.]+)\s*;", line)
+            if found and not cells:
+                nominal[found.group(1)] = float(found.group(2))
+    return library, cells, nominal
 
 
 # SDC PORTS
 # The SDC runs in tclsh against stand-ins for the timing commands, so that its loops and lists give the port
-# patterns that it names. A bus index in brackets comes back as text, as the timing tools read it.
+# patterns that it names, the clocks made on ports and the clock of each port delay. A bus index in brackets
+# comes back as text, as the timing tools read it.
 STAND_INS = r"""
 set patterns {}
+set facts {}
 proc get_ports {args} {
     global patterns
     set skip 0
@@ -165,23 +191,50 @@ rename source source_file
 proc source {file} {}
 proc at_mean_arrival {clock} { list -clock $clock }
 proc get_full_name {object} { return $object }
+proc option {arguments name} {
+    set index [lsearch -exact [lrange $arguments 0 end-1] $name]
+    if {$index < 0} { return "" }
+    lindex $arguments $index+1
+}
+proc clock_on_ports {arguments} {
+    foreach port [lindex $arguments end] { lappend ::facts [list clock $port [option $arguments -name] [option $arguments -source]] }
+}
+proc create_clock {args} { clock_on_ports $args }
+proc create_generated_clock {args} { clock_on_ports $args }
+proc set_input_delay {args} {
+    foreach port [lindex $args end] { lappend ::facts [list input $port [option $args -clock]] }
+}
+proc set_output_delay {args} {
+    foreach port [lindex $args end] { lappend ::facts [list output $port [option $args -clock]] }
+}
 proc unknown {name args} {
     if {[regexp {^(\*|[0-9]+(:[0-9]+)?)$} $name]} { return "\[$name\]" }
     return ""
 }
 source_file [lindex $argv 0]
-foreach pattern $patterns { puts $pattern }
+foreach pattern $patterns { puts "port\t$pattern" }
+foreach fact $facts { puts [join $fact \t] }
 """
 
 
-def sdc_patterns(path):
+# The port patterns, {clock port: (clock, source port)} and [(direction, port pattern, clock)] of an SDC
+def sdc_facts(path):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
         script.write(STAND_INS)
         script.flush()
         result = subprocess.run(["tclsh", script.name, path], capture_output=True, text=True, timeout=60)
     if result.returncode:
         raise RuntimeError(f"tclsh stopped on {path}: {result.stderr.strip().splitlines()[-1:]}")
-    return [line for line in result.stdout.splitlines() if line]
+    patterns, clocks, delays = [], {}, []
+    for line in result.stdout.splitlines():
+        kind, *words = line.split("\t")
+        if kind == "port":
+            patterns.append(words[0])
+        elif kind == "clock":
+            clocks[words[0]] = (words[1], words[2])
+        elif kind in ("input", "output"):
+            delays.append((kind, words[0], words[1]))
+    return patterns, clocks, delays
 
 
 def matches(pattern, names):
@@ -209,19 +262,20 @@ def check_level(level, module, paths):
     problems = [] if ports else [f"no module {module} in {paths['netlist']}"]
     lef, supplies, size = lef_ports(paths["lef"])
     problems += compare(ports, lef, "the LEF")
-    for corner in CORNERS:
-        liberty, _ = liberty_ports(paths[f"{corner} lib"])
-        problems += compare(ports, liberty, f"the {corner} Liberty")
+    libraries = [key for key in paths if key.endswith(" lib")]
+    for key in libraries:
+        liberty, _, _ = liberty_ports(paths[key])
+        problems += compare(ports, liberty, f"the {key[:-4]} Liberty")
     if sorted(supplies) != ["VDD", "VSS"] or supplies["VDD"][0] != "POWER" or supplies["VSS"][0] != "GROUND":
         problems.append(f"supply pins of the LEF are {sorted(supplies)}, not VDD (power) and VSS (ground)")
-    report(f"{level} ports", problems, f"{len(ports)} port bits alike in netlist, LEF and {len(CORNERS)} Liberty views")
+    report(f"{level} ports", problems, f"{len(ports)} port bits alike in netlist, LEF and {len(libraries)} Liberty views")
 
     names = set(ports) | {name.split("[")[0] for name in ports}
     problems = []
     count = 0
     for mode in ("func", "shift"):
         try:
-            patterns = sdc_patterns(paths[f"{mode} sdc"])
+            patterns, _, _ = sdc_facts(paths[f"{mode} sdc"])
         except (RuntimeError, subprocess.TimeoutExpired) as error:
             problems.append(str(error))
             continue
@@ -250,7 +304,7 @@ unread = {name for entry in allowed if entry["what"] == "unread_input" for name 
 groups = (("core_clk_out", re.compile(r"^(s_axis_|m_axis_)")), ("axi_clk", re.compile(r"^s_axil_")))
 problems = []
 for corner in CORNERS:
-    _, arcs = liberty_ports(top_paths[f"{corner} lib"])
+    _, arcs, _ = liberty_ports(top_paths[f"{corner} lib"])
     for name, direction in top_ports.items():
         for clock, pattern in groups:
             if not pattern.match(name):
@@ -265,6 +319,103 @@ for corner in CORNERS:
             if not need <= have:
                 problems.append(f"{name} has no {' or '.join(sorted(need - have))} arc to {clock} at {corner}")
 report("port timing", problems, "every switching stream port timed against core_clk_out, AXI4-Lite against axi_clk")
+
+# LIBRARIES AND CORNERS
+# Each Liberty view holds its level's cell alone under a library name of no other view, so that the function
+# and shift models can be loaded side by side. The views of one corner have the nominal process, voltage and
+# temperature of the PLL's view of that corner, and no two corners are alike.
+liberty_views = {
+    **{path: "fathom_smb" for key, path in top_paths.items() if key.endswith(" lib")},
+    **{path: "smb_lane_pair" for key, path in pair_paths.items() if key.endswith(" lib")},
+    **{path: "smb_pll" for key, path in pll_paths.items() if key.endswith(" lib")},
+}
+headers = {path: liberty_header(path) for path in liberty_views}
+problems = []
+owners = {}
+for path, cell in liberty_views.items():
+    library, cells, _ = headers[path]
+    if cells != [cell]:
+        problems.append(f"{os.path.basename(path)} holds the cells {cells}, not {cell} alone")
+    owners.setdefault(library, []).append(os.path.basename(path))
+problems += [f"library {library} is named in {' and '.join(names)}" for library, names in owners.items() if len(names) > 1]
+nominals = []
+for corner in CORNERS:
+    reference = headers[pll_paths[f"{corner} lib"]][2]
+    if sorted(reference) != ["process", "temperature", "voltage"]:
+        problems.append(f"the {corner} PLL view gives the nominal {sorted(reference)} only")
+    for path in (top_paths[f"{corner} lib"], top_paths[f"{corner} shift lib"], pair_paths[f"{corner} lib"]):
+        nominal = headers[path][2]
+        for name, value in reference.items():
+            if name not in nominal or abs(nominal[name] - value) > 1e-6:
+                problems.append(f"{os.path.basename(path)} has nominal {name} {nominal.get(name)}, the {corner} corner {value}")
+    nominals.append(f"{corner} {reference.get('voltage', 0):g} V {reference.get('temperature', 0):g} C")
+    if nominals.count(nominals[-1]) > 1:
+        problems.append(f"the {corner} corner repeats another")
+report("libraries and corners", problems, f"{len(liberty_views)} Liberty views, one cell and library name each, "
+       f"{', '.join(nominals)}")
+
+# CLOCKS
+# Every port that a mode's SDC makes a clock on is a clock pin of the views written in that mode.
+sdc = {}
+problems = []
+for label, path in (("top func", top_paths["func sdc"]), ("top shift", top_paths["shift sdc"]),
+                    ("partition func", pair_paths["func sdc"]), ("partition shift", pair_paths["shift sdc"])):
+    try:
+        sdc[label] = sdc_facts(path)
+    except (RuntimeError, subprocess.TimeoutExpired) as error:
+        problems.append(str(error))
+        sdc[label] = ([], {}, [])
+clock_views = [("top func", top_paths[f"{corner} lib"]) for corner in CORNERS] + \
+    [("top shift", top_paths[f"{corner} shift lib"]) for corner in CORNERS] + \
+    [("partition func", pair_paths[f"{corner} lib"]) for corner in CORNERS]
+for label, path in clock_views:
+    clocks = set(sdc[label][1])
+    if not clocks:
+        problems.append(f"the {label} SDC makes no clock on a port")
+    _, _, pins = liberty_ports(path)
+    problems += [f"{port} is no clock pin in {os.path.basename(path)}" for port in sorted(clocks - pins)]
+report("clocks", problems, "; ".join(f"{label}: {' '.join(sorted(sdc[label][1]))}" for label in ("top func", "top shift", "partition func")))
+
+
+# SHIFT TIMING
+# Each scan port is timed against the clock port of its budget in the shift SDC: inputs by setup and hold, outputs
+# by clock to output. At the top this holds in the shift models, and at the partition in the views that the
+# shift models read. A clock generated on a port is passed to it from its source port.
+def scan_timing(ports, facts, libraries):
+    _, clocks, delays = facts
+    ports_of = {name: port for port, (name, _) in clocks.items()}
+    problems = []
+    budgets = {}
+    for name, direction in ports.items():
+        if name.split("[")[0] not in ("scan_in", "scan_out"):
+            continue
+        found = {clock for kind, pattern, clock in delays if kind == direction and matches(pattern, {name, name.split("[")[0]})}
+        if len(found) != 1 or not ports_of.get(next(iter(found))):
+            problems.append(f"{name} has the budget clocks {sorted(found)} in the shift SDC, not one clock of a port")
+            continue
+        budgets[name] = ports_of[next(iter(found))]
+    for path in libraries:
+        _, arcs, _ = liberty_ports(path)
+        for name, clock in budgets.items():
+            have = {kind for related, kind in arcs.get(name, ()) if related == clock}
+            need = {"setup_rising", "hold_rising"} if ports[name] == "input" else {"rising_edge"}
+            if not need <= have:
+                problems.append(f"{name} has no {' or '.join(sorted(need - have))} arc to {clock} in {os.path.basename(path)}")
+        for port, (_, source) in clocks.items():
+            if source and (source, "combinational") not in arcs.get(port, ()):
+                problems.append(f"{port} is not passed from {source} in {os.path.basename(path)}")
+    return problems, budgets
+
+
+problems, top_budgets = scan_timing(top_ports, sdc["top shift"], [top_paths[f"{corner} shift lib"] for corner in CORNERS])
+more, pair_budgets = scan_timing(pair_ports, sdc["partition shift"], [pair_paths[f"{corner} lib"] for corner in CORNERS])
+problems += more
+counts = {}
+for clock in top_budgets.values():
+    counts[clock] = counts.get(clock, 0) + 1
+report("shift timing", problems, f"{len(top_budgets)} top scan port bits timed in the shift models against "
+       f"{' and '.join(f'{clock} ({count})' for clock, count in sorted(counts.items()))}, "
+       f"{len(pair_budgets)} partition scan port bits against {' and '.join(sorted(set(pair_budgets.values())))}")
 
 # LAYOUT
 # The top's outline is the die area that the GDS carries, the partition's layout is merged in every place
