@@ -221,7 +221,12 @@ results, and fail on a missing input.
      - ``build/handoff``
      - a missing view, ports that differ between LEF, Liberty, netlist and
        SDC, an outline that differs between LEF and GDS (seen on a LEF with
-       one pin renamed)
+       one pin renamed), a scan port without its arcs to the clock of its
+       shift budget (seen on a shift model with ``scan_in[3]`` renamed, on
+       the function model in place of the shift model and on a partition
+       view without the arcs of ``scan_out[1]``), a library name used
+       twice, a corner's nominal conditions unlike the PLL view's, or a
+       clock port that is no clock pin (seen on each)
    * - ``budget-slack-top``
      - routed top, both modes and corners
      - a partition port group that matches no pin or no path

@@ -39,6 +39,12 @@ flow (or ``make signoff``) is run first.
        function-mode SDC without its driving cell. The stream ports are timed
        against ``core_clk_out`` from the mean edge at the port, and AXI4-Lite
        against ``axi_clk``.
+   * - shift timing models
+     - ``fathom_smb_shift_slow.lib``, ``fathom_smb_shift_typical.lib``,
+       ``fathom_smb_shift_fast.lib``
+     - the block's timing in shift mode, written in the same way from the
+       shift-mode SDC, as the libraries ``fathom_smb_shift_slow`` and so on,
+       so that they can be loaded beside the function-mode models
    * - parasitics
      - ``fathom_smb_slow.spef``, ``fathom_smb_typical.spef``,
        ``fathom_smb_fast.spef``
@@ -61,10 +67,25 @@ The views have these limits:
 - Figures that rest on the SRAMs come from typical-only views and are
   estimates.
 - The PLL is a black box with no arc from ``ref_clk`` to ``clk_out``.
-- The timing models cover function mode only.
+- Each model covers its own mode. A scenario of chip-level scan timing
+  loads the shift models with ``fathom_smb_shift.sdc``.
 - One set of RC rules is used, so the three SPEF files carry the same wires.
 - An OpenSTA-based timer warns once for each arc counted from the output pin
   ``core_clk_out`` (1,297 in the slow model) but times them.
+
+The shift models time the scan ports against the clock of their budget in
+``fathom_smb_shift.sdc``, which is ``ref_clk`` for chains 0 to 33 and
+``axi_clk`` for chain 34, with setup and hold at ``scan_in`` and clock to
+output at ``scan_out``. In this mode the test clock mux passes ``ref_clk`` to
+the core, so the models also carry the function ports against ``ref_clk``
+(and AXI4-Lite against ``axi_clk``), and ``core_clk_out`` as a combinational
+arc from ``ref_clk``. ``test_mode`` and ``scan_en`` are held at 1 and have no
+arc, so the switching of ``scan_en`` between shift and capture is timed by
+neither model. The partition is timed by its own views of the table, which
+its flow writes with ``scan_en`` free, so that they hold its shift arcs
+too. We compared them once with views written from the partition's shift
+SDC, and the block's shift models built on either set differed by at most
+0.01 ps in any table.
 
 ``make check-handoff`` reads the folder as it stands and fails on a missing
 view. It holds the ports of the LEF, Liberty, netlist and SDC files to each
@@ -74,6 +95,17 @@ that the memories and the PLL are empty. In the clean build of release 1.0
 (run make_signoff_3, layout of run top_route_12) it passes with 846 port
 bits at the top and 876 at the partition, and an outline of 632.664 by
 315.63 um in both the LEF and the GDS.
+
+It also holds the shift models to the other views. Each must have the
+netlist's ports and directions and time every scan port against the clock
+of its budget in the shift SDC, and the partition's views must time the
+partition's scan ports against ``clk``. Every Liberty view must hold its one
+cell under a library name of its own and the nominal process, voltage and
+temperature of the PLL's view of its corner, and every port that a mode's
+SDC makes a clock on must be a clock pin of that mode's models. On the
+layout of run top_route_12 the check passes with the shift models added, 70
+scan port bits timed against ``ref_clk`` (68) and ``axi_clk`` (2) at each
+corner.
 
 PLL
 ---
