@@ -60,3 +60,46 @@ gds-eco: route-eco
 	  GDS_ALLOW_EMPTY="fake.*|smb_pll" klayout -zz -rd design_name=fathom_smb -rd in_def=$(ECO)/route.def \
 	    -rd in_files="$(PAIR_CELL_GDS) $(PAIR_GDS)" -rd seal_file= -rd out_file=$(ECO)/fathom_smb.gds \
 	    -rd tech_file=$(ECO)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/gds.log 2>&1)
+
+# EXCEPTIONS
+# The committed list of removed cells that the frozen check excepts must be the one that this layout made.
+.PHONY: check-eco-except check-floorplan-eco clock-report-eco checks-eco flat-timing-eco pll-ir-eco
+check-eco-except: route-eco
+	@python3 scripts/eco_except.py $(ECO)/eco_changes.txt --out $(ECO)/except.toml && \
+	  { cmp -s $(ECO)/except.toml signoff/fathom_smb_eco1.except.toml && echo "PASS eco except: the committed list is this layout's" || \
+	    { echo "FAIL eco except: signoff/fathom_smb_eco1.except.toml differs from $(ECO)/except.toml"; exit 1; }; }
+
+# CHECKS ON THE ECO LAYOUT
+# The top's own checks, each pointed at the ECO's layout, netlist, sign-off run and patched RTL
+ECO_SIGNOFF = $(BUILD)/signoff/fathom_smb_eco1
+check-floorplan-eco: route-eco
+	CHECK_DEF=$(ECO)/route.def PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
+	  $(call layout,scripts/check_top_floorplan.tcl,$(ECO)/check_floorplan.log); \
+	  status=$$?; grep -E '^(PASS|FAIL|  chain|floorplan check)' $(ECO)/check_floorplan.log; exit $$status
+
+# The ECO adds no flop and keeps the tree, so insertion and skew must equal those of the released top.
+clock-report-eco: route-eco clock-report-top
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(ECO)/route.odb CLOCK_SPEF=$(ECO)/route.spef TOP_SDC=$(TOP_SDC) \
+	    PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
+	    PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
+	    PAIR_CLOCK_REPORT=$(PAIR_VIEWS)/clock_$$corner.rpt \
+	    INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+	    $(call layout,scripts/clock_report.tcl,$(ECO)/clock_$$corner.log) || status=1; \
+	  sed -n '/^group/,/^PASS\|^FAIL/p' $(ECO)/clock_$$corner.log; \
+	  released=$$(grep -o 'insertion [0-9.]* ps.*skew [0-9.]* ps' $(TOP)/clock_$$corner.log); \
+	  changed=$$(grep -o 'insertion [0-9.]* ps.*skew [0-9.]* ps' $(ECO)/clock_$$corner.log); \
+	  if [ -n "$$released" ] && [ "$$released" = "$$changed" ]; then echo "PASS clock $$corner unchanged from the released top"; \
+	  else echo "FAIL clock $$corner: released '$$released', ECO '$$changed'"; status=1; fi; \
+	done; exit $${status:-0}
+
+ECO_CHECK_VARS = CHECKS_DIR=$(ECO)/checks SCAN_TOP_NETLIST=$(ECO)/route.v SCAN_TOP_LOG=$(ECO)/check_floorplan.log \
+	SLVT_TOP_DEF=$(ECO)/route.def FOUR_STATE_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(FOUR_STATE_RTL))"
+checks-eco:
+	$(MAKE) -k checks $(ECO_CHECK_VARS) THREADS=$(THREADS)
+
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT_TOP_RUN=$(ECO_SIGNOFF) FLAT_DIR=$(ECO)/flat THREADS=$(THREADS)
+
+pll-ir-eco:
+	$(MAKE) pll-ir PLL_IR_RUN=$(ECO_SIGNOFF) THREADS=$(THREADS)

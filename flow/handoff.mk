@@ -6,9 +6,9 @@
 BUILD ?= build
 HANDOFF = $(BUILD)/handoff
 
-# The top's layout folder, with route.odb, route.v and fathom_smb.gds. Another one, such as an ECO's, can be
-# named on make's command line. Its views are made in a handoff folder inside it.
-HANDOFF_TOP = $(BUILD)/top
+# The top's layout folder, with route.odb, route.v and fathom_smb.gds: the ECO's for release 1.1, and
+# HANDOFF_TOP=build/top on make's command line for release 1.0. Its views are made in a handoff folder inside it.
+HANDOFF_TOP = $(BUILD)/eco
 HANDOFF_PAIR = $(BUILD)/pair
 HANDOFF_WORK = $(HANDOFF_TOP)/handoff
 HANDOFF_PAIR_LEF = $(BUILD)/top/pair_lef/smb_lane_pair.lef
@@ -20,9 +20,9 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # LAYOUT FILES
 $(HANDOFF_TOP)/route.odb $(HANDOFF_TOP)/route.v &:
-	$(MAKE) route-top
+	$(MAKE) $(if $(filter $(BUILD)/top,$(HANDOFF_TOP)),route-top,route-eco)
 $(HANDOFF_TOP)/fathom_smb.gds:
-	$(MAKE) gds-top
+	$(MAKE) $(if $(filter $(BUILD)/top,$(HANDOFF_TOP)),gds-top,gds-eco)
 $(HANDOFF_PAIR_LEF):
 	$(MAKE) pair-lef-top
 $(HANDOFF_PAIR)/route.v:
