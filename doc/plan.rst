@@ -539,3 +539,37 @@ specification's 54% utilization (135 x 140 um partitions, a 632.664 x
 to the RTL is made as an
 ECO: a patch and a script on the frozen design's database, with its own
 sign-off configuration.
+
+Release 1.1
+-----------
+
+Release 1.1 makes ``DROPS[l]`` write-clear (interface note, Registers). The
+change is kept in ``eco/`` as patches on the frozen sources: the RTL of
+``smb_core_regs``, the reference model and the testbench. ``make
+eco-sources`` applies them to a copy under ``build/eco/src``, so the RTL of
+83b457e stays frozen beside the change, and ``make signoff-1.0`` still
+rebuilds and signs off release 1.0 as it was.
+
+- The clear of lane ``l`` is ``access & write & hit_drops`` with address
+  bits 5:2 equal to ``l``. It is decoded from the hold registers that every
+  core access already uses, in the one core cycle that ``access`` is high,
+  so no register is added, and the crossing's qualified registers keep
+  their argument (design review, L15 to L17).
+- A drop in the clearing cycle loads 1 in place of 0. The write answers
+  OKAY, as every core write does, and a write in core reset answers SLVERR
+  from the AXI4-Lite side without reaching the core.
+- Synthesis of the patched top keeps all 5,349 registers and their names.
+  The cone into the 256 counter flip-flops grows from 1,148 to 1,189
+  cells.
+
+The partition does not change. The top takes the change as an ECO on the
+released routed database (``make route-eco``). The patched netlist's
+fan-in cone of the sixteen counters is copied in, each signal that it reads
+is taken where the old cone took it, and the old cone's cells that no longer
+drive anything are removed. Only the new cells are placed, with every start
+cell locked, and only the nets whose pins changed are routed again. Repair
+may size and buffer only the new cells. No flip-flop is added, so the clock
+tree stays as built. The sign-off configuration ``fathom_smb_eco1`` holds
+the ports, pins, pin order, outline, clock tree and the place of every
+start cell to the released layout, excepts the removed cells by name, and
+bounds the cells added and the nets rerouted.
