@@ -214,14 +214,22 @@ results, and fail on a missing input.
        with a 50 ps limit, and on a partition report without its sink
        range)
    * - ``pll-ir``
-     - the voltage files of the top's sign-off ir check
-     - a drop over 2% at the PLL's supply pins, a missing file or no PLL
-       pin in it (seen on both)
+     - the voltage and current files of the top's sign-off ir check, its
+       DEF and the PLL's LEF, after ``pll-terminal`` on a single strap
+     - a drop over 2% on a node of the PLL's M7 supply shapes, a missing
+       file, a row that does not parse, a shape without M7 nodes, currents
+       that do not balance (seen on each), or a terminal tie over 10 mOhm
+       (seen on a wrong sheet resistance)
    * - ``check-handoff``
      - ``build/handoff``
      - a missing view, ports that differ between LEF, Liberty, netlist and
        SDC, an outline that differs between LEF and GDS (seen on a LEF with
-       one pin renamed)
+       one pin renamed), a scan port without its arcs to the clock of its
+       shift budget (seen on a shift model with ``scan_in[3]`` renamed, on
+       the function model in place of the shift model and on a partition
+       view without the arcs of ``scan_out[1]``), a library name used
+       twice, a corner's nominal conditions unlike the PLL view's, or a
+       clock port that is no clock pin (seen on each)
    * - ``budget-slack-top``
      - routed top, both modes and corners
      - a partition port group that matches no pin or no path

@@ -399,7 +399,9 @@ Budgets
   modelled as several source points under an 8 um pad. For IR each
   ``fakeram_256x64`` draws 3 mW, each ``fakeregfile_128x64`` 2.5 mW and each
   ``fakeregfile_64x64`` 1.5 mW (32 mW of macros a partition), and the PLL
-  2.1 mW. The sign-off command's ir check measures each level, at the
+  2.1 mW. The command adds the PLL's 2.1 mW to the 2.1 mW of its Liberty
+  view, so the PLL draws 6.0 mA in the analysis, twice its own current.
+  The sign-off command's ir check measures each level, at the
   typical corner and the power of the testbench's sustained run. At the top
   each partition draws the power of its own sign-off run (72.7 mW).
 
@@ -422,13 +424,16 @@ Budgets
      - 2.28%
      - 0.37%
 
-The partition's figures come from run pair_signoff_8, the top's and the
-PLL's from the top's sign-off (run top_signoff_6) on the layout of run
-top_route_12 (the PLL's
-pins read by ``make pll-ir`` from the command's voltage files). The top's
-figure holds the drop from the bumps to the middle of each partition, where
-the command draws the partition's current, so the sum counts the
-partition's own grid twice in part and is an upper bound.
+The partition's figures come from run pair_signoff_8, the top's from the
+top's sign-off (run top_signoff_6) on the layout of run top_route_12. The
+PLL's 2% is held on every node of the grid on the PLL's M7 supply pin
+shapes, 100 on VDD and 88 on VSS, as ``make pll-ir`` rebuilds them from the
+ir check's current files. The worst is the node in the middle of each shape,
+where the solver draws the PLL's current, at 0.163% (1.14 mV) on VDD and
+0.366% (2.56 mV) on VSS in run make_signoff_3, the clean-clone run of
+release 1.0. The top's figure holds the drop from the bumps to the middle of
+each partition, where the command draws the partition's current, so the sum
+counts the partition's own grid twice in part and is an upper bound.
 
 The implementation notes of each level (Partition flow through placement,
 and Top-level implementation) give the derivations in full.
@@ -534,3 +539,37 @@ specification's 54% utilization (135 x 140 um partitions, a 632.664 x
 to the RTL is made as an
 ECO: a patch and a script on the frozen design's database, with its own
 sign-off configuration.
+
+Release 1.1
+-----------
+
+Release 1.1 makes ``DROPS[l]`` write-clear (interface note, Registers). The
+change is kept in ``eco/`` as patches on the frozen sources: the RTL of
+``smb_core_regs``, the reference model and the testbench. ``make
+eco-sources`` applies them to a copy under ``build/eco/src``, so the RTL of
+83b457e stays frozen beside the change, and ``make signoff-1.0`` still
+rebuilds and signs off release 1.0 as it was.
+
+- The clear of lane ``l`` is ``access & write & hit_drops`` with address
+  bits 5:2 equal to ``l``. It is decoded from the hold registers that every
+  core access already uses, in the one core cycle that ``access`` is high,
+  so no register is added, and the crossing's qualified registers keep
+  their argument (design review, L15 to L17).
+- A drop in the clearing cycle loads 1 in place of 0. The write answers
+  OKAY, as every core write does, and a write in core reset answers SLVERR
+  from the AXI4-Lite side without reaching the core.
+- Synthesis of the patched top keeps all 5,349 registers and their names.
+  The cone into the 256 counter flip-flops grows from 1,148 to 1,189
+  cells.
+
+The partition does not change. The top takes the change as an ECO on the
+released routed database (``make route-eco``). The patched netlist's
+fan-in cone of the sixteen counters is copied in, each signal that it reads
+is taken where the old cone took it, and the old cone's cells that no longer
+drive anything are removed. Only the new cells are placed, with every start
+cell locked, and only the nets whose pins changed are routed again. Repair
+may size and buffer only the new cells. No flip-flop is added, so the clock
+tree stays as built. The sign-off configuration ``fathom_smb_eco1`` holds
+the ports, pins, pin order, outline, clock tree and the place of every
+start cell to the released layout, excepts the removed cells by name, and
+bounds the cells added and the nets rerouted.

@@ -21,3 +21,85 @@ ECO_FROZEN_SRC = $(ECO)/src_frozen
 eco-bench-frozen:
 	python3 scripts/eco_sources.py --out $(ECO_FROZEN_SRC) eco/model.patch eco/testbench.patch
 	signoff run signoff/fathom_smb_eco1.toml --only bench -D eco_src=$(ECO_FROZEN_SRC) -j $(THREADS) --out $(ECO)/bench_frozen
+
+# SYNTHESIS
+# The patched top with the release's synthesis script and settings
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+.PHONY: synth-eco
+synth-eco: eco-sources $(PAIR_VIEWS_TARGET)
+	$(call stage,$(ECO)/synth/synth.v,$(ECO_RTL) $(TOP_SDC) $(PAIR_LIB_SLOW) $(PLL_LIB_SLOW) $(COMMON_TCL) tools/top_synth.tcl tools/top_synth.mk tools/tools.mk,\
+	  mkdir -p $(ECO)/synth && \
+	  $(call synthesize_top,fathom_smb,$(ECO_RTL),$(TOP_SDC),$(ECO)/synth,$(PAIR_LIB_SLOW) $(PLL_LIB_SLOW),smb_lane_pair))
+
+# PATCH
+# The patched netlist's fan-in cone of the sixteen drop counters, as cells and connections for the routed top
+ECO_REGISTERS := ^u_core_regs\.drops\[
+ECO_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: eco-patch route-eco gds-eco
+eco-patch: synth-eco $(if $(PAIR_ROUTED),pair-lef-top)
+	$(call stage,$(ECO)/patch.txt,$(ECO)/synth/synth.v $(PAIR_LEF) $(PLL_LEF) scripts/eco_cone.py,\
+	  python3 scripts/eco_cone.py $(ECO)/synth/synth.v --lef $(ECO_CELL_LEFS) $(PAIR_LEF) $(PLL_LEF) \
+	    --registers '$(ECO_REGISTERS)' --out $(ECO)/patch.txt > $(ECO)/patch.log)
+
+# LAYOUT
+# The patch on the released routed top: new cells placed with every start cell held, incremental routing,
+# repair of what the change breaks, and fill
+ECO_INPUTS = $(TOP)/route.odb $(ECO)/patch.txt $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(PAIR_LIB_FAST) $(PLL_LIB_FAST) \
+	$(COMMON_TCL) $(TOP_LAYOUT_TCL) flow/eco/eco.tcl tools/tools.mk
+route-eco: eco-patch route-top
+	$(call stage,$(ECO)/route.odb,$(ECO_INPUTS),\
+	  $(TOP_ENV) ECO_OUT=$(ECO) ECO_START_DB=$(TOP)/route.odb ECO_PATCH=$(ECO)/patch.txt \
+	  $(call layout,flow/eco/eco.tcl,$(ECO)/eco.log))
+
+# GDS
+# The ECO's DEF streamed as the top's is, with the partition's layout taken in
+gds-eco: route-eco
+	$(call stage,$(ECO)/fathom_smb.gds,$(ECO)/route.def $(PAIR_GDS) $(PLATFORM)/KLayout/asap7.lyt,\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	    --output $(ECO)/klayout.lyt --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(ECO) && \
+	  GDS_ALLOW_EMPTY="fake.*|smb_pll" klayout -zz -rd design_name=fathom_smb -rd in_def=$(ECO)/route.def \
+	    -rd in_files="$(PAIR_CELL_GDS) $(PAIR_GDS)" -rd seal_file= -rd out_file=$(ECO)/fathom_smb.gds \
+	    -rd tech_file=$(ECO)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/gds.log 2>&1)
+
+# EXCEPTIONS
+# The committed list of removed cells that the frozen check excepts must be the one that this layout made.
+.PHONY: check-eco-except check-floorplan-eco clock-report-eco checks-eco flat-timing-eco pll-ir-eco
+check-eco-except: route-eco
+	@python3 scripts/eco_except.py $(ECO)/eco_changes.txt --out $(ECO)/except.toml && \
+	  { cmp -s $(ECO)/except.toml signoff/fathom_smb_eco1.except.toml && echo "PASS eco except: the committed list is this layout's" || \
+	    { echo "FAIL eco except: signoff/fathom_smb_eco1.except.toml differs from $(ECO)/except.toml"; exit 1; }; }
+
+# CHECKS ON THE ECO LAYOUT
+# The top's own checks, each pointed at the ECO's layout, netlist, sign-off run and patched RTL
+ECO_SIGNOFF = $(BUILD)/signoff/fathom_smb_eco1
+check-floorplan-eco: route-eco
+	CHECK_DEF=$(ECO)/route.def PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
+	  $(call layout,scripts/check_top_floorplan.tcl,$(ECO)/check_floorplan.log); \
+	  status=$$?; grep -E '^(PASS|FAIL|  chain|floorplan check)' $(ECO)/check_floorplan.log; exit $$status
+
+# The ECO adds no flop and keeps the tree, so insertion and skew must equal those of the released top.
+clock-report-eco: route-eco clock-report-top
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(ECO)/route.odb CLOCK_SPEF=$(ECO)/route.spef TOP_SDC=$(TOP_SDC) \
+	    PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
+	    PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
+	    PAIR_CLOCK_REPORT=$(PAIR_VIEWS)/clock_$$corner.rpt \
+	    INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+	    $(call layout,scripts/clock_report.tcl,$(ECO)/clock_$$corner.log) || status=1; \
+	  sed -n '/^group/,/^PASS\|^FAIL/p' $(ECO)/clock_$$corner.log; \
+	  released=$$(grep -o 'insertion [0-9.]* ps.*skew [0-9.]* ps' $(TOP)/clock_$$corner.log); \
+	  changed=$$(grep -o 'insertion [0-9.]* ps.*skew [0-9.]* ps' $(ECO)/clock_$$corner.log); \
+	  if [ -n "$$released" ] && [ "$$released" = "$$changed" ]; then echo "PASS clock $$corner unchanged from the released top"; \
+	  else echo "FAIL clock $$corner: released '$$released', ECO '$$changed'"; status=1; fi; \
+	done; exit $${status:-0}
+
+ECO_CHECK_VARS = CHECKS_DIR=$(ECO)/checks SCAN_TOP_NETLIST=$(ECO)/route.v SCAN_TOP_LOG=$(ECO)/check_floorplan.log \
+	SLVT_TOP_DEF=$(ECO)/route.def FOUR_STATE_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(FOUR_STATE_RTL))"
+checks-eco:
+	$(MAKE) -k checks $(ECO_CHECK_VARS) THREADS=$(THREADS)
+
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT_TOP_RUN=$(ECO_SIGNOFF) FLAT_DIR=$(ECO)/flat THREADS=$(THREADS)
+
+pll-ir-eco:
+	$(MAKE) pll-ir PLL_IR_RUN=$(ECO_SIGNOFF) THREADS=$(THREADS)
