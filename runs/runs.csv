@@ -71,3 +71,4 @@ pair_grid_1,smb_lane_pair,trial: partition M6 straps 0.544 um wide for the top's
 pair_skew_1,smb_lane_pair,trial: clock tree skew bound 20 ps in place of 40 (same tree; routed spread 129.8 to 174.3 ps; bound kept),61.8,0,13.3,0,0,10033,,dd966c9
 make_signoff_3,both levels,make signoff --release in a clean clone of the release commit (SIGNOFF PASS at both levels; flat timing and every project check pass; hand-off check passes),61.1,0,9.8,0,0,157332,36053,6beec2a
 pll_ir_1,fathom_smb,check: make pll-ir on the PLL's M7 pin shapes of run make_signoff_3 (VDD 0.163% worst of 100 nodes; VSS 0.366% worst of 88),,,,,,,,28e1d5d
+eco_bench_1,fathom_smb,function: make eco-bench-frozen (drops_clear fails with 245 errors; the other 11 runs pass) then lock design bench coverage mutants on the patched sources (all pass; lines 100% and branches 100%; mutants 28 of 30 and 19 of 20),,,,,,,,6814d35
