@@ -246,6 +246,62 @@ levels' mean arrivals and the spread from the early-derated earliest pin to
 the late-derated latest one, which counts the derates' difference on the
 shared trunk and is not held to the limit.
 
+Release 1.1 testbench run
+-------------------------
+
+The testbench patch of release 1.1 adds one run for the clear of
+``DROPS[l]``. It runs with the others in the bench check of the ECO
+configuration, on the patched sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``drops_clear`` (seed 12)
+     - Each lane's count is cleared alone, in random order, by writes of
+       any value and strobe, and reads 0 in the first access after. The
+       other counts, ``OVERFLOW``, ``WINDOWS`` and ``SCRATCH`` are read
+       unchanged after each clear, and writes to 0x03C, 0x080, ``SCRATCH``
+       and ``WINDOWS`` leave the counts alone. In four lanes a drop comes
+       one core cycle before, in and after the cycle of the clearing write,
+       and the count reads 0, 1 and 1. A count saturated at 0xFFFF is
+       cleared to 0, counted to 0xFFFF again and held there while the lane
+       still drops, and cleared there in mid-stream. Writes to ``DROPS`` in
+       core reset, under ``PLL_CTRL.hold``, under ``sys_rst_n`` and pending
+       when ``sys_rst_n`` falls, answer SLVERR and leave ``PLL_CTRL``,
+       ``PLL_CFG`` and the counting after the reset as they were.
+
+The sign-off command does not let a testbench reach inside the design, so
+the clearing cycle is found from the ports. In simulation ``core_clk`` runs
+at exactly twice ``axi_clk`` with a fixed phase, which each probe checks, so
+a write taken in a given ``axi_clk`` cycle is served in a fixed core cycle. A lone record of
+a new row in a full lane is dropped a fixed number of cycles after it is
+taken. A binary search over the cycle in which the record is taken finds
+the first at which the ``OVERFLOW`` flag survives its own clear, which puts
+the drop in the clearing cycle (interface note, Requests that meet). A
+write to ``DROPS`` is served in the same core cycle of the same crossing,
+so a record taken at that point meets it. The run counts one such meeting
+in each probed lane and fails if a lane has none. In a scratch copy of the
+testbench that also watched the core's access strobe and the lanes' drop
+bits, each of these probes had its drop in the cycle of the write, on the
+frozen RTL and on the patched one.
+
+What the run leaves out:
+
+- A refused write cannot be told from an applied one by the counts, because
+  the core reset clears them. Only the answer and the AXI4-Lite side are
+  checked.
+- The meeting is probed in four lanes, and the saturated count is taken
+  in one lane. The two saturated windows take 163 of the run's 202 us of
+  simulated time.
+
+We saw the run fail on the frozen RTL and on scratch copies of the patched
+counter with one fault each: a clear that wins over a drop in its cycle
+(the count read 0 where 1 was expected, in each probed lane), a drop that
+wins over the clear (2), a clear that loads 1, a clear of the neighbouring
+lane, a clear by a write to any core register, and a clear by a read.
+
 Open points
 -----------
 
