@@ -103,3 +103,12 @@ flat-timing-eco:
 
 pll-ir-eco:
 	$(MAKE) pll-ir PLL_IR_RUN=$(ECO_SIGNOFF) THREADS=$(THREADS)
+
+# PICTURE
+# The ECO's new cells (yellow) among the released top's cells, for the release notes
+.PHONY: picture-eco
+picture-eco: route-eco
+	$(call stage,$(ECO)/eco_cells.png,$(ECO)/route.def $(PAIR_LEF) $(PLL_LEF) flow/eco/picture.tcl $(COMMON_TCL),\
+	  PICTURE_DEF=$(ECO)/route.def PICTURE_PNG=$(ECO)/eco_cells_full.png PICTURE_WIDTH=640 PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/eco/picture.tcl > $(ECO)/picture.log 2>&1 && \
+	  convert $(ECO)/eco_cells_full.png -colors 64 PNG8:$(ECO)/eco_cells.png)
