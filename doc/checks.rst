@@ -230,12 +230,28 @@ results, and fail on a missing input.
        view without the arcs of ``scan_out[1]``), a library name used
        twice, a corner's nominal conditions unlike the PLL view's, or a
        clock port that is no clock pin (seen on each)
+   * - ``check-eco-except``
+     - the ECO stage's record of changes
+     - the removed cells that ``signoff/fathom_smb_eco1.except.toml``
+       excepts from the frozen placement differ from the ones that this
+       build removed (seen with one name taken out)
+   * - ``clock-report-eco``
+     - routed ECO top and the released top's clock report
+     - the limits of ``clock-report-top``, or an insertion or skew figure
+       at either corner that differs from the released top's (seen with
+       the released fast skew changed by 0.1 ps)
    * - ``budget-slack-top``
      - routed top, both modes and corners
      - a partition port group that matches no pin or no path
    * - ``cell-kinds``
      - the stage DEFs of both levels
      - a missing DEF or one without components
+
+For release 1.1 the same checks run on the ECO's layout: ``make
+checks-eco`` points scan shift, the SLVT share and the floorplan check at
+``build/eco`` and the four-state check at the patched RTL,
+``flat-timing-eco`` and ``pll-ir-eco`` read the ECO configuration's
+sign-off results, and their products go to ``build/eco``.
 
 Skew in the clock report is the spread of the rising edge's arrival over
 every register and memory clock pin of the top and the eight partitions,
