@@ -13,7 +13,10 @@ Hand-off views
 ``make handoff`` puts what chip integration needs into ``build/handoff/``,
 taken from the routed layouts of both levels. A layout file that is missing
 is built through its flow target, but a stale one is not refreshed, so the
-flow (or ``make signoff``) is run first.
+flow (or ``make signoff``) is run first. For release 1.1 the top's views
+come from the ECO layout in ``build/eco``. ``make handoff
+HANDOFF_TOP=build/top`` makes release 1.0's from the released top, after
+``make signoff-1.0``. The partition's views are the same in both releases.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +175,8 @@ derates of the constraints. A register's arrival is taken midway between its
 early and late arrival, and the mean is over the registers of the group. The
 difference is that mean minus the mean arrival at ``core_clk_out``. The
 figures come from the routed top of run top_route_12 (commit ``685a866``).
+On the ECO layout of release 1.1 (``make forwarded-clock-eco``) every figure
+is within 0.1 ps of these.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +263,12 @@ and writes its logs to ``build/top/budget_slack/``. The slack is that of the
 whole path across both levels as the views time it, not a margin against the
 budget. The script fails when a group matches no pin on one of the
 partitions or when no constrained path passes through it. The figures below
-are in ps, from the layout of run top_route_12 (commit ``685a866``).
+are in ps, from the layout of run top_route_12 (commit ``685a866``). On
+the ECO layout of release 1.1 (``make budget-slack-eco``) every group is
+within 0.1 ps of these but the status outputs, whose drops now pass the
+clear's logic on their way to the counters: their setup slack is 63.2 ps
+at SS (``u_pair1/sts_drop[1]``) and 541.7 ps at FF, and their hold slack
+235.8 and 120.0 ps.
 
 .. list-table::
    :header-rows: 1

@@ -112,3 +112,28 @@ picture-eco: route-eco
 	  PICTURE_DEF=$(ECO)/route.def PICTURE_PNG=$(ECO)/eco_cells_full.png PICTURE_WIDTH=640 PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/eco/picture.tcl > $(ECO)/picture.log 2>&1 && \
 	  convert $(ECO)/eco_cells_full.png -colors 64 PNG8:$(ECO)/eco_cells.png)
+
+# PORT REPORTS
+# The forwarded clock and the partitions' port-group slack, as for the released top, on the ECO's layout
+.PHONY: forwarded-clock-eco budget-slack-eco
+forwarded-clock-eco: route-eco
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(ECO)/route.odb CLOCK_SPEF=$(ECO)/route.spef TOP_SDC=$(TOP_SDC) \
+	    PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
+	    PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
+	    $(call layout,scripts/forwarded_clock.tcl,$(ECO)/forwarded_clock_$$corner.log) || status=1; \
+	  sed -n '/^forwarded clock/,/^DONE\|^FAIL/p' $(ECO)/forwarded_clock_$$corner.log; \
+	done; exit $${status:-0}
+
+budget-slack-eco: route-eco
+	@mkdir -p $(ECO)/budget_slack; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    BUDGET_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(ECO)/route.odb CLOCK_SPEF=$(ECO)/route.spef \
+	      TOP_SDC=$$(if [ $$mode = func ]; then echo $(TOP_SDC); else echo $(TOP_SHIFT_SDC); fi) \
+	      PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
+	      PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
+	      $(call layout,scripts/budget_slack.tcl,$(ECO)/budget_slack/$${mode}_$$corner.log) || status=1; \
+	    sed -n '/^budget slack/,/^DONE\|^FAIL/p' $(ECO)/budget_slack/$${mode}_$$corner.log; \
+	  done; \
+	done; exit $${status:-0}
