@@ -39,7 +39,7 @@ proc net_pins {net} {
 
 # START STATE
 set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $rules
 set slack_before [list [corner_slack slow max] [corner_slack fast min]]
 set counters [get_pins -hierarchical u_core_regs.drops*/D]
 report_checks -to $counters -corner slow -path_delay max -format end -group_path_count 3 > $out/eco_counters_before.rpt
@@ -337,7 +337,7 @@ puts "eco: detailed route left $markers router markers and $faults wiring faults
 
 # REPAIR ON EXTRACTED WIRES
 # Only endpoints that miss their margins are repaired, and the start met them, so repair stays on the change.
-extract_parasitics -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $rules
 set slack_routed [list [corner_slack slow max] [corner_slack fast min]]
 puts "eco: routed, extracted setup slow [lindex $slack_routed 0] ps, hold fast [lindex $slack_routed 1] ps"
 if {[lindex $slack_routed 0] < $setup_margin || [lindex $slack_routed 1] < $hold_margin} {
