@@ -72,3 +72,6 @@ pair_skew_1,smb_lane_pair,trial: clock tree skew bound 20 ps in place of 40 (sam
 make_signoff_3,both levels,make signoff --release in a clean clone of the release commit (SIGNOFF PASS at both levels; flat timing and every project check pass; hand-off check passes),61.1,0,9.8,0,0,157332,36053,6beec2a
 pll_ir_1,fathom_smb,check: make pll-ir on the PLL's M7 pin shapes of run make_signoff_3 (VDD 0.163% worst of 100 nodes; VSS 0.366% worst of 88),,,,,,,,28e1d5d
 eco_bench_1,fathom_smb,function: make eco-bench-frozen (drops_clear fails with 245 errors; the other 11 runs pass) then lock design bench coverage mutants on the patched sources (all pass; lines 100% and branches 100%; mutants 28 of 30 and 19 of 20),,,,,,,,6814d35
+eco_route_1,fathom_smb,trial: ECO of the released top with the patch's inputs at their drivers (551 cells moved over 12 rows; counter setup -107.2 ps at placement; repair sized 10 and moved 4 start flops) and then where the old cone took them (+45.1 ps; none sized or moved),,,,,,,,b7b1c76
+eco_route_2,fathom_smb,ECO: make gds-eco on the released top (1202 cells added; 1155 removed; 0 resized or moved; 1501 nets with changed pins; clock figures equal to the released top's),47.6,0,10.1,,0,157341,,b7b1c76
+eco_signoff_1,fathom_smb,signoff --record on the ECO layout (SIGNOFF PASS; 30 passed; frozen and goals pass; 2730 nets rerouted; flat timing and every project check pass),61.1,0,9.8,,0,157341,36100,6e8789e

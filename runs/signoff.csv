@@ -14,6 +14,21 @@ fathom_smb,setup_slack_ns,0.06109
 fathom_smb,synth_cells,22411
 fathom_smb,timed_endpoints,29728
 fathom_smb,wire_length_um,640015
+fathom_smb_eco1,bench_compact_rate,4
+fathom_smb_eco1,bench_insert_rate,4
+fathom_smb_eco1,cell_area_um2,4992.45
+fathom_smb_eco1,core_area_um2,199688
+fathom_smb_eco1,die_area_um2,199688
+fathom_smb_eco1,excepted_endpoints,2583
+fathom_smb_eco1,exceptions,28
+fathom_smb_eco1,hold_slack_ns,0.00984
+fathom_smb_eco1,max_delays_ns,1.176
+fathom_smb_eco1,period_ns,10
+fathom_smb_eco1,power_mw,598.596
+fathom_smb_eco1,setup_slack_ns,0.06109
+fathom_smb_eco1,synth_cells,22505
+fathom_smb_eco1,timed_endpoints,29728
+fathom_smb_eco1,wire_length_um,644711
 smb_lane_pair,bench_compact_rate,4
 smb_lane_pair,bench_insert_rate,4
 smb_lane_pair,cell_area_um2,3292.19
