@@ -1,14 +1,145 @@
-Release 1.0
-===========
+Release notes
+=============
 
-Release 1.0 of Fathom-SMB is commit ``6beec2a``, tagged ``v1.0``. Every
+Fathom-SMB's releases, newest first. Each is named by its commit.
+
+Release 1.1
+-----------
+
+Release 1.1 makes each lane's drop count clearable by software. It is a
+functional ECO of the top of release 1.0: the RTL stays frozen at 83b457e
+and the change is kept in ``eco/`` as patches, the partition is not
+touched, and the released routed top takes the change in place. Run
+eco_signoff_1 signed off the ECO layout; the clean-clone run of the release
+commit is recorded below.
+
+Registers
+~~~~~~~~~
+
+- A write of any value to ``DROPS[l]`` (0x040 + 4l) clears lane ``l``'s
+  count and answers OKAY. The access type is now WC (interface note,
+  Registers). Reads, saturation at 2^16-1 and reset are unchanged.
+- A drop of lane ``l`` in the core cycle that the write clears the count
+  leaves the count at 1, so no drop is lost.
+- A write to ``DROPS[l]`` while the core is in reset answers SLVERR and
+  changes nothing, as for every core register.
+- No register is added. The clear is decoded from the hold registers that
+  every core access uses, in the one core cycle of the access.
+
+The testbench run ``drops_clear`` clears every lane alone, meets a drop with
+the clearing cycle in four lanes, clears at saturation and counts to it
+again, and writes ``DROPS`` in core reset. On the frozen RTL it fails with
+245 errors and every other run passes (``make eco-bench-frozen``, run
+eco_bench_1). On the patched sources every run passes, with 100% of lines
+and branches and 28 of 30 and 19 of 20 mutants caught at the top.
+
+Layout
+~~~~~~
+
+``make route-eco`` copies the patched netlist's fan-in cone of the sixteen
+counters into the routed top of release 1.0, removes the old cone's cells
+that no longer drive anything, places only the new cells with every start
+cell locked, routes again only the nets whose pins changed, and repairs
+only the new cells (run eco_route_2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Cells added, removed, resized, moved
+     -
+     - 1,202 (1,189 of the patch, 13 of repair), 1,155, 0, 0
+   * - Nets rerouted (sign-off count)
+     -
+     - 2,730, of which 1,501 changed pins
+   * - Worst counter setup, SS, extracted
+     - +191.2 ps
+     - +63.2 ps
+   * - Worst counter hold, FF, extracted
+     - +30.1 ps
+     - +35.4 ps
+   * - Top setup and hold slack (sign-off)
+     - +61.1 ps, +9.8 ps
+     - +61.1 ps, +9.8 ps
+   * - Flat timing, worst setup and hold
+     - +47.5 ps, +9.9 ps
+     - +47.6 ps, +9.8 ps
+   * - Cell area, wire length
+     - 4,983.8 um2, 640,015 um
+     - 4,992.5 um2, 644,711 um
+
+The worst setup and hold paths of the top lie outside the change in both
+releases. The picture shows the new cells (yellow) among the released
+top's cells near the core registers, drawn by ``make picture-eco``.
+
+.. image:: images/eco_cells.png
+   :width: 480
+
+What stayed
+~~~~~~~~~~~
+
+- Ports, pins and their order, the die and core outline, and every start
+  cell's place, held by the sign-off command's frozen check against the
+  released top's route DEF.
+- The clock tree: its cells, places and sinks (frozen check), and the
+  insertion and skew (557.8 ps and 61.8 ps SS, 412.8 ps and 70.7 ps FF),
+  equal to release 1.0's in ``make clock-report-eco``.
+- The partition: its layout and views are release 1.0's. Its Liberty views
+  hash to 2e1016c9bed56739 (slow), 6cdc210dc6202b41 (typical) and
+  bc0526746df3cbe8 (fast), as in run make_signoff_3.
+
+How to build it
+~~~~~~~~~~~~~~~
+
+From a clean clone beside the locked limits::
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+    make check-handoff
+
+``make signoff`` builds the partition and the released top from the frozen
+sources, signs off the partition, applies the patches and makes the ECO,
+signs off the ECO layout on ``fathom_smb_eco1``, and runs the project's
+checks on it. ``make handoff`` takes the top's views from the ECO layout.
+The hand-off now also holds the block's shift-mode timing models
+(``fathom_smb_shift_{slow,typical,fast}.lib``).
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.0 below stand, but for the timing models, which now
+cover shift mode too. Besides:
+
+- An AXI4-Lite reset that asserts in the cycle that starts a core access
+  can make the core repeat the previous core access (design review, L18).
+  This is as in release 1.0. With release 1.1 a repeated write to
+  ``DROPS[l]`` clears the count again, and drops counted in between are
+  lost. No test covers it, since the RTL simulation has no path delays.
+- Drops between a read of ``DROPS[l]`` and the write that clears it are
+  never reported, so a read followed by a clear is exact only while no
+  records reach the lane (interface note, Registers).
+- ``drops_clear`` meets a drop with the clearing cycle in four lanes and
+  saturates one lane. A refused write in core reset is seen only by its
+  SLVERR answer, since the reset clears the counts anyway.
+- The shift-mode models give ``scan_en`` and ``test_mode`` no arc, since
+  the shift constraints hold them at 1.
+- The ECO's goals (at most 1,308 cells added and 2,952 nets rerouted) were
+  set from the synthesized cone's counts, after the trial runs of run
+  eco_route_1 but not from the ECO's own figures.
+
+Release 1.0
+-----------
+
+Release 1.0 of Fathom-SMB is commit ``6beec2a``. Every
 figure below comes from one clean clone of that commit (run
 ``make_signoff_3``): an empty build folder, an empty HOME, the clone beside
-the locked limits, and ``THREADS=8``. Later commits add records and notes
-only; no stage of the flow reads them.
+the locked limits, and ``THREADS=8``. The commits after it up to ``5ddec3e``
+add records and notes only; no stage of the flow reads them.
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 One hard block, ``fathom_smb`` (632.664 x 315.63 um), with eight placed
 copies of the partition ``smb_lane_pair`` (135 x 140 um) and the PLL inside.
@@ -58,15 +189,17 @@ and the PLL.
      - the committed black-box views
 
 How to build it
----------------
+~~~~~~~~~~~~~~~
 
 From a clean clone beside the locked limits::
 
-    make signoff SIGNOFF_FLAGS=--release
-    make handoff
+    make signoff-1.0 SIGNOFF_FLAGS=--release
+    make handoff HANDOFF_TOP=build/top
     make check-handoff
 
-``make signoff`` lays out both levels, runs the sign-off command on each
+At commit ``6beec2a`` the target was ``make signoff`` and the hand-off
+took the released top by default; from release 1.1 on, ``signoff-1.0``
+and ``HANDOFF_TOP=build/top`` give the same build. ``make signoff-1.0`` lays out both levels, runs the sign-off command on each
 (the partition first, since the top's level check reads its verdict), and
 then the project's own checks: flat timing in both modes at both corners,
 scan shift, the four-state check, the SLVT share, the floorplan and channel
@@ -76,7 +209,7 @@ which nothing may be open. ``make check-handoff`` holds the views to each
 other and fails on a missing one.
 
 Sign-off results
-----------------
+~~~~~~~~~~~~~~~~
 
 Run ``make_signoff_3``, 2026-12-24, 77 minutes for ``make signoff``:
 
@@ -115,7 +248,7 @@ The record of run ``make_signoff_3`` gives the report lines as
 printed. ``signoff/pending`` is empty.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The SRAMs have typical-only timing views and no layout. Every figure that
   touches them (partition timing into and out of the memories, power) is an
