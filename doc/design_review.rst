@@ -352,13 +352,9 @@ what was checked.
      - serious
      - The clear takes the count's own branch, below the reset, and loads
        ``{15'd0, lane_drop[l]}``. It acts in the ``access`` cycle itself.
-     - ``drops_clear`` (drop in the clearing cycle), but only through an
-       assertion on ``u_core_regs`` in the RTL run, with a cover of the
-       case. The request synchronizer picks the cycle, so a test at the
-       ports cannot place a drop in it or tell 0 from 1, and the mutant
-       that clears to zero survives it. A lane dropping a record a cycle
-       (the long row of ``overflow``) makes every clear meet a drop.
-       Netlist runs do not cover it.
+     - ``drops_clear`` (drop in the clearing cycle), placed from the
+       ports by the search described below the table. At the time of the
+       reading we expected it to need an assertion inside the design.
    * - L14
      - ``DROPS[l]`` reads 0xFFFF and the clear meets a drop. A single sum,
        ``drops <= (clear ? '0 : drops) + (drop & (drops != 16'hFFFF))``,
@@ -505,3 +501,24 @@ what was checked.
        against a bound (at most that window's drops of the lane), since the
        model cannot place the clear within the window.
      - ``drops_clear`` (with one write of ``wstrb`` 0); ``registers``
+
+After the patch, the RTL follows L13 to L15. The run ``drops_clear`` was
+written from the interface note by another engineer than the patch's
+author. It passes on the patched sources and fails on the frozen RTL (run
+eco_bench_1). It covers L13 from the ports: in simulation the core clock
+runs at exactly twice ``axi_clk`` with a fixed phase, and a search over the
+moment a record is sent finds the point where an ``OVERFLOW`` flag survives
+its own clear, which puts the drop in the clearing cycle. A ``DROPS`` write
+at that point meets the drop, and the count must read 1; a drop one cycle
+before or after must give 0 or 1. This is done in four lanes, and it rests
+on writes to ``OVERFLOW`` and ``DROPS`` acting in the same core cycle,
+which the interface note states. Six hand-made faults of the patched clear
+(the clear wins over the drop, the drop wins, the clear loads 1, the clear
+hits the next lane, any core write clears, a read clears) each failed the
+run. For L14 the clear at saturation is tested without a drop in its cycle;
+a clear at saturation that meets a drop is not probed. For L15 every lane
+holds its own count and all 16 are read after each clear. L18 and L21 stand
+as limits in the release notes. For L20, synthesis of the patched top keeps
+all 5,349 registers, and ``scan-shift-top`` passes on the ECO's netlist
+(run eco_signoff_1).
+
