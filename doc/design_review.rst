@@ -503,8 +503,7 @@ what was checked.
      - ``drops_clear`` (with one write of ``wstrb`` 0); ``registers``
 
 After the patch, the RTL follows L13 to L15. The run ``drops_clear`` was
-written from the interface note by another engineer than the patch's
-author. It passes on the patched sources and fails on the frozen RTL (run
+written from the interface note, independently of the patch. It passes on the patched sources and fails on the frozen RTL (run
 eco_bench_1). It covers L13 from the ports: in simulation the core clock
 runs at exactly twice ``axi_clk`` with a fixed phase, and a search over the
 moment a record is sent finds the point where an ``OVERFLOW`` flag survives
