@@ -5,6 +5,7 @@ include flow/checks.mk
 include flow/signoff.mk
 include flow/flat.mk
 include flow/handoff.mk
+include flow/proof.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
