@@ -24,7 +24,7 @@ prove-input-buffer:
 	@for tool in $(PROOF_TOOLS); do \
 	  command -v $$tool > /dev/null || { echo "FAIL prove-input-buffer: $$tool is not installed"; exit 1; }; \
 	done
-	@dir=$(PROOF)/input_buffer$(if $(PROOF_FAULT),_$(PROOF_FAULT))$(if $(PROOF_TARGET_ONLY),_target); \
+	@dir=$(PROOF)/input_buffer$(if $(PROOF_FAULT),_$(PROOF_FAULT))$(if $(PROOF_TARGET_ONLY),_target)$(if $(filter-out $(INPUT_BUFFER_PARTS),$(PROOF_PARTS))$(filter-out $(PROOF_PARTS),$(INPUT_BUFFER_PARTS)),_$(subst $(eval) ,_,$(strip $(PROOF_PARTS)))); \
 	rtl=$(CURDIR)/rtl; \
 	rm -rf $$dir && mkdir -p $$dir || exit 1; \
 	if [ -n "$(PROOF_FAULT)" ]; then \
@@ -44,9 +44,9 @@ prove-input-buffer:
 	  (cd $$work && yosys -q -l prepare.log $(CURDIR)/proofs/input_buffer/prepare.ys > /dev/null) && \
 	  python3 proofs/gates_to_enables.py $$work/cut.il $$work/design.il && \
 	  cp proofs/input_buffer/input_buffer.sby $$work/ && \
-	  (cd $$work && sby -f input_buffer.sby > sby.log 2>&1); \
+	  (cd $$work && sby -f input_buffer.sby $$part > sby.log 2>&1); \
 	  code=$$?; \
-	  result=$$(cut -d' ' -f1 $$work/input_buffer/status 2>/dev/null); \
+	  result=$$(cut -d' ' -f1 $$work/input_buffer_$$part/status 2>/dev/null); \
 	  grep -h -E 'summary: (engine|successful|counterexample|  failed)' $$work/sby.log | sed "s/^SBY [0-9:]* //"; \
 	  if [ $$code -eq 0 ] && [ "$$result" = PASS ]; then \
 	    echo "PASS prove-input-buffer part $$part"; \
