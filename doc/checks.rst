@@ -266,25 +266,58 @@ the ports, for these reasons:
 - Staging occupancy bit 4 inverted: it matters only with seven or more
   entries in the slots and in flight, which a scratch induction proof shows
   the room counter rules out at ``STAGE_DEPTH`` 6.
-- Input buffer entry 4 always enabled: it shows only if a record stays in
-  the buffer past the cycle after it was written, and no input at the ports
+- Input buffer entry 4 always enabled: the mutant reloads entry 4 with the
+  incoming record in every cycle, so it shows only if a record stays in the
+  buffer past the cycle after it was written, and no input at the ports
   allows that. A lane pops in every cycle in which it inserts, and records
   reach it only then: it hands out its six credits only once it inserts,
   and after a window's last record the input stage holds ``s_axis_tready``
   low until every lane has reported done, so nothing arrives during
   compaction. After compaction a lane refills its free-list cache and
-  inserts again at most three cycles after its ``sts_done``, and the next
+  inserts again at most five cycles after its ``sts_done``, and the next
   window's first record reaches it six cycles after the last ``sts_done`` at
   the earliest. Output backpressure only lengthens compaction, and a core
-  reset clears the buffers and the credit counters at the same edge. A
-  scratch proof by induction (SymbiYosys) showed this for lane 0, on the RTL
-  of the lane, the input stage, the distributor and the reset tree, with the
-  memories' read data, the chains and the other lanes left free and the
-  clock gates taken as load enables; the distributor's bookkeeping was
-  proved in 123 parts joined by a written argument. The lane still holds if
-  records may arrive two cycles after ``sts_done``, so there are four cycles
-  of margin. With the credit rule or the gap removed, the proof found real
-  failing traces, and in every testbench run no buffer held more than one
-  record. The mutant survives in the partition's own draw, which sees the
-  partition alone, and the bar is met there (27 of 30). No test can catch
-  it, so none was added.
+  reset clears the buffers and the credit counters together.
+
+  ``make prove-input-buffer``, which runs outside CI and ``make test``,
+  checks this by k-induction (SymbiYosys and Yices) on the RTL of the top as
+  it stands in ``rtl/``. It proves for lane 0
+  of pair 0 that the buffer never holds more than one record, that the lane
+  pops in every cycle in which it holds one, and that every pop, those at
+  entry 4 included, reads an entry written in the cycle before, when the
+  mutant loads the same record. The lane, the input stage, the distributor
+  and the reset tree are kept. The nonzero stream and ``sys_rst_n`` are free
+  in every cycle, AXI-Stream rules included, and so are the PLL's lock, the
+  memories' read data, the other fifteen lanes' credit returns and done
+  flags, and the chain stage's take and ready signals to lane 0. Clock gates
+  are taken as load enables. Two assumptions are made: test mode is off,
+  since in test mode every gate is open, mutant or not, and the design
+  starts in reset. The proof has three parts, and each later part takes the
+  earlier parts' assertions as proved:
+
+  - bank: the distributor's pick of lane 0 and its pool writes, cycle by
+    cycle;
+  - pool: the reset tree, and lane 0's records in the pool, whose count
+    matches the distributor's and whose ages are 0 to n-1 once each;
+  - lane: the credit count between the distributor and the lane, the window
+    end, the refill after compaction and the buffer properties.
+
+  Parts bank and lane pass. Part pool has not closed: its induction step was
+  still open when the one-hour limit ended it, so the target fails. Lane 0's
+  pool bookkeeping therefore rests on the distributor's design, in which
+  each issue takes the lane's oldest record by its age, and on the
+  testbench. Two further steps rest on argument alone. The insert pipeline
+  uses the head record only in a pop cycle, since its registers that load
+  in other cycles are read only with ``update_valid``. Lane 0 of pair 0
+  stands for every lane, which differ only in their index and their place
+  in the distributor's rotation.
+
+  With ``PROOF_FAULT=no_credit_rule`` the proof runs on a patched copy of the
+  RTL in which the lane hands out its credits from reset. Part lane then
+  fails on a trace from reset, in which the lane returns a credit while its
+  free list is still loading, and with ``PROOF_TARGET_ONLY=1`` the buffer
+  property itself fails 45 cycles after reset, with a record held in the
+  buffer of a lane that is still filling (Input buffer proof, run 1). In
+  every testbench run no buffer held more than one record. The mutant
+  survives in the partition's own draw, which sees the partition alone, and
+  the bar is met there (27 of 30). No test can catch it, so none was added.

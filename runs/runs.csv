@@ -70,3 +70,4 @@ top_grid_5,fathom_smb,trial: a second M7 strap between the top's over the partit
 pair_grid_1,smb_lane_pair,trial: partition M6 straps 0.544 um wide for the top's IR (3 router markers on M5; hold -0.7 ps at global route),30.0,0,-0.7,,3,10039,,1c96773
 pair_skew_1,smb_lane_pair,trial: clock tree skew bound 20 ps in place of 40 (same tree; routed spread 129.8 to 174.3 ps; bound kept),61.8,0,13.3,0,0,10033,,dd966c9
 make_signoff_3,both levels,make signoff --release in a clean clone of the release commit (SIGNOFF PASS at both levels; flat timing and every project check pass; hand-off check passes),61.1,0,9.8,0,0,157332,36053,6beec2a
+proof_input_buffer_1,fathom_smb,induction proof of lane 0's input buffer (parts bank and lane pass; part pool timed out; part lane fails with the credit rule removed),,,,,,,,dd26a2b
