@@ -201,11 +201,9 @@ module smb_input_buffer_proof (
 
   logic       refill_landing;
   logic [4:0] cache_count;
-  logic [5:0] stack_words;
 
   assign refill_landing = u_top.u_pair0.u_lane0.u_free_list.refill_landing;
   assign cache_count = u_top.u_pair0.u_lane0.u_free_list.cache_count;
-  assign stack_words = u_top.u_pair0.u_lane0.u_free_list.stack_words;
 
   // Phase codes are those of the lane's own enumeration.
   localparam logic [1:0] FILL = 2'd0;
