@@ -125,6 +125,13 @@ cover shift mode too. Besides:
   SLVERR answer, since the reset clears the counts anyway.
 - The shift-mode models give ``scan_en`` and ``test_mode`` no arc, since
   the shift constraints hold them at 1.
+- The induction proof behind the surviving mutant "input buffer entry 4
+  always enabled" is committed as ``make prove-input-buffer`` (outside CI,
+  on the project's RTL, failing on a failed or undecided part, and seen to
+  fail with the credit rule removed). Two of its three parts pass. The part
+  on the distributor's count of lane 0's records did not close within its
+  hour, so the target fails and that part rests on argument (Project
+  checks, Surviving mutants; run proof_input_buffer_1).
 - The ECO's goals (at most 1,308 cells added and 2,952 nets rerouted) were
   set from the synthesized cone's counts, after the trial runs of run
   eco_route_1 but not from the ECO's own figures.

@@ -75,3 +75,4 @@ eco_bench_1,fathom_smb,function: make eco-bench-frozen (drops_clear fails with 2
 eco_route_1,fathom_smb,trial: ECO of the released top with the patch's inputs at their drivers (551 cells moved over 12 rows; counter setup -107.2 ps at placement; repair sized 10 and moved 4 start flops) and then where the old cone took them (+45.1 ps; none sized or moved),,,,,,,,b7b1c76
 eco_route_2,fathom_smb,ECO: make gds-eco on the released top (1202 cells added; 1155 removed; 0 resized or moved; 1501 nets with changed pins; clock figures equal to the released top's),47.6,0,10.1,,0,157341,,b7b1c76
 eco_signoff_1,fathom_smb,signoff --record on the ECO layout (SIGNOFF PASS; 30 passed; frozen and goals pass; 2730 nets rerouted; flat timing and every project check pass),61.1,0,9.8,,0,157341,36100,6e8789e
+proof_input_buffer_1,fathom_smb,induction proof of lane 0's input buffer (parts bank and lane pass; part pool timed out; part lane fails with the credit rule removed),,,,,,,,dd26a2b
