@@ -9,9 +9,14 @@ Release 1.1
 Release 1.1 makes each lane's drop count clearable by software. It is a
 functional ECO of the top of release 1.0: the RTL stays frozen at 83b457e
 and the change is kept in ``eco/`` as patches, the partition is not
-touched, and the released routed top takes the change in place. Run
-eco_signoff_1 signed off the ECO layout; the clean-clone run of the release
-commit is recorded below.
+touched, and the released routed top takes the change in place.
+
+Release 1.1 is commit ``955e878``. Every figure below comes from one clean
+clone of that commit (run ``make_signoff_4``): an empty build folder, an
+empty HOME, the clone beside the locked limits, and ``THREADS=8``. It gave
+the same figures and route DEFs as runs eco_route_2 and eco_signoff_1. The
+commits after it add the induction proof's make target (outside the flow),
+records and notes; no stage of the flow reads them.
 
 Registers
 ~~~~~~~~~
@@ -89,6 +94,36 @@ What stayed
 - The partition: its layout and views are release 1.0's. Its Liberty views
   hash to 2e1016c9bed56739 (slow), 6cdc210dc6202b41 (typical) and
   bc0526746df3cbe8 (fast), as in run make_signoff_3.
+
+Sign-off results
+~~~~~~~~~~~~~~~~
+
+Run ``make_signoff_4``, 2026-12-24, 80 minutes for ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Partition sign-off, ``--release``
+     - SIGNOFF PASS, 28 passed, lock compared
+   * - ECO sign-off (``fathom_smb_eco1``), ``--release``
+     - SIGNOFF PASS, 31 passed, lock and record compared; frozen and goals
+       pass
+   * - Setup and hold slack, top
+     - +61.1 ps, +9.8 ps
+   * - Flat timing, function and shift mode, slow and fast
+     - all four pass; worst setup +47.6 ps, worst hold +9.8 ps
+   * - Clock insertion and skew
+     - 557.8 ps and 61.8 ps slow, 412.8 ps and 70.7 ps fast, equal to
+       release 1.0
+   * - IR drop, top; PLL pins
+     - 1.74% at worst; 0.163% / 0.366% on the PLL's M7 pin nodes
+   * - Scan shift, four-state, SLVT share
+     - 35 chains at the top; control outputs known; 21.36% at the top
+   * - Hand-off check
+     - 28 views from the ECO layout, outline 632.664 x 315.63 um in LEF
+       and GDS, shift models timed on 70 scan port bits
 
 How to build it
 ~~~~~~~~~~~~~~~
