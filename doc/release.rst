@@ -167,6 +167,12 @@ cover shift mode too. Besides:
   on the distributor's count of lane 0's records did not close within its
   hour, so the target fails and that part rests on argument (Project
   checks, Surviving mutants; run proof_input_buffer_1).
+- The release-1.0 top configuration now takes its settings from an include
+  shared with the ECO's (``signoff/fathom_smb.common.toml``). Under it, CI
+  runs the release-1.0 top's function and early checks, and its lock,
+  design and structure checks pass on the clean build of run
+  make_signoff_4, but ``make signoff-1.0`` was not run whole after the
+  split. The release-1.0 layouts themselves rebuilt byte for byte.
 - The ECO's goals (at most 1,308 cells added and 2,952 nets rerouted) were
   set from the synthesized cone's counts, after the trial runs of run
   eco_route_1 but not from the ECO's own figures.
