@@ -79,14 +79,8 @@ check-floorplan-eco: route-eco
 
 # The ECO adds no flop and keeps the tree, so insertion and skew must equal those of the released top.
 clock-report-eco: route-eco clock-report-top
-	@for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(ECO)/route.odb CLOCK_SPEF=$(ECO)/route.spef TOP_SDC=$(TOP_SDC) \
-	    PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
-	    PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
-	    PAIR_CLOCK_REPORT=$(PAIR_VIEWS)/clock_$$corner.rpt \
-	    INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
-	    $(call layout,scripts/clock_report.tcl,$(ECO)/clock_$$corner.log) || status=1; \
-	  sed -n '/^group/,/^PASS\|^FAIL/p' $(ECO)/clock_$$corner.log; \
+	@$(MAKE) --no-print-directory clock-report-top TOP_LAYOUT=$(ECO) THREADS=$(THREADS) || status=1; \
+	for corner in slow fast; do \
 	  released=$$(grep -o 'insertion [0-9.]* ps.*skew [0-9.]* ps' $(TOP)/clock_$$corner.log); \
 	  changed=$$(grep -o 'insertion [0-9.]* ps.*skew [0-9.]* ps' $(ECO)/clock_$$corner.log); \
 	  if [ -n "$$released" ] && [ "$$released" = "$$changed" ]; then echo "PASS clock $$corner unchanged from the released top"; \
@@ -117,23 +111,8 @@ picture-eco: route-eco
 # The forwarded clock and the partitions' port-group slack, as for the released top, on the ECO's layout
 .PHONY: forwarded-clock-eco budget-slack-eco
 forwarded-clock-eco: route-eco
-	@for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(ECO)/route.odb CLOCK_SPEF=$(ECO)/route.spef TOP_SDC=$(TOP_SDC) \
-	    PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
-	    PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
-	    $(call layout,scripts/forwarded_clock.tcl,$(ECO)/forwarded_clock_$$corner.log) || status=1; \
-	  sed -n '/^forwarded clock/,/^DONE\|^FAIL/p' $(ECO)/forwarded_clock_$$corner.log; \
-	done; exit $${status:-0}
+	@$(MAKE) --no-print-directory forwarded-clock-top TOP_LAYOUT=$(ECO) THREADS=$(THREADS)
 
 budget-slack-eco: route-eco
-	@mkdir -p $(ECO)/budget_slack; \
-	for mode in func shift; do \
-	  for corner in slow fast; do \
-	    BUDGET_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(ECO)/route.odb CLOCK_SPEF=$(ECO)/route.spef \
-	      TOP_SDC=$$(if [ $$mode = func ]; then echo $(TOP_SDC); else echo $(TOP_SHIFT_SDC); fi) \
-	      PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
-	      PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
-	      $(call layout,scripts/budget_slack.tcl,$(ECO)/budget_slack/$${mode}_$$corner.log) || status=1; \
-	    sed -n '/^budget slack/,/^DONE\|^FAIL/p' $(ECO)/budget_slack/$${mode}_$$corner.log; \
-	  done; \
-	done; exit $${status:-0}
+	@$(MAKE) --no-print-directory budget-slack-top TOP_LAYOUT=$(ECO) THREADS=$(THREADS)
+

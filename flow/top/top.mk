@@ -3,6 +3,8 @@
 # The including Makefile sets BUILD after this file is read, and prerequisites are expanded at once.
 BUILD ?= build
 TOP = $(BUILD)/top
+# The routed layout that the clock, port and overview reports read: the released top, or another such as the ECO's
+TOP_LAYOUT = $(TOP)
 
 # TOP SOURCES
 # The partition and the PLL stay black boxes, timed by their views.
@@ -107,35 +109,35 @@ INSERTION_LIMIT_PS ?= 595
 SKEW_LIMIT_PS ?= 100
 clock-report-top: route-top
 	@for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(TOP)/route.odb CLOCK_SPEF=$(TOP)/route.spef TOP_SDC=$(TOP_SDC) \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(TOP_LAYOUT)/route.odb CLOCK_SPEF=$(TOP_LAYOUT)/route.spef TOP_SDC=$(TOP_SDC) \
 	    PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
 	    PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
 	    PAIR_CLOCK_REPORT=$(PAIR_VIEWS)/clock_$$corner.rpt \
 	    INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
-	    $(call layout,scripts/clock_report.tcl,$(TOP)/clock_$$corner.log) || status=1; \
-	  sed -n '/^group/,/^PASS\|^FAIL/p' $(TOP)/clock_$$corner.log; \
+	    $(call layout,scripts/clock_report.tcl,$(TOP_LAYOUT)/clock_$$corner.log) || status=1; \
+	  sed -n '/^group/,/^PASS\|^FAIL/p' $(TOP_LAYOUT)/clock_$$corner.log; \
 	done; exit $${status:-0}
 
 # Latency of the forwarded clock from the PLL output, and the mean clock arrival at the registers of each
 # stream port against it, on the routed layout at the slow and fast corners
 forwarded-clock-top: route-top
 	@for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(TOP)/route.odb CLOCK_SPEF=$(TOP)/route.spef TOP_SDC=$(TOP_SDC) \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(TOP_LAYOUT)/route.odb CLOCK_SPEF=$(TOP_LAYOUT)/route.spef TOP_SDC=$(TOP_SDC) \
 	    PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
 	    PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
-	    $(call layout,scripts/forwarded_clock.tcl,$(TOP)/forwarded_clock_$$corner.log) || status=1; \
-	  sed -n '/^forwarded clock/,/^DONE\|^FAIL/p' $(TOP)/forwarded_clock_$$corner.log; \
+	    $(call layout,scripts/forwarded_clock.tcl,$(TOP_LAYOUT)/forwarded_clock_$$corner.log) || status=1; \
+	  sed -n '/^forwarded clock/,/^DONE\|^FAIL/p' $(TOP_LAYOUT)/forwarded_clock_$$corner.log; \
 	done; exit $${status:-0}
 
 # Worst setup and hold slack of the top's paths through each port group of the eight partitions, on the routed
 # layout at the slow and fast corners, the scan pins in shift mode. The layout is read as it stands, and only
 # a missing one is built.
-BUDGET_SLACK = $(TOP)/budget_slack
-budget-slack-top: $(TOP)/route.odb
+BUDGET_SLACK = $(TOP_LAYOUT)/budget_slack
+budget-slack-top: $(TOP_LAYOUT)/route.odb
 	@mkdir -p $(BUDGET_SLACK); \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    BUDGET_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(TOP)/route.odb CLOCK_SPEF=$(TOP)/route.spef \
+	    BUDGET_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(TOP_LAYOUT)/route.odb CLOCK_SPEF=$(TOP_LAYOUT)/route.spef \
 	      TOP_SDC=$$(if [ $$mode = func ]; then echo $(TOP_SDC); else echo $(TOP_SHIFT_SDC); fi) \
 	      PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$$corner.lib \
 	      PLL_LIB=$$(if [ $$corner = slow ]; then echo $(PLL_LIB_SLOW); else echo $(PLL_LIB_FAST); fi) \
@@ -162,11 +164,11 @@ picture-routed-top: route-top
 
 # Overview for the README, with the memories inside the partitions and without the supply grid and fill
 picture-overview-top: route-top
-	$(call stage,$(TOP)/top_overview.png,$(TOP)/route.def $(BUILD)/pair/route.def $(PAIR_LEF) $(PLL_LEF) flow/top/picture_overview.tcl $(COMMON_TCL),\
-	  PICTURE_DEF=$(TOP)/route.def PAIR_DEF=$(BUILD)/pair/route.def PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
-	  PICTURE_PNG=$(TOP)/top_overview_full.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	$(call stage,$(TOP_LAYOUT)/top_overview.png,$(TOP_LAYOUT)/route.def $(BUILD)/pair/route.def $(PAIR_LEF) $(PLL_LEF) flow/top/picture_overview.tcl $(COMMON_TCL),\
+	  PICTURE_DEF=$(TOP_LAYOUT)/route.def PAIR_DEF=$(BUILD)/pair/route.def PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
+	  PICTURE_PNG=$(TOP_LAYOUT)/top_overview_full.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads 4 -exit flow/top/picture_overview.tcl > $(TOP)/picture_overview.log 2>&1 && \
-	  convert $(TOP)/top_overview_full.png -colors 64 PNG8:$(TOP)/top_overview.png)
+	  convert $(TOP_LAYOUT)/top_overview_full.png -colors 64 PNG8:$(TOP_LAYOUT)/top_overview.png)
 
 early-top: place-top
 	signoff run signoff/fathom_smb.toml --early $(TOP)/place.def --out $(TOP)/early
