@@ -54,12 +54,7 @@ route-eco: eco-patch route-top
 # GDS
 # The ECO's DEF streamed as the top's is, with the partition's layout taken in
 gds-eco: route-eco
-	$(call stage,$(ECO)/fathom_smb.gds,$(ECO)/route.def $(PAIR_GDS) $(PLATFORM)/KLayout/asap7.lyt,\
-	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
-	    --output $(ECO)/klayout.lyt --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(ECO) && \
-	  GDS_ALLOW_EMPTY="fake.*|smb_pll" klayout -zz -rd design_name=fathom_smb -rd in_def=$(ECO)/route.def \
-	    -rd in_files="$(PAIR_CELL_GDS) $(PAIR_GDS)" -rd seal_file= -rd out_file=$(ECO)/fathom_smb.gds \
-	    -rd tech_file=$(ECO)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/gds.log 2>&1)
+	@$(MAKE) --no-print-directory gds-top TOP_LAYOUT=$(ECO) THREADS=$(THREADS)
 
 # EXCEPTIONS
 # The committed list of removed cells that the frozen check excepts must be the one that this layout made.

@@ -95,12 +95,12 @@ route-top: global-route-top
 # the memories inside the partition have no layout and stay empty.
 TOP_LEFS = $(PAIR_LEFS) $(PAIR_LEF) $(PLL_LEF)
 gds-top: route-top
-	$(call stage,$(TOP)/fathom_smb.gds,$(TOP)/route.def $(PAIR_GDS) $(PLATFORM)/KLayout/asap7.lyt,\
+	$(call stage,$(TOP_LAYOUT)/fathom_smb.gds,$(TOP_LAYOUT)/route.def $(PAIR_GDS) $(PLATFORM)/KLayout/asap7.lyt,\
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
-	    --output $(TOP)/klayout.lyt --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(TOP) && \
-	  GDS_ALLOW_EMPTY="fake.*|smb_pll" klayout -zz -rd design_name=fathom_smb -rd in_def=$(TOP)/route.def \
-	    -rd in_files="$(PAIR_CELL_GDS) $(PAIR_GDS)" -rd seal_file= -rd out_file=$(TOP)/fathom_smb.gds \
-	    -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/gds.log 2>&1)
+	    --output $(TOP_LAYOUT)/klayout.lyt --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(TOP_LAYOUT) && \
+	  GDS_ALLOW_EMPTY="fake.*|smb_pll" klayout -zz -rd design_name=fathom_smb -rd in_def=$(TOP_LAYOUT)/route.def \
+	    -rd in_files="$(PAIR_CELL_GDS) $(PAIR_GDS)" -rd seal_file= -rd out_file=$(TOP_LAYOUT)/fathom_smb.gds \
+	    -rd tech_file=$(TOP_LAYOUT)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LAYOUT)/gds.log 2>&1)
 
 # CLOCK FIGURES
 # Insertion from the PLL output and skew over every register and memory clock pin of both levels, on the
