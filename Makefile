@@ -6,6 +6,8 @@ include flow/signoff.mk
 include flow/flat.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/spare.mk
+include flow/eco2.mk
 include flow/proof.mk
 
 SHELL := /bin/bash

@@ -205,6 +205,9 @@ foreach inst [$block getInsts] {
 if {!$bus_flops} { error "insert bus: no launch register found" }
 puts "insert bus: $bus_flops launch registers on SLVT flops"
 
+# SPARE FLOPS
+if {[info exists env(TOP_SPARES)]} { source flow/spare/tree.tcl }
+
 # TIMING REPAIR
 # Port budgets follow the tree's mean register arrival from here on.
 set ::clock_tree_built 1

@@ -52,6 +52,10 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# SPARE CELLS
+# The spare-cell base adds its groups once the top's own cells are placed.
+if {[info exists env(TOP_SPARES)]} { source flow/spare/place.tcl }
+
 # CHECKS
 global_connect
 check_supplies

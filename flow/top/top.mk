@@ -35,6 +35,11 @@ PAIR_GDS = $(BUILD)/pair/smb_lane_pair.gds
 TOP_ENV = TOP_OUT=$(TOP) TOP_SDC=$(TOP_SDC) PAIR_LEF=$(PAIR_LEF) PAIR_LIB=$(PAIR_LIB_SLOW) \
 	PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB_SLOW) PAIR_INSERTION_PS=$(PAIR_INSERTION_PS) \
 	PAIR_LIB_SLOW=$(PAIR_LIB_SLOW) PAIR_LIB_FAST=$(PAIR_LIB_FAST) PLL_LIB_SLOW=$(PLL_LIB_SLOW) PLL_LIB_FAST=$(PLL_LIB_FAST)
+# SPARE CELLS
+# TOP_SPARES=1 lays out the spare-cell base: spare groups once the top's cells are placed, and their flops held
+# once the tree is built. The released tops are laid out without it.
+TOP_SPARES ?=
+TOP_SPARE_ENV = $(if $(TOP_SPARES),TOP_SPARES=1)
 TOP_LAYOUT_TCL := flow/top/settings.tcl flow/top/timing.tcl tools/layout_hooks.tcl tools/top_layout_hooks.tcl
 
 .PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top forwarded-clock-top budget-slack-top check-floorplan-top early-top picture-top picture-routed-top picture-overview-top
@@ -70,15 +75,15 @@ floorplan-top: synth-top $(if $(PAIR_ROUTED),pair-lef-top)
 # PLACEMENT
 # Scan swap, first placement, chains by location, timing-driven placement and repair
 place-top: floorplan-top
-	$(call stage,$(TOP)/place.odb,$(TOP)/floorplan.odb $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(COMMON_TCL) $(TOP_TCL) tools/tools.mk,\
-	  $(TOP_ENV) $(call layout,flow/top/place.tcl,$(TOP)/place.log))
+	$(call stage,$(TOP)/place.odb,$(TOP)/floorplan.odb $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(COMMON_TCL) $(TOP_TCL) $(if $(TOP_SPARES),flow/spare/place.tcl) tools/tools.mk,\
+	  $(TOP_ENV) $(TOP_SPARE_ENV) $(call layout,flow/top/place.tcl,$(TOP)/place.log))
 
 # CLOCK TREE
 # One tree to the top's registers and the partition clock pins, then setup and hold repair at the slow and
 # fast corners
 cts-top: place-top
-	$(call stage,$(TOP)/cts.odb,$(TOP)/place.odb $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(PAIR_LIB_FAST) $(PLL_LIB_FAST) $(COMMON_TCL) $(TOP_LAYOUT_TCL) flow/top/cts.tcl tools/tools.mk,\
-	  $(TOP_ENV) $(call layout,flow/top/cts.tcl,$(TOP)/cts.log))
+	$(call stage,$(TOP)/cts.odb,$(TOP)/place.odb $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(PAIR_LIB_FAST) $(PLL_LIB_FAST) $(COMMON_TCL) $(TOP_LAYOUT_TCL) flow/top/cts.tcl $(if $(TOP_SPARES),flow/spare/tree.tcl) tools/tools.mk,\
+	  $(TOP_ENV) $(TOP_SPARE_ENV) $(call layout,flow/top/cts.tcl,$(TOP)/cts.log))
 
 # ROUTING
 # Global route and repair, which stops the flow unless timing is nearly met, then detailed route and fill
