@@ -6,6 +6,7 @@ include flow/signoff.mk
 include flow/flat.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_diff.mk
 include flow/proof.mk
 
 SHELL := /bin/bash
