@@ -3,6 +3,7 @@ import argparse
 import fnmatch
 import gzip
 import heapq
+import itertools
 import os
 import random
 import re
@@ -1181,6 +1182,13 @@ class Deriver:
                         if base.values[base_input] != new.values[new_input]:
                             visit(base_entry[3], argument, base_input, new_input, depth + 1)
                     return
+                if base_entry[3] not in visited:
+                    assignment = self.reassign(base, base_entry, new_entry, new.values[new_net])
+                    if assignment is not None:
+                        visited.add(base_entry[3])
+                        for argument, signal in assignment.items():
+                            substitutions[(base_entry[3], argument)] = signal
+                        return
             if cell is None:
                 raise Failure("an output port differs at its own net")
             substitutions[(cell, pin)] = new_net
@@ -1236,6 +1244,31 @@ class Deriver:
             for cell, pin, _ in pins:
                 self.rewire(working, patch, cell, pin, source)
             print(f"  signal {new.net_names[pins[0][2]]} ({how}) on {len(pins)} pins")
+
+    def reassign(self, base, base_entry, new_entry, target):
+        # A base gate of another function or pin order is kept when moving a few of its pins onto the new
+        # gate's inputs makes it give the new value; the fewest moved pins win.
+        function, nets, _, _, _, arguments, _ = base_entry
+        signals = []
+        for net in new_entry[1]:
+            if net not in signals:
+                signals.append(net)
+        if len(arguments) > 6 or (len(signals) + 1) ** len(arguments) > 50000:
+            return None
+        kept = [base.values[net] for net in nets]
+        best = None
+        for moved in range(1, len(arguments) + 1):
+            for pins in itertools.combinations(range(len(arguments)), moved):
+                for choice in itertools.product(signals, repeat=moved):
+                    values = list(kept)
+                    for index, signal in zip(pins, choice):
+                        values[index] = self.new.values[signal]
+                    if function(*values) == target:
+                        best = {arguments[index]: signal for index, signal in zip(pins, choice)}
+                        break
+                if best:
+                    return best
+        return None
 
     def signal(self, base, context, value, new_net, excluded, working, patch):
         mask = base.mask
@@ -1437,7 +1470,10 @@ class Deriver:
         def leaf(value):
             for net in exact.get(value, ()):
                 if net not in excluded and not (context["constant"][net] and net not in tie_set):
-                    return net
+                    return f"l{net}", base.net_names[net]
+            realized = getattr(self, "realized", {}).get(value)
+            if realized is not None:
+                return "r" + re.sub(r"\W", "_", realized[1]), realized[1]
             return None
 
         tie_set = {net for nets in context["ties"].values() for net in nets}
@@ -1458,16 +1494,14 @@ class Deriver:
                 value = new.values[net]
                 found = leaf(value)
                 if found is not None:
-                    name = f"l{found}"
-                    leaves[name] = base.net_names[found]
+                    name, leaves[found[0]] = found
                     if name not in inputs:
                         inputs.append(name)
                     names[net] = name
                     return name
                 found = leaf(value ^ mask)
                 if found is not None:
-                    name = f"l{found}"
-                    leaves[name] = base.net_names[found]
+                    name, leaves[found[0]] = found
                     if name not in inputs:
                         inputs.append(name)
                     names[net] = f"x{net}"
