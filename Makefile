@@ -7,6 +7,7 @@ include flow/flat.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/proof.mk
+include flow/reset_enables.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
