@@ -318,6 +318,103 @@ counter with one fault each: a clear that wins over a drop in its cycle
 wins over the clear (2), a clear that loads 1, a clear of the neighbouring
 lane, a clear by a write to any core register, and a clear by a read.
 
+Release 1.2 testbench run
+-------------------------
+
+The testbench patch of release 1.2 adds a clear at saturation that meets a
+drop to the ``drops_clear`` run. Once the four probed lanes have had their
+meeting found and their three probes, they take 65,535 more dropped records
+together, one a lane in every beat, and each must read 0xFFFF. Each lane is
+then cleared by a write that meets one more dropped record, and the first
+read after the write must give exactly the count below. A last ``OVERFLOW``
+probe in each lane shows that the drop still meets the clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probed lane
+     - Drop against the clear at 0xFFFF
+     - ``DROPS`` after
+   * - first, second
+     - in the clearing core cycle
+     - 1
+   * - third
+     - one core cycle before
+     - 0
+   * - fourth
+     - one core cycle after
+     - 1
+
+The run passes on the release 1.2 sources (seed 12, lanes 0, 15, 6 and 4,
+a probe record taken 33 core cycles in meets the clear, 282 us simulated in 14 s),
+and so do the other eleven runs. The patched testbench also passes on the
+release 1.1 RTL. The saturation adds 80 us of simulated
+time. We saw it fail on a scratch copy of the counter whose clear keeps the
+drop only below 0xFFFF (``DROPS`` 0 where 1 was expected, in both meeting
+lanes). The release 1.1 testbench passes that copy in every run.
+
+Reset enables
+-------------
+
+``make check-reset-enables RESET_CHECK_NETLIST=FILE`` reads a synthesized or
+routed top netlist and fails if the AXI reset synchronizer's output reaches
+a load enable of the register crossing's request flop or its hold registers
+(``write``, ``address``, ``write_data``). The synchronizer is found as the
+registers of ``u_reset_axi``, which must be reached from ``axi_rst_n`` and
+form a chain of stages. The fan-out of the last stage's output is traced
+forward through every combinational cell, and through a clock gate from its
+enable and test pins to its gated clock. It stops at register and black-box
+inputs and at ports.
+
+- Pin directions, registers and clock gates come from the SS Liberty of the
+  three flavours. The partition and the PLL take their directions from their
+  LEF. Any other master without Liberty is a black box, with its pins'
+  directions read from the netlist: a pin on a net that has another driver
+  is an input.
+- Every input of a target register counts, except its scan data input
+  ``SI``, which the flop ignores in functional mode. A reached ``SI`` is
+  printed as a note. ``SE`` counts because it selects between the inputs.
+- The check fails if it finds no synchronizer, no request flop, fewer than
+  40 hold registers, or a fan-out that reaches no register at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Registers in the fan-out
+     - Targets reached
+     - Cells to the request flop
+     - Cells to the hold registers
+     - Result
+   * - release 1.1, synthesized
+     - 150
+     - 44 of 44
+     - 8
+     - 5 to 9
+     - FAIL
+   * - release 1.1, routed ECO
+     - 150
+     - 44 of 44
+     - 10
+     - 6 to 12
+     - FAIL
+   * - release 1.2, synthesized
+     - 106
+     - none of 44
+     - 
+     - 
+     - PASS
+
+In release 1.2 the fan-out reaches exactly the registers of ``smb_regs``
+that the RTL resets from ``axi_rst_n``, and five handshake outputs. The
+routed netlist of 1.1 takes 15 s and the synthesized ones 6 s.
+``make test`` runs ``test-reset-enables``, which holds the check to eight
+small hand-written netlists in ``tests/cases/reset_enables``: both releases
+in synthesized and routed form (scan flops, clock and reset buffers, tie,
+fill and tap cells, the PLL and an unknown partition), hold registers behind
+a clock gate whose enable takes the reset, and three inputs on which the
+check cannot run.
+
 Open points
 -----------
 
