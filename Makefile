@@ -9,6 +9,7 @@ include flow/eco.mk
 include flow/spare.mk
 include flow/eco2.mk
 include flow/proof.mk
+include flow/reset_enables.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -89,3 +89,17 @@ flat-timing-eco2:
 
 pll-ir-eco2:
 	$(MAKE) pll-ir PLL_IR_RUN=$(ECO2_SIGNOFF) THREADS=$(THREADS)
+
+# L18
+# The hold registers of the register crossing must load from outside the AXI reset synchronizer's fan-out on
+# the ECO's routed netlist, and the base, which has release 1.1's function, must fail the same check.
+.PHONY: reset-enables-eco2
+reset-enables-eco2: route-eco2
+	@$(MAKE) --no-print-directory check-reset-enables RESET_CHECK_NETLIST=$(ECO2)/route.v \
+	  RESET_CHECK_LEF="$(SPARE)/pair_lef/smb_lane_pair.lef $(PLL_LEF)" > $(ECO2)/reset_enables.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(ECO2)/reset_enables.log; \
+	$(MAKE) --no-print-directory check-reset-enables RESET_CHECK_NETLIST=$(SPARE)/route.v \
+	  RESET_CHECK_LEF="$(SPARE)/pair_lef/smb_lane_pair.lef $(PLL_LEF)" > $(SPARE)/reset_enables.log 2>&1 && \
+	  { echo "FAIL reset enables: the base, with release 1.1's function, passes the check"; status=1; } || \
+	  { grep -E '^FAIL' $(SPARE)/reset_enables.log | sed 's/^FAIL/base, as expected:/'; }; \
+	exit $$status
