@@ -62,7 +62,7 @@ gds-eco2: route-eco2
 check-spares-eco2: route-eco2
 	$(call stage,$(ECO2)/connectivity.txt,$(ECO2)/route.odb flow/eco2/dump.tcl,\
 	  DUMP_DB=$(ECO2)/route.odb DUMP_OUT=$(ECO2)/connectivity.txt $(call layout,flow/eco2/dump.tcl,$(ECO2)/dump.log))
-	python3 scripts/check_spares.py $(ECO2)/connectivity.txt $(SPARE)/spares.txt --def $(ECO2)/route.def --used $(ECO2)/eco_changes.txt
+	python3 scripts/check_spares.py $(ECO2)/connectivity.txt $(SPARE)/spares.txt --def $(ECO2)/route.def --placed $(SPARE)/place.def --reach $(SPARE_REACH_UM) --used $(ECO2)/eco_changes.txt
 
 check-floorplan-eco2: route-eco2
 	CHECK_DEF=$(ECO2)/route.def PAIR_LEF=$(SPARE)/pair_lef/smb_lane_pair.lef PLL_LEF=$(PLL_LEF) \

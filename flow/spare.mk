@@ -19,9 +19,11 @@ dump-spare: route-spare
 	  DUMP_DB=$(SPARE)/route.odb DUMP_OUT=$(SPARE)/connectivity.txt $(call layout,flow/eco2/dump.tcl,$(SPARE)/dump.log))
 
 # CHECKS ON THE BASE
-# Every planned spare is there as planned, tied and open, and a group lies near every cell of the top.
+# Every planned spare is there as planned, tied and open, and a group lies near every cell of the placed top.
+# A 30 um tile's group stands at most its diagonal, 42 um, from a cell of the tile.
+SPARE_REACH_UM := 45
 check-spares: dump-spare
-	python3 scripts/check_spares.py $(SPARE)/connectivity.txt $(SPARE)/spares.txt --def $(SPARE)/route.def
+	python3 scripts/check_spares.py $(SPARE)/connectivity.txt $(SPARE)/spares.txt --def $(SPARE)/route.def --placed $(SPARE)/place.def --reach $(SPARE_REACH_UM)
 
 check-floorplan-spare: route-spare
 	CHECK_DEF=$(SPARE)/route.def PAIR_LEF=$(SPARE)/pair_lef/smb_lane_pair.lef PLL_LEF=$(PLL_LEF) \

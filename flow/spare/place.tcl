@@ -58,38 +58,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# KEEP-OUTS
-# Macros with a margin, and the placement blockages, such as the PLL halo
-set spare_keepouts {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend spare_keepouts [list [expr {[$box xMin] / double($dbu) - 2.0}] [expr {[$box yMin] / double($dbu) - 2.0}] \
-        [expr {[$box xMax] / double($dbu) + 2.0}] [expr {[$box yMax] / double($dbu) + 2.0}]]
-}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend spare_keepouts [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-}
-
-proc spare_point_free {x y} {
-    global spare_keepouts core_box
-    lassign $core_box cx0 cy0 cx1 cy1
-    if {$x < $cx0 + 2.0 || $y < $cy0 + 1.0 || $x > $cx1 - 4.0 || $y > $cy1 - 2.0} { return 0 }
-    foreach box $spare_keepouts {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 0 }
-    }
-    return 1
-}
-
 # GROUP SITES
 # Each area is cut into tiles of its pitch, from the finest pitch to the coarsest. A tile that holds top cells
 # gets a group at the cell nearest to their centroid, which lies in a row and off the macros, unless a group
-# of a finer or equal pitch is already closer than half the pitch. At the coarsest pitch, a tile with free rows
-# but no cells yet, such as a channel that repair will fill later, gets a group at the free point nearest to its
-# centre.
+# of a finer or equal pitch is already closer than half the pitch. Channels that only the tree and repair fill
+# later get no group of their own: groups there cost the insert bus its routes (run spare_base_1).
 set spare_points {}
 set grids {}
 set area 0
@@ -108,24 +81,6 @@ foreach grid $grids {
         lassign $cell x y
         if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
         lappend tile_cells([expr {int(($x - $x0) / $pitch)}],[expr {int(($y - $y0) / $pitch)}]) $cell
-    }
-    if {$pitch == $spare_coarse_pitch} {
-        for {set i 0} {$i < int(ceil(($x1 - $x0) / $pitch))} {incr i} {
-            for {set j 0} {$j < int(ceil(($y1 - $y0) / $pitch))} {incr j} {
-                if {[info exists tile_cells($i,$j)]} continue
-                set centre_x [expr {$x0 + ($i + 0.5) * $pitch}]
-                set centre_y [expr {$y0 + ($j + 0.5) * $pitch}]
-                set best ""
-                for {set x [expr {$x0 + $i * $pitch + 1.0}]} {$x < $x0 + ($i + 1) * $pitch} {set x [expr {$x + 2.0}]} {
-                    for {set y [expr {$y0 + $j * $pitch + 1.0}]} {$y < $y0 + ($j + 1) * $pitch} {set y [expr {$y + 2.0}]} {
-                        if {![spare_point_free $x $y]} continue
-                        set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
-                        if {$best eq "" || $distance < $best_distance} { set best [list $x $y]; set best_distance $distance }
-                    }
-                }
-                if {$best ne ""} { set tile_cells($i,$j) [list $best] }
-            }
-        }
     }
     foreach tile [lsort -dictionary [array names tile_cells]] {
         set cells $tile_cells($tile)
