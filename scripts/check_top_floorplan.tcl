@@ -233,9 +233,12 @@ proc clock_of {inst} {
     return ""
 }
 
+# Spare flops stay off the chains: their inputs are tied, and the spare plan lists them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
 }
 set on_chains 0
 set chains 0
@@ -266,6 +269,7 @@ if {$on_chains != $scan_flops} {
 } elseif {$chains == 3} {
     pass "3 top scan chains hold all $scan_flops scan flops, each on its own clock"
 }
+if {$spare_flops} { puts "  $spare_flops spare flops off the chains" }
 
 set broken {}
 for {set pair 0} {$pair < 8} {incr pair} {
