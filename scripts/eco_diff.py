@@ -916,6 +916,32 @@ class Patch:
         Path(path).write_text("\n".join(lines) + "\n")
 
 
+def merge_equal_gates(patch):
+    """Gates of one master on the same inputs become one, its output taking the loads of the others."""
+    merged = 0
+    while True:
+        seen = {}
+        rename = {}
+        for gate in patch.gates:
+            inputs = tuple(gate["inputs"])
+            if gate["master"].startswith(("NAND2", "NOR2", "XOR2", "XNOR2", "AND2", "OR2")):
+                inputs = tuple(sorted(net for _, net in gate["inputs"]))
+            key = (gate["master"], inputs)
+            if key in seen:
+                rename[gate["output"][1]] = seen[key]
+            else:
+                seen[key] = gate["output"][1]
+        if not rename:
+            return merged
+        merged += len(rename)
+        patch.gates = [gate for gate in patch.gates if gate["output"][1] not in rename]
+        for gate in patch.gates:
+            gate["inputs"] = [(pin, ("new", rename[net]) if kind == "new" and net in rename else (kind, net))
+                              for pin, (kind, net) in gate["inputs"]]
+        patch.rewires = {key: (("new", rename[net]) if kind == "new" and net in rename else (kind, net))
+                         for key, (kind, net) in patch.rewires.items()}
+
+
 def reference(text, where):
     kind, _, net = text.partition(":")
     if kind not in ("base", "new") or not net:
@@ -1794,6 +1820,9 @@ def main():
                 new.simulate()
             deriver = Deriver(settings, library, new, comparison, args.work)
             patch, patched = deriver.run(base_netlist, vectors)
+            merged = merge_equal_gates(patch)
+            if merged:
+                print(f"{merged} gates equal to another gate of the patch merged into it")
             live_before = live_cells(base_netlist, library)
             live_after = live_cells(patched, library)
             patch.dead = sorted(name for name in live_before - live_after if name in base_netlist.cells
