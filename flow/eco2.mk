@@ -28,13 +28,14 @@ synth-eco2: eco2-sources $(PAIR_VIEWS_TARGET)
 # The smallest change that takes the routed base's connectivity to the patched netlist, each new gate in a
 # spare's master, derived and proved by scripts/eco_diff.py. Functional mode holds scan_en and test_mode low.
 # The scan outputs are left out, since the chains are stitched after synthesis and the new netlist drives them
-# from ties.
+# from ties. The AXI reset synchronizer's output may reach the changed hold registers only where their function
+# needs it, which it never does (design review L18): pins of kept gates that still carry it are tied.
 ECO2_LIBERTY = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_, \
 	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 ECO2_DIFF = python3 scripts/eco_diff.py --base $(SPARE)/connectivity.txt --new $(ECO2)/synth/synth.v --liberty $(ECO2_LIBERTY) \
 	--kinds $(SPARE_MASTERS) --constant scan_en=0 --constant test_mode=0 --ignore 'port:scan_out*' \
-	--prefix eco2_ --work $(ECO2)/diff
+	--prefix eco2_ --work $(ECO2)/diff --keep-out 'u_reset_axi.stages[1]'
 .PHONY: eco2-patch eco2-patch-check
 eco2-patch: synth-eco2 dump-spare
 	$(call stage,$(ECO2)/patch.txt,$(ECO2)/synth/synth.v $(SPARE)/connectivity.txt scripts/eco_diff.py,\

@@ -2,15 +2,22 @@
 # Release 1.1's function, synthesized afresh from its patched sources, laid out by the top's own scripts with
 # spare cells, in a folder of its own. The partition is the released one.
 SPARE = $(BUILD)/spare
-SPARE_MAKE = $(MAKE) --no-print-directory TOP=$(SPARE) TOP_RTL="$(ECO_RTL)" TOP_SPARES=1 THREADS=$(THREADS)
+SPARE_PINS = $(SPARE)/released_pins.txt
+SPARE_MAKE = $(MAKE) --no-print-directory TOP=$(SPARE) TOP_RTL="$(ECO_RTL)" TOP_SPARES=1 TOP_PINS=$(SPARE_PINS) THREADS=$(THREADS)
 SPARE_SIGNOFF = $(BUILD)/signoff/fathom_smb_spare
+
+# The released top's pin shapes, which the base's ports keep
+.PHONY: pins-spare
+pins-spare: route-top
+	$(call stage,$(SPARE_PINS),$(TOP)/route.odb flow/spare/pins_released.tcl,\
+	  mkdir -p $(SPARE) && PINS_DB=$(TOP)/route.odb PINS_OUT=$(SPARE_PINS) $(call layout,flow/spare/pins_released.tcl,$(SPARE)/pins_released.log))
 
 .PHONY: route-spare gds-spare dump-spare check-spares check-floorplan-spare clock-report-spare checks-spare \
   flat-timing-spare pll-ir-spare picture-spare
-route-spare: eco-sources
+route-spare: eco-sources pins-spare
 	@$(SPARE_MAKE) route-top
 
-gds-spare: eco-sources
+gds-spare: eco-sources pins-spare
 	@$(SPARE_MAKE) gds-top
 
 # Connectivity of the routed base, for the spare check and the patch derivation

@@ -942,8 +942,100 @@ def merge_equal_gates(patch):
                          for key, (kind, net) in patch.rewires.items()}
 
 
+def cut_fanout(settings, library, base_netlist, new_model, comparison, patch, vectors, sources, changed):
+    """Input pins in the changed registers' fan-in cones that the named cells' outputs still reach through
+    logic, although the function no longer needs them, go to a tie net of the base, nearest the register first.
+    A pin is cut only where simulation keeps every compared point."""
+    tie_model = Model(base_netlist, library, settings.constants, vectors, settings.spare_prefix)
+    ties = {value: [tie_model.net_names[index] if isinstance(index, int) else index for index in nets]
+            for value, nets in tie_model.tie_nets().items()}
+    registers = {key.split(":", 1)[1].rsplit("/", 1)[0] for key in changed if key.startswith("reg:")}
+    cuts = 0
+    for _ in range(200):
+        patched = apply_patch(base_netlist, patch, library, settings.kinds)
+        driver = {}
+        loads = defaultdict(list)
+        for name, cell in patched.cells.items():
+            master = library.get(cell["master"])
+            for pin, net in cell["pins"].items():
+                direction = master.directions.get(pin) if master else patched.directions.get(cell["master"], {}).get(pin)
+                if direction == "output":
+                    driver[net] = name
+                elif direction == "input":
+                    loads[net].append((name, pin))
+        logic = lambda name: library.get(patched.cells[name]["master"]) is not None and library[patched.cells[name]["master"]].combinational
+        reached = set()
+        named = [name for name in patched.cells if register_key(name) in sources or plain_name(name) in sources]
+        pending = [net for name in named for pin, net in patched.cells[name]["pins"].items()
+                   if library[patched.cells[name]["master"]].directions.get(pin) == "output"]
+        if not pending:
+            raise Failure(f"keep-out: none of {', '.join(sources)} drives a net")
+        while pending:
+            net = pending.pop()
+            if net in reached:
+                continue
+            reached.add(net)
+            for name, _ in loads[net]:
+                if logic(name):
+                    pending.extend(net_out for pin, net_out in patched.cells[name]["pins"].items()
+                                   if library[patched.cells[name]["master"]].directions.get(pin) == "output")
+        found = []
+        for name, cell in patched.cells.items():
+            if plain_name(name) not in registers and register_key(name) not in registers:
+                continue
+            master = library.get(cell["master"])
+            clocks = set(master.ff.get("clocked_on_pins", ())) if master and master.ff else set()
+            frontier = [(net, 0) for pin, net in cell["pins"].items()
+                        if master and master.directions.get(pin) == "input" and pin not in clocks and pin != "CLK"]
+            seen = set()
+            while frontier:
+                net, depth = frontier.pop(0)
+                if net in seen or net not in reached:
+                    continue
+                seen.add(net)
+                source = driver.get(net)
+                if source is None or not logic(source):
+                    continue
+                for pin, net_in in patched.cells[source]["pins"].items():
+                    if library[patched.cells[source]["master"]].directions.get(pin) == "input" and net_in in reached:
+                        found.append((depth, source, pin))
+                        frontier.append((net_in, depth + 1))
+        if not found:
+            return cuts
+        for depth, cell, pin in sorted(set(found)):
+            done = False
+            for value in (1, 0):
+                if not ties.get(value):
+                    continue
+                trial = Patch(patch.prefix)
+                trial.gates, trial.dead, trial.notes = patch.gates, patch.dead, patch.notes
+                trial.rewires = dict(patch.rewires)
+                if cell in base_netlist.cells:
+                    trial.rewires[(cell, pin)] = ("const", str(value))
+                else:
+                    trial.gates = [dict(gate, inputs=[(p, ("const", str(value)) if p == pin else ref) for p, ref in gate["inputs"]])
+                                   if gate["name"] == cell else gate for gate in patch.gates]
+                model = Model(apply_patch(base_netlist, trial, library, settings.kinds), library, settings.constants,
+                              vectors, settings.spare_prefix)
+                model.simulate()
+                if not comparison.failing(model, new_model):
+                    patch.gates, patch.rewires = trial.gates, trial.rewires
+                    print(f"keep-out: {cell} {pin} tied to {value}, which the function no longer needs")
+                    cuts += 1
+                    done = True
+                    break
+            if done:
+                break
+        else:
+            depth, cell, pin = sorted(set(found))[0]
+            raise Failure(f"keep-out: {cell} {pin} carries {', '.join(sources)} into a changed register and no tie serves")
+    raise Failure("keep-out: more than 200 cuts")
+
+
 def reference(text, where):
     kind, _, net = text.partition(":")
+    if kind == "const" and net in ("0", "1"):
+        return kind, net
     if kind not in ("base", "new") or not net:
         raise Failure(f"{where}: net reference not read: {text}")
     return kind, net
@@ -979,10 +1071,31 @@ def read_patch(path, library):
     return patch
 
 
+def tie_net(base, library, value):
+    """A net of the base driven by a tie cell of the value: the layout stage takes the nearest one."""
+    for name, cell in base.cells.items():
+        master = library.get(cell["master"])
+        if master is None or not master.combinational or any(direction == "input" for direction in master.directions.values()):
+            continue
+        for pin, tree in master.functions.items():
+            if pin in cell["pins"] and compile_function(tree, [], 1)() == value:
+                return cell["pins"][pin]
+    raise Failure(f"the base has no tie cell of value {value}")
+
+
 def apply_patch(base, patch, library, kinds):
     patched = base.copy()
     base_nets = base.nets()
     created = set()
+    constants = {}
+
+    def resolve(kind, net):
+        if kind != "const":
+            return kind, net
+        if net not in constants:
+            constants[net] = tie_net(base, library, int(net))
+        return "base", constants[net]
+
     for gate in patch.gates:
         if gate["master"] not in kinds:
             raise Failure(f"gate {gate['name']}: {gate['master']} is not a spare kind")
@@ -999,12 +1112,14 @@ def apply_patch(base, patch, library, kinds):
         if given != wanted:
             raise Failure(f"gate {gate['name']}: pins {sorted(given)} where {gate['master']} has {sorted(wanted)}")
         patched.add_cell(gate["name"], gate["master"])
-        for pin, (kind, net) in gate["inputs"]:
+        for pin, reference_given in gate["inputs"]:
+            kind, net = resolve(*reference_given)
             if (kind == "base" and net not in base_nets) or (kind == "new" and net not in created):
                 raise Failure(f"gate {gate['name']}: no {kind} net {net}")
             patched.cells[gate["name"]]["pins"][pin] = net
         patched.cells[gate["name"]]["pins"][gate["output"][0]] = gate["output"][1]
-    for (cell, pin), (kind, net) in patch.rewires.items():
+    for (cell, pin), reference_given in patch.rewires.items():
+        kind, net = resolve(*reference_given)
         if cell not in base.cells:
             raise Failure(f"rewire: no cell {cell}")
         master = library.get(base.cells[cell]["master"])
@@ -1764,6 +1879,8 @@ def main():
     parser.add_argument("--ignore", action="append", default=[], help="points left out, as a glob (port:scan_out*)")
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--prefix", default="eco2_", help="prefix of new gate and net names")
+    parser.add_argument("--keep-out", action="append", default=[],
+                        help="cell whose outputs may reach the changed registers only where the function needs them")
     parser.add_argument("--out", type=Path, help="patch file to write")
     parser.add_argument("--check", type=Path, help="patch file to check instead of deriving one")
     parser.add_argument("--work", type=Path, required=True)
@@ -1823,6 +1940,9 @@ def main():
             merged = merge_equal_gates(patch)
             if merged:
                 print(f"{merged} gates equal to another gate of the patch merged into it")
+            if args.keep_out:
+                cuts = cut_fanout(settings, library, base_netlist, new, comparison, patch, vectors, args.keep_out, changed)
+                print(f"keep-out: {cuts} pins tied")
             live_before = live_cells(base_netlist, library)
             live_after = live_cells(patched, library)
             patch.dead = sorted(name for name in live_before - live_after if name in base_netlist.cells

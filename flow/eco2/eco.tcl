@@ -88,8 +88,23 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "eco2: patch of [llength $gates] gates, [llength $rewires] rewired pins and [llength $dead] dead cells"
 
-proc patch_net {reference} {
+# A constant is taken from the tie cell of that level in the spare group nearest to the pin's cell.
+proc patch_net {reference {inst NULL}} {
     global block
+    if {[regexp {^const:([01])$} $reference - value]} {
+        if {$inst eq "NULL"} { error "eco2: constant $reference without a cell" }
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach tie [$block getInsts] {
+            if {![regexp {^spare_(g[0-9]+)_tie(high|low)$} [$tie getName] - group level]} continue
+            if {($level eq "high") != $value} continue
+            lassign [$tie getLocation] tx ty
+            set distance [expr {hypot($tx - $x, $ty - $y)}]
+            if {$best eq "" || $distance < $best_distance} { set best spare_${group}_$level; set best_distance $distance }
+        }
+        if {$best eq ""} { error "eco2: no spare tie cell for $reference" }
+        return [$block findNet $best]
+    }
     if {![regexp {^(base|new):(.+)$} $reference - kind name]} { error "eco2: net reference $reference not understood" }
     set net [$block findNet $name]
     if {$kind eq "base"} {
@@ -158,14 +173,21 @@ foreach gate $gates {
 }
 
 # CONNECTIONS
-# A spare leaves its tie nets for the patch's nets: metal only.
+# A spare leaves its tie nets for the patch's nets: metal only. The spares and their tie nets are held against
+# repair in the base, so the hold is lifted for the change and put back after it.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
+}
 foreach item $used gate $gates {
     lassign $item name inst
     foreach connection [lrange $gate 2 end] {
         lassign [split $connection =] pin reference
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} { error "eco2: [$inst getName] has no pin $pin" }
-        set net [patch_net $reference]
+        set net [patch_net $reference $inst]
         if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
         $iterm connect $net
     }
@@ -184,7 +206,7 @@ foreach rewire $rewires {
     if {$iterm eq "NULL" || ![$iterm isInputSignal]} { error "eco2: $cell has no input $pin" }
     set old [$iterm getNet]
     $iterm disconnect
-    $iterm connect [patch_net $reference]
+    $iterm connect [patch_net $reference $inst]
     puts $record "rewired $cell/$pin [expr {$old eq "NULL" ? "-" : [$old getName]}] [[$iterm getNet] getName]"
 }
 
@@ -213,6 +235,13 @@ foreach cell $dead {
         if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
     }
     puts $record "dead $cell [[$inst getMaster] getName], inputs tied"
+}
+
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 1 }
 }
 
 # GLOBAL ROUTE

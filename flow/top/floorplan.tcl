@@ -370,6 +370,7 @@ set_io_pin_constraint -pin_names $east -region [list right:0-$east_top]
 set_io_pin_constraint -pin_names $north -region [list top:[expr {$north_end - 200}]-$north_end]
 set_io_pin_constraint -pin_names $south -region [list bottom:[expr {$die_width / 4}]-[expr {$die_width * 3 / 4}]]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
+if {[info exists env(TOP_PINS)]} { source flow/spare/pins.tcl }
 
 global_connect
 check_supplies

@@ -37,9 +37,11 @@ TOP_ENV = TOP_OUT=$(TOP) TOP_SDC=$(TOP_SDC) PAIR_LEF=$(PAIR_LEF) PAIR_LIB=$(PAIR
 	PAIR_LIB_SLOW=$(PAIR_LIB_SLOW) PAIR_LIB_FAST=$(PAIR_LIB_FAST) PLL_LIB_SLOW=$(PLL_LIB_SLOW) PLL_LIB_FAST=$(PLL_LIB_FAST)
 # SPARE CELLS
 # TOP_SPARES=1 lays out the spare-cell base: spare groups once the top's cells are placed, and their flops held
-# once the tree is built. The released tops are laid out without it.
+# once the tree is built. TOP_PINS names a file of a released top's pin shapes, which the ports then take. The
+# released tops are laid out without either.
 TOP_SPARES ?=
 TOP_SPARE_ENV = $(if $(TOP_SPARES),TOP_SPARES=1)
+TOP_PINS ?=
 TOP_LAYOUT_TCL := flow/top/settings.tcl flow/top/timing.tcl tools/layout_hooks.tcl tools/top_layout_hooks.tcl
 
 .PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top forwarded-clock-top budget-slack-top check-floorplan-top early-top picture-top picture-routed-top picture-overview-top
@@ -68,8 +70,8 @@ synth-top: $(PAIR_VIEWS_TARGET)
 # FLOORPLAN
 # Partitions, PLL and its halo, taps, power grid and pins
 floorplan-top: synth-top $(if $(PAIR_ROUTED),pair-lef-top)
-	$(call stage,$(TOP)/floorplan.odb,$(TOP)/synth/synth.v $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(PLL_LEF) $(COMMON_TCL) $(TOP_TCL) tools/tools.mk,\
-	  $(TOP_ENV) TOP_NETLIST=$(TOP)/synth/synth.v \
+	$(call stage,$(TOP)/floorplan.odb,$(TOP)/synth/synth.v $(TOP_SDC) $(PAIR_LEF) $(PAIR_LIB_SLOW) $(PLL_LEF) $(COMMON_TCL) $(TOP_TCL) $(if $(TOP_PINS),$(TOP_PINS) flow/spare/pins.tcl) tools/tools.mk,\
+	  $(TOP_ENV) TOP_NETLIST=$(TOP)/synth/synth.v $(if $(TOP_PINS),TOP_PINS=$(TOP_PINS)) \
 	  $(call layout,flow/top/floorplan.tcl,$(TOP)/floorplan.log))
 
 # PLACEMENT
