@@ -47,13 +47,25 @@ eco2-patch-check: eco2-patch
 
 # LAYOUT
 # The patch on the routed base: spares rewired, dead logic tied, changed nets routed again. Nothing is placed,
-# moved, resized or removed.
-ECO2_INPUTS = $(SPARE)/route.odb $(ECO2)/patch.txt $(TOP_SDC) $(PAIR_LIB_SLOW) $(PAIR_LIB_FAST) $(PLL_LIB_FAST) \
-	$(COMMON_TCL) $(TOP_LAYOUT_TCL) flow/eco2/eco.tcl tools/tools.mk
+# moved, resized or removed. The router also moves wires of untouched nets in the crowded spine, the partitions'
+# clock trunk among them, so every net that the change did not touch takes the base's wiring back before the
+# result is checked and written. A net whose old wiring then clashes with the change keeps the router's wiring,
+# for up to four rounds.
+ECO2_INPUTS = $(SPARE)/route.odb $(SPARE)/route.spef $(ECO2)/patch.txt $(TOP_SDC) $(PAIR_LIB_SLOW) $(PAIR_LIB_FAST) $(PLL_LIB_FAST) \
+	$(SPARE)/route.def $(COMMON_TCL) $(TOP_LAYOUT_TCL) flow/eco2/eco.tcl flow/eco2/finish.tcl scripts/splice_nets.py tools/tools.mk
 route-eco2: eco2-patch route-spare
 	$(call stage,$(ECO2)/route.odb,$(ECO2_INPUTS),\
-	  $(TOP_ENV) PAIR_LEF=$(SPARE)/pair_lef/smb_lane_pair.lef ECO_OUT=$(ECO2) ECO_START_DB=$(SPARE)/route.odb ECO_PATCH=$(ECO2)/patch.txt \
-	  $(call layout,flow/eco2/eco.tcl,$(ECO2)/eco.log))
+	  $(TOP_ENV) PAIR_LEF=$(SPARE)/pair_lef/smb_lane_pair.lef ECO_OUT=$(ECO2) ECO_START_DB=$(SPARE)/route.odb ECO_START_SPEF=$(SPARE)/route.spef ECO_PATCH=$(ECO2)/patch.txt \
+	  $(call layout,flow/eco2/eco.tcl,$(ECO2)/eco.log) && \
+	  { : > $(ECO2)/eco_kept.txt; \
+	    for round in 1 2 3 4; do \
+	      python3 scripts/splice_nets.py $(SPARE)/route.def $(ECO2)/eco_routed.def $(ECO2)/eco_changes.txt \
+	        --keep $(ECO2)/eco_kept.txt --out $(ECO2)/eco_spliced.def || exit 1; \
+	      $(TOP_ENV) PAIR_LEF=$(SPARE)/pair_lef/smb_lane_pair.lef ECO_OUT=$(ECO2) \
+	        $(call layout,flow/eco2/finish.tcl,$(ECO2)/finish.log) && exit 0; \
+	      grep -o 'net:[^ ]*' $(ECO2)/eco_drc_final.rpt | cut -c5- | sort -u | \
+	        grep -vxFf <(sed -n 's/^net //p' $(ECO2)/eco_changes.txt) >> $(ECO2)/eco_kept.txt || exit 1; \
+	    done; exit 1; })
 
 gds-eco2: route-eco2
 	@$(SPARE_MAKE) gds-top TOP_LAYOUT=$(ECO2)

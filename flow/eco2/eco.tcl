@@ -31,8 +31,10 @@ proc pin_point {iterm} {
 }
 
 # START STATE
+# The base's own parasitics give the starting slack: extraction here would drop the router's patches, which the
+# change must keep.
 set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+read_spef $env(ECO_START_SPEF)
 set slack_before [list [corner_slack slow max] [corner_slack fast min]]
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -266,7 +268,10 @@ global_route -end_incremental
 puts "eco2: [llength $changed] nets with changed pins"
 
 # DETAILED ROUTE
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The clock nets are routed first and give way last, so that the tree's wires stay as in the base.
+set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]} }]
+puts "eco2: [llength $clock_nets] clock nets held first"
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1 -first_nets $clock_nets -quick
 lassign [route_faults $out/eco_drc_routed.rpt] markers faults
 puts "eco2: detailed route left $markers router markers and $faults wiring faults"
 lassign [route_faults $out/eco_drc_final.rpt] markers faults
@@ -274,11 +279,6 @@ if {$markers || $faults} {
     write_db $out/eco_failed.odb
     error "eco2: $markers router markers and $faults wiring faults left, see $out/eco_drc_final.rpt"
 }
-
-# TIMING
-extract_parasitics -for_timing -ext_model_file $rules
-set slack_routed [list [corner_slack slow max] [corner_slack fast min]]
-puts "eco2: routed, extracted setup slow [lindex $slack_routed 0] ps, hold fast [lindex $slack_routed 1] ps"
 
 # RECORD
 # Cells added, removed, resized and moved against the start, which must all be none, and the nets whose pins
@@ -304,14 +304,8 @@ if {$added || $removed || $resized || $moved} {
     error "eco2: the change is not metal-only: $added cells added, $removed removed, $resized resized, $moved moved"
 }
 
-# OUTPUTS
-write_db $out/route.odb
-write_def $out/route.def
-write_verilog $out/route.v
-extract_parasitics -ext_model_file $rules
-write_spef $out/route.spef
-read_spef $out/route.spef
-set slack_after [list [corner_slack slow max] [corner_slack fast min]]
+# HAND-OVER
+# The router also moved wires of nets that the change did not touch. The finishing session takes the routed
+# nets of the change from here and every other net's wiring from the base.
+write_def $out/eco_routed.def
 puts "eco2: [llength $used] spares used, [llength $rewires] pins rewired, [llength $dead] cells left dead, [llength $changed] nets with changed pins"
-puts "eco2: setup slow [lindex $slack_before 0] -> [lindex $slack_after 0] ps, hold fast [lindex $slack_before 1] -> [lindex $slack_after 1] ps"
-report_stage eco2 $out
