@@ -6,9 +6,11 @@
 BUILD ?= build
 HANDOFF = $(BUILD)/handoff
 
-# The top's layout folder, with route.odb, route.v and fathom_smb.gds: the ECO's for release 1.1, and
-# HANDOFF_TOP=build/top on make's command line for release 1.0. Its views are made in a handoff folder inside it.
-HANDOFF_TOP = $(BUILD)/eco
+# The top's layout folder, with route.odb, route.v and fathom_smb.gds: the metal-only ECO's for release 1.2,
+# and HANDOFF_TOP=build/eco or build/top on make's command line for releases 1.1 and 1.0. Its views are made in
+# a handoff folder inside it.
+HANDOFF_TOP = $(BUILD)/eco2
+HANDOFF_FLOW = $(if $(filter $(BUILD)/top,$(HANDOFF_TOP)),route-top,$(if $(filter $(BUILD)/eco,$(HANDOFF_TOP)),route-eco,route-eco2))
 HANDOFF_PAIR = $(BUILD)/pair
 HANDOFF_WORK = $(HANDOFF_TOP)/handoff
 HANDOFF_PAIR_LEF = $(BUILD)/top/pair_lef/smb_lane_pair.lef
@@ -20,9 +22,9 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # LAYOUT FILES
 $(HANDOFF_TOP)/route.odb $(HANDOFF_TOP)/route.v &:
-	$(MAKE) $(if $(filter $(BUILD)/top,$(HANDOFF_TOP)),route-top,route-eco)
+	$(MAKE) $(HANDOFF_FLOW)
 $(HANDOFF_TOP)/fathom_smb.gds:
-	$(MAKE) $(if $(filter $(BUILD)/top,$(HANDOFF_TOP)),gds-top,gds-eco)
+	$(MAKE) $(subst route-,gds-,$(HANDOFF_FLOW))
 $(HANDOFF_PAIR_LEF):
 	$(MAKE) pair-lef-top
 $(HANDOFF_PAIR)/route.v:
