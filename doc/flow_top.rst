@@ -470,3 +470,92 @@ with ``scripts/check_top_floorplan.tcl``:
   ``scan_in[32]`` and ``scan_in[33]`` and the AXI4-Lite flops on
   ``scan_in[34]``, and chains 0 to 31 run through the partitions, four a
   partition
+
+Metal-only ECOs
+---------------
+
+Release 1.2's change (run eco2_route_1) shows the way for the next one. The
+base is the spare-cell top, ``build/spare/route.odb``, and it is never
+edited: each ECO writes its own folder.
+
+#. Put the RTL change into a patch in ``eco/``, stacked on the last
+   release's, with the testbench's new runs in a patch of its own, and let
+   one reader who did not write it read it before it lands.
+#. Add the patch to the stack (``ECO2_PATCHES`` in ``flow/eco2.mk`` for a
+   copy of these targets) and run ``make eco2-patch``. The derivation
+   prints the changed registers, the new gates by master, the rewired pins
+   and the dead cells, and it fails unless the patched base is proved equal
+   to the new netlist. ``--keep-out CELL`` keeps a cell's fan-out away from
+   the changed registers where their function does not need it.
+#. Set the configuration's ``nets_rerouted`` bound from the patch before
+   the first layout trial, as ``fathom_smb_eco2`` does, with every other
+   cell figure at 0.
+#. ``make route-eco2 gds-eco2`` and then the checks that ``make
+   signoff-eco2`` runs: the spare check with the ECO's record, the
+   floorplan check, the clock report (which must equal the base's), the
+   change's own check (for L18, ``reset-enables-eco2``), the sign-off and
+   the project checks.
+
+The stage stops if a gate has no free spare of its master. The nearest free
+spare is taken even when it is far: look at the distances in
+``eco_changes.txt`` and at the slack of the change's paths before signing
+off. A hold or slew fix may use the spare buffers only.
+
+Release 1.2 used 40 spares in 12 groups beside the register block, each
+within 34 um of the mean of the pins it joins. Every other group keeps its
+15 spares and 2 ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 30 32
+
+   * - Group
+     - Place (um)
+     - Clock
+     - Used
+     - Left
+   * - g102
+     - 592.6, 215.2
+     - core
+     - OAI21
+     - 14: all but the OAI21
+   * - g104, g105, g106
+     - 598.7, 227.9; 591.7, 236.5; 607.8, 236.8
+     - core
+     - OAI21 each
+     - 14 each: all but the OAI21
+   * - g107
+     - 591.8, 243.0
+     - core
+     - OAI21, AOI21, INV
+     - 12: INV, 2 NAND2, 2 NOR2, AOI22, OAI22, XOR2, 2 buffers, 2 flops
+   * - g109
+     - 608.7, 244.6
+     - core
+     - OAI21, AOI21
+     - 13: 2 INV, 2 NAND2, 2 NOR2, AOI22, OAI22, XOR2, 2 buffers, 2 flops
+   * - g110, g111, g113
+     - 600.3, 245.7; 599.8, 258.1; 605.8, 263.8
+     - core
+     - OAI21, AOI21, 2 INV each
+     - 11 each: 2 NAND2, 2 NOR2, AOI22, OAI22, XOR2, 2 buffers, 2 flops
+   * - g112
+     - 591.1, 262.4
+     - axi
+     - OAI21, AOI21, 2 INV
+     - 11: 2 NAND2, 2 NOR2, AOI22, OAI22, XOR2, 2 buffers, 2 flops
+   * - g114
+     - 599.1, 269.2
+     - axi
+     - OAI21, AOI21, 2 INV, 2 NAND2, 2 NOR2
+     - 7: AOI22, OAI22, XOR2, 2 buffers, 2 flops
+   * - g115
+     - 590.9, 269.7
+     - axi
+     - OAI21, AOI21, 2 INV, NAND2, 2 NOR2
+     - 8: NAND2, AOI22, OAI22, XOR2, 2 buffers, 2 flops
+
+Near the register block the OAI21 and AOI21 are now scarce: of the 23
+groups at 12 um pitch, 11 OAI21 and 15 AOI21 are left, against 43 NAND2,
+42 NOR2 and 33 inverters. The next change there that needs many of them will
+reach farther groups, or build them from NAND2, NOR2 and inverters.

@@ -573,3 +573,148 @@ tree stays as built. The sign-off configuration ``fathom_smb_eco1`` holds
 the ports, pins, pin order, outline, clock tree and the place of every
 start cell to the released layout, excepts the removed cells by name, and
 bounds the cells added and the nets rerouted.
+
+Release 1.2
+-----------
+
+Release 1.2 gives the top a base that carries spare cells and fixes design
+review L18 on that base by a change of metal and vias only. The partition is
+the released one, byte for byte. Its outline is fixed at 54% utilization and
+the die-area goal leaves 0.9% headroom (199,688 of 201,500 um2), so spare
+cells inside the partition would need another outline. The partition has
+none, and a change inside it still needs new base layers.
+
+Spare-cell base
+~~~~~~~~~~~~~~~
+
+The base has release 1.1's function: the frozen RTL with the 1.1 patches,
+synthesized afresh. It is laid out by the top's own scripts with one switch,
+``TOP_SPARES=1`` (``make route-spare``), which places spare groups once the
+top's cells are placed and holds the spare flops once the tree is built.
+Its ports take the pin shapes of release 1.0's routed top, so chip
+integration's abstract does not change. The sign-off configuration
+``fathom_smb_spare`` keeps ports, pins, pin order and outline against
+release 1.0's routed top.
+
+Where spares go follows the top's placement. The top's standard cells lie
+in the east region (500 to 1,600 cells in a 20 um tile over the register
+block, the distributor and the merger), in the spine (20 to 400) and along
+the south margin (50 to 250). The column channels hold only a few buffers.
+The two ECOs so far set the reach:
+
+- Release 1.1's change was in the drop counters, in the core registers. Its
+  copied cone placed 39 cells up to 22 um from where they belonged (run
+  eco_route_2).
+- L18's change is in the register crossing's hold registers, next to the
+  core registers. Its derived patch has 40 gates, and 20 of them are
+  AOI21 or OAI21, because the hold registers' enables are mux logic on each
+  bit.
+
+Each group holds 17 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - polarity of any signal, the most used gate of both patches
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - any small function, with the inverters
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` (``_R``)
+     - 1 each
+     - enables and two-way selects in one cell, as L18's patch needs on each
+       register bit; ASAP7 has no mux cell
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - counters and compares, as in release 1.1's change
+   * - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 1 each
+     - hold and slew fixes, which a metal-only change may make with spare
+       buffers only
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a new register bit, such as a sticky flag. It is the design's flop:
+       synchronous reset through logic, and the scan twin of the flops on
+       the chains.
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - the group's ties, and constants for pins that a change frees
+
+The drive strengths are the smallest that the design's bar on ``*xp*`` and
+``*x1p*`` cells leaves. Logic takes RVT, as most of the top's gates do,
+and the flops LVT, as every flop does.
+
+Groups stand on a grid whose pitch is finest where changes are likeliest:
+12 um over the register block and the core registers, 15 um over the
+distributor, the merger and the row-offset sum, and 30 um elsewhere. A tile
+that holds top cells gets a group at the cell nearest to the centroid of
+its cells. A 30 um tile's group then stands at most 42 um, its diagonal,
+from any cell of the tile, and a 12 um tile's group at most 17 um, inside
+release 1.1's 22 um. Tiles without cells at placement get no group: a
+trial with groups in every channel and margin (152 groups) cost the insert
+bus its routes and 34 ps of setup at the slow corner (run spare_base_1).
+The base has 120 groups: 23 at 12 um, 41 at 15 um and 56 at 30 um, 2,040
+cells of 255 um2, 7% of the top's 29,272 placed cells. Every placed top cell
+is within 23.3 um of a group. Cells that the tree and repair add later, such
+as the insert bus repeaters at the spine's west end, can be up to 76 um
+from one.
+
+- Every input is tied through the group's own tie cells (NAND inputs high,
+  all others low) and every output is open, so that using a spare cuts and
+  adds metal only.
+- The spare flops' clock pins are on the clock nets of the design's flops
+  before the tree is built, so the tree drives them and a metal-only change
+  never touches it. A group takes the domain of the flop nearest to it: six
+  groups, three of them among the register block's flops, are on
+  ``axi_clk``, and the others on the core clock.
+- The spare flops stay off the scan chains: their D, SE and SI are tied low.
+  The floorplan check counts them apart from the scan flops, every one of
+  which must be on a chain. A change that uses a spare flop can stitch it
+  into a chain in metal.
+- Spares are named ``spare_<group>_<kind><n>`` and ``spare_<group>_tie<level>``,
+  and their tie nets ``spare_<group>_high`` and ``spare_<group>_low``.
+  Repair and resizing leave them alone (dont_touch, on the flops once the
+  tree is built). ``make check-spares`` holds every spare to the plan that
+  the placement writes (``spares.txt``): in place, of its master, tied and
+  open, and every placed top cell within 45 um of a group.
+
+Fix of L18
+~~~~~~~~~~
+
+The patch ``eco/rtl_1.2.patch`` stacks on release 1.1's. The start terms
+keep the AXI reset, so nothing starts while the reset is held, and the
+request is set only by a start. The hold registers (``write``, ``address``,
+``write_data``) load whenever the port is idle (``~busy & crossing_idle``),
+so they always hold the access that a start in that cycle would announce,
+and the reset can no longer part them from the request. The fix row's first
+form, which dropped the reset from the start terms, was read before it
+landed and let an access start while the reset was held (design review L23).
+``eco/testbench_1.2.patch`` adds a clear at saturation that meets a drop to
+the ``drops_clear`` run.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``make eco2-patch`` derives the change by comparing release 1.2's
+synthesized netlist with the routed base (``scripts/eco_diff.py``). It
+matches registers by name, simulates both, and keeps every base gate that
+still computes what it did, rewiring the fewest pins. The gates it adds are
+in the spares' masters, equal gates are merged, and pins of kept gates that
+still carry the AXI reset synchronizer into the hold registers are tied
+where the function no longer needs them. The patched base is proved equal
+to the new netlist at every register input, port and black-box input.
+``make route-eco2`` maps each new gate onto the nearest free spare of its
+master, leaves cells that no longer serve in place with their inputs tied,
+and routes the changed nets incrementally. Nothing is placed, moved,
+resized or removed, and the fill stays as it is (the flow has no metal
+fill). The router also moves wires of untouched nets in the crowded spine,
+the partitions' clock trunk among them, so those nets take the base's
+wiring back, and only nets that clash with the change keep the new wiring.
+The configuration ``fathom_smb_eco2`` keeps ports, pins, pin order,
+outline, clock tree and base layers against the base, and bounds the cells
+added, removed, resized and moved at 0 and the nets rerouted at 356.
