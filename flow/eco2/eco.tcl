@@ -268,10 +268,7 @@ global_route -end_incremental
 puts "eco2: [llength $changed] nets with changed pins"
 
 # DETAILED ROUTE
-# The clock nets are routed first and give way last, so that the tree's wires stay as in the base.
-set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]} }]
-puts "eco2: [llength $clock_nets] clock nets held first"
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1 -first_nets $clock_nets -quick
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
 lassign [route_faults $out/eco_drc_routed.rpt] markers faults
 puts "eco2: detailed route left $markers router markers and $faults wiring faults"
 lassign [route_faults $out/eco_drc_final.rpt] markers faults
