@@ -363,10 +363,9 @@ what was checked.
      - moderate
      - Saturation holds back only the increment. The clear branch never
        reads the old count.
-     - ``drops_clear`` (clear at saturation) at the ports for the case
-       without a drop. The case with a drop needs the assertion of L13 and
-       a cover at 0xFFFF. Reaching 0xFFFF takes at least 65,535 core cycles
-       of one lane dropping.
+     - ``drops_clear`` (clear at saturation, without a drop and, from the
+       release 1.2 testbench, with a drop in, one cycle before and one
+       cycle after the clearing cycle)
    * - L15
      - Every lane ``l`` holds ``l`` + 1 and ``DROPS[2]`` (0x048) is
        written. A clear decoded from the block alone
@@ -421,16 +420,18 @@ what was checked.
        lane that nobody wrote. R7's "whole or not at all" fails the same way
        in release 1.0, for ``SCRATCH``.
      - moderate
-     - ``start_write`` and ``start_read`` drop their ``axi_rst_n`` term, so
-       the request and the 43 hold registers load from one enable that the
-       AXI reset no longer reaches. Every other flop that they load takes
-       the reset first.
-       ``core_running`` can still split them, but only as the core enters
-       reset, where every core register is held. If the patch must stay in
-       the core registers, the interface note must say that an AXI reset
-       can repeat the last core-register access.
-     - Nothing yet. RTL simulation has no path delays, so ``reset_axi``
-       cannot show it.
+     - Fixed in release 1.2 as L23 says. The start terms keep the AXI reset
+       and set only the request, and the 43 hold registers follow the port
+       while it is idle, so at a reset edge the request may or may not rise
+       but the access it carries is whole. The first form of the fix, which
+       dropped ``axi_rst_n`` from ``start_write`` and ``start_read``, was
+       found faulty by the independent read (L23).
+     - ``check-reset-enables``: it fails on release 1.1's synthesized and
+       routed netlists and on the spare-cell base (run ``spare_base_1``),
+       with 43 of 43 hold registers reached, and passes on release 1.2's
+       synthesized netlist and on the metal-only ECO (run
+       ``eco2_route_1``). RTL simulation has no path delays, so
+       ``reset_axi`` cannot show the fault.
    * - L19
      - We checked the answer registers and the core reset. A write to
        ``DROPS`` already loads ``read_data`` 0 and ``error`` 0 (OKAY), and
@@ -514,10 +515,97 @@ on writes to ``OVERFLOW`` and ``DROPS`` acting in the same core cycle,
 which the interface note states. Six hand-made faults of the patched clear
 (the clear wins over the drop, the drop wins, the clear loads 1, the clear
 hits the next lane, any core write clears, a read clears) each failed the
-run. For L14 the clear at saturation is tested without a drop in its cycle;
-a clear at saturation that meets a drop is not probed. For L15 every lane
-holds its own count and all 16 are read after each clear. L18 and L21 stand
-as limits in the release notes. For L20, synthesis of the patched top keeps
-all 5,349 registers, and ``scan-shift-top`` passes on the ECO's netlist
-(run eco_signoff_1).
+run. For L14 the release 1.1 run clears a saturated count without a drop in
+its cycle. The release 1.2 testbench adds a clear at 0xFFFF that meets a
+drop, in the clearing cycle and one cycle before or after it, and a copy of
+the counter that keeps the drop only below 0xFFFF fails it. For L15 every
+lane holds its own count and all 16 are read after each clear. L21 stands
+as a limit in the release notes, and L18 did until release 1.2. For L20,
+synthesis of the patched top keeps all 5,349 registers, and
+``scan-shift-top`` passes on the ECO's netlist (run eco_signoff_1).
 
+Later change: the register crossing at an AXI reset (release 1.2)
+-----------------------------------------------------------------
+
+Release 1.2 fixes L18 in the register block alone. The patch had two
+independent reads before it landed, each against release 1.1's sources.
+
+- The first read took an earlier form of the patch, which dropped
+  ``axi_rst_n`` from ``start_write`` and ``start_read`` as L18's fix said.
+  It read the patched register block, the core registers, the reset
+  synchronizers and the top's reset and register wiring, and traced the
+  cones of the request and hold registers in the synthesized netlists of
+  both releases. It ran ``reset_axi``, ``registers``, ``drops_clear`` and
+  ``reset_both`` and the four-state check on the patch, and an injection
+  bench that sets chosen flops to their reset value at an edge, on release
+  1.1, on the patch and on the alternative that later landed. It found L23
+  and L24.
+- The second read took the patch as it landed and also read the crossing
+  entries of the sign-off configuration. It ran the same four runs and
+  ``reset_core`` with a watch on the hold registers, the four-state check,
+  the injection bench with two more modes, and cone and fan-out traces on
+  the netlists. It found no new fault. Outside a core reset the hold
+  registers move only while the request and the synchronized acknowledge
+  are low, after the core's ``acknowledge_reg`` has fallen, and their
+  fan-out is the same as in release 1.1. In a core reset the request is
+  cleared without an acknowledge, so they can follow the port while the
+  core's synchronized request is still high. Only ``read_data`` and
+  ``error`` can load then, and the AXI4-Lite side ignores them until a
+  later access reloads them. The reason of the hold registers' crossing
+  entry now says so.
+
+Neither read ran the sign-off crossing check, equivalence,
+``scan-shift-top``, the ECO flow, a hazard analysis of the core's cones or
+any gate-level or timed simulation. The injection bench sets flop values by
+hand and measures no real delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L23
+     - The first form of the L18 fix drops ``axi_rst_n`` from
+       ``start_write`` and ``start_read``. AW (0x054) and W are taken at an
+       ``axi_clk`` edge and ``axi_rst_n`` asserts just before it.
+       ``aw_address[4]`` takes its reset there while ``have_aw`` and
+       ``have_w`` keep 1. At the next edge the reset is held but the start
+       does not see it, and a write to 0x044 clears ``DROPS[1]``, which
+       nobody wrote. ``busy`` or ``w_data`` can split the same way.
+     - moderate
+     - The start terms keep ``axi_rst_n``, and a start sets only the
+       request. ``write``, ``address`` and ``write_data`` load on every
+       ``axi_clk`` edge with ``~busy & crossing_idle``, ``write`` from
+       ``have_aw & have_w`` and ``address`` to match, so they already hold
+       whatever a start in that cycle announces. Their D cones contain
+       neither the AXI reset, ``test_mode`` nor ``core_running``. This also
+       closes L18. An access started at the edge where the reset asserts
+       is made whole in the core and is not answered.
+     - Injection runs of both reads. On the first form a split of
+       ``aw_address`` at the take cleared ``DROPS[1]``, and on the landed
+       fix it starts nothing. A request forced high at a start edge that
+       the reset reached first makes the one write whole, where release 1.1
+       raises the request without loading the hold registers.
+       ``check-reset-enables`` keeps the hold registers out of the reset's
+       fan-out and notes the request, which it reaches.
+   * - L24
+     - With the first form of the L18 fix, a ``DROPS[5]`` write whose AW
+       and W were taken before ``axi_rst_n`` asserts, on a running core
+       with the crossing idle, is made in the core during the reset and is
+       never answered. Release 1.1 discarded it, and the interface note
+       does not say so.
+     - minor
+     - None needed. With the fix of L23 no access starts while the reset
+       is held, so the case no longer occurs. An access that is ready at
+       the edge where the reset asserts is made whole or not at all and is
+       not answered, as the interface note says.
+     - The first read and its injection run, on the first form only.
+       ``reset_axi`` accepts either outcome.
+
+The landed patch with the release 1.2 testbench passes every testbench run,
+the saturated clear of L14 included, in the bench check of the metal-only
+ECO's sign-off configuration (``--only bench``).
