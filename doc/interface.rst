@@ -256,6 +256,10 @@ Requests that meet
      - The count is 1 after the write, so the drop is not lost
    * - Write to ``DROPS[l]`` while the core is in reset
      - Answered with SLVERR from the AXI4-Lite domain; no count changes
+   * - AXI4-Lite reset against a core-register access that the port has
+       taken
+     - The access is made whole in the core, or not at all, and is not
+       answered
 
 Registers
 ---------
@@ -395,8 +399,10 @@ A reset of one domain alone leaves the other running:
 - ``axi_rst_n`` alone: ``s_axil_awready``, ``wready``, ``bvalid``,
   ``arready`` and ``rvalid`` fall at once. Traffic on the streams continues,
   the PLL keeps its settings and its lock. A core register write that was in
-  flight is applied whole or not at all. After the reset ``awready`` and
-  ``arready`` stay low until the crossing to the core is idle.
+  flight is applied whole or not at all. Such an access is not answered,
+  because the reset clears the response. After the reset ``awready``,
+  ``wready`` and ``arready`` stay low until the crossing to the core is
+  idle.
 - Both together: both of the above.
 
 No port accepts a transfer while the logic behind it is in reset. In the
