@@ -131,7 +131,7 @@ reason = "the acknowledge is a level from one core flop that follows the synchro
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.write", "u_regs.address", "u_regs.write_data"]
-reason = "hold registers that load only as a new request rises, while the crossing is idle (request and synchronized acknowledge both low), and stay still until the acknowledge returns. The core takes them only in the first cycle that the synchronized request is high, one core cycle or more after they settled"
+reason = "hold registers that load only while the port is idle (busy, request and synchronized acknowledge all low). Release 1.2 lets them follow the port in that state, and earlier releases load them only at a start. Outside a core reset they take the access at the edge that raises the request and stay still until the synchronized acknowledge has fallen again. The core takes them only in the first cycle that the synchronized request is high, one core cycle or more after they settled. A core reset clears the request without an acknowledge, and in release 1.2 they can then move while the core's synchronized request is still high. Only the answer registers can load in that window, and the AXI4-Lite side ignores them until a later access reloads them"
 
 [[crossing]]
 scheme = "qualified"
