@@ -345,75 +345,108 @@ probe in each lane shows that the drop still meets the clear.
      - one core cycle after
      - 1
 
-The run passes on the release 1.2 sources (seed 12, lanes 0, 15, 6 and 4,
-a probe record taken 33 core cycles in meets the clear, 282 us simulated in 14 s),
-and so do the other eleven runs. The patched testbench also passes on the
-release 1.1 RTL. The saturation adds 80 us of simulated
-time. We saw it fail on a scratch copy of the counter whose clear keeps the
-drop only below 0xFFFF (``DROPS`` 0 where 1 was expected, in both meeting
-lanes). The release 1.1 testbench passes that copy in every run.
+The run passes on the release 1.2 sources as landed (seed 12, lanes 0, 15,
+6 and 4, a probe record taken 33 core cycles in meets the clear, 282 us
+simulated in 13 s), and so do the other eleven runs, in the bench check of
+the metal-only ECO's sign-off configuration (``--only bench``). The earlier
+form of the release 1.2 patch, which dropped the reset from the start terms
+(design review L23), gave the same figures. The patched testbench also
+passes on the release 1.1 RTL. The saturation adds 80 us of simulated time.
+We saw it fail on a scratch copy of the counter whose clear keeps the drop
+only below 0xFFFF (``DROPS`` 0 where 1 was expected, in both meeting lanes).
+The release 1.1 testbench passes that copy in every run.
 
 Reset enables
 -------------
 
 ``make check-reset-enables RESET_CHECK_NETLIST=FILE`` reads a synthesized or
-routed top netlist and fails if the AXI reset synchronizer's output reaches
-a load enable of the register crossing's request flop or its hold registers
-(``write``, ``address``, ``write_data``). The synchronizer is found as the
-registers of ``u_reset_axi``, which must be reached from ``axi_rst_n`` and
-form a chain of stages. The fan-out of the last stage's output is traced
-forward through every combinational cell, and through a clock gate from its
-enable and test pins to its gated clock. It stops at register and black-box
-inputs and at ports.
+routed top netlist and fails if any input of the register crossing's hold
+registers (``write``, ``address``, ``write_data``) lies in the combinational
+fan-out of the AXI reset synchronizer. The request flop is reached by
+design, because its start keeps the reset (design review L23), and is only
+printed as a note. The synchronizer is found as the registers of
+``u_reset_axi``, which must be reached from ``axi_rst_n`` and form a chain
+of stages. The fan-out of the last stage's output is traced forward through
+every combinational cell, and through a clock gate from its enable and test
+pins to its gated clock. It stops at register and black-box inputs and at
+ports.
 
 - Pin directions, registers and clock gates come from the SS Liberty of the
   three flavours. The partition and the PLL take their directions from their
   LEF. Any other master without Liberty is a black box, with its pins'
   directions read from the netlist: a pin on a net that has another driver
   is an input.
-- Every input of a target register counts, except its scan data input
-  ``SI``, which the flop ignores in functional mode. A reached ``SI`` is
-  printed as a note. ``SE`` counts because it selects between the inputs.
-- The check fails if it finds no synchronizer, no request flop, fewer than
-  40 hold registers, or a fan-out that reaches no register at all.
+- Every input of a hold register counts, except its scan data input ``SI``,
+  which the flop ignores in functional mode. A reached ``SI`` is printed as
+  a note. ``SE`` counts because it selects between the inputs.
+- The check fails if it finds no synchronizer, not exactly one request
+  flop, fewer than 40 hold registers, or a fan-out that reaches no register
+  at all.
+
+``make reset-enables-eco2`` runs the check on the metal-only ECO's routed
+netlist, which must pass, and on the routed spare-cell base, which has
+release 1.1's function and must fail. The other netlists were checked with
+``make check-reset-enables`` and ``RESET_CHECK_NETLIST`` set to the
+netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Netlist
      - Registers in the fan-out
-     - Targets reached
+     - Hold registers reached
      - Cells to the request flop
      - Cells to the hold registers
      - Result
    * - release 1.1, synthesized
      - 150
-     - 44 of 44
+     - 43 of 43
      - 8
      - 5 to 9
      - FAIL
    * - release 1.1, routed ECO
      - 150
-     - 44 of 44
+     - 43 of 43
      - 10
      - 6 to 12
      - FAIL
+   * - spare-cell base, routed (run spare_base_1)
+     - 150
+     - 43 of 43
+     - 8
+     - 5 to 10
+     - FAIL
    * - release 1.2, synthesized
-     - 106
-     - none of 44
-     - 
-     - 
+     - 107
+     - none of 43
+     - 8
+     -
+     - PASS
+   * - metal-only ECO, routed (run eco2_route_1)
+     - 107
+     - none of 43
+     - 8
+     -
      - PASS
 
-In release 1.2 the fan-out reaches exactly the registers of ``smb_regs``
-that the RTL resets from ``axi_rst_n``, and five handshake outputs. The
-routed netlist of 1.1 takes 15 s and the synthesized ones 6 s.
-``make test`` runs ``test-reset-enables``, which holds the check to eight
-small hand-written netlists in ``tests/cases/reset_enables``: both releases
-in synthesized and routed form (scan flops, clock and reset buffers, tie,
-fill and tap cells, the PLL and an unknown partition), hold registers behind
-a clock gate whose enable takes the reset, and three inputs on which the
-check cannot run.
+In release 1.2 the fan-out reaches the request flop, the registers of
+``smb_regs`` that the RTL resets from ``axi_rst_n``, and five handshake
+outputs. A routed netlist takes about 15 s and a synthesized one about 6 s.
+
+``make test`` runs ``test-reset-enables``, which holds the check to nine
+cases on six small hand-written netlists in ``tests/cases/reset_enables``,
+and each must give exactly its expected lines. Release 1.1 in synthesized
+and routed form (scan flops, clock and reset buffers, tie, fill and tap
+cells, the PLL and an unknown partition) must fail, and so must hold
+registers behind a clock gate whose enable takes the reset. The cases
+``release_1_2_synth`` and ``release_1_2_route`` model the first form of the
+release 1.2 fix, in which the reset reaches neither the request nor the
+hold registers, and ``release_1_2_final_synth`` models the landed structure,
+in which the request is noted and no hold register is reached. All three
+pass. Three more inputs, on which the check cannot run, must fail.
+
+The check reads structure only. No gate-level simulation with timing was
+made, so no run shows the L18 race itself.
 
 Open points
 -----------
