@@ -3,28 +3,33 @@
 // PARTS
 // Part bank proves the distributor's pick and pool writes cycle by cycle,
 // part pool the reset tree and the count of lane 0's records with part bank
-// taken as proved, and part lane the rest with both taken as proved. With
+// taken as proved, and part lane the rest with both taken as proved. The
+// age map's checks are helpers of part pool and are left out elsewhere. With
 // TARGET_ONLY, part lane checks the buffer properties alone, to show where a
 // faulty copy breaks them.
 `ifdef PART_BANK
   `define TARGET_CHECK(expression)
   `define BANK_CHECK(expression) assert (expression)
   `define POOL_CHECK(expression)
+  `define AGE_CHECK(expression)
   `define LANE_CHECK(expression)
 `elsif PART_POOL
   `define TARGET_CHECK(expression)
   `define BANK_CHECK(expression) assume (expression)
   `define POOL_CHECK(expression) assert (expression)
+  `define AGE_CHECK(expression) assert (expression)
   `define LANE_CHECK(expression)
 `elsif TARGET_ONLY
   `define TARGET_CHECK(expression) assert (expression)
   `define BANK_CHECK(expression) assume (expression)
   `define POOL_CHECK(expression) assume (expression)
+  `define AGE_CHECK(expression)
   `define LANE_CHECK(expression)
 `else
   `define TARGET_CHECK(expression) assert (expression)
   `define BANK_CHECK(expression) assume (expression)
   `define POOL_CHECK(expression) assume (expression)
+  `define AGE_CHECK(expression)
   `define LANE_CHECK(expression) assert (expression)
 `endif
 
@@ -401,6 +406,68 @@ module smb_input_buffer_proof (
       age_match[slot] = slot_age[slot] == age;
     end
   endfunction
+
+  // AGE MAP
+  // A proof register holds, for every age below lane 0's count, the slot of
+  // the record with that age. It gives each age its slot by name, so the
+  // solver need not search the pool for it, and two records with one age
+  // would need two slots under one entry.
+  logic [4:0] age_slot [SLOTS];
+  logic [4:0] age_slot_next [SLOTS];
+  logic [4:0] record_slot [4];
+  logic [4:0] record_age [4];
+  logic [3:0] record_mine;
+
+  always_comb begin
+    for (int record = 0; record < 4; record++) begin
+      record_slot[record] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (u_top.u_distributor.slot_write[slot] && bank_source(slot / 4, record)) begin
+          record_slot[record] = record_slot[record] | 5'(slot);
+        end
+      end
+      record_age[record] = u_top.u_distributor.record_older[record] - 5'(u_top.u_distributor.lane_issued[0]);
+      record_mine[record] = u_top.u_distributor.in_fire && u_top.u_distributor.in_present[record] && u_top.u_distributor.record_lane[record] == 4'd0;
+    end
+  end
+
+  // An issue moves every age down by one, and each record of lane 0 that
+  // arrives takes the age after those already in the pool.
+  always_comb begin
+    for (int age = 0; age < SLOTS; age++) begin
+      if (u_top.u_distributor.lane_issued[0] && age < SLOTS - 1) begin
+        age_slot_next[age] = age_slot[age + 1];
+      end else begin
+        age_slot_next[age] = age_slot[age];
+      end
+      for (int record = 0; record < 4; record++) begin
+        if (record_mine[record] && record_age[record] == 5'(age)) begin
+          age_slot_next[age] = record_slot[record];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int age = 0; age < SLOTS; age++) begin
+      age_slot[age] <= age_slot_next[age];
+    end
+  end
+
+  always_comb begin
+    if (top_running) begin
+      for (int age = 0; age < SLOTS; age++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (6'(age) < mine_count && age_slot[age] == 5'(slot)) begin
+            `AGE_CHECK(slot_mine[slot] && slot_age[slot] == 5'(age));
+          end
+          if (slot_mine[slot] && slot_age[slot] == 5'(age)) begin
+            `AGE_CHECK(age_slot[age] == 5'(slot));
+          end
+        end
+      end
+    end
+  end
 
   // WINDOW END
   // After a window's last beat no record reaches the pool until every lane
