@@ -360,8 +360,9 @@ the ports, for these reasons:
   reset clears the buffers and the credit counters together.
 
   ``make prove-input-buffer``, which runs outside CI and ``make test``,
-  checks this by k-induction (SymbiYosys and Yices) on the RTL of the top as
-  it stands in ``rtl/``. It proves for lane 0
+  checks this with SymbiYosys on the RTL of the top as it stands in
+  ``rtl/``, by k-induction (Yices) and, for part pool, by property-directed
+  reachability (ABC). It proves for lane 0
   of pair 0 that the buffer never holds more than one record, that the lane
   pops in every cycle in which it holds one, and that every pop, those at
   entry 4 included, reads an entry written in the cycle before, when the
@@ -369,7 +370,8 @@ the ports, for these reasons:
   and the reset tree are kept. The nonzero stream and ``sys_rst_n`` are free
   in every cycle, AXI-Stream rules included, and so are the PLL's lock, the
   memories' read data, the other fifteen lanes' credit returns and done
-  flags, and the chain stage's take and ready signals to lane 0. Clock gates
+  flags (lane 0's too in part pool, which reads no state of the lane), and
+  the chain stage's take and ready signals to lane 0. Clock gates
   are taken as load enables. Two assumptions are made: test mode is off,
   since in test mode every gate is open, mutant or not, and the design
   starts in reset. The proof has three parts, and each later part takes the
@@ -382,8 +384,13 @@ the ports, for these reasons:
   - lane: the credit count between the distributor and the lane, the window
     end, the refill after compaction and the buffer properties.
 
-  Parts bank and lane pass. Part pool has not closed: its induction step was
-  still open when the one-hour limit ended it, so the target fails. Lane 0's
+  Parts bank and lane pass. Part pool has not closed. In run 1 its
+  induction step was still open when the one-hour limit ended it, and the
+  step gives no counterexample at any depth tried. In run 2, with a proof
+  register that names the slot of each of lane 0's ages and with
+  property-directed reachability, it was again open at the limit. The
+  records that reach the pool in a cycle are what neither solver settles
+  (Input buffer proof, run 2). The target fails. Lane 0's
   pool bookkeeping therefore rests on the distributor's design, in which
   each issue takes the lane's oldest record by its age, and on the
   testbench. Two further steps rest on argument alone. The insert pipeline

@@ -76,4 +76,5 @@ eco_route_1,fathom_smb,trial: ECO of the released top with the patch's inputs at
 eco_route_2,fathom_smb,ECO: make gds-eco on the released top (1202 cells added; 1155 removed; 0 resized or moved; 1501 nets with changed pins; clock figures equal to the released top's),47.6,0,10.1,,0,157341,,b7b1c76
 eco_signoff_1,fathom_smb,signoff --record on the ECO layout (SIGNOFF PASS; 30 passed; frozen and goals pass; 2730 nets rerouted; flat timing and every project check pass),61.1,0,9.8,,0,157341,36100,6e8789e
 proof_input_buffer_1,fathom_smb,induction proof of lane 0's input buffer (parts bank and lane pass; part pool timed out; part lane fails with the credit rule removed),,,,,,,,dd26a2b
+proof_input_buffer_2,fathom_smb,induction proof of lane 0's input buffer (parts bank and lane pass; part pool timed out under property-directed reachability; part lane fails with the credit rule removed),,,,,,,,7c1ffb9
 make_signoff_4,both levels and the ECO,make signoff --release in a clean clone of the release 1.1 commit (SIGNOFF PASS on the partition and on fathom_smb_eco1; flat timing and every project check pass on the ECO layout; hand-off from the ECO layout passes its check; route DEFs equal to make_signoff_3 and eco_route_2),61.1,0,9.8,0,0,157341,36100,955e878
