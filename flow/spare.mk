@@ -56,7 +56,9 @@ pll-ir-spare:
 # The spare groups (yellow) among the top's cells, for the release notes
 picture-spare: route-spare
 	$(call stage,$(SPARE)/spare_cells.png,$(SPARE)/route.def $(PLL_LEF) flow/spare/picture.tcl $(COMMON_TCL),\
-	  PICTURE_DEF=$(SPARE)/route.def PICTURE_PNG=$(SPARE)/spare_cells_full.png PICTURE_WIDTH=1000 \
+	  PICTURE_DEF=$(SPARE)/route.def PICTURE_PNG=$(SPARE)/spare_die_full.png PICTURE_WIDTH=1000 \
+	  PICTURE_AREA="560 120 632.664 290" PICTURE_AREA_WIDTH=500 PICTURE_AREA_PNG=$(SPARE)/spare_cells_full.png \
 	  PAIR_LEF=$(SPARE)/pair_lef/smb_lane_pair.lef PLL_LEF=$(PLL_LEF) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/spare/picture.tcl > $(SPARE)/picture.log 2>&1 && \
+	  convert $(SPARE)/spare_die_full.png -colors 64 PNG8:$(SPARE)/spare_die.png && \
 	  convert $(SPARE)/spare_cells_full.png -colors 64 PNG8:$(SPARE)/spare_cells.png)

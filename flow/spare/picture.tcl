@@ -14,7 +14,8 @@ set spare_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst
 puts "picture: [llength $spare_cells] spare cells"
 
 # DRAWING
-# Cells only: the spares in yellow, the top's own cells as drawn, wires, supply and fill hidden.
+# Cells only: the spares in yellow, the top's own cells as drawn, wires, supply and fill hidden. The whole die
+# shows where the groups stand; the east region, at a larger scale, shows them among the top's cells.
 proc draw_spares {} {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true
@@ -23,6 +24,7 @@ proc draw_spares {} {
         gui::highlight_inst $name 1
     }
     save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+    save_image -area $::env(PICTURE_AREA) -width $::env(PICTURE_AREA_WIDTH) $::env(PICTURE_AREA_PNG)
 }
 
 gui::show draw_spares false
