@@ -164,6 +164,9 @@ foreach point [lsort -real -index 1 [lsort -real -index 0 $spare_points]] {
         puts $spare_record "cell [$tie getName] $master"
     }
     foreach {kind master count} $spare_kinds {
+        # Groups at the coarse pitch, in the spine and the margins, have no flops: there they stretched the
+        # core clock's tree and cost the partitions 19.5 ps of insertion (run spare_base_1).
+        if {$kind eq "dff" && $pitch == $spare_coarse_pitch} continue
         for {set k 1} {$k <= $count} {incr k} {
             set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_$kind$k]
             foreach iterm [$inst getITerms] {
