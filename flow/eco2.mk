@@ -47,10 +47,10 @@ eco2-patch-check: eco2-patch
 
 # LAYOUT
 # The patch on the routed base: spares rewired, dead logic tied, changed nets routed again. Nothing is placed,
-# moved, resized or removed. The router also moves wires of untouched nets in the crowded spine, the partitions'
-# clock trunk among them, so every net that the change did not touch takes the base's wiring back before the
-# result is checked and written. A net whose old wiring then clashes with the change keeps the router's wiring,
-# for up to four rounds.
+# moved, resized or removed. The router also moves wires of untouched nets, the partitions' clock trunk among
+# them, so every clock net that the change did not touch takes the base's wiring back before the result is
+# checked and written. A net whose old wiring then clashes with the change keeps the router's wiring, for up
+# to four rounds.
 ECO2_INPUTS = $(SPARE)/route.odb $(SPARE)/route.spef $(ECO2)/patch.txt $(TOP_SDC) $(PAIR_LIB_SLOW) $(PAIR_LIB_FAST) $(PLL_LIB_FAST) \
 	$(SPARE)/route.def $(COMMON_TCL) $(TOP_LAYOUT_TCL) flow/eco2/eco.tcl flow/eco2/finish.tcl scripts/splice_nets.py tools/tools.mk
 route-eco2: eco2-patch route-spare
@@ -60,7 +60,7 @@ route-eco2: eco2-patch route-spare
 	  { : > $(ECO2)/eco_kept.txt; \
 	    for round in 1 2 3 4; do \
 	      python3 scripts/splice_nets.py $(SPARE)/route.def $(ECO2)/eco_routed.def $(ECO2)/eco_changes.txt \
-	        --keep $(ECO2)/eco_kept.txt --out $(ECO2)/eco_spliced.def || exit 1; \
+	        --keep $(ECO2)/eco_kept.txt --clock-only --out $(ECO2)/eco_spliced.def || exit 1; \
 	      $(TOP_ENV) PAIR_LEF=$(SPARE)/pair_lef/smb_lane_pair.lef ECO_OUT=$(ECO2) \
 	        $(call layout,flow/eco2/finish.tcl,$(ECO2)/finish.log) && exit 0; \
 	      grep -o 'net:[^ ]*' $(ECO2)/eco_drc_final.rpt | cut -c5- | sort -u | \

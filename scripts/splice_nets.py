@@ -25,6 +25,7 @@ def main():
     parser.add_argument("eco", help="routed DEF of the change")
     parser.add_argument("changes", help="record of the change: its 'net NAME' lines name the nets it routed")
     parser.add_argument("--keep", help="file of further nets that keep the change's wiring, one a line")
+    parser.add_argument("--clock-only", action="store_true", help="give back only clock nets (USE CLOCK) their wiring")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -47,6 +48,8 @@ def main():
                 print(f"FAIL splice: net {name} is neither in the base nor changed")
                 return 1
             old = base[base_entries[name][0]:base_entries[name][1] + 1]
+            if args.clock_only and not any("USE CLOCK" in line for line in old):
+                old = entry
             if old != entry:
                 restored += 1
             entry = old
