@@ -501,9 +501,10 @@ spare is taken even when it is far: look at the distances in
 ``eco_changes.txt`` and at the slack of the change's paths before signing
 off. A hold or slew fix may use the spare buffers only.
 
-Release 1.2 used 40 spares in 12 groups beside the register block, each
-within 34 um of the mean of the pins it joins. Every other group keeps its
-15 spares and 2 ties.
+Release 1.2 used 40 spares in 12 groups, 11 of them beside the register
+block and one in the north margin, each within 47 um of the mean of the pins
+it joins. Every other group keeps all its spares (15 in the groups at 12 and
+15 um, 13 at 30 um) and its 2 ties.
 
 .. list-table::
    :header-rows: 1
@@ -514,11 +515,6 @@ within 34 um of the mean of the pins it joins. Every other group keeps its
      - Clock
      - Used
      - Left
-   * - g102
-     - 592.6, 215.2
-     - core
-     - OAI21
-     - 14: all but the OAI21
    * - g104, g105, g106
      - 598.7, 227.9; 591.7, 236.5; 607.8, 236.8
      - core
@@ -554,8 +550,13 @@ within 34 um of the mean of the pins it joins. Every other group keeps its
      - axi
      - OAI21, AOI21, 2 INV, NAND2, 2 NOR2
      - 8: NAND2, AOI22, OAI22, XOR2, 2 buffers, 2 flops
+   * - g118
+     - 591.1, 308.1
+     - axi (no flops)
+     - OAI21
+     - 12: all but the OAI21
 
 Near the register block the OAI21 and AOI21 are now scarce: of the 23
-groups at 12 um pitch, 11 OAI21 and 15 AOI21 are left, against 43 NAND2,
+groups at 12 um pitch, 12 OAI21 and 15 AOI21 are left, against 43 NAND2,
 42 NOR2 and 33 inverters. The next change there that needs many of them will
 reach farther groups, or build them from NAND2, NOR2 and inverters.

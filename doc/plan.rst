@@ -610,7 +610,7 @@ The two ECOs so far set the reach:
   AOI21 or OAI21, because the hold registers' enables are mux logic on each
   bit.
 
-Each group holds 17 cells:
+Each group holds 17 cells, 15 at the coarse pitch:
 
 .. list-table::
    :header-rows: 1
@@ -637,10 +637,13 @@ Each group holds 17 cells:
      - hold and slew fixes, which a metal-only change may make with spare
        buffers only
    * - ``SDFHx1_ASAP7_75t_L``
-     - 2
+     - 2, in groups at 12 and 15 um only
      - a new register bit, such as a sticky flag. It is the design's flop:
        synchronous reset through logic, and the scan twin of the flops on
-       the chains.
+       the chains. In the spine and the margins the flops stretched the
+       core clock's tree: 577.3 ps of insertion and 90.6 ps of skew at the
+       slow corner, and 607 ps in flat timing, against 538.2 and 63.3 ps
+       without them (run spare_base_1).
    * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
      - 1 each
      - the group's ties, and constants for pins that a change frees
@@ -658,11 +661,11 @@ from any cell of the tile, and a 12 um tile's group at most 17 um, inside
 release 1.1's 22 um. Tiles without cells at placement get no group: a
 trial with groups in every channel and margin (152 groups) cost the insert
 bus its routes and 34 ps of setup at the slow corner (run spare_base_1).
-The base has 120 groups: 23 at 12 um, 41 at 15 um and 56 at 30 um, 2,040
-cells of 255 um2, 7% of the top's 29,272 placed cells. Every placed top cell
-is within 23.3 um of a group. Cells that the tree and repair add later, such
-as the insert bus repeaters at the spine's west end, can be up to 76 um
-from one.
+The base has 120 groups: 23 at 12 um, 41 at 15 um and 56 at 30 um, 1,928
+cells of 215 um2, 6.6% of the top's 29,272 placed cells, with 128 spare
+flops. Every placed top cell is within 23.3 um of a group. Cells that the
+tree and repair add later, such as the insert bus repeaters at the spine's
+west end, can be up to 76 um from one.
 
 - Every input is tied through the group's own tie cells (NAND inputs high,
   all others low) and every output is open, so that using a spare cuts and
@@ -670,8 +673,8 @@ from one.
 - The spare flops' clock pins are on the clock nets of the design's flops
   before the tree is built, so the tree drives them and a metal-only change
   never touches it. A group takes the domain of the flop nearest to it: six
-  groups, three of them among the register block's flops, are on
-  ``axi_clk``, and the others on the core clock.
+  groups are on ``axi_clk``, three of them with flops among the register
+  block's flops, and the others on the core clock.
 - The spare flops stay off the scan chains: their D, SE and SI are tied low.
   The floorplan check counts them apart from the scan flops, every one of
   which must be on a chain. A change that uses a spare flop can stitch it
@@ -712,9 +715,9 @@ to the new netlist at every register input, port and black-box input.
 master, leaves cells that no longer serve in place with their inputs tied,
 and routes the changed nets incrementally. Nothing is placed, moved,
 resized or removed, and the fill stays as it is (the flow has no metal
-fill). The router also moves wires of untouched nets in the crowded spine,
-the partitions' clock trunk among them, so those nets take the base's
-wiring back, and only nets that clash with the change keep the new wiring.
+fill). The router also moves wires of nets that the change does not touch,
+the partitions' clock trunk among them, so the clock nets take the base's
+wiring back, but for any whose old wiring clashes with the change.
 The configuration ``fathom_smb_eco2`` keeps ports, pins, pin order,
 outline, clock tree and base layers against the base, and bounds the cells
 added, removed, resized and moved at 0 and the nets rerouted at 356.

@@ -1,8 +1,9 @@
 Metal-only ECO of the spare-cell base, run 1
 ============================================
 
-``make eco2-patch route-eco2 gds-eco2 THREADS=4`` on the routed base of run
-spare_base_1, then the checks that ``make signoff-eco2`` runs before the
+``make eco2-patch route-eco2 gds-eco2 THREADS=4`` on the routed bases of run
+spare_base_1 (the trials on the base with 240 spare flops, the final layout on
+the final base), then the checks that ``make signoff-eco2`` runs before the
 sign-off. The derivation takes about 100 seconds, most of it in the proof;
 the layout stage takes 90.
 
@@ -64,29 +65,38 @@ Layout
      - the same 38 nets moved. The route DEF was the same with and
        without the first two, so they were taken out again.
    * - Untouched nets given back the base's wiring
-     - 35 of the 38 take it back. Three nets beside the change
-       (``_10224_``, ``_24021_``, ``net16559``) had moved to make way, and
-       their old wiring clashed with it (an end-of-line keep-out on M2 and
-       two shorts), so they keep the new wiring. Final.
+     - 35 of the 38 took it back. Three nets beside the change had moved
+       to make way, and their old wiring clashed with it (an end-of-line
+       keep-out on M2 and two shorts), so they kept the new wiring.
+   * - The same on the final base
+     - the router moved 50 untouched nets. Giving them all back did not
+       settle: each round's clashes grew the nets kept, and 20 markers were
+       left after four rounds. Only clock nets now take the base's wiring
+       back: one moved, a leaf of ``ref_clk``, whose old wiring clashed, so
+       it kept the new wiring with two signal nets. The core clock's
+       insertion and skew are unchanged. Final.
 
 From the final stage::
 
   eco2: 40 spares used, 101 pins rewired, 2 cells left dead, 101 nets with changed pins
-  splice: 40635 nets, 101 routed by the change, 3 moved to make way for it, 35 moved by the router and given back the base's wiring, 0 changed nets removed
+  splice: 39749 nets, 101 routed by the change, 0 moved to make way for it, 1 moved by the router and given back the base's wiring, 0 changed nets removed
+  splice: 39749 nets, 101 routed by the change, 3 moved to make way for it, 0 moved by the router and given back the base's wiring, 0 changed nets removed
   eco2: spliced layout, 0 router markers and 0 wiring faults
-  eco2: setup slow 27.1 ps, hold fast 10.0 ps
+  eco2: setup slow 41.8 ps, hold fast 10.3 ps
   PASS clock slow unchanged from the spare-cell base
   PASS clock fast unchanged from the spare-cell base
   PASS spares: every planned spare is in place, tied and open, and every placed top cell is near a group
   PASS reset enables: none of 43 hold registers loads from the fan-out of u_reset_axi.stages[1]$_DFF_PN0_
   base, as expected: reset enables: 43 of 43 hold registers load from the fan-out of u_reset_axi.stages[1]$_DFF_PN0_
 
-The spares chosen lie 1.1 to 33.6 um from the mean of the pins they join.
+The spares chosen lie 0.6 to 46.6 um from the mean of the pins they join;
+the farthest are OAI21, of which each group has one.
 ``signoff run signoff/fathom_smb_eco2.toml --only frozen,goals`` passed all
 six frozen items (ports, pins, pin order, outline, clock tree, base layers)
-and measured 0 cells added, removed, resized and moved and 106 nets
-rerouted. ``make handoff check-handoff`` passed on this layout, and its
-abstract LEF equals release 1.1's byte for byte.
+and measured 0 cells added, removed, resized and moved and 153 nets
+rerouted, within the bound of 356. On the first base, ``make handoff
+check-handoff`` passed on the ECO layout, and its abstract LEF equalled
+release 1.1's byte for byte.
 
-Route DEF 52077a32fee71d96, GDS 6678fdc4d5d68bfe. Not done: a gate-level
+Route DEF fde7206022feb9aa, GDS 2016751c5b804b98. Not done: a gate-level
 timing simulation of the change.
