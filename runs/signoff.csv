@@ -31,19 +31,19 @@ fathom_smb_eco1,timed_endpoints,29728
 fathom_smb_eco1,wire_length_um,644711
 fathom_smb_spare,bench_compact_rate,4
 fathom_smb_spare,bench_insert_rate,4
-fathom_smb_spare,cell_area_um2,5310.21
+fathom_smb_spare,cell_area_um2,5277.67
 fathom_smb_spare,core_area_um2,199688
 fathom_smb_spare,die_area_um2,199688
 fathom_smb_spare,excepted_endpoints,2583
 fathom_smb_spare,exceptions,28
-fathom_smb_spare,hold_slack_ns,0.008912
+fathom_smb_spare,hold_slack_ns,0.00838
 fathom_smb_spare,max_delays_ns,1.176
 fathom_smb_spare,period_ns,10
-fathom_smb_spare,power_mw,599.493
-fathom_smb_spare,setup_slack_ns,0.03836
+fathom_smb_spare,power_mw,599.284
+fathom_smb_spare,setup_slack_ns,0.063924
 fathom_smb_spare,synth_cells,22505
 fathom_smb_spare,timed_endpoints,29728
-fathom_smb_spare,wire_length_um,643840
+fathom_smb_spare,wire_length_um,644231
 smb_lane_pair,bench_compact_rate,4
 smb_lane_pair,bench_insert_rate,4
 smb_lane_pair,cell_area_um2,3292.19
