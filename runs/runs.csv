@@ -78,3 +78,6 @@ eco_signoff_1,fathom_smb,signoff --record on the ECO layout (SIGNOFF PASS; 30 pa
 proof_input_buffer_1,fathom_smb,induction proof of lane 0's input buffer (parts bank and lane pass; part pool timed out; part lane fails with the credit rule removed),,,,,,,,dd26a2b
 proof_input_buffer_2,fathom_smb,induction proof of lane 0's input buffer (parts bank and lane pass; part pool timed out under property-directed reachability; part lane fails with the credit rule removed),,,,,,,,7c1ffb9
 make_signoff_4,both levels and the ECO,make signoff --release in a clean clone of the release 1.1 commit (SIGNOFF PASS on the partition and on fathom_smb_eco1; flat timing and every project check pass on the ECO layout; hand-off from the ECO layout passes its check; route DEFs equal to make_signoff_3 and eco_route_2),61.1,0,9.8,0,0,157341,36100,955e878
+spare_base_1,fathom_smb,route of the spare-cell base (120 groups and 1928 spare cells after six trials; release 1.0's pins; clock 538.2 ps insertion and 63.3 ps skew at SS),41.8,0,10.3,,0,,38316,dea89f3
+eco2_route_1,fathom_smb,metal-only ECO of the spare-cell base for L18 (40 spares in 12 groups; 101 pins rewired; 2 cells left dead; clock nets given back the base's wiring; clock figures equal the base's; 153 nets rerouted),41.8,0,10.3,,0,,38316,daa5fbf
+spare_signoff_1,fathom_smb,signoff --record on the spare-cell base (SIGNOFF PASS; 30 passed; frozen ports pins pin order outline pass; flat timing and every project check pass),63.9,0,8.4,,0,,38316,dea89f3
