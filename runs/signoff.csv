@@ -29,6 +29,21 @@ fathom_smb_eco1,setup_slack_ns,0.06109
 fathom_smb_eco1,synth_cells,22505
 fathom_smb_eco1,timed_endpoints,29728
 fathom_smb_eco1,wire_length_um,644711
+fathom_smb_eco2,bench_compact_rate,4
+fathom_smb_eco2,bench_insert_rate,4
+fathom_smb_eco2,cell_area_um2,5277.67
+fathom_smb_eco2,core_area_um2,199688
+fathom_smb_eco2,die_area_um2,199688
+fathom_smb_eco2,excepted_endpoints,2583
+fathom_smb_eco2,exceptions,28
+fathom_smb_eco2,hold_slack_ns,0.008353
+fathom_smb_eco2,max_delays_ns,1.176
+fathom_smb_eco2,period_ns,10
+fathom_smb_eco2,power_mw,599.285
+fathom_smb_eco2,setup_slack_ns,0.063924
+fathom_smb_eco2,synth_cells,22400
+fathom_smb_eco2,timed_endpoints,29728
+fathom_smb_eco2,wire_length_um,645566
 fathom_smb_spare,bench_compact_rate,4
 fathom_smb_spare,bench_insert_rate,4
 fathom_smb_spare,cell_area_um2,5277.67

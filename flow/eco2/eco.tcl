@@ -212,6 +212,50 @@ foreach rewire $rewires {
     puts $record "rewired $cell/$pin [expr {$old eq "NULL" ? "-" : [$old getName]}] [[$iterm getNet] getName]"
 }
 
+# FAN-OUT
+# A spare gate is small, and a new net with many loads is driven through the free spare BUFx4 nearest to its
+# loads: the sign-off's slew limit failed on the hold registers' enable, 43 loads on a spare inverter (run
+# eco2_signoff_1).
+set fanout_limit 8
+foreach gate $gates {
+    set output [lindex [split [lindex $gate end] =] 1]
+    if {![regexp {^new:(.+)$} $output - net_name]} continue
+    set net [$block findNet $net_name]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] <= $fanout_limit} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [pin_point $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set aim_x [expr {$sum_x / [llength $loads]}]
+    set aim_y [expr {$sum_y / [llength $loads]}]
+    set master BUFx4_ASAP7_75t_R
+    set best ""
+    foreach inst [dict get $free_spares $master] {
+        lassign [$inst getLocation] x y
+        set distance [expr {hypot($x - $aim_x, $y - $aim_y)}]
+        if {$best eq "" || $distance < $best_distance} { set best $inst; set best_distance $distance }
+    }
+    if {$best eq ""} { error "eco2: no free spare $master for $net_name" }
+    dict set free_spares $master [lsearch -all -inline -not -exact [dict get $free_spares $master] $best]
+    set buffered [odb::dbNet_create $block ${net_name}_buffered]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    set input [$best findITerm A]
+    $input disconnect
+    $input connect $net
+    [$best findITerm Y] connect $buffered
+    lassign [$best getLocation] x y
+    puts $record [format "spare %s %s buffer of %s for %d loads at %.3f %.3f um, %.1f um from their mean" [$best getName] $master \
+        $net_name [llength $loads] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$best_distance / double($dbu)}]]
+    puts "eco2: $net_name with [llength $loads] loads driven through [$best getName]"
+}
+
 # DEAD LOGIC
 # Cells that no longer drive anything in use stay in place. Their outputs are cut and their inputs go to the
 # tie-low net of the nearest spare group, so that they hold still.

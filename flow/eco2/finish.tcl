@@ -31,5 +31,11 @@ set rules $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $out/route.spef
 read_spef $out/route.spef
+report_check_types -max_slew -max_capacitance -violators > $out/eco_electrical.rpt
+set channel [open $out/eco_electrical.rpt]
+set violations [regexp -all -line {VIOLATED} [read $channel]]
+close $channel
+puts "eco2: $violations slew and capacitance violations"
+if {$violations} { error "eco2: slew or capacitance violations, see $out/eco_electrical.rpt" }
 puts "eco2: setup slow [corner_slack slow max] ps, hold fast [corner_slack fast min] ps"
 report_stage eco2 $out
