@@ -98,5 +98,23 @@ rerouted, within the bound of 356. On the first base, ``make handoff
 check-handoff`` passed on the ECO layout, and its abstract LEF equalled
 release 1.1's byte for byte.
 
-Route DEF fde7206022feb9aa, GDS 2016751c5b804b98. Not done: a gate-level
-timing simulation of the change.
+Route DEF fde7206022feb9aa, GDS 2016751c5b804b98, made at ``THREADS=4``.
+Its sign-off (run eco2_signoff_1) failed on slew and capacitance: the
+hold registers' enable and its complement each hung on one spare gate. The
+stage now buffers new nets of more than 8 loads with the nearest free
+spare BUFx4 and checks slew and capacitance itself. Rebuilt at
+``THREADS=8``::
+
+  eco2: eco2_n8 with 42 loads driven through spare_g112_bufx41
+  eco2: eco2_n10 with 45 loads driven through spare_g111_bufx41
+  eco2: eco2_n12 with 17 loads driven through spare_g113_bufx41
+  splice: 39752 nets, 104 routed by the change, 2 moved to make way for it, 0 moved by the router and given back the base's wiring, 0 changed nets removed
+  eco2: spliced layout, 0 router markers and 0 wiring faults
+  eco2: 0 slew and capacitance violations
+  eco2: setup slow 41.8 ps, hold fast 10.3 ps
+  PASS clock slow unchanged from the spare-cell base
+  PASS clock fast unchanged from the spare-cell base
+  PASS reset enables: none of 43 hold registers loads from the fan-out of u_reset_axi.stages[1]$_DFF_PN0_
+
+The release's layout is the one that run make_signoff_5 rebuilds from a
+clean clone. Not done: a gate-level timing simulation of the change.
