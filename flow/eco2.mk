@@ -57,15 +57,15 @@ route-eco2: eco2-patch route-spare
 	$(call stage,$(ECO2)/route.odb,$(ECO2_INPUTS),\
 	  $(TOP_ENV) PAIR_LEF=$(SPARE)/pair_lef/smb_lane_pair.lef ECO_OUT=$(ECO2) ECO_START_DB=$(SPARE)/route.odb ECO_START_SPEF=$(SPARE)/route.spef ECO_PATCH=$(ECO2)/patch.txt \
 	  $(call layout,flow/eco2/eco.tcl,$(ECO2)/eco.log) && \
-	  { : > $(ECO2)/eco_kept.txt; \
+	  { : > $(ECO2)/eco_kept.txt; finished=; \
 	    for round in 1 2 3 4; do \
 	      python3 scripts/splice_nets.py $(SPARE)/route.def $(ECO2)/eco_routed.def $(ECO2)/eco_changes.txt \
-	        --keep $(ECO2)/eco_kept.txt --clock-only --out $(ECO2)/eco_spliced.def || exit 1; \
+	        --keep $(ECO2)/eco_kept.txt --clock-only --out $(ECO2)/eco_spliced.def || break; \
 	      $(TOP_ENV) PAIR_LEF=$(SPARE)/pair_lef/smb_lane_pair.lef ECO_OUT=$(ECO2) \
-	        $(call layout,flow/eco2/finish.tcl,$(ECO2)/finish.log) && exit 0; \
+	        $(call layout,flow/eco2/finish.tcl,$(ECO2)/finish.log) && { finished=1; break; }; \
 	      grep -o 'net:[^ ]*' $(ECO2)/eco_drc_final.rpt | cut -c5- | sort -u | \
-	        grep -vxFf <(sed -n 's/^net //p' $(ECO2)/eco_changes.txt) >> $(ECO2)/eco_kept.txt || exit 1; \
-	    done; exit 1; })
+	        grep -vxFf <(sed -n 's/^net //p' $(ECO2)/eco_changes.txt) >> $(ECO2)/eco_kept.txt || break; \
+	    done; [ -n "$$finished" ]; })
 
 gds-eco2: route-eco2
 	@$(SPARE_MAKE) gds-top TOP_LAYOUT=$(ECO2)
