@@ -3,6 +3,160 @@ Release notes
 
 Fathom-SMB's releases, newest first. Each is named by its commit.
 
+Release 1.2
+-----------
+
+Release 1.2 gives the top a base that carries spare cells, and fixes design
+review L18 on that base by a change of metal and vias only. The RTL stays
+frozen at 83b457e, and the change is a second patch in ``eco/``, stacked on
+release 1.1's. The partition is not touched, and chip integration's abstract
+of the block is release 1.1's, byte for byte.
+
+Release 1.2 is commit ``3a62f8f``. A clean clone of it beside the locked
+limits runs ``make signoff SIGNOFF_FLAGS=--release`` (run
+``make_signoff_5``); until that run ends, the figures below come from runs
+spare_signoff_1 and eco2_route_1 on the same layouts, made with the same
+scripts. The commits after it add records and notes; no stage of the flow
+reads them.
+
+Registers
+~~~~~~~~~
+
+An AXI4-Lite reset that asserts in the cycle that starts a core-register
+access no longer makes the core repeat the previous access (L18). The start
+of an access keeps the reset, so nothing starts while the reset is held, and
+the hold registers that announce the access to the core follow the port
+while it is idle, so the reset can no longer part them from the request.
+An access that the port had taken when the reset asserts is made whole in
+the core or not at all, and is not answered (interface note, Requests that
+meet). The fix row's first form, which dropped the reset from the start
+terms, was read before it landed: it let an access start while the reset
+was held, from address and data registers that the reset had split (design
+review, L23).
+
+RTL simulation has no path delays, so the fix is held by a netlist check:
+``make check-reset-enables`` fails if any of the 43 hold registers loads
+from the AXI reset synchronizer's fan-out. It fails on release 1.1's
+synthesized and routed netlists and on the spare-cell base (43 of 43
+reached) and passes on release 1.2's synthesized netlist and on the ECO's
+routed netlist (``make reset-enables-eco2``, run eco2_route_1). The
+testbench run ``drops_clear`` now also clears four lanes at 0xFFFF against
+a drop in, one cycle before and one cycle after the clearing cycle.
+
+Spare-cell base
+~~~~~~~~~~~~~~~
+
+The base is release 1.1's function synthesized afresh and laid out by the
+top's own scripts with ``TOP_SPARES=1``: 120 spare groups, 1,928 cells of
+215 um2, each group with two inverters, two NAND2, two NOR2, an AOI21,
+OAI21, AOI22 and OAI22, an XOR2, two buffers, its own tie cells and, near
+the register block, the distributor and the merger, two spare flops on the
+clock tree (plan, Release 1.2). Every placed top cell lies within 23.3 um
+of a group. The ports keep release 1.0's pin shapes.
+
+.. image:: images/spare_die.png
+   :width: 640
+
+.. image:: images/spare_cells.png
+   :width: 320
+
+The spare groups (yellow): over the whole die, and in the east region among
+the top's cells (grey), drawn by ``make picture-spare`` from the base of run
+spare_base_1.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``make eco2-patch`` derives the change from release 1.2's synthesized
+netlist against the routed base, and proves the patched base equal to it:
+40 new gates on 40 spares in 12 groups, 101 pins rewired, 2 cells left dead
+with their inputs tied, 101 nets with changed pins. ``make route-eco2``
+rewires the spares and routes the changed nets. Nothing is placed, moved,
+resized or removed. Clock nets that the router moved take the base's wiring
+back, so insertion and skew equal the base's (run eco2_route_1).
+
+Sign-off results
+~~~~~~~~~~~~~~~~
+
+Runs spare_signoff_1 and eco2_route_1 (the clean-clone run make_signoff_5
+rebuilt the partition, release 1.0's top and the spare-cell base with the
+same route DEFs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Partition sign-off, ``--release``
+     - SIGNOFF PASS, 28 passed (make_signoff_5)
+   * - Spare-cell base sign-off (``fathom_smb_spare``)
+     - SIGNOFF PASS, 30 passed; frozen ports, pins, pin order and outline
+       pass
+   * - Setup and hold slack, base
+     - +63.9 ps, +8.4 ps
+   * - Flat timing, base, function and shift mode, slow and fast
+     - all four pass; worst setup +60.4 ps, worst hold +9.1 ps,
+       insertion 558.2 ps SS
+   * - Clock insertion and skew, base and ECO
+     - 538.2 ps and 63.3 ps slow, 402.3 ps and 68.4 ps fast; the ECO's
+       equal the base's
+   * - IR drop, top; PLL pins
+     - 1.74% at worst; 0.163% / 0.366% on the PLL's M7 pin nodes
+   * - Scan shift, four-state, SLVT share (base)
+     - 35 chains at the top; control outputs known; 21.83% at the top
+   * - Metal-only ECO
+     - 40 spares and 3 spare buffers used, 0 cells added, removed,
+       resized or moved; frozen items pass; no slew or capacitance
+       violation in the stage's own check; reset enable check passes
+   * - Metal-only ECO sign-off (``fathom_smb_eco2``), ``--release``
+     - in make_signoff_5. The first sign-off of the ECO, before its
+       fan-out step, passed 29 checks and failed on slew and capacitance
+       (run eco2_signoff_1).
+   * - Hand-off check
+     - passes on the ECO layout; abstract LEF equal to release 1.1's
+
+How to build it
+~~~~~~~~~~~~~~~
+
+From a clean clone beside the locked limits::
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+    make check-handoff
+
+``make signoff`` builds and signs off the partition, lays out the spare-cell
+base and signs it off on ``fathom_smb_spare``, makes the metal-only ECO and
+signs it off on ``fathom_smb_eco2``, and runs the project's checks on both
+layouts. ``make handoff`` takes the top's views from the ECO layout.
+``make signoff-1.1`` and ``make signoff-1.0`` sign off the older releases'
+tops, and ``make handoff HANDOFF_TOP=build/eco`` or ``build/top`` gives
+their hand-off.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.1 below stand, but for L18, which is fixed, and the
+saturation probe of ``drops_clear``, which is added. Besides:
+
+- The partition has no spare cells. Its outline is fixed at 54%
+  utilization and the die-area goal leaves 0.9% of headroom, so spares
+  there need another outline, and a change inside it new base layers.
+- Cells that the tree and repair add after the spares are placed can lie up
+  to 76 um from a group (the insert bus repeaters at the spine's west end).
+  The groups at the coarse pitch have no flops.
+- Near the register block 12 OAI21 and 15 AOI21 are left in the groups at
+  12 um pitch (flow notes, Metal-only ECOs).
+- The reset enable check notes the request, whose start keeps the reset by
+  design. Its hand-written 1.2 cases model both the first form of the fix
+  and the landed one.
+- The patch derivation proves the change in functional mode
+  (``scan_en`` and ``test_mode`` at 0). A reused base net is shown equal
+  only there; the scan shift check runs on the ECO's netlist.
+- No gate-level timing simulation steps the AXI reset across the clock edge.
+- The input buffer proof's part on the distributor's count of lane 0's
+  records stays undecided after a second attempt with an age map and
+  property-directed reachability (run proof_input_buffer_2).
+
 Release 1.1
 -----------
 
