@@ -12,12 +12,13 @@ frozen at 83b457e, and the change is a second patch in ``eco/``, stacked on
 release 1.1's. The partition is not touched, and chip integration's abstract
 of the block is release 1.1's, byte for byte.
 
-Release 1.2 is commit ``3a62f8f``. A clean clone of it beside the locked
+Release 1.2 is commit ``123bf75``. A clean clone of it beside the locked
 limits runs ``make signoff SIGNOFF_FLAGS=--release`` (run
 ``make_signoff_5``); until that run ends, the figures below come from runs
 spare_signoff_1 and eco2_route_1 on the same layouts, made with the same
-scripts. The commits after it add records and notes; no stage of the flow
-reads them.
+scripts. Of the commits after it, 3a62f8f lets the ECO's layout stage
+record its input hash, so that it is not laid out again on every call, with
+the same layout; the others add records and notes, which no stage reads.
 
 Registers
 ~~~~~~~~~
