@@ -82,3 +82,4 @@ spare_base_1,fathom_smb,route of the spare-cell base (120 groups and 1928 spare 
 eco2_route_1,fathom_smb,metal-only ECO of the spare-cell base for L18 (40 spares in 12 groups; 101 pins rewired; 2 cells left dead; clock nets given back the base's wiring; clock figures equal the base's; 153 nets rerouted),41.8,0,10.3,,0,,38316,daa5fbf
 spare_signoff_1,fathom_smb,signoff --record on the spare-cell base (SIGNOFF PASS; 30 passed; frozen ports pins pin order outline pass; flat timing and every project check pass),63.9,0,8.4,,0,,38316,dea89f3
 eco2_signoff_1,fathom_smb,signoff --record on the metal-only ECO before its fan-out step (SIGNOFF FAIL on electrical: slew and capacitance on the patch's two high-fanout nets; 29 checks pass; frozen and goals pass with 153 nets rerouted),63.9,0,8.4,,0,,38316,daa5fbf
+make_signoff_5,both levels and both release 1.2 tops,make signoff --release in a clean clone of the release 1.2 commit (SIGNOFF PASS on the partition and on fathom_smb_spare and fathom_smb_eco2; flat timing and every project check pass on both tops; hand-off passes its check; route DEFs equal to spare_base_1 and eco2_route_1),63.9,0,8.5,0,0,,38316,123bf75
