@@ -12,11 +12,10 @@ frozen at 83b457e, and the change is a second patch in ``eco/``, stacked on
 release 1.1's. The partition is not touched, and chip integration's abstract
 of the block is release 1.1's, byte for byte.
 
-Release 1.2 is commit ``123bf75``. A clean clone of it beside the locked
-limits runs ``make signoff SIGNOFF_FLAGS=--release`` (run
-``make_signoff_5``); until that run ends, the figures below come from runs
-spare_signoff_1 and eco2_route_1 on the same layouts, made with the same
-scripts. Of the commits after it, 3a62f8f lets the ECO's layout stage
+Release 1.2 is commit ``123bf75``. Every figure below comes from one clean
+clone of that commit (run ``make_signoff_5``): an empty build folder, an
+empty HOME, the clone beside the locked limits, and ``THREADS=8``. It gave
+the same route DEFs as runs spare_base_1 and eco2_route_1. Of the commits after it, 3a62f8f lets the ECO's layout stage
 record its input hash, so that it is not laid out again on every call, with
 the same layout; the others add records and notes, which no stage reads.
 
@@ -79,9 +78,7 @@ back, so insertion and skew equal the base's (run eco2_route_1).
 Sign-off results
 ~~~~~~~~~~~~~~~~
 
-Runs spare_signoff_1 and eco2_route_1 (the clean-clone run make_signoff_5
-rebuilt the partition, release 1.0's top and the spare-cell base with the
-same route DEFs):
+Run ``make_signoff_5``, 2026-12-25, 110 minutes for ``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -89,30 +86,29 @@ same route DEFs):
    * - Check
      - Result
    * - Partition sign-off, ``--release``
-     - SIGNOFF PASS, 28 passed (make_signoff_5)
-   * - Spare-cell base sign-off (``fathom_smb_spare``)
-     - SIGNOFF PASS, 30 passed; frozen ports, pins, pin order and outline
-       pass
-   * - Setup and hold slack, base
-     - +63.9 ps, +8.4 ps
-   * - Flat timing, base, function and shift mode, slow and fast
-     - all four pass; worst setup +60.4 ps, worst hold +9.1 ps,
-       insertion 558.2 ps SS
-   * - Clock insertion and skew, base and ECO
+     - SIGNOFF PASS, 28 passed, lock compared
+   * - Spare-cell base sign-off (``fathom_smb_spare``), ``--release``
+     - SIGNOFF PASS, 31 passed, lock and record compared; frozen ports,
+       pins, pin order and outline pass
+   * - Metal-only ECO sign-off (``fathom_smb_eco2``), ``--release``
+     - SIGNOFF PASS, 31 passed, lock and record compared; frozen ports,
+       pins, pin order, outline, clock tree and base layers pass; 0 cells
+       added, removed, resized or moved, 152 nets rerouted
+   * - Setup and hold slack, top
+     - +63.9 ps, +8.5 ps (ECO); +63.9 ps, +8.4 ps (base)
+   * - Flat timing, function and shift mode, slow and fast, both tops
+     - all pass; worst setup +60.4 ps, worst hold +9.1 ps, insertion
+       558.2 ps SS
+   * - Clock insertion and skew
      - 538.2 ps and 63.3 ps slow, 402.3 ps and 68.4 ps fast; the ECO's
        equal the base's
    * - IR drop, top; PLL pins
      - 1.74% at worst; 0.163% / 0.366% on the PLL's M7 pin nodes
-   * - Scan shift, four-state, SLVT share (base)
+   * - Scan shift, four-state, SLVT share
      - 35 chains at the top; control outputs known; 21.83% at the top
-   * - Metal-only ECO
-     - 40 spares and 3 spare buffers used, 0 cells added, removed,
-       resized or moved; frozen items pass; no slew or capacitance
-       violation in the stage's own check; reset enable check passes
-   * - Metal-only ECO sign-off (``fathom_smb_eco2``), ``--release``
-     - in make_signoff_5. The first sign-off of the ECO, before its
-       fan-out step, passed 29 checks and failed on slew and capacitance
-       (run eco2_signoff_1).
+   * - Spares, reset enables
+     - every spare as planned, 43 spares used by the ECO; no hold
+       register in the AXI reset's fan-out on the ECO, all 43 on the base
    * - Hand-off check
      - passes on the ECO layout; abstract LEF equal to release 1.1's
 
