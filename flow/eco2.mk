@@ -60,7 +60,7 @@ route-eco2: eco2-patch route-spare
 	  { : > $(ECO2)/eco_kept.txt; finished=; \
 	    for round in 1 2 3 4; do \
 	      python3 scripts/splice_nets.py $(SPARE)/route.def $(ECO2)/eco_routed.def $(ECO2)/eco_changes.txt \
-	        --keep $(ECO2)/eco_kept.txt --clock-only --out $(ECO2)/eco_spliced.def || break; \
+	        --keep $(ECO2)/eco_kept.txt --out $(ECO2)/eco_spliced.def || break; \
 	      $(TOP_ENV) PAIR_LEF=$(SPARE)/pair_lef/smb_lane_pair.lef ECO_OUT=$(ECO2) \
 	        $(call layout,flow/eco2/finish.tcl,$(ECO2)/finish.log) && { finished=1; break; }; \
 	      grep -o 'net:[^ ]*' $(ECO2)/eco_drc_final.rpt | cut -c5- | sort -u | \

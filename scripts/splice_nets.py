@@ -20,12 +20,11 @@ def read_nets(lines):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="routed DEF whose untouched nets keep the base's wiring")
+    parser = argparse.ArgumentParser(description="routed DEF whose untouched clock nets keep the base's wiring")
     parser.add_argument("base", help="routed DEF of the base")
     parser.add_argument("eco", help="routed DEF of the change")
     parser.add_argument("changes", help="record of the change: its 'net NAME' lines name the nets it routed")
     parser.add_argument("--keep", help="file of further nets that keep the change's wiring, one a line")
-    parser.add_argument("--clock-only", action="store_true", help="give back only clock nets (USE CLOCK) their wiring")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -48,7 +47,7 @@ def main():
                 print(f"FAIL splice: net {name} is neither in the base nor changed")
                 return 1
             old = base[base_entries[name][0]:base_entries[name][1] + 1]
-            if args.clock_only and not any("USE CLOCK" in line for line in old):
+            if not any("USE CLOCK" in line for line in old):
                 old = entry
             if old != entry:
                 restored += 1

@@ -113,9 +113,23 @@ proc patch_net {reference {inst NULL}} {
         if {$net eq "NULL"} { error "eco2: start net $name not found" }
         return $net
     }
-    set net [$block findNet $name]
     if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
     return $net
+}
+
+# The free spare of a master nearest to a point, taken out of the free ones, and its distance
+proc take_spare {master aim_x aim_y what} {
+    global free_spares
+    if {![dict exists $free_spares $master] || ![llength [dict get $free_spares $master]]} { error "eco2: no free spare of $master for $what" }
+    set best ""
+    set best_distance 0
+    foreach inst [dict get $free_spares $master] {
+        lassign [$inst getLocation] x y
+        set distance [expr {hypot($x - $aim_x, $y - $aim_y)}]
+        if {$best eq "" || $distance < $best_distance} { set best $inst; set best_distance $distance }
+    }
+    dict set free_spares $master [lsearch -all -inline -not -exact [dict get $free_spares $master] $best]
+    return [list $best $best_distance]
 }
 
 global_route -start_incremental
@@ -153,15 +167,7 @@ foreach gate $gates {
     if {!$count} { error "eco2: gate $name has no placed neighbour" }
     set aim_x [expr {$sum_x / $count}]
     set aim_y [expr {$sum_y / $count}]
-    if {![dict exists $free_spares $master] || ![llength [dict get $free_spares $master]]} { error "eco2: no free spare of $master for $name" }
-    set best ""
-    set best_distance 0
-    foreach inst [dict get $free_spares $master] {
-        lassign [$inst getLocation] x y
-        set distance [expr {hypot($x - $aim_x, $y - $aim_y)}]
-        if {$best eq "" || $distance < $best_distance} { set best $inst; set best_distance $distance }
-    }
-    dict set free_spares $master [lsearch -all -inline -not -exact [dict get $free_spares $master] $best]
+    lassign [take_spare $master $aim_x $aim_y $name] best best_distance
     lappend used [list $name $best]
     lassign [$best getLocation] x y
     foreach connection [lrange $gate 2 end] {
@@ -233,14 +239,7 @@ foreach gate $gates {
     set aim_x [expr {$sum_x / [llength $loads]}]
     set aim_y [expr {$sum_y / [llength $loads]}]
     set master BUFx4_ASAP7_75t_R
-    set best ""
-    foreach inst [dict get $free_spares $master] {
-        lassign [$inst getLocation] x y
-        set distance [expr {hypot($x - $aim_x, $y - $aim_y)}]
-        if {$best eq "" || $distance < $best_distance} { set best $inst; set best_distance $distance }
-    }
-    if {$best eq ""} { error "eco2: no free spare $master for $net_name" }
-    dict set free_spares $master [lsearch -all -inline -not -exact [dict get $free_spares $master] $best]
+    lassign [take_spare $master $aim_x $aim_y $net_name] best best_distance
     set buffered [odb::dbNet_create $block ${net_name}_buffered]
     foreach iterm $loads {
         $iterm disconnect
