@@ -45,7 +45,7 @@ define stage
 endef
 
 .PHONY: synth-pair floorplan-pair place-pair cts-pair global-route-pair route-pair gds-pair views-pair \
-  equivalence-pair early-pair check-floorplan-pair picture-pair picture-routed-pair model clean
+  equivalence-pair early-pair check-views-pair check-floorplan-pair picture-pair picture-routed-pair model clean
 
 # SYNTHESIS
 synth-pair:
@@ -118,6 +118,11 @@ views-pair: route-pair
 	  done)
 
 # CHECKS
+# Each corner's clock-to-output and clock latency in the views, rising from fast through typical to slow
+check-views-pair: views-pair
+	python3 scripts/check_views.py $(PAIR)/views/smb_lane_pair_fast.lib $(PAIR)/views/smb_lane_pair_typical.lib \
+	  $(PAIR)/views/smb_lane_pair_slow.lib
+
 check-floorplan-pair: place-pair
 	CHECK_DEF=$(PAIR)/place.def $(call layout,scripts/check_floorplan.tcl,$(PAIR)/check_floorplan.log) \
 	  && tail -n 20 $(PAIR)/check_floorplan.log

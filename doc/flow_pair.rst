@@ -405,6 +405,14 @@ on the routed DEF as well (``CHECK_DEF``), with 53.4% by its own count.
 ``make equivalence-pair`` proves the placed netlist equal to the RTL with
 ``scan_en`` held at 0.
 ``make early-pair`` runs the early sign-off on the placed DEF.
+``make check-views-pair`` (part of ``make signoff-pair``) holds the timing
+views to their corners: every clock-to-output and clock latency arc must
+rise from the fast view through the typical view to the slow view at each
+point of the slow view's table, each table read on its own axes. It passes
+on the views of the partition's route DEF 7995e6b46645eeb4 (1,028 arc
+tables), and fails on all 1,028 when the slow view is given as the fast
+one, which is what the views would carry if written with several corners
+loaded. Its script cases are in ``make test-scripts``.
 
 Sign-off
 --------

@@ -10,7 +10,7 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 
 signoff-pair:
-	$(MAKE) route-pair gds-pair views-pair check-floorplan-pair THREADS=$(THREADS)
+	$(MAKE) route-pair gds-pair views-pair check-views-pair check-floorplan-pair THREADS=$(THREADS)
 	signoff run signoff/smb_lane_pair.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/smb_lane_pair
 
 signoff-spare:
