@@ -127,7 +127,16 @@ signs it off on ``fathom_smb_eco2``, and runs the project's checks on both
 layouts. ``make handoff`` takes the top's views from the ECO layout.
 ``make signoff-1.1`` and ``make signoff-1.0`` sign off the older releases'
 tops, and ``make handoff HANDOFF_TOP=build/eco`` or ``build/top`` gives
-their hand-off.
+their hand-off. Both were run whole from clean clones of 436111e and
+0d5dcea, under the release bars (run ``make_signoff_6``, 61 minutes each):
+SIGNOFF PASS on the partition and on ``fathom_smb_eco1`` and
+``fathom_smb``, flat timing in both modes at SS and FF and every project
+check passing on each top, release 1.0's hand-off passing its check, and
+the route DEFs of runs make_signoff_3 and make_signoff_4. 0d5dcea adds only
+``make check-views-pair`` to the partition's sign-off target: every
+clock-to-output and latency arc of the partition's views rises from the
+fast view to the slow one, so that a fast view written with the slow corner
+loaded, which would hide hold misses at the top, fails.
 
 Known limits
 ~~~~~~~~~~~~
@@ -323,7 +332,8 @@ cover shift mode too. Besides:
   runs the release-1.0 top's function and early checks, and its lock,
   design and structure checks pass on the clean build of run
   make_signoff_4, but ``make signoff-1.0`` was not run whole after the
-  split. The release-1.0 layouts themselves rebuilt byte for byte.
+  split. The release-1.0 layouts themselves rebuilt byte for byte. (It was
+  run whole later, with release 1.2's scripts: run make_signoff_6.)
 - The ECO's goals (at most 1,308 cells added and 2,952 nets rerouted) were
   set from the synthesized cone's counts, after the trial runs of run
   eco_route_1 but not from the ECO's own figures.

@@ -83,3 +83,5 @@ eco2_route_1,fathom_smb,metal-only ECO of the spare-cell base for L18 (40 spares
 spare_signoff_1,fathom_smb,signoff --record on the spare-cell base (SIGNOFF PASS; 30 passed; frozen ports pins pin order outline pass; flat timing and every project check pass),63.9,0,8.4,,0,,38316,dea89f3
 eco2_signoff_1,fathom_smb,signoff --record on the metal-only ECO before its fan-out step (SIGNOFF FAIL on electrical: slew and capacitance on the patch's two high-fanout nets; 29 checks pass; frozen and goals pass with 153 nets rerouted),63.9,0,8.4,,0,,38316,daa5fbf
 make_signoff_5,both levels and both release 1.2 tops,make signoff --release in a clean clone of the release 1.2 commit (SIGNOFF PASS on the partition and on fathom_smb_spare and fathom_smb_eco2; flat timing and every project check pass on both tops; hand-off passes its check; route DEFs equal to spare_base_1 and eco2_route_1),63.9,0,8.5,0,0,,38316,123bf75
+make_signoff_6,both levels and the release 1.1 ECO,make signoff-1.1 --release in a clean clone (SIGNOFF PASS on the partition and on fathom_smb_eco1; flat timing and every project check pass on the ECO layout; route DEFs equal to make_signoff_4),61.1,0,9.8,0,0,157341,36100,436111e
+make_signoff_6,both levels and the release 1.0 top,make signoff-1.0 --release in a clean clone (SIGNOFF PASS on the partition and on fathom_smb; flat timing and every project check pass on the released top; hand-off from it passes its check; route DEFs equal to make_signoff_3 and make_signoff_4),61.1,0,9.8,0,0,157332,36053,0d5dcea
