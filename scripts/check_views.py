@@ -1,21 +1,12 @@
 #!/usr/bin/env python3
-"""Check that a hardened partition's timing views carry their own corner's delays.
-
-With several corners loaded in one session, the timing model writer gives the fast view the slow
-corner's clock-to-output, which hides hold misses at the top. The views are therefore written one
-corner a session; this check holds them to it. For every clock-to-output arc (timing_type
-rising_edge or falling_edge) and every clock latency arc (min/max_clock_tree_path), matched by pin,
-related pin, type and order, the delay must rise strictly from the fast view through the typical
-view to the slow view at every point of the slow view's table (input transition and output load).
-Each view's axes differ, so every table is read by linear interpolation on its own axes, held at
-their ends. Every view must hold the same arcs, and at least one.
-
-Usage: check_views.py FAST.lib TYPICAL.lib SLOW.lib
-Exit 0 on pass, 1 on a failure or on anything that cannot be read.
-"""
+import argparse
 import re
 import sys
 
+
+# With several corners loaded in one session, the fast view gets the slow clock to output and hides hold
+# misses at the top. Every clock-to-output and latency table must rise from fast through typical to slow at
+# each point of the slow view's axes, each view read on its own axes and held at their ends.
 ARC_TYPES = ("rising_edge", "falling_edge", "min_clock_tree_path", "max_clock_tree_path")
 TABLES = ("cell_rise", "cell_fall")
 
@@ -28,7 +19,6 @@ def numbers(text, what):
 
 
 def read_templates(path, text):
-    """Return {name: [(kind, index)]}, kind 'transition', 'capacitance' or the variable's own name."""
     templates = {}
     for match in re.finditer(r'lu_table_template\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}', text, re.S):
         body = match.group(2)
@@ -47,7 +37,6 @@ def read_templates(path, text):
 
 
 def interpolate(axis, x):
-    """Segment and fraction of x on an ascending axis, held at its ends."""
     if len(axis) == 1 or x <= axis[0]:
         return 0, 0.0
     for i in range(len(axis) - 1):
@@ -57,7 +46,6 @@ def interpolate(axis, x):
 
 
 def value_at(table, point):
-    """The table's value at point {kind: x}, linear in each axis."""
     axes, values = table
     if len(axes) == 1:
         i, a = interpolate(axes[0][1], point[axes[0][0]])
@@ -74,7 +62,6 @@ def value_at(table, point):
 
 
 def read_arcs(path):
-    """Return {(pin, related_pin, type, n, table): (axes, values)} for the arcs this check compares."""
     with open(path) as handle:
         text = handle.read()
     templates = read_templates(path, text)
@@ -121,13 +108,15 @@ def read_arcs(path):
     return arcs
 
 
-def main(argv):
-    if len(argv) != 4:
-        print(__doc__.strip().splitlines()[-2])
-        return 1
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fast")
+    parser.add_argument("typical")
+    parser.add_argument("slow")
+    args = parser.parse_args()
     names = ("fast", "typical", "slow")
     try:
-        views = [read_arcs(path) for path in argv[1:]]
+        views = [read_arcs(path) for path in (args.fast, args.typical, args.slow)]
     except (OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
@@ -164,4 +153,4 @@ def main(argv):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv))
+    sys.exit(main())
