@@ -10,6 +10,7 @@ include flow/spare.mk
 include flow/eco2.mk
 include flow/proof.mk
 include flow/reset_enables.mk
+include flow/gls.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
