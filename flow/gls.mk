@@ -24,10 +24,11 @@ gls_pll_lib = views/smb_pll_$(if $(filter slow,$(1)),ss,$(if $(filter typical,$(
 define gls_sdf_stage
 $(call stage,$(GLS)/$(1)/$(2).sdf,$(call gls_layout,$(1))/route.def $(call gls_signoff,$(1))/parasitics/$(call gls_tag,$(2)).spef \
 	  $(PAIR_VIEWS)/smb_lane_pair_$(2).lib $(call gls_pll_lib,$(2)) $(TOP_SDC) flow/gls/sdf.tcl scripts/sdf_for_models.py tools/tools.mk,\
-	  SDF_CORNER=$(2) SDF_DEF=$(call gls_layout,$(1))/route.def SDF_SPEF=$(call gls_signoff,$(1))/parasitics/$(call gls_tag,$(2)).spef \
-	  SDF_SDC=$(TOP_SDC) SDF_OUT=$(GLS)/$(1)/$(2).raw.sdf PAIR_LEF=$(SPARE)/pair_lef/smb_lane_pair.lef PLL_LEF=$(PLL_LEF) \
-	  PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$(2).lib PLL_LIB=$(call gls_pll_lib,$(2)) \
-	  $(call layout,flow/gls/sdf.tcl,$(GLS)/$(1)/sdf_$(2).log) && \
+	  { SDF_CORNER=$(2) SDF_DEF=$(call gls_layout,$(1))/route.def SDF_SPEF=$(call gls_signoff,$(1))/parasitics/$(call gls_tag,$(2)).spef \
+	    SDF_SDC=$(TOP_SDC) SDF_OUT=$(GLS)/$(1)/$(2).raw.sdf PAIR_LEF=$(SPARE)/pair_lef/smb_lane_pair.lef PLL_LEF=$(PLL_LEF) \
+	    PAIR_LIB=$(PAIR_VIEWS)/smb_lane_pair_$(2).lib PLL_LIB=$(call gls_pll_lib,$(2)) \
+	    $(call layout,flow/gls/sdf.tcl,$(GLS)/$(1)/sdf_$(2).log) || \
+	    { grep -h "^FAIL" $(GLS)/$(1)/sdf_$(2).log || echo "FAIL sdf $(1) $(2): see $(GLS)/$(1)/sdf_$(2).log"; false; }; } && \
 	  python3 scripts/sdf_for_models.py $(GLS)/$(1)/$(2).raw.sdf $(GLS)/$(1)/$(2).sdf --drop smb_lane_pair smb_pll && \
 	  rm $(GLS)/$(1)/$(2).raw.sdf)
 endef

@@ -26,8 +26,15 @@ set_timing_derate -late 1.0
 set sta_preset_clear_arcs_enabled 1
 
 # PARASITICS
+# A SPEF from an older state of the layout leaves some loads of a changed net without wires, so a partly
+# annotated net stops the stage.
 read_spef $env(SDF_SPEF)
-report_parasitic_annotation -report_unannotated
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts $annotation
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation - partial] || $partial > 0} {
+    puts "FAIL sdf: the parasitics do not match the layout, see the list of partly annotated drivers"
+    exit 1
+}
 
 # PATHS OF DESIGN REVIEW L18
 # From the AXI reset port to the request flop and to some hold registers, for the record beside the SDF
