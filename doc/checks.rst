@@ -445,8 +445,152 @@ hold registers, and ``release_1_2_final_synth`` models the landed structure,
 in which the request is noted and no hold register is reached. All three
 pass. Three more inputs, on which the check cannot run, must fail.
 
-The check reads structure only. No gate-level simulation with timing was
-made, so no run shows the L18 race itself.
+The check reads structure only. The timed run below shows the race itself.
+
+Timed register crossing at an AXI reset
+---------------------------------------
+
+``make gls-l18`` runs the routed top with its layout delays and steps the
+fall of ``axi_rst_n`` across the ``axi_clk`` edge that starts a core
+access (design review L18). It runs on the two layouts that differ in metal
+alone: the spare-cell base, which has release 1.1's function, and the
+metal-only ECO, which has release 1.2's. For each corner an SDF is written
+from the routed DEF with the sign-off command's extracted parasitics of that
+layout (``flow/gls/sdf.tcl``), with the corner's own cell delays and without
+the 5% OCV derate. The simulator takes the late values.
+
+- The kit's simulation models are of the regular flavour only, so the
+  netlist and the SDF both name each L and SL cell by its R twin, which
+  keeps the L or SL cell's own delays.
+- Timing checks are off, so a flop takes whatever its data pin holds at its
+  clock pin's edge instead of going unknown. Times are kept to 1 ps.
+- The crossing lies wholly in the top (``smb_regs``, ``smb_core_regs`` and
+  the AXI reset synchronizer). The eight partitions are stand-ins that drive
+  only their drop status, and the PLL is a stand-in that gives the 850 MHz
+  core clock after a short lock. Their SDF entries are left out.
+
+Each step of the sweep is a restart of the AXI side:
+
+- three drops are counted on lane 1, a write to 0x044 clears ``DROPS[1]``,
+  and two more drops are counted,
+- a second access to ``SCRATCH`` (0x010) is taken, a read in one run and a
+  write of 0x12345678 in the other, and ``axi_rst_n`` falls at the step's
+  offset from the ``axi_clk`` edge at which it starts,
+- the reset is held for 20 cycles and released, and ``DROPS[1]`` is read
+  back.
+
+Offsets run from -1,000 ps to +200 ps in 2 ps steps, 601 steps a run, and
+are taken at the ports. The core domain is not reset between steps. At
+every core clock edge at which the core takes an access (its synchronized
+request high and ``acknowledge_reg`` low) the harness records ``write``,
+``address`` and ``write_data`` as the core sees them. A step passes when the
+core took no access, or the second access whole, and ``DROPS[1]`` reads 2.
+An access that clears ``DROPS[1]`` again counts as repeated, any other as
+mixed. The target passes only if the ECO shows neither at any offset and
+the base shows at least one.
+
+Run ``gls_l18_1`` (commit c27560a, all three corners) took 2 min 34 s, with
+about 7 s for each SDF and 40 s for each run on one thread, four runs at a
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Corner
+     - Read: failing steps
+     - Write: failing steps
+     - Offsets of the whole access
+   * - spare-cell base (1.1)
+     - SS
+     - 0
+     - 56 mixed, -356 to -246 ps
+     - read from -356 ps, write from -244 ps
+   * - spare-cell base (1.1)
+     - TT
+     - 0
+     - 38 mixed, -232 to -158 ps
+     - read from -230 ps, write from -156 ps
+   * - spare-cell base (1.1)
+     - FF
+     - 0
+     - 28 mixed, -160 to -106 ps
+     - read from -158 ps, write from -104 ps
+   * - metal-only ECO (1.2)
+     - SS
+     - 0
+     - 0
+     - both from -348 ps
+   * - metal-only ECO (1.2)
+     - TT
+     - 0
+     - 0
+     - both from -224 ps
+   * - metal-only ECO (1.2)
+     - FF
+     - 0
+     - 0
+     - both from -154 ps
+
+At earlier offsets the core takes no access, apart from the mixed ones of
+the base's write runs. The split comes from the delays after the reset
+port, measured in the SS runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout and second access
+     - Request flop D
+     - ``write`` hold register D
+     - Clock at both flops
+   * - base, read
+     - 452 ps
+     - 586 ps
+     - 94 ps
+   * - base, write
+     - 452 ps
+     - 340 ps
+     - 94 ps
+   * - ECO, read or write
+     - 443 to 444 ps
+     - does not move
+     - 94 ps
+
+In release 1.1 a write's ``start_write`` falls at the data input of
+``write`` 112 ps before ``start_core`` reaches the request flop. For offsets
+between those two arrivals the request rises while ``write`` and
+``address`` have already taken the values of no start, so the core makes a
+read of 0x000 or 0x010 that carries the write's data, and ``SCRATCH`` is
+never written. On a read the order is the other way round: the request flop
+sees the reset 134 ps before the hold registers, so the request is dropped
+first and the previous clear is never repeated. Static timing puts the
+longest reset paths of the base at 663.5 ps to the request flop and
+797.4 ps to ``write`` at SS, the latter through a BUFx5 that drives the 43
+hold registers' enable. The run's delays are shorter, since only the paths
+that switch count. In release 1.2 the hold registers' inputs do not depend
+on the reset, and at every offset the core takes either nothing or the
+whole second access.
+
+What the run leaves out:
+
+- The repeat of the clear that L18 names was not seen on this base at any
+  corner, since the reset reaches the request flop first on a read. The
+  harness would count it, but no step took that branch.
+- The three SPEF files of each layout come from one extraction, so only the
+  cell delays change with the corner.
+- The SDF stage fails when the parasitics leave a net partly annotated. The
+  build's sign-off parasitics of the ECO had been extracted before the
+  fan-out step moved the hold registers' enable and its complement onto
+  spare buffers, and 107 of their pins had no wires. For this run they were
+  extracted again from the ECO's route DEF by the sign-off command's
+  parasitics check alone. A trial with the old ones gave the same
+  verdicts, with the ECO's last step without an access 2 ps away at TT and
+  FF.
+- The partitions, the PLL and the SDF's 4,566 wire entries to their pins are
+  not simulated. The core clock's phase against ``axi_clk`` is not swept.
+- With timing checks off, a flop that samples inside its setup or hold
+  window takes a clean value, so the run shows the outcome of each order of
+  arrival, not metastability.
 
 Open points
 -----------

@@ -431,7 +431,10 @@ what was checked.
        with 43 of 43 hold registers reached, and passes on release 1.2's
        synthesized netlist and on the metal-only ECO (run
        ``eco2_route_1``). RTL simulation has no path delays, so
-       ``reset_axi`` cannot show the fault.
+       ``reset_axi`` cannot show the fault. ``gls-l18`` steps the reset
+       across the start on both routed layouts with their SDF (run
+       ``gls_l18_1``): the base makes mixed accesses on a write, and the ECO
+       none. The repeat of the clear was not seen on the base.
    * - L19
      - We checked the answer registers and the core reset. A write to
        ``DROPS`` already loads ``read_data`` 0 and ``error`` 0 (OKAY), and
