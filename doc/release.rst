@@ -158,7 +158,12 @@ saturation probe of ``drops_clear``, which is added. Besides:
 - The patch derivation proves the change in functional mode
   (``scan_en`` and ``test_mode`` at 0). A reused base net is shown equal
   only there; the scan shift check runs on the ECO's netlist.
-- No gate-level timing simulation steps the AXI reset across the clock edge.
+- The timed run of the AXI reset (``make gls-l18``, run gls_l18_1, added
+  after the release commit) shows release 1.1's layout making mixed core
+  accesses on a write and release 1.2's none, at SS, TT and FF. It did not
+  show the repeat of a clear on release 1.1. Its partitions and PLL are
+  stand-ins, its timing checks are off, and its three SPEF files of each
+  layout come from one extraction.
 - The input buffer proof's part on the distributor's count of lane 0's
   records stays undecided after a second attempt with an age map and
   property-directed reachability (run proof_input_buffer_2).

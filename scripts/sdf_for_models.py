@@ -42,3 +42,5 @@ with source, open(arguments.out, "w") as target:
                 dropped += 1
             block = None
 print(f"sdf: {kept} cells kept, {dropped} left out ({', '.join(arguments.drop) or 'none'})")
+if kept == 0:
+    sys.exit(f"FAIL sdf: no cell entry read in {arguments.sdf}")
