@@ -466,8 +466,9 @@ the 5% OCV derate. The simulator takes the late values.
   clock pin's edge instead of going unknown. Times are kept to 1 ps.
 - The crossing lies wholly in the top (``smb_regs``, ``smb_core_regs`` and
   the AXI reset synchronizer). The eight partitions are stand-ins that drive
-  only their drop status, and the PLL is a stand-in that gives the 850 MHz
-  core clock after a short lock. Their SDF entries are left out.
+  only their drop status. The PLL runs on the project's behavioural model,
+  at the rate that the netlist's ``PLL_CFG`` sets after reset. The SDF
+  entries of both are left out.
 
 Each step of the sweep is a restart of the AXI side:
 
@@ -489,9 +490,10 @@ An access that clears ``DROPS[1]`` again counts as repeated, any other as
 mixed. The target passes only if the ECO shows neither at any offset and
 the base shows at least one.
 
-Run ``gls_l18_1`` (commit c27560a, all three corners) took 2 min 34 s, with
-about 7 s for each SDF and 40 s for each run on one thread, four runs at a
-time.
+Run ``gls_l18_1`` (commit c27560a, all three corners, with a PLL stand-in
+of its own) took 2 min 34 s, with about 7 s for each SDF and 40 s for each
+run on one thread, four runs at a time. Run ``gls_l18_3`` repeated it on the
+project's PLL model and printed the same summary lines.
 
 .. list-table::
    :header-rows: 1
@@ -586,8 +588,8 @@ What the run leaves out:
   parasitics check alone. A trial with the old ones gave the same
   verdicts, with the ECO's last step without an access 2 ps away at TT and
   FF.
-- The partitions, the PLL and the SDF's 4,566 wire entries to their pins are
-  not simulated. The core clock's phase against ``axi_clk`` is not swept.
+- The partitions' logic, the PLL's own delays and the SDF's 4,566 wire
+  entries to their pins are not simulated. The core clock's phase against ``axi_clk`` is not swept.
 - With timing checks off, a flop that samples inside its setup or hold
   window takes a clean value, so the run shows the outcome of each order of
   arrival, not metastability.

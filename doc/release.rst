@@ -161,7 +161,7 @@ saturation probe of ``drops_clear``, which is added. Besides:
 - The timed run of the AXI reset (``make gls-l18``, run gls_l18_1, added
   after the release commit) shows release 1.1's layout making mixed core
   accesses on a write and release 1.2's none, at SS, TT and FF. It did not
-  show the repeat of a clear on release 1.1. Its partitions and PLL are
+  show the repeat of a clear on release 1.1. Its partitions are
   stand-ins, its timing checks are off, and its three SPEF files of each
   layout come from one extraction.
 - The input buffer proof's part on the distributor's count of lane 0's

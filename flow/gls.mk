@@ -9,7 +9,7 @@ GLS_CORNERS ?= slow typical fast
 GLS_ACCESSES := read write
 GLS_OFFSETS ?= +from_ps=-1000 +to_ps=200 +step_ps=2
 GLS_LAYOUTS := spare eco2
-GLS_MODELS = $(CELL_MODELS) flow/gls/pll_stub.sv flow/gls/pair_stub.sv
+GLS_MODELS = $(CELL_MODELS) models/smb_pll.v flow/gls/pair_stub.sv
 gls_layout = $(if $(filter spare,$(1)),$(SPARE),$(ECO2))
 gls_signoff = $(if $(filter spare,$(1)),$(SPARE_SIGNOFF),$(ECO2_SIGNOFF))
 gls_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
@@ -19,7 +19,7 @@ gls_pll_lib = views/smb_pll_$(if $(filter slow,$(1)),ss,$(if $(filter typical,$(
 
 # SDF
 # The kit's models are of the regular flavour only, so the netlist and the SDF both name the regular twin of
-# every cell, which keeps its own delays. The partitions and the PLL run as stand-ins without delays.
+# every cell, which keeps its own delays. The partitions (stand-ins) and the PLL (its model) run without delays.
 # $(call gls_sdf_stage,LAYOUT,CORNER)
 define gls_sdf_stage
 $(call stage,$(GLS)/$(1)/$(2).sdf,$(call gls_layout,$(1))/route.def $(call gls_signoff,$(1))/parasitics/$(call gls_tag,$(2)).spef \

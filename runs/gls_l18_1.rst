@@ -1,5 +1,5 @@
-Timed register crossing at an AXI reset, runs 1 and 2
-=====================================================
+Timed register crossing at an AXI reset, runs 1 to 3
+====================================================
 
 ``make gls-l18`` steps the fall of ``axi_rst_n`` across the ``axi_clk``
 edge that starts a core-register access, on the routed spare-cell base
@@ -42,7 +42,20 @@ previous clear, which L18 names, was not seen, since on a read the reset
 reaches the request flop first. The ECO takes either nothing or the whole
 access at every offset.
 
-Not covered: the partitions and the PLL (stand-ins), metastability
+Run 3, at the commit after 4bc1056, took the project's behavioural PLL
+model (``models/smb_pll.v``) in place of the harness's own PLL stand-in, so
+that the core clock comes from the netlist's ``PLL_CFG``. It printed the
+same summary lines (``make gls-l18 THREADS=4``, 1 min 30 s with the SDF
+files unchanged).
+
+Two earlier trials decided the harness and the SDF stage. A first sweep
+from -1,200 ps put the reset's fall before the previous edge, and the run
+hung; the harness now refuses offsets outside one cycle. A trial on the
+ECO's older parasitics gave the same verdicts with the ECO's last step
+without an access 2 ps away at TT and FF, and led to the SDF stage's stop
+on partly annotated nets.
+
+Not covered: the partitions (stand-ins), the PLL's own delays, metastability
 (timing checks are off), corner-specific wiring (the three SPEF files of a
 layout come from one extraction) and the core clock's phase against
 ``axi_clk``.
