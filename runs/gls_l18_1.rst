@@ -42,7 +42,7 @@ previous clear, which L18 names, was not seen, since on a read the reset
 reaches the request flop first. The ECO takes either nothing or the whole
 access at every offset.
 
-Run 3, at the commit after 4bc1056, took the project's behavioural PLL
+Run 3, at 91d034c, took the project's behavioural PLL
 model (``models/smb_pll.v``) in place of the harness's own PLL stand-in, so
 that the core clock comes from the netlist's ``PLL_CFG``. It printed the
 same summary lines (``make gls-l18 THREADS=4``, 1 min 30 s with the SDF

@@ -87,4 +87,4 @@ make_signoff_6,both levels and the release 1.1 ECO,make signoff-1.1 --release in
 make_signoff_6,both levels and the release 1.0 top,make signoff-1.0 --release in a clean clone (SIGNOFF PASS on the partition and on fathom_smb; flat timing and every project check pass on the released top; hand-off from it passes its check; route DEFs equal to make_signoff_3 and make_signoff_4),61.1,0,9.8,0,0,157332,36053,0d5dcea
 gls_l18_1,fathom_smb,check: make gls-l18 on the spare-cell base and the metal-only ECO with their SDF at SS TT FF (base: mixed core accesses on a write at 56/38/28 of 601 offsets and no repeated clear; ECO: none at any offset),,,,,,,,c27560a
 gls_l18_2,fathom_smb,check: make gls-l18 repeated in the development build after extracting the ECO's parasitics again (the same lines as gls_l18_1),,,,,,,,da2b16f
-gls_l18_3,fathom_smb,check: make gls-l18 on the project's PLL model in place of the harness's PLL stand-in (the same lines as gls_l18_1),,,,,,,,next after 4bc1056
+gls_l18_3,fathom_smb,check: make gls-l18 on the project's PLL model in place of the harness's PLL stand-in (the same lines as gls_l18_1),,,,,,,,91d034c
