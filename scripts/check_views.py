@@ -73,9 +73,9 @@ def read_arcs(path):
         end = pins[index + 1].start() if index + 1 < len(pins) else len(text)
         body = text[pin.end():end]
         seen = {}
-        for timing in re.finditer(r'\btiming\s*\(\s*\)\s*\{', body):
-            nxt = body.find("timing()", timing.end())
-            block = body[timing.end(): nxt if nxt >= 0 else len(body)]
+        starts = [timing.end() for timing in re.finditer(r'\btiming\s*\(\s*\)\s*\{', body)]
+        for start, end in zip(starts, starts[1:] + [len(body)]):
+            block = body[start:end]
             kind = re.search(r'timing_type\s*:\s*"?(\w+)"?\s*;', block)
             if not kind or kind.group(1) not in ARC_TYPES:
                 continue
