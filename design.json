@@ -74,7 +74,8 @@
       "+test=registers +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_axi +seed=9",
-      "+test=reset_both +seed=10 +verilator+rand+reset+2"
+      "+test=reset_both +seed=10 +verilator+rand+reset+2",
+      "+test=drops_clear +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
