@@ -155,6 +155,37 @@ module smb_chain_stage
     end
   end
 
+  // SECOND UPSTREAM RUN
+  // The next group's run that follows a first run of n entries ending its group, for n of 1 to 3. A run that
+  // would start past the head while the head still owes empty groups is not offered.
+  logic [2:0][3:0] second_run;
+  logic [2:0]      second_ends;
+  logic [2:0]      second_open;
+
+  always_comb begin
+    for (int n = 1; n < 4; n++) begin
+      second_run[n-1] = '0;
+      second_ends[n-1] = 1'b0;
+      second_open[n-1] = 1'b1;
+      for (int o = 0; o < 4; o++) begin
+        logic open;
+        open = offset_is[o];
+        if (offset_is[o] && o + n >= 4 && empties_left) begin
+          second_open[n-1] = 1'b0;
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (o + n + k < 8) begin
+            if (open && up_present[o+n+k]) begin
+              second_run[n-1][k] = 1'b1;
+              second_ends[n-1] = second_ends[n-1] | up_eog[o+n+k];
+            end
+            open = open && up_present[o+n+k] && !up_eog[o+n+k];
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     source_blocked[UPSTREAM] = !first_stage && (up_fill == 2'd0 || head_dead);
     source_marker[UPSTREAM] = first_stage || head_spent;
@@ -197,16 +228,20 @@ module smb_chain_stage
   end
 
   // GATHER
-  // Each cycle visits at most three sources in chain order, each once, so a
-  // group boundary costs no cycle for every stage but the first. The source
-  // of every step follows from the phase alone, and the room is shifted by
-  // each run through one-hot lengths, to keep the steps shallow.
-  logic [2:0][2:0] step_source;     // one-hot source of each step
-  logic [2:0]      step_visited;
-  logic [2:0]      step_done;
-  logic [2:0]      step_marker;
-  logic [2:0][3:0] step_room;       // room before the step
-  logic [2:0][3:0] step_take;
+  // Each cycle visits the sources in chain order, each lane once, so a
+  // group boundary costs no cycle for every stage but the first. A cycle
+  // that starts upstream may visit upstream again for the next group's
+  // first entries, after a first run that ended its group, so that a beat
+  // of single-entry rows still fills. The source of every step follows from
+  // the phase alone, and the room is shifted by each run through one-hot
+  // lengths, to keep the steps shallow.
+  logic [3:0][2:0] step_source;     // one-hot source of each step
+  logic [3:0]      step_visited;
+  logic [3:0]      step_done;
+  logic [3:0]      step_marker;
+  logic [3:0][3:0] step_room;       // room before the step
+  logic [3:0][3:0] step_take;
+  logic [2:0]      first_length;    // one-hot length 1 to 3 of the first upstream take
   logic [3:0]      room_left;
   logic [2:0]      source;
   logic            has;
@@ -240,16 +275,31 @@ module smb_chain_stage
     group_empty = 1'b0;
     window_done = 1'b0;
 
-    for (int step = 0; step < 3; step++) begin
+    first_length = '0;
+
+    for (int step = 0; step < 4; step++) begin
       for (int x = 0; x < 3; x++) begin
         step_source[step][x] = phase[(x + 3 - step) % 3];
       end
-      blocked = |(step_source[step] & source_blocked);
-      step_marker[step] = |(step_source[step] & source_marker);
-      ends = |(step_source[step] & source_ends);
-      run = '0;
-      for (int x = 0; x < 3; x++) begin
-        run = run | (step_source[step][x] ? source_run[x] : 4'd0);
+      if (step < 3) begin
+        blocked = |(step_source[step] & source_blocked);
+        step_marker[step] = |(step_source[step] & source_marker);
+        ends = |(step_source[step] & source_ends);
+        run = '0;
+        for (int x = 0; x < 3; x++) begin
+          run = run | (step_source[step][x] ? source_run[x] : 4'd0);
+        end
+      end else begin
+        blocked = !phase[UPSTREAM] || step_marker[0] || first_length == 3'd0 || room == 4'd0;
+        step_marker[step] = 1'b0;
+        ends = 1'b0;
+        run = '0;
+        for (int n = 0; n < 3; n++) begin
+          blocked = blocked || (first_length[n] && !second_open[n]);
+          ends = ends | (first_length[n] & second_ends[n]);
+          run = run | (first_length[n] ? second_run[n] : 4'd0);
+        end
+        blocked = blocked || !run[0];
       end
       effective = step_marker[step] ? 4'd0 : run;
       length_is = {effective[3], effective[2:0] & ~effective[3:1], ~effective[0]};
@@ -258,6 +308,11 @@ module smb_chain_stage
       step_done[step] = step_visited[step] && (step_marker[step] || (ends && (run & ~room) == 4'd0));
       step_room[step] = room;
       step_take[step] = step_visited[step] ? effective & room : 4'd0;
+
+      if (step == 0 && step_done[step] && phase[UPSTREAM]) begin
+        first_length = {step_take[step][2] && !step_take[step][3], step_take[step][1] && !step_take[step][2],
+                        step_take[step][0] && !step_take[step][1]};
+      end
 
       if (step_visited[step]) begin
         room = '0;
@@ -309,7 +364,7 @@ module smb_chain_stage
     visited = '0;
     marker_used = '0;
     taken = '0;
-    for (int step = 0; step < 3; step++) begin
+    for (int step = 0; step < 4; step++) begin
       logic [4:0] start_is;    // one-hot of the first slot of the step
       start_is[0] = step_room[step][3];
       for (int f = 1; f < 4; f++) begin
@@ -317,13 +372,28 @@ module smb_chain_stage
       end
       start_is[4] = !step_room[step][0];
       for (int x = 0; x < 3; x++) begin
-        if (step_source[step][x] && step_visited[step]) begin
+        if (step < 3 && step_source[step][x] && step_visited[step]) begin
           visited[x] = 1'b1;
           marker_used[x] = step_marker[step];
           taken[x] = step_take[step];
           for (int s = 0; s < 4; s++) begin
             for (int j = 0; j <= s; j++) begin
               element_select[x][s][j] = start_is[s-j] && step_take[step][j];
+            end
+          end
+        end
+      end
+
+      // The second upstream run continues the first one's elements.
+      if (step == 3 && step_visited[step]) begin
+        for (int n = 0; n < 3; n++) begin
+          if (first_length[n]) begin
+            taken[UPSTREAM] = taken[UPSTREAM] | 4'(step_take[step] << (n + 1));
+            for (int s = 0; s < 4; s++) begin
+              for (int j = 0; j + n + 1 <= s; j++) begin
+                element_select[UPSTREAM][s][j+n+1] = element_select[UPSTREAM][s][j+n+1]
+                                                    | (start_is[s-j] && step_take[step][j]);
+              end
             end
           end
         end
