@@ -119,9 +119,12 @@ module smb_merger
 
   // The first beat of a window waits until the packing and input buffers are
   // nearly full. The chain's first beats come in bursts while the stages
-  // fill, and this slack keeps the stream without gaps afterwards.
+  // fill, and this slack keeps the stream without gaps afterwards. A
+  // window's last chain beat that does not fit beside the packed entries
+  // lets a full beat go at once, since no further input may come.
   assign emit = out_room && (window_closed
                              || ((streaming || in_fill == 2'd2) && pack_fill >= 4'd5)
+                             || (head_valid && head_ends_window && !fits_kept)
                              || (streaming && pack_fill == 4'd4 && head_valid && head.count != 3'd0));
   assign emit_count = pack_fill < 4'd4 ? pack_fill : 4'd4;
   assign emit_last = window_closed && pack_fill <= 4'd4;
