@@ -60,14 +60,14 @@ module fathom_smb (
   localparam int PAIRS = smb_pkg::PAIRS;
 
   // PLL
-  logic        pll_hold;
+  logic        pll_run;
   logic        pll_reset;
   logic [7:0]  pll_mult;
   logic [3:0]  pll_ref_div;
   logic        pll_clk;
   logic        pll_lock;
 
-  assign pll_reset = ~sys_rst_n | pll_hold;
+  assign pll_reset = ~sys_rst_n | ~pll_run;
 
   smb_pll_wrap u_pll (
     .ref_clk(ref_clk),
@@ -604,7 +604,7 @@ module fathom_smb (
     .acknowledge   (reg_acknowledge),
     .read_data     (reg_read_data),
     .error         (reg_error),
-    .pll_hold      (pll_hold),
+    .pll_run       (pll_run),
     .pll_mult      (pll_mult),
     .pll_ref_div   (pll_ref_div),
     .pll_lock      (pll_lock),

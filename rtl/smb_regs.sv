@@ -34,7 +34,7 @@ module smb_regs (
   input  logic        error,
 
   // PLL AND RESET STATUS
-  output logic        pll_hold,
+  output logic        pll_run,
   output logic [7:0]  pll_mult,
   output logic [3:0]  pll_ref_div,
   input  logic        pll_lock,
@@ -191,13 +191,23 @@ module smb_regs (
   assign start_local = (start_write | start_read) & ~access_core;
 
   // PLL SETTINGS
+  logic pll_hold;
+  logic pll_release;
   logic pll_held;
   logic cfg_at_reset;
   logic write_ctrl;
   logic write_cfg;
   logic cfg_refused;
 
-  assign pll_held = pll_hold | ~sys_rst_n_sync;
+  // The PLL leaves reset from this register, one edge after writes and loads of PLL_CFG close, so the settings
+  // never move while it runs. A low sys_rst_n still resets the PLL at once, beside the register.
+  assign pll_release = sys_rst_n_sync & ~pll_hold;
+  assign pll_held = ~pll_run & ~pll_release;
+
+  always_ff @(posedge axi_clk) begin
+    pll_run <= pll_release;
+  end
+
   assign cfg_at_reset = (pll_mult == MULT_RESET) & (pll_ref_div == REF_DIV_RESET);
   assign write_ctrl = start_write & (access_word == WORD_PLL_CTRL);
   assign write_cfg = start_write & (access_word == WORD_PLL_CFG);
