@@ -5,12 +5,8 @@ include flow/checks.mk
 include flow/signoff.mk
 include flow/flat.mk
 include flow/handoff.mk
-include flow/eco.mk
-include flow/spare.mk
-include flow/eco2.mk
 include flow/proof.mk
 include flow/reset_enables.mk
-include flow/gls.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -84,13 +84,18 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clo
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]                     ;# register handshake
 
 # PLL PINS
-# The PLL's lock and settings pins have no arcs. Lock is synchronized in each domain that reads it, and the
-# settings and reset only change while the PLL is held in reset, so the wires are bounded and hold is not checked.
+# The PLL's lock, reset and settings pins have no arcs. Lock is synchronized in each domain that reads it. The
+# settings change only while the PLL is held in reset, since PLL_CFG closes one axi_clk edge before the register
+# that releases the PLL rises, and the reset is asynchronous at the PLL. The wires are bounded and hold is not
+# checked.
 set pll_lock [get_pins $pll_name/lock]
-set pll_settings [get_pins [list $pll_name/reset $pll_name/mult* $pll_name/ref_div*]]
+set pll_reset [get_pins $pll_name/reset]
+set pll_settings [get_pins [list $pll_name/mult* $pll_name/ref_div*]]
 set_max_delay 1176 -ignore_clock_latency -from $pll_lock      ;# synchronized lock
 set_max_delay 1176 -ignore_clock_latency -to $pll_settings    ;# static while the PLL runs
 set_false_path -hold -to $pll_settings                        ;# static while the PLL runs
+set_max_delay 1176 -ignore_clock_latency -to $pll_reset       ;# asynchronous at the PLL
+set_false_path -hold -to $pll_reset                           ;# asynchronous at the PLL
 
 # PARTITION CHAINS
 # Every chain stage ties the upper seven bits of its empty-group count low, so the partition's view has no arc

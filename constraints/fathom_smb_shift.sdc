@@ -84,14 +84,18 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clo
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks ref_clk]                     ;# register handshake
 
 # PLL PINS
-# As in function mode: lock is synchronized where it is read and the settings are static.
+# As in function mode: lock is synchronized where it is read, the settings are static while the PLL runs and the
+# reset is asynchronous at the PLL.
 set pll [get_cells -hierarchical -filter "ref_name == smb_pll"]
 set pll_name [get_full_name $pll]
 set pll_lock [get_pins $pll_name/lock]
-set pll_settings [get_pins [list $pll_name/reset $pll_name/mult* $pll_name/ref_div*]]
+set pll_reset [get_pins $pll_name/reset]
+set pll_settings [get_pins [list $pll_name/mult* $pll_name/ref_div*]]
 set_max_delay 1176 -ignore_clock_latency -from $pll_lock      ;# synchronized lock
 set_max_delay 1176 -ignore_clock_latency -to $pll_settings    ;# static while the PLL runs
 set_false_path -hold -to $pll_settings                        ;# static while the PLL runs
+set_max_delay 1176 -ignore_clock_latency -to $pll_reset       ;# asynchronous at the PLL
+set_false_path -hold -to $pll_reset                           ;# asynchronous at the PLL
 
 # PARTITION CHAINS
 # Every chain stage ties the upper seven bits of its empty-group count low, so the partition's view has no arc

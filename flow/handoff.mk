@@ -6,11 +6,10 @@
 BUILD ?= build
 HANDOFF = $(BUILD)/handoff
 
-# The top's layout folder, with route.odb, route.v and fathom_smb.gds: the metal-only ECO's for release 1.2,
-# and HANDOFF_TOP=build/eco or build/top on make's command line for releases 1.1 and 1.0. Its views are made in
-# a handoff folder inside it.
-HANDOFF_TOP = $(BUILD)/eco2
-HANDOFF_FLOW = $(if $(filter $(BUILD)/top,$(HANDOFF_TOP)),route-top,$(if $(filter $(BUILD)/eco,$(HANDOFF_TOP)),route-eco,route-eco2))
+# The top's layout folder, with route.odb, route.v and fathom_smb.gds. Its views are made in a handoff folder
+# inside it.
+HANDOFF_TOP = $(BUILD)/top
+HANDOFF_FLOW = route-top
 HANDOFF_PAIR = $(BUILD)/pair
 HANDOFF_WORK = $(HANDOFF_TOP)/handoff
 HANDOFF_PAIR_LEF = $(BUILD)/top/pair_lef/smb_lane_pair.lef

@@ -2,7 +2,7 @@
 # No load enable of the register crossing's hold registers may lie in the fan-out of the AXI reset
 # synchronizer, so that the reset can never part them from the request, whose start it gates. The netlist is
 # read as it is: a synthesized or a routed top.
-RESET_CHECK_NETLIST ?= $(BUILD)/eco/synth/synth.v
+RESET_CHECK_NETLIST ?= $(BUILD)/top/route.v
 RESET_CHECK_LEF ?= $(wildcard $(BUILD)/top/pair_lef/smb_lane_pair.lef) $(PLL_LEF)
 RESET_CHECK_ARGS ?=
 RESET_CHECK_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM

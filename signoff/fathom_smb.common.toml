@@ -76,7 +76,7 @@ reason = "the register block does not use the protection bits and ignores the wr
 scheme = "synchroniser"
 from = ["sys_rst_n"]
 to = ["u_regs.u_sync_sys_rst.first_stage", "u_regs.u_sync_pll_reset.first_stage"]
-reason = "the AXI4-Lite side reads the system reset as a level through two-flop synchronizers, alone to keep PLL_CFG writable and joined with PLL_CTRL.hold for the pll_reset bit of PLL_STATUS"
+reason = "the AXI4-Lite side reads the system reset as a level through two-flop synchronizers, alone for the register that releases the PLL and closes PLL_CFG one edge before, and joined with that register for the pll_reset bit of PLL_STATUS"
 
 [[crossing]]
 scheme = "reset"
@@ -131,7 +131,7 @@ reason = "the acknowledge is a level from one core flop that follows the synchro
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.write", "u_regs.address", "u_regs.write_data"]
-reason = "hold registers that load only while the port is idle (busy, request and synchronized acknowledge all low). Release 1.2 lets them follow the port in that state, and earlier releases load them only at a start. Outside a core reset they take the access at the edge that raises the request and stay still until the synchronized acknowledge has fallen again. The core takes them only in the first cycle that the synchronized request is high, one core cycle or more after they settled. A core reset clears the request without an acknowledge, and in release 1.2 they can then move while the core's synchronized request is still high. Only the answer registers can load in that window, and the AXI4-Lite side ignores them until a later access reloads them"
+reason = "hold registers that load only while the port is idle (busy, request and synchronized acknowledge all low), following the port in that state. Outside a core reset they hold the access at the edge that raises the request and stay still until the synchronized acknowledge has fallen again. The core takes them only in the first cycle that the synchronized request is high, one core cycle or more after they settled. A core reset clears the request without an acknowledge, and they can then move while the core's synchronized request is still high. Only the answer registers can load in that window, and the AXI4-Lite side ignores them until a later access reloads them"
 
 [[crossing]]
 scheme = "qualified"

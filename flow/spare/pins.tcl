@@ -1,10 +1,11 @@
 # RELEASED PINS
-# The spare-cell base keeps the released top's abstract: every signal port takes the pin shapes of the released
-# top in place of those just placed.
+# The top keeps the released abstract: every signal port takes its released pin shapes in place of those just
+# placed.
 set tech [[ord::get_db] getTech]
 set channel [open $env(TOP_PINS)]
 set shapes {}
 while {[gets $channel line] >= 0} {
+    if {[string match #* $line]} continue
     lassign $line name layer x0 y0 x1 y1
     dict lappend shapes $name [list $layer $x0 $y0 $x1 $y1]
 }

@@ -3,7 +3,7 @@
 # The including Makefile sets BUILD after this file is read, and prerequisites are expanded at once.
 BUILD ?= build
 TOP = $(BUILD)/top
-# The routed layout that the clock, port and overview reports read: the released top, or another such as the ECO's
+# The routed layout that the clock, port and overview reports read
 TOP_LAYOUT = $(TOP)
 
 # TOP SOURCES
@@ -35,13 +35,13 @@ PAIR_GDS = $(BUILD)/pair/smb_lane_pair.gds
 TOP_ENV = TOP_OUT=$(TOP) TOP_SDC=$(TOP_SDC) PAIR_LEF=$(PAIR_LEF) PAIR_LIB=$(PAIR_LIB_SLOW) \
 	PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB_SLOW) PAIR_INSERTION_PS=$(PAIR_INSERTION_PS) \
 	PAIR_LIB_SLOW=$(PAIR_LIB_SLOW) PAIR_LIB_FAST=$(PAIR_LIB_FAST) PLL_LIB_SLOW=$(PLL_LIB_SLOW) PLL_LIB_FAST=$(PLL_LIB_FAST)
-# SPARE CELLS
-# TOP_SPARES=1 lays out the spare-cell base: spare groups once the top's cells are placed, and their flops held
-# once the tree is built. TOP_PINS names a file of a released top's pin shapes, which the ports then take. The
-# released tops are laid out without either.
-TOP_SPARES ?=
+# SPARE CELLS AND PINS
+# Spare groups are placed once the top's cells are, and their flops held once the tree is built. The ports take
+# the released top's pin shapes, so the abstract stays as released. TOP_SPARES= and TOP_PINS= on make's command
+# line lay out a top without either.
+TOP_SPARES ?= 1
 TOP_SPARE_ENV = $(if $(TOP_SPARES),TOP_SPARES=1)
-TOP_PINS ?=
+TOP_PINS ?= flow/top/released_pins.txt
 TOP_LAYOUT_TCL := flow/top/settings.tcl flow/top/timing.tcl tools/layout_hooks.tcl tools/top_layout_hooks.tcl
 
 .PHONY: abstract-top pair-views-top pair-lef-top synth-top floorplan-top place-top cts-top global-route-top route-top gds-top clock-report-top forwarded-clock-top budget-slack-top check-floorplan-top early-top picture-top picture-routed-top picture-overview-top
@@ -158,6 +158,18 @@ check-floorplan-top: place-top
 	CHECK_DEF=$(TOP)/place.def PAIR_LEF=$(PAIR_LEF) PLL_LEF=$(PLL_LEF) \
 	  $(call layout,scripts/check_top_floorplan.tcl,$(TOP)/check_floorplan.log); \
 	  status=$$?; grep -E '^(PASS|FAIL|  chain|floorplan check)' $(TOP)/check_floorplan.log; exit $$status
+
+# Every planned spare is there as planned, tied and open, and a group lies near every cell of the placed top.
+# A 30 um tile's group stands at most its diagonal, 42 um, from a cell of the tile.
+SPARE_REACH_UM := 45
+.PHONY: dump-top check-spares-top
+dump-top: route-top
+	$(call stage,$(TOP)/connectivity.txt,$(TOP)/route.odb flow/eco2/dump.tcl,\
+	  DUMP_DB=$(TOP)/route.odb DUMP_OUT=$(TOP)/connectivity.txt $(call layout,flow/eco2/dump.tcl,$(TOP)/dump.log))
+
+check-spares-top: dump-top
+	python3 scripts/check_spares.py $(TOP)/connectivity.txt $(TOP)/spares.txt --def $(TOP)/route.def --placed $(TOP)/place.def \
+	  --reach $(SPARE_REACH_UM)
 
 picture-top: place-top
 	$(call stage,$(TOP)/top_placed.png,$(TOP)/place.def flow/top/picture.tcl,\
