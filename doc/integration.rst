@@ -151,7 +151,12 @@ Budgets) holds these figures.
 
 The settings pins are driven from ``PLL_CFG`` and are still while the PLL
 runs. They can change only while the PLL is held in reset, by ``sys_rst_n``
-or by ``PLL_CTRL.hold``.
+or by ``PLL_CTRL.hold``. The reset pin rises at once when ``sys_rst_n``
+falls, and otherwise follows an ``axi_clk`` register that rises one edge
+after ``PLL_CFG`` closes: the PLL leaves reset three ``axi_clk`` edges after
+``sys_rst_n`` rises (four when the synchronizer's first flop misses the
+edge), or one edge after a write clears ``PLL_CTRL.hold``, and enters it one
+edge after a write sets ``hold``.
 
 To use the PLL of another vendor, the integrator replaces the views named in
 the sign-off configuration and the behavioural model, keeping the pin names.

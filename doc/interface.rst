@@ -198,14 +198,18 @@ delays the next window's acceptance.
 Rates
 -----
 
-With each row's records together and no backpressure, the input takes one
-beat a cycle (four records) for the whole window. When every group of 16 rows
-(rows ``16g`` to ``16g+15``) has at least one pair, ``m_axis_nz`` then gives
-one full beat a cycle from its first beat to its last. A group with no pair
-at all may cost up to eight cycles of ``m_axis_nz``. The figures
-``insert_rate`` and ``compact_rate`` are nonzeros per cycle from a phase's
-first transfer to its last. Back-to-back records of one row are taken at one
-a cycle.
+With each row's records together, rows of one to four records and no
+backpressure, the input takes one beat a cycle (four records) for the whole
+window. Back-to-back records of one row are taken at one a cycle, so a longer
+row can slow the input. When every row has at least one pair,
+``m_axis_nz`` then gives one full beat a cycle from its first beat to its
+last. A sparser window comes out at the pace of the lanes' walks: a lane
+spends three cycles on a row with pairs (row table read, state and first
+chunk), one more for each further chunk, and one cycle on an empty row. A
+group of 16 rows (rows ``16g`` to ``16g+15``) with no pair at all may cost up
+to eight cycles of ``m_axis_nz``. The figures ``insert_rate`` and
+``compact_rate`` are nonzeros per cycle from a phase's first transfer to its
+last.
 
 Capacity and overflow
 ---------------------
@@ -244,7 +248,8 @@ Requests that meet
      - The write is served first, and the read sees its effect: the written
        value, or for ``DROPS[l]`` the count since the clear
    * - AXI4-Lite write and read to one register in flight together
-     - Served in the order of acceptance; only one access is served at a time
+     - Served in the order of acceptance; only one access is served at a
+       time. A write is accepted once both its AW and W have been taken
    * - Write to ``PLL_CFG`` while the PLL runs
      - Refused with SLVERR; the setting is kept
    * - Access to a core register while the core is in reset
@@ -264,8 +269,10 @@ Requests that meet
 Registers
 ---------
 
-Addresses are byte addresses. Accesses are 32 bits wide, and ``wstrb`` is
-ignored. An address not listed reads as zero and ignores writes, with OKAY.
+Addresses are byte addresses. Accesses are 32 bits wide, ``wstrb`` is
+ignored and address bits 1:0 are ignored. An address not listed reads as zero
+and ignores writes, with OKAY. Bits without a field read zero and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +338,17 @@ ignored. An address not listed reads as zero and ignores writes, with OKAY.
 A write to ``PLL_CFG`` is accepted (OKAY) only while the PLL is held in reset,
 that is while ``sys_rst_n`` is low or ``PLL_CTRL.hold`` is 1. Otherwise it
 returns SLVERR and changes nothing. The PLL's settings pins are driven from
-``PLL_CFG`` at all times, so they are still while the PLL runs.
+``PLL_CFG`` at all times, so they are still while the PLL runs. ``mult`` and
+``ref_div`` must be nonzero and give at most 850 MHz. The lowest output is
+6.67 MHz (``mult`` 1, ``ref_div`` 15).
+
+The register block sees ``sys_rst_n`` through a two-flop synchronizer and
+releases the PLL from a register one ``axi_clk`` edge after ``PLL_CFG``
+closes. With ``PLL_CTRL.hold`` at 0, and counting ``axi_clk`` edges from an
+edge of ``sys_rst_n``, a ``PLL_CFG`` write accepted at the third edge after
+the fall, or at the second edge after the rise, may be answered either way.
+One accepted earlier after a fall answers SLVERR although the PLL is held,
+and one accepted earlier after a rise lands before the PLL leaves reset.
 
 A write to ``DROPS[l]`` (access WC, write clears) clears lane ``l``'s count whatever the
 value written, and answers OKAY. The other lanes' counts and ``OVERFLOW`` are
@@ -340,12 +357,14 @@ so the first read after it returns zero, or the drops counted since. Drops
 that come between a read of ``DROPS[l]`` and the write that clears it are
 lost to software, so a read followed by a clear is exact only while no records
 reach the lane, for example between a window's compaction and the next
-window's first record. Release 1.0 has no clear: there ``DROPS[l]`` is
-read-only, and a write to it is ignored with OKAY.
+window's first record.
 
-Core registers (``SCRATCH`` and above) cross to the core domain by a request
-and acknowledge handshake and take several ``axi_clk`` cycles. While the core
-is in reset they answer SLVERR at once, and reads then return zero.
+Core registers (``SCRATCH``, ``WINDOWS``, ``OVERFLOW`` and ``DROPS``) cross
+to the core domain by a request and acknowledge handshake and take several
+``axi_clk`` cycles. While the core is in reset they answer SLVERR two
+``axi_clk`` cycles after the access is accepted, and reads then return zero.
+A window and its drops are counted in ``WINDOWS``, ``OVERFLOW`` and ``DROPS``
+by the time ``s_axis_tready`` rises after its ``tlast`` beat.
 
 Clocks and resets
 -----------------
@@ -392,8 +411,8 @@ is in reset while ``sys_rst_n`` is low or the PLL has no lock, and for 32
 A reset of one domain alone leaves the other running:
 
 - ``sys_rst_n`` alone: ``s_axis_tready``, ``m_axis_nz_tvalid`` and
-  ``m_axis_offset_tvalid`` fall at once, without a clock edge. Every record
-  and pair of the window in progress is discarded, and after the reset the
+  ``m_axis_offset_tvalid`` fall at once, without a clock edge. Every record,
+  pair and offset that the block holds is discarded, and after the reset the
   lanes start empty. The AXI4-Lite port keeps working. ``PLL_STATUS`` shows
   the resets, ``PLL_CFG`` can be written, and core registers answer SLVERR.
 - ``axi_rst_n`` alone: ``s_axil_awready``, ``wready``, ``bvalid``,

@@ -241,7 +241,8 @@ once, without a clock edge.
        ``window_taken``
    * - ``smb_regs``
      - ``axi_clk`` and ``axi_rst_n`` in place of ``clk`` and ``rst_n``,
-       ``s_axil_*``, the AXI side of the register crossing, ``pll_hold``,
+       ``s_axil_*``, the AXI side of the register crossing, ``pll_run``
+       (releases the PLL, one edge after ``PLL_CFG`` closes),
        ``pll_mult[7:0]``, ``pll_ref_div[3:0]``, ``pll_lock`` (raw),
        ``pll_reset`` (raw), ``core_reset`` (raw, 1 while the core is in
        reset), ``sys_rst_n`` (raw)
