@@ -230,12 +230,19 @@ results, and fail on a missing input.
        view without the arcs of ``scan_out[1]``), a library name used
        twice, a corner's nominal conditions unlike the PLL view's, or a
        clock port that is no clock pin (seen on each)
-   * - ``check-eco-except``
+   * - ``check-spares-top``
+     - the routed top's connectivity, its placed DEF and the spare plan
+       that placement writes
+     - a spare missing, of another master or not in the plan, an input off
+       its group's tie nets, an output connected, a flop's clock pin off a
+       clock net, no group on ``axi_clk``, or a placed top cell over 45 um
+       from a group
+   * - ``check-eco-except`` (flow of commit 5b45147)
      - the ECO stage's record of changes
      - the removed cells that ``signoff/fathom_smb_eco1.except.toml``
        excepts from the frozen placement differ from the ones that this
        build removed (seen with one name taken out)
-   * - ``clock-report-eco``
+   * - ``clock-report-eco`` (flow of commit 5b45147)
      - routed ECO top and the released top's clock report
      - the limits of ``clock-report-top``, or an insertion or skew figure
        at either corner that differs from the released top's (seen with
@@ -247,11 +254,12 @@ results, and fail on a missing input.
      - the stage DEFs of both levels
      - a missing DEF or one without components
 
-For release 1.1 the same checks run on the ECO's layout: ``make
-checks-eco`` points scan shift, the SLVT share and the floorplan check at
-``build/eco`` and the four-state check at the patched RTL,
-``flat-timing-eco`` and ``pll-ir-eco`` read the ECO configuration's
-sign-off results, and their products go to ``build/eco``.
+The flow of commit 5b45147 runs the same checks on the layouts of releases
+1.1 and 1.2: ``make checks-eco`` points scan shift, the SLVT share and the
+floorplan check at ``build/eco`` and the four-state check at the patched RTL,
+``flat-timing-eco`` and ``pll-ir-eco`` read the ECO configuration's sign-off
+results, and the targets ending in ``-spare`` and ``-eco2`` do the same for
+release 1.2's two tops.
 
 Skew in the clock report is the spread of the rising edge's arrival over
 every register and memory clock pin of the top and the eight partitions,
@@ -262,12 +270,11 @@ levels' mean arrivals and the spread from the early-derated earliest pin to
 the late-derated latest one, which counts the derates' difference on the
 shared trunk and is not held to the limit.
 
-Release 1.1 testbench run
--------------------------
+Drop count clear run
+--------------------
 
-The testbench patch of release 1.1 adds one run for the clear of
-``DROPS[l]``. It runs with the others in the bench check of the ECO
-configuration, on the patched sources.
+The run ``drops_clear`` checks the clear of ``DROPS[l]``. It runs with the
+others in the bench check.
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +307,8 @@ write to ``DROPS`` is served in the same core cycle of the same crossing,
 so a record taken at that point meets it. The run counts one such meeting
 in each probed lane and fails if a lane has none. In a scratch copy of the
 testbench that also watched the core's access strobe and the lanes' drop
-bits, each of these probes had its drop in the cycle of the write, on the
-frozen RTL and on the patched one.
+bits, each of these probes had its drop in the cycle of the write, on
+release 1.0's RTL and on release 1.1's.
 
 What the run leaves out:
 
@@ -312,17 +319,16 @@ What the run leaves out:
   in one lane. The two saturated windows take 163 of the run's 202 us of
   simulated time.
 
-We saw the run fail on the frozen RTL and on scratch copies of the patched
-counter with one fault each: a clear that wins over a drop in its cycle
+We saw the run fail on release 1.0's RTL, which has no clear, and on scratch
+copies of the counter with one fault each: a clear that wins over a drop in its cycle
 (the count read 0 where 1 was expected, in each probed lane), a drop that
 wins over the clear (2), a clear that loads 1, a clear of the neighbouring
 lane, a clear by a write to any core register, and a clear by a read.
 
-Release 1.2 testbench run
--------------------------
+Clear at saturation
+~~~~~~~~~~~~~~~~~~~
 
-The testbench patch of release 1.2 adds a clear at saturation that meets a
-drop to the ``drops_clear`` run. Once the four probed lanes have had their
+The ``drops_clear`` run also clears a saturated count against a drop. Once the four probed lanes have had their
 meeting found and their three probes, they take 65,535 more dropped records
 together, one a lane in every beat, and each must read 0xFFFF. Each lane is
 then cleared by a write that meets one more dropped record, and the first
@@ -345,7 +351,7 @@ probe in each lane shows that the drop still meets the clear.
      - one core cycle after
      - 1
 
-The run passes on the release 1.2 sources as landed (seed 12, lanes 0, 15,
+The run passed on the release 1.2 sources (seed 12, lanes 0, 15,
 6 and 4, a probe record taken 33 core cycles in meets the clear, 282 us
 simulated in 13 s), and so do the other eleven runs, in the bench check of
 the metal-only ECO's sign-off configuration (``--only bench``). The earlier
@@ -354,7 +360,7 @@ form of the release 1.2 patch, which dropped the reset from the start terms
 passes on the release 1.1 RTL. The saturation adds 80 us of simulated time.
 We saw it fail on a scratch copy of the counter whose clear keeps the drop
 only below 0xFFFF (``DROPS`` 0 where 1 was expected, in both meeting lanes).
-The release 1.1 testbench passes that copy in every run.
+The run without the clear at saturation passes that copy.
 
 Reset enables
 -------------
@@ -383,11 +389,13 @@ ports.
   flop, fewer than 40 hold registers, or a fan-out that reaches no register
   at all.
 
-``make reset-enables-eco2`` runs the check on the metal-only ECO's routed
-netlist, which must pass, and on the routed spare-cell base, which has
-release 1.1's function and must fail. The other netlists were checked with
-``make check-reset-enables`` and ``RESET_CHECK_NETLIST`` set to the
-netlist.
+``make signoff`` runs the check on the routed top, which must pass. The
+netlists of releases 1.1 and 1.2 were checked by the flow of commit
+5b45147, which builds them: ``make reset-enables-eco2`` there runs it on the
+metal-only ECO's routed netlist, which must pass, and on the routed
+spare-cell base, which has release 1.1's function and must fail. The other
+netlists were checked with ``make check-reset-enables`` and
+``RESET_CHECK_NETLIST`` set to the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -452,8 +460,9 @@ Timed register crossing at an AXI reset
 
 ``make gls-l18`` runs the routed top with its layout delays and steps the
 fall of ``axi_rst_n`` across the ``axi_clk`` edge that starts a core
-access (design review L18). It runs on the two layouts that differ in metal
-alone: the spare-cell base, which has release 1.1's function, and the
+access (design review L18). It belongs to the flow of commit 5b45147, which
+builds the two release 1.2 layouts that differ in metal alone, and is not
+part of the current flow: the spare-cell base, which has release 1.1's function, and the
 metal-only ECO, which has release 1.2's. For each corner an SDF is written
 from the routed DEF with the sign-off command's extracted parasitics of that
 layout (``flow/gls/sdf.tcl``), with the corner's own cell delays and without

@@ -246,6 +246,12 @@ on a synchronizer's first stage.
 Placement
 ---------
 
+The ports take the pin shapes of release 1.0's routed top from
+``flow/top/released_pins.txt`` at the floorplan, so the abstract stays as
+released, and once the top's cells are placed the spare groups of the plan
+(Release 1.2, Spare-cell base) are placed among them. ``TOP_SPARES=`` and
+``TOP_PINS=`` on make's command line leave out either.
+
 The units are given regions after the scan swap. The distributor, the merger,
 the row-offset sum, the register block and the clock and reset logic go to the
 east region. The distributor's 261 issue registers (``g_bus`` and ``ins_``) go
@@ -474,15 +480,17 @@ with ``scripts/check_top_floorplan.tcl``:
 Metal-only ECOs
 ---------------
 
-Release 1.2's change (run eco2_route_1) shows the way for the next one. The
-base is the spare-cell top, ``build/spare/route.odb``, and it is never
+Release 1.2's change (run eco2_route_1, made by the flow of commit 5b45147)
+shows the way for the next one. The base is the routed top,
+``build/top/route.odb``, which carries the spare groups, and it is never
 edited: each ECO writes its own folder.
 
-#. Put the RTL change into a patch in ``eco/``, stacked on the last
-   release's, with the testbench's new runs in a patch of its own, and let
-   one reader who did not write it read it before it lands.
-#. Add the patch to the stack (``ECO2_PATCHES`` in ``flow/eco2.mk`` for a
-   copy of these targets) and run ``make eco2-patch``. The derivation
+#. Put the RTL change into a patch in ``eco/`` on the released sources,
+   with the testbench's new runs in a patch of its own, and let one reader
+   who did not write it read it before it lands.
+#. Copy the targets of ``flow/eco2.mk`` with the base pointed at
+   ``build/top`` and the new patch as the stack, and run the copy's
+   ``eco2-patch``. The derivation
    prints the changed registers, the new gates by master, the rewired pins
    and the dead cells, and it fails unless the patched base is proved equal
    to the new netlist. ``--keep-out CELL`` keeps a cell's fan-out away from

@@ -13,10 +13,9 @@ Hand-off views
 ``make handoff`` puts what chip integration needs into ``build/handoff/``,
 taken from the routed layouts of both levels. A layout file that is missing
 is built through its flow target, but a stale one is not refreshed, so the
-flow (or ``make signoff``) is run first. For release 1.1 the top's views
-come from the ECO layout in ``build/eco``. ``make handoff
-HANDOFF_TOP=build/top`` makes release 1.0's from the released top, after
-``make signoff-1.0``. The partition's views are the same in both releases.
+flow (or ``make signoff``) is run first. The top's views come from
+``build/top``. The hand-off of releases 1.0 to 1.2 is made by the flow of
+commit 5b45147, which builds their layouts.
 
 .. list-table::
    :header-rows: 1

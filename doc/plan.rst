@@ -536,10 +536,42 @@ every line and branch of the RTL, the partition gives SIGNOFF PASS, and the
 die outline was fixed from the measured partition at 660.69 x 315.63 um,
 with partitions of 142 x 140 um. The outline was then brought to the
 specification's 54% utilization (135 x 140 um partitions, a 632.664 x
-315.63 um die; design review, L7), with the RTL unchanged. A later change
-to the RTL is made as an
-ECO: a patch and a script on the frozen design's database, with its own
-sign-off configuration.
+315.63 um die; design review, L7), with the RTL unchanged. Releases 1.1 and
+1.2 changed the RTL as ECOs, patches and scripts on the frozen design's
+databases with their own sign-off configurations. Release 1.3 changes the
+RTL itself and lays both levels out again, within the same outlines and
+under the same abstract.
+
+Release 1.3
+-----------
+
+Release 1.3 mends three faults seen at the ports and is laid out anew at both
+levels. Its sources hold release 1.2's function, with the patches of
+releases 1.1 and 1.2 folded into the RTL, the reference model and the
+testbench, so both levels are synthesized from ``rtl/`` again. The patch
+flows of releases 1.1 and 1.2 stay in ``eco/`` and ``flow/`` and run at
+commit 5b45147.
+
+- Chain stage. A cycle that starts at the upstream source may visit it a
+  second time for the next group's first entries, after a first run that
+  ended its group. The last stage must send a full beat every cycle, and a
+  beat of single-entry rows (the upstream's last entry, then one from each
+  lane) used all three visits and held three entries. A lane is still
+  visited once a cycle, since it shows one row at a time.
+- Merger. A window's last chain beat that does not fit beside the packed
+  entries lets a full beat go at once. The first beat of a window otherwise
+  waits for a second input beat, which after a small window may never come.
+- Register block. The PLL leaves reset from an ``axi_clk`` register,
+  ``pll_run``, which takes the synchronized ``sys_rst_n`` and ``hold`` one
+  edge after ``PLL_CFG`` writes and loads close, and ``sys_rst_n`` low still
+  resets the PLL at once. The register block's view of a held PLL and the
+  PLL's own reset then agree, and the settings never move while it runs.
+
+The partition has no spares, so its change needs a new layout. The top is
+laid out anew by its own scripts with the spare groups of release 1.2 and
+the pin shapes of release 1.0's routed top (``flow/top/released_pins.txt``,
+written by ``flow/spare/pins_released.tcl``), so chip integration's abstract
+does not change.
 
 Release 1.1
 -----------
@@ -683,7 +715,7 @@ west end, can be up to 76 um from one.
 - Spares are named ``spare_<group>_<kind><n>`` and ``spare_<group>_tie<level>``,
   and their tie nets ``spare_<group>_high`` and ``spare_<group>_low``.
   Repair and resizing leave them alone (dont_touch, on the flops once the
-  tree is built). ``make check-spares`` holds every spare to the plan that
+  tree is built). ``make check-spares-top`` holds every spare to the plan that
   the placement writes (``spares.txt``): in place, of its master, tied and
   open, and every placed top cell within 45 um of a group.
 
