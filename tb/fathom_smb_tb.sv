@@ -357,6 +357,9 @@ module fathom_smb_tb;
     pair_held = {m_axis_nz_tdata, m_axis_nz_tkeep, m_axis_nz_tlast};
     offset_held = {m_axis_offset_tdata, m_axis_offset_tkeep, m_axis_offset_tlast};
 
+    if (pair_position > 0 && m_axis_nz_tready && !m_axis_nz_tvalid)
+      pair_queue[0].pairs_idle++;
+
     if (s_axis_tvalid && s_axis_tready) begin
       take_beat(source_beat);
       source_busy = 1'b0;
@@ -2114,6 +2117,71 @@ module fathom_smb_tb;
     check_core_registers();
   endtask
 
+  // OUTPUT RATE ON DENSE WINDOWS
+  // With the sinks always ready, every cycle between a window's first and
+  // last m_axis_nz beat must carry a beat.
+  task automatic check_pair_rate(input smb_expected window, input string shape);
+    int beats;
+    longint input_cycles;
+    longint cycles;
+    beats = window.pair_beats();
+    input_cycles = window.insert_last - window.insert_first + 1;
+    cycles = window.pairs_last - window.pairs_first + 1;
+    $display("window %0d (%s): %0d records in %0d input cycles, %0d m_axis_nz beats over %0d cycles, %0d idle",
+             window.number, shape, window.records, input_cycles, beats, cycles, window.pairs_idle);
+    if (input_cycles != (window.records + 3) / 4)
+      fail($sformatf("window %0d (%s): %0d input beats took %0d cycles, not one a cycle", window.number, shape,
+                     (window.records + 3) / 4, input_cycles));
+    if (window.pairs_idle != 0 || cycles != beats)
+      fail($sformatf("window %0d (%s): m_axis_nz idle in %0d cycles between its first and last beat, %0d beats over %0d cycles",
+                     window.number, shape, window.pairs_idle, beats, cycles));
+  endtask
+
+  task automatic rate_window(input int counts[ROWS], input bit in_order, input string shape);
+    word_t records[$];
+    if (in_order) begin
+      for (int row = 0; row < ROWS; row++)
+        for (int entry = 0; entry < counts[row]; entry++)
+          records.push_back(random_record(row));
+    end
+    else
+      rows_together(records, counts);
+    queue_records(records, PACK_FULL);
+    wait_idle();
+    check_pair_rate(closed[closed.size() - 1], shape);
+  endtask
+
+  // Group g takes its rows' counts from pattern g mod 3, 4,270 records in all.
+  // Then rows of one to four records at random, rows in order and shuffled.
+  task automatic run_dense_rate();
+    int patterns[3][16];
+    int counts[ROWS];
+    int total;
+    patterns = '{'{2, 2, 2, 1, 1, 1, 3, 4, 1, 2, 3, 3, 4, 4, 1, 2},
+                 '{1, 3, 2, 3, 2, 3, 2, 3, 3, 2, 1, 3, 1, 1, 1, 3},
+                 '{1, 3, 3, 1, 1, 2, 4, 1, 1, 1, 2, 3, 1, 3, 2, 1}};
+    power_up();
+
+    total = 0;
+    foreach (counts[row]) begin
+      counts[row] = patterns[(row / 16) % 3][row % 16];
+      total += counts[row];
+    end
+    if (total != 4270)
+      abort($sformatf("the three patterns give %0d records, planned 4270", total));
+    rate_window(counts, 1'b1, "three patterns");
+
+    for (int index = 0; index < 4; index++) begin
+      foreach (counts[row])
+        counts[row] = int'($urandom_range(1, 4));
+      if (index < 2)
+        rate_window(counts, 1'b1, "one to four a row, rows in order");
+      else
+        rate_window(counts, 1'b0, "one to four a row, rows shuffled");
+    end
+    check_core_registers();
+  endtask
+
   // CLOCKS
   initial begin
     real period;
@@ -2155,6 +2223,7 @@ module fathom_smb_tb;
       "reset_axi": run_reset_axi();
       "reset_both": run_reset_both();
       "drops_clear": run_drops_clear();
+      "dense_rate": run_dense_rate();
       default: abort($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge axi_clk);

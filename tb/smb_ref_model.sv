@@ -138,6 +138,7 @@ package smb_ref_model;
     longint insert_last;
     longint pairs_first;
     longint pairs_last;
+    int pairs_idle;                     // cycles with m_axis_nz_tready high and tvalid low inside the window
     longint offsets_first;
     longint offsets_last;
 
@@ -150,6 +151,7 @@ package smb_ref_model;
       insert_last = -1;
       pairs_first = -1;
       pairs_last = -1;
+      pairs_idle = 0;
       offsets_first = -1;
       offsets_last = -1;
     endfunction
