@@ -2117,6 +2117,87 @@ module fathom_smb_tb;
     check_core_registers();
   endtask
 
+  // SMALL WINDOWS ENDING IN THE LAST GROUPS
+  localparam int SMALL_WINDOW_CYCLES = 3000;   // core cycles from tlast to the last beat of either stream
+
+  function automatic void add_row(ref int rows[$], input int low, input int high);
+    int row;
+    bit taken;
+    do begin
+      row = int'($urandom_range(low, high));
+      taken = 1'b0;
+      foreach (rows[index])
+        if (rows[index] == row)
+          taken = 1'b1;
+    end while (taken);
+    rows.push_back(row);
+  endfunction
+
+  // One record in each row, rows in order, four records a beat. Nothing is
+  // queued behind the window until both streams have given all of it,
+  // because a later window would push out pairs that wait for it.
+  task automatic small_window(input int rows[$], input string shape);
+    word_t records[$];
+    smb_expected window;
+    longint pairs_before;
+    longint offsets_before;
+    int cycles;
+    rows.sort();
+    foreach (rows[index])
+      records.push_back(random_record(rows[index]));
+    pairs_before = pair_beats_taken;
+    offsets_before = offset_beats_taken;
+    queue_records(records, PACK_FULL);
+    wait_closed(closed.size() + 1, shape);
+    window = closed[closed.size() - 1];
+
+    cycles = 0;
+    while (pair_queue.size() > 0 || offset_queue.size() > 0) begin
+      @(posedge core_clk_out);
+      if (++cycles > SMALL_WINDOW_CYCLES)
+        abort($sformatf("window %0d (%s): m_axis_nz gave %0d of %0d beats within %0d core cycles of tlast, m_axis_offset %0d of %0d%s",
+                        window.number, shape, pair_beats_taken - pairs_before, window.pair_beats(), SMALL_WINDOW_CYCLES,
+                        offset_beats_taken - offsets_before, OFFSET_BEATS,
+                        offset_queue.size() > 0 ? "" : $sformatf(" (the last at %0d cycles)", window.offsets_last - window.insert_last)));
+    end
+    $display("window %0d (%s): %0d m_axis_nz beats, the last %0d core cycles after tlast", window.number, shape,
+             pair_beats_taken - pairs_before, window.pairs_last - window.insert_last);
+    if (pair_beats_taken - pairs_before != window.pair_beats())
+      fail($sformatf("window %0d (%s): %0d m_axis_nz beats, expected %0d", window.number, shape,
+                     pair_beats_taken - pairs_before, window.pair_beats()));
+  endtask
+
+  // Nine to twelve pairs whose last ones close group 126 or 127. The early
+  // pairs sit in group 0 or spread over groups 0 to 125, and one to four
+  // pairs are late. With group 127 last, late pairs may also fall in 126.
+  task automatic run_last_groups();
+    int rows[$];
+    int late;
+    string shape;
+    power_up();
+
+    rows = '{0, 1, 2, 3, 4, 5, 6, 7, 2041};
+    small_window(rows, "rows 0 to 7 and 2041");
+
+    for (int count = 9; count <= 12; count++)
+      for (int group = 126; group <= 127; group++)
+        for (int spread = 0; spread < 2; spread++) begin
+          late = (count - 9 + 3 * spread) % 4 + 1;
+          rows.delete();
+          add_row(rows, 16 * group, 16 * group + 15);
+          for (int index = 1; index < late; index++)
+            add_row(rows, 16 * 126, 16 * group + 15);
+          for (int index = late; index < count; index++)
+            add_row(rows, 0, spread ? 16 * 126 - 1 : 15);
+          shape = $sformatf("%0d pairs, %0d in group 0, %0d late up to group %0d", count, count - late, late, group);
+          if (spread)
+            shape = $sformatf("%0d pairs, %0d in groups 0 to 125, %0d late up to group %0d", count, count - late, late,
+                              group);
+          small_window(rows, shape);
+        end
+    check_core_registers();
+  endtask
+
   // OUTPUT RATE ON DENSE WINDOWS
   // With the sinks always ready, every cycle between a window's first and
   // last m_axis_nz beat must carry a beat.
@@ -2223,6 +2304,7 @@ module fathom_smb_tb;
       "reset_axi": run_reset_axi();
       "reset_both": run_reset_both();
       "drops_clear": run_drops_clear();
+      "last_groups": run_last_groups();
       "dense_rate": run_dense_rate();
       default: abort($sformatf("unknown test %s", test));
     endcase
