@@ -2263,6 +2263,168 @@ module fathom_smb_tb;
     check_core_registers();
   endtask
 
+  // PLL SETTINGS AGAINST ITS RELEASE
+  localparam logic [31:0] PLL_CFG_800 = 32'h0000_0210;
+  localparam logic [31:0] PLL_CFG_700 = 32'h0000_020E;
+  localparam int RELEASE_STEPS = 33;       // quarter axi_clk cycles from 2 before to 6 after
+  localparam int RELEASE_PHASES = 4;       // quarter axi_clk cycles of the release after an edge
+  localparam int RELEASE_EDGES_MIN = 16;   // core_clk_out edges that a case must see
+  localparam real RELEASE_SKEW = 0.02;     // ns
+
+  bit release_edges_on = 1'b0;
+  real release_edges[$];
+
+  always @(posedge core_clk_out)
+    if (release_edges_on)
+      release_edges.push_back($realtime);
+
+  function automatic real step_offset(int step);
+    return 0.25 * real'(step) - 2.0;
+  endfunction
+
+  // The AXI side sees sys_rst_n through a synchronizer, so the write that
+  // sets PLL_CFG waits a few axi_clk cycles after the fall.
+  task automatic hold_pll_with(input logic [31:0] setting);
+    start_core_reset();
+    repeat (4) @(posedge axi_clk);
+    write_register(PLL_CFG, setting);
+    pll_setting = setting;
+    if ($realtime < reset_fell + SYS_RESET_NS)
+      #(reset_fell + SYS_RESET_NS - $realtime);
+  endtask
+
+  task automatic release_pll_recorded();
+    release_edges.delete();
+    release_edges_on = 1'b1;
+    end_core_reset();
+  endtask
+
+  // Every core_clk_out period from the release on must be the one that
+  // PLL_CFG reads back, so a setting that moved while the PLL ran shows as a
+  // change of period even where the PLL model does not stop the run.
+  function automatic void check_release_periods(input logic [31:0] setting, input string what);
+    real expected;
+    real period;
+    release_edges_on = 1'b0;
+    expected = core_period_of(setting);
+    if (release_edges.size() < RELEASE_EDGES_MIN) begin
+      fail($sformatf("%s: %0d core_clk_out edges after the release, expected at least %0d", what,
+                     release_edges.size(), RELEASE_EDGES_MIN));
+      return;
+    end
+    for (int index = 1; index < release_edges.size(); index++) begin
+      period = release_edges[index] - release_edges[index - 1];
+      if (period > expected + 0.01 || period < expected - 0.01) begin
+        fail($sformatf("%s: core_clk_out period %0.4f ns at %0.1f ns after the release, expected %0.4f ns for PLL_CFG %h",
+                       what, period, release_edges[index] - pll_released, expected, setting));
+        return;
+      end
+    end
+  endfunction
+
+  // A write of 0x210 is presented on AW and W together in the cycle after
+  // edge E and taken at the next edge. sys_rst_n rises at E plus the step's
+  // offset, 20 ps late so that it never meets an edge. Refused, PLL_CFG
+  // keeps 0x211. Accepted, it reads 0x210 and the PLL must have started
+  // there. A write answered well before the release must be accepted.
+  task automatic release_against_write(input int step);
+    axi_result_t result;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string what;
+    what = $sformatf("PLL_CFG write presented at an edge, sys_rst_n released %0.2f axi_clk cycles from it",
+                     step_offset(step));
+    hold_pll_with(PLL_CFG_RESET);
+
+    @(posedge axi_clk);
+    fork
+      begin
+        repeat (2) @(posedge axi_clk);
+        axil_write(PLL_CFG, PLL_CFG_800, result);
+      end
+      begin
+        #(AXI_PERIOD * (2.0 + step_offset(step)) + RELEASE_SKEW);
+        release_pll_recorded();
+      end
+    join
+    repeat (8) @(posedge axi_clk);
+    read_register(PLL_CFG, value);
+
+    $display("%s: %s, PLL_CFG %h", what, response_name(result.response), value);
+    expected = result.response == OKAY ? PLL_CFG_800 : PLL_CFG_RESET;
+    if (result.response != OKAY && result.response != SLVERR)
+      fail($sformatf("%s: %s, expected OKAY or SLVERR", what, response_name(result.response)));
+    else if (result.response != OKAY && step_offset(step) >= 4.0)
+      fail($sformatf("%s: %s, expected OKAY in reset", what, response_name(result.response)));
+    else if (value !== expected)
+      fail($sformatf("%s: answered %s, PLL_CFG reads %h, expected %h", what, response_name(result.response), value,
+                     expected));
+    pll_setting = value;
+    check_release_periods(value, what);
+  endtask
+
+  // PLL_CFG holds 0x20E from a write in reset. sys_rst_n rises at a phase
+  // after an axi_clk edge, and axi_rst_n is low for its shortest time from
+  // the step's offset on. PLL_CFG may end at 0x20E or at its reset value,
+  // but the PLL must run at what it reads.
+  task automatic release_against_axi_reset(input int phase, input int step);
+    logic [31:0] value;
+    real release_at;
+    string what;
+    what = $sformatf("axi_rst_n %0.2f axi_clk cycles from a release %0.2f cycles after an edge", step_offset(step),
+                     0.25 * real'(phase));
+    hold_pll_with(PLL_CFG_700);
+
+    @(posedge axi_clk);
+    release_at = AXI_PERIOD * (3.0 + 0.25 * real'(phase)) + RELEASE_SKEW;
+    fork
+      begin
+        #(release_at);
+        release_pll_recorded();
+      end
+      begin
+        #(release_at + AXI_PERIOD * step_offset(step));
+        start_axi_reset();
+        #(AXI_RESET_CYCLES * AXI_PERIOD);
+        axi_rst_n = 1'b1;
+      end
+    join
+    read_register(PLL_CFG, value);
+    check_register(PLL_CTRL, 32'h0);
+    repeat (8) @(posedge axi_clk);
+
+    $display("%s: PLL_CFG %h", what, value);
+    if (value !== PLL_CFG_700 && value !== PLL_CFG_RESET)
+      fail($sformatf("%s: PLL_CFG reads %h, expected %h or %h", what, value, PLL_CFG_700, PLL_CFG_RESET));
+    pll_setting = value;
+    check_release_periods(value, what);
+  endtask
+
+  // After a sweep the PLL locks at its last setting and the core must work there.
+  task automatic finish_release_sweep();
+    wait_core_ready();
+    check_register(PLL_CFG, pll_setting);
+    repeat (50) @(posedge core_clk_out);
+    queue_random_window(400, PACK_FULL);
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  task automatic run_pll_write_release();
+    power_up();
+    for (int step = 0; step < RELEASE_STEPS; step++)
+      release_against_write(step);
+    finish_release_sweep();
+  endtask
+
+  task automatic run_pll_reset_release();
+    power_up();
+    for (int phase = 0; phase < RELEASE_PHASES; phase++)
+      for (int step = 0; step < RELEASE_STEPS; step++)
+        release_against_axi_reset(phase, step);
+    finish_release_sweep();
+  endtask
+
   // CLOCKS
   initial begin
     real period;
@@ -2306,6 +2468,8 @@ module fathom_smb_tb;
       "drops_clear": run_drops_clear();
       "last_groups": run_last_groups();
       "dense_rate": run_dense_rate();
+      "pll_write_release": run_pll_write_release();
+      "pll_reset_release": run_pll_reset_release();
       default: abort($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge axi_clk);
