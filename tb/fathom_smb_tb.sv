@@ -812,6 +812,12 @@ module fathom_smb_tb;
     end
   endtask
 
+  task automatic drain_streams();
+    pair_ready_percent = 100;
+    offset_ready_percent = 100;
+    wait_idle();
+  endtask
+
   task automatic wait_records(input longint count);
     real started;
     longint target;
@@ -1318,6 +1324,9 @@ module fathom_smb_tb;
     offset_ready_percent = 100;
     wait_idle();
     check_core_registers();
+
+    // small windows closing group 126 or 127
+    last_group_windows();
   endtask
 
   task automatic run_registers();
@@ -2170,11 +2179,11 @@ module fathom_smb_tb;
   // Nine to twelve pairs whose last ones close group 126 or 127. The early
   // pairs sit in group 0 or spread over groups 0 to 125, and one to four
   // pairs are late. With group 127 last, late pairs may also fall in 126.
-  task automatic run_last_groups();
+  task automatic last_group_windows();
     int rows[$];
     int late;
     string shape;
-    power_up();
+    drain_streams();
 
     rows = '{0, 1, 2, 3, 4, 5, 6, 7, 2041};
     small_window(rows, "rows 0 to 7 and 2041");
@@ -2196,6 +2205,11 @@ module fathom_smb_tb;
           small_window(rows, shape);
         end
     check_core_registers();
+  endtask
+
+  task automatic run_last_groups();
+    power_up();
+    last_group_windows();
   endtask
 
   // OUTPUT RATE ON DENSE WINDOWS
