@@ -888,6 +888,10 @@ module fathom_smb_tb;
     $display("shuffled window: %0d records, insert %0.4f, compaction %0.4f", closed[0].records,
              insert_rate(closed[0]), compact_rate(closed[0]));
     check_core_registers();
+
+    // Only the dense windows are held to one m_axis_nz beat a cycle, since the
+    // shuffled ones above do not keep each row's records together.
+    dense_windows();
   endtask
 
   task automatic run_same_row();
@@ -2248,14 +2252,14 @@ module fathom_smb_tb;
 
   // Group g takes its rows' counts from pattern g mod 3, 4,270 records in all.
   // Then rows of one to four records at random, rows in order and shuffled.
-  task automatic run_dense_rate();
+  task automatic dense_windows();
     int patterns[3][16];
     int counts[ROWS];
     int total;
     patterns = '{'{2, 2, 2, 1, 1, 1, 3, 4, 1, 2, 3, 3, 4, 4, 1, 2},
                  '{1, 3, 2, 3, 2, 3, 2, 3, 3, 2, 1, 3, 1, 1, 1, 3},
                  '{1, 3, 3, 1, 1, 2, 4, 1, 1, 1, 2, 3, 1, 3, 2, 1}};
-    power_up();
+    drain_streams();
 
     total = 0;
     foreach (counts[row]) begin
@@ -2275,6 +2279,11 @@ module fathom_smb_tb;
         rate_window(counts, 1'b0, "one to four a row, rows shuffled");
     end
     check_core_registers();
+  endtask
+
+  task automatic run_dense_rate();
+    power_up();
+    dense_windows();
   endtask
 
   // PLL SETTINGS AGAINST ITS RELEASE
