@@ -1723,6 +1723,10 @@ module fathom_smb_tb;
     wait_core_ready();
     wait_idle();
     check_core_registers();
+
+    // PLL settings against the release of sys_rst_n
+    write_release_sweep();
+    reset_release_sweep();
   endtask
 
   // DROP COUNT CLEARS
@@ -2433,19 +2437,31 @@ module fathom_smb_tb;
     check_core_registers();
   endtask
 
-  task automatic run_pll_write_release();
-    power_up();
+  // Each case pulls sys_rst_n low itself, so a sweep needs only the AXI side
+  // out of reset and no window in flight.
+  task automatic write_release_sweep();
+    drain_streams();
     for (int step = 0; step < RELEASE_STEPS; step++)
       release_against_write(step);
     finish_release_sweep();
   endtask
 
-  task automatic run_pll_reset_release();
-    power_up();
+  task automatic reset_release_sweep();
+    drain_streams();
     for (int phase = 0; phase < RELEASE_PHASES; phase++)
       for (int step = 0; step < RELEASE_STEPS; step++)
         release_against_axi_reset(phase, step);
     finish_release_sweep();
+  endtask
+
+  task automatic run_pll_write_release();
+    power_up();
+    write_release_sweep();
+  endtask
+
+  task automatic run_pll_reset_release();
+    power_up();
+    reset_release_sweep();
   endtask
 
   // CLOCKS
