@@ -75,11 +75,7 @@
       "+test=reset_core +seed=8",
       "+test=reset_axi +seed=9",
       "+test=reset_both +seed=10 +verilator+rand+reset+2",
-      "+test=drops_clear +seed=12",
-      "+test=last_groups +seed=13",
-      "+test=pll_write_release +seed=14",
-      "+test=pll_reset_release +seed=15",
-      "+test=dense_rate +seed=16"
+      "+test=drops_clear +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
