@@ -357,6 +357,9 @@ module fathom_smb_tb;
     pair_held = {m_axis_nz_tdata, m_axis_nz_tkeep, m_axis_nz_tlast};
     offset_held = {m_axis_offset_tdata, m_axis_offset_tkeep, m_axis_offset_tlast};
 
+    if (pair_position > 0 && m_axis_nz_tready && !m_axis_nz_tvalid)
+      pair_queue[0].pairs_idle++;
+
     if (s_axis_tvalid && s_axis_tready) begin
       take_beat(source_beat);
       source_busy = 1'b0;
@@ -809,6 +812,12 @@ module fathom_smb_tb;
     end
   endtask
 
+  task automatic drain_streams();
+    pair_ready_percent = 100;
+    offset_ready_percent = 100;
+    wait_idle();
+  endtask
+
   task automatic wait_records(input longint count);
     real started;
     longint target;
@@ -879,6 +888,10 @@ module fathom_smb_tb;
     $display("shuffled window: %0d records, insert %0.4f, compaction %0.4f", closed[0].records,
              insert_rate(closed[0]), compact_rate(closed[0]));
     check_core_registers();
+
+    // Only the dense windows are held to one m_axis_nz beat a cycle, since the
+    // shuffled ones above do not keep each row's records together.
+    dense_windows();
   endtask
 
   task automatic run_same_row();
@@ -1315,6 +1328,9 @@ module fathom_smb_tb;
     offset_ready_percent = 100;
     wait_idle();
     check_core_registers();
+
+    // small windows closing group 126 or 127
+    last_group_windows();
   endtask
 
   task automatic run_registers();
@@ -1707,6 +1723,10 @@ module fathom_smb_tb;
     wait_core_ready();
     wait_idle();
     check_core_registers();
+
+    // PLL settings against the release of sys_rst_n
+    write_release_sweep();
+    reset_release_sweep();
   endtask
 
   // DROP COUNT CLEARS
@@ -2114,6 +2134,336 @@ module fathom_smb_tb;
     check_core_registers();
   endtask
 
+  // SMALL WINDOWS ENDING IN THE LAST GROUPS
+  localparam int SMALL_WINDOW_CYCLES = 3000;   // core cycles from tlast to the last beat of either stream
+
+  function automatic void add_row(ref int rows[$], input int low, input int high);
+    int row;
+    bit taken;
+    do begin
+      row = int'($urandom_range(low, high));
+      taken = 1'b0;
+      foreach (rows[index])
+        if (rows[index] == row)
+          taken = 1'b1;
+    end while (taken);
+    rows.push_back(row);
+  endfunction
+
+  // One record in each row, rows in order, four records a beat. Nothing is
+  // queued behind the window until both streams have given all of it,
+  // because a later window would push out pairs that wait for it.
+  task automatic small_window(input int rows[$], input string shape);
+    word_t records[$];
+    smb_expected window;
+    longint pairs_before;
+    longint offsets_before;
+    int cycles;
+    rows.sort();
+    foreach (rows[index])
+      records.push_back(random_record(rows[index]));
+    pairs_before = pair_beats_taken;
+    offsets_before = offset_beats_taken;
+    queue_records(records, PACK_FULL);
+    wait_closed(closed.size() + 1, shape);
+    window = closed[closed.size() - 1];
+
+    cycles = 0;
+    while (pair_queue.size() > 0 || offset_queue.size() > 0) begin
+      @(posedge core_clk_out);
+      if (++cycles > SMALL_WINDOW_CYCLES)
+        abort($sformatf("window %0d (%s): m_axis_nz gave %0d of %0d beats within %0d core cycles of tlast, m_axis_offset %0d of %0d%s",
+                        window.number, shape, pair_beats_taken - pairs_before, window.pair_beats(), SMALL_WINDOW_CYCLES,
+                        offset_beats_taken - offsets_before, OFFSET_BEATS,
+                        offset_queue.size() > 0 ? "" : $sformatf(" (the last at %0d cycles)", window.offsets_last - window.insert_last)));
+    end
+    $display("window %0d (%s): %0d m_axis_nz beats, the last %0d core cycles after tlast", window.number, shape,
+             pair_beats_taken - pairs_before, window.pairs_last - window.insert_last);
+    if (pair_beats_taken - pairs_before != window.pair_beats())
+      fail($sformatf("window %0d (%s): %0d m_axis_nz beats, expected %0d", window.number, shape,
+                     pair_beats_taken - pairs_before, window.pair_beats()));
+  endtask
+
+  // Nine to twelve pairs whose last ones close group 126 or 127. The early
+  // pairs sit in group 0 or spread over groups 0 to 125, and one to four
+  // pairs are late. With group 127 last, late pairs may also fall in 126.
+  task automatic last_group_windows();
+    int rows[$];
+    int late;
+    string shape;
+    drain_streams();
+
+    rows = '{0, 1, 2, 3, 4, 5, 6, 7, 2041};
+    small_window(rows, "rows 0 to 7 and 2041");
+
+    for (int count = 9; count <= 12; count++)
+      for (int group = 126; group <= 127; group++)
+        for (int spread = 0; spread < 2; spread++) begin
+          late = (count - 9 + 3 * spread) % 4 + 1;
+          rows.delete();
+          add_row(rows, 16 * group, 16 * group + 15);
+          for (int index = 1; index < late; index++)
+            add_row(rows, 16 * 126, 16 * group + 15);
+          for (int index = late; index < count; index++)
+            add_row(rows, 0, spread ? 16 * 126 - 1 : 15);
+          shape = $sformatf("%0d pairs, %0d in group 0, %0d late up to group %0d", count, count - late, late, group);
+          if (spread)
+            shape = $sformatf("%0d pairs, %0d in groups 0 to 125, %0d late up to group %0d", count, count - late, late,
+                              group);
+          small_window(rows, shape);
+        end
+    check_core_registers();
+  endtask
+
+  task automatic run_last_groups();
+    power_up();
+    last_group_windows();
+  endtask
+
+  // OUTPUT RATE ON DENSE WINDOWS
+  // With the sinks always ready, every cycle between a window's first and
+  // last m_axis_nz beat must carry a beat.
+  task automatic check_pair_rate(input smb_expected window, input string shape);
+    int beats;
+    longint input_cycles;
+    longint cycles;
+    beats = window.pair_beats();
+    input_cycles = window.insert_last - window.insert_first + 1;
+    cycles = window.pairs_last - window.pairs_first + 1;
+    $display("window %0d (%s): %0d records in %0d input cycles, %0d m_axis_nz beats over %0d cycles, %0d idle",
+             window.number, shape, window.records, input_cycles, beats, cycles, window.pairs_idle);
+    if (input_cycles != (window.records + 3) / 4)
+      fail($sformatf("window %0d (%s): %0d input beats took %0d cycles, not one a cycle", window.number, shape,
+                     (window.records + 3) / 4, input_cycles));
+    if (window.pairs_idle != 0 || cycles != beats)
+      fail($sformatf("window %0d (%s): m_axis_nz idle in %0d cycles between its first and last beat, %0d beats over %0d cycles",
+                     window.number, shape, window.pairs_idle, beats, cycles));
+  endtask
+
+  task automatic rate_window(input int counts[ROWS], input bit in_order, input string shape);
+    word_t records[$];
+    if (in_order) begin
+      for (int row = 0; row < ROWS; row++)
+        for (int entry = 0; entry < counts[row]; entry++)
+          records.push_back(random_record(row));
+    end
+    else
+      rows_together(records, counts);
+    queue_records(records, PACK_FULL);
+    wait_idle();
+    check_pair_rate(closed[closed.size() - 1], shape);
+  endtask
+
+  // Group g takes its rows' counts from pattern g mod 3, 4,270 records in all.
+  // Then rows of one to four records at random, rows in order and shuffled.
+  task automatic dense_windows();
+    int patterns[3][16];
+    int counts[ROWS];
+    int total;
+    patterns = '{'{2, 2, 2, 1, 1, 1, 3, 4, 1, 2, 3, 3, 4, 4, 1, 2},
+                 '{1, 3, 2, 3, 2, 3, 2, 3, 3, 2, 1, 3, 1, 1, 1, 3},
+                 '{1, 3, 3, 1, 1, 2, 4, 1, 1, 1, 2, 3, 1, 3, 2, 1}};
+    drain_streams();
+
+    total = 0;
+    foreach (counts[row]) begin
+      counts[row] = patterns[(row / 16) % 3][row % 16];
+      total += counts[row];
+    end
+    if (total != 4270)
+      abort($sformatf("the three patterns give %0d records, planned 4270", total));
+    rate_window(counts, 1'b1, "three patterns");
+
+    for (int index = 0; index < 4; index++) begin
+      foreach (counts[row])
+        counts[row] = int'($urandom_range(1, 4));
+      if (index < 2)
+        rate_window(counts, 1'b1, "one to four a row, rows in order");
+      else
+        rate_window(counts, 1'b0, "one to four a row, rows shuffled");
+    end
+    check_core_registers();
+  endtask
+
+  task automatic run_dense_rate();
+    power_up();
+    dense_windows();
+  endtask
+
+  // PLL SETTINGS AGAINST ITS RELEASE
+  localparam logic [31:0] PLL_CFG_800 = 32'h0000_0210;
+  localparam logic [31:0] PLL_CFG_700 = 32'h0000_020E;
+  localparam int RELEASE_STEPS = 33;       // quarter axi_clk cycles from 2 before to 6 after
+  localparam int RELEASE_PHASES = 4;       // quarter axi_clk cycles of the release after an edge
+  localparam int RELEASE_EDGES_MIN = 16;   // core_clk_out edges that a case must see
+  localparam real RELEASE_SKEW = 0.02;     // ns
+
+  bit release_edges_on = 1'b0;
+  real release_edges[$];
+
+  always @(posedge core_clk_out)
+    if (release_edges_on)
+      release_edges.push_back($realtime);
+
+  function automatic real step_offset(int step);
+    return 0.25 * real'(step) - 2.0;
+  endfunction
+
+  // The AXI side sees sys_rst_n through a synchronizer, so the write that
+  // sets PLL_CFG waits a few axi_clk cycles after the fall.
+  task automatic hold_pll_with(input logic [31:0] setting);
+    start_core_reset();
+    repeat (4) @(posedge axi_clk);
+    write_register(PLL_CFG, setting);
+    pll_setting = setting;
+    if ($realtime < reset_fell + SYS_RESET_NS)
+      #(reset_fell + SYS_RESET_NS - $realtime);
+  endtask
+
+  task automatic release_pll_recorded();
+    release_edges.delete();
+    release_edges_on = 1'b1;
+    end_core_reset();
+  endtask
+
+  // Every core_clk_out period from the release on must be the one that
+  // PLL_CFG reads back, so a setting that moved while the PLL ran shows as a
+  // change of period even where the PLL model does not stop the run.
+  function automatic void check_release_periods(input logic [31:0] setting, input string what);
+    real expected;
+    real period;
+    release_edges_on = 1'b0;
+    expected = core_period_of(setting);
+    if (release_edges.size() < RELEASE_EDGES_MIN) begin
+      fail($sformatf("%s: %0d core_clk_out edges after the release, expected at least %0d", what,
+                     release_edges.size(), RELEASE_EDGES_MIN));
+      return;
+    end
+    for (int index = 1; index < release_edges.size(); index++) begin
+      period = release_edges[index] - release_edges[index - 1];
+      if (period > expected + 0.01 || period < expected - 0.01) begin
+        fail($sformatf("%s: core_clk_out period %0.4f ns at %0.1f ns after the release, expected %0.4f ns for PLL_CFG %h",
+                       what, period, release_edges[index] - pll_released, expected, setting));
+        return;
+      end
+    end
+  endfunction
+
+  // A write of 0x210 is presented on AW and W together in the cycle after
+  // edge E and taken at the next edge. sys_rst_n rises at E plus the step's
+  // offset, 20 ps late so that it never meets an edge. Refused, PLL_CFG
+  // keeps 0x211. Accepted, it reads 0x210 and the PLL must have started
+  // there. A write answered well before the release must be accepted.
+  task automatic release_against_write(input int step);
+    axi_result_t result;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string what;
+    what = $sformatf("PLL_CFG write presented at an edge, sys_rst_n released %0.2f axi_clk cycles from it",
+                     step_offset(step));
+    hold_pll_with(PLL_CFG_RESET);
+
+    @(posedge axi_clk);
+    fork
+      begin
+        repeat (2) @(posedge axi_clk);
+        axil_write(PLL_CFG, PLL_CFG_800, result);
+      end
+      begin
+        #(AXI_PERIOD * (2.0 + step_offset(step)) + RELEASE_SKEW);
+        release_pll_recorded();
+      end
+    join
+    repeat (8) @(posedge axi_clk);
+    read_register(PLL_CFG, value);
+
+    $display("%s: %s, PLL_CFG %h", what, response_name(result.response), value);
+    expected = result.response == OKAY ? PLL_CFG_800 : PLL_CFG_RESET;
+    if (result.response != OKAY && result.response != SLVERR)
+      fail($sformatf("%s: %s, expected OKAY or SLVERR", what, response_name(result.response)));
+    else if (result.response != OKAY && step_offset(step) >= 4.0)
+      fail($sformatf("%s: %s, expected OKAY in reset", what, response_name(result.response)));
+    else if (value !== expected)
+      fail($sformatf("%s: answered %s, PLL_CFG reads %h, expected %h", what, response_name(result.response), value,
+                     expected));
+    pll_setting = value;
+    check_release_periods(value, what);
+  endtask
+
+  // PLL_CFG holds 0x20E from a write in reset. sys_rst_n rises at a phase
+  // after an axi_clk edge, and axi_rst_n is low for its shortest time from
+  // the step's offset on. PLL_CFG may end at 0x20E or at its reset value,
+  // but the PLL must run at what it reads.
+  task automatic release_against_axi_reset(input int phase, input int step);
+    logic [31:0] value;
+    real release_at;
+    string what;
+    what = $sformatf("axi_rst_n %0.2f axi_clk cycles from a release %0.2f cycles after an edge", step_offset(step),
+                     0.25 * real'(phase));
+    hold_pll_with(PLL_CFG_700);
+
+    @(posedge axi_clk);
+    release_at = AXI_PERIOD * (3.0 + 0.25 * real'(phase)) + RELEASE_SKEW;
+    fork
+      begin
+        #(release_at);
+        release_pll_recorded();
+      end
+      begin
+        #(release_at + AXI_PERIOD * step_offset(step));
+        start_axi_reset();
+        #(AXI_RESET_CYCLES * AXI_PERIOD);
+        axi_rst_n = 1'b1;
+      end
+    join
+    read_register(PLL_CFG, value);
+    check_register(PLL_CTRL, 32'h0);
+    repeat (8) @(posedge axi_clk);
+
+    $display("%s: PLL_CFG %h", what, value);
+    if (value !== PLL_CFG_700 && value !== PLL_CFG_RESET)
+      fail($sformatf("%s: PLL_CFG reads %h, expected %h or %h", what, value, PLL_CFG_700, PLL_CFG_RESET));
+    pll_setting = value;
+    check_release_periods(value, what);
+  endtask
+
+  // After a sweep the PLL locks at its last setting and the core must work there.
+  task automatic finish_release_sweep();
+    wait_core_ready();
+    check_register(PLL_CFG, pll_setting);
+    repeat (50) @(posedge core_clk_out);
+    queue_random_window(400, PACK_FULL);
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  // Each case pulls sys_rst_n low itself, so a sweep needs only the AXI side
+  // out of reset and no window in flight.
+  task automatic write_release_sweep();
+    drain_streams();
+    for (int step = 0; step < RELEASE_STEPS; step++)
+      release_against_write(step);
+    finish_release_sweep();
+  endtask
+
+  task automatic reset_release_sweep();
+    drain_streams();
+    for (int phase = 0; phase < RELEASE_PHASES; phase++)
+      for (int step = 0; step < RELEASE_STEPS; step++)
+        release_against_axi_reset(phase, step);
+    finish_release_sweep();
+  endtask
+
+  task automatic run_pll_write_release();
+    power_up();
+    write_release_sweep();
+  endtask
+
+  task automatic run_pll_reset_release();
+    power_up();
+    reset_release_sweep();
+  endtask
+
   // CLOCKS
   initial begin
     real period;
@@ -2155,6 +2505,10 @@ module fathom_smb_tb;
       "reset_axi": run_reset_axi();
       "reset_both": run_reset_both();
       "drops_clear": run_drops_clear();
+      "last_groups": run_last_groups();
+      "dense_rate": run_dense_rate();
+      "pll_write_release": run_pll_write_release();
+      "pll_reset_release": run_pll_reset_release();
       default: abort($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge axi_clk);
