@@ -1,19 +1,19 @@
 name,figure,value
 fathom_smb,bench_compact_rate,4
 fathom_smb,bench_insert_rate,4
-fathom_smb,cell_area_um2,4983.78
+fathom_smb,cell_area_um2,5623.16
 fathom_smb,core_area_um2,199688
 fathom_smb,die_area_um2,199688
-fathom_smb,excepted_endpoints,1559
-fathom_smb,exceptions,28
-fathom_smb,hold_slack_ns,0.009849
+fathom_smb,excepted_endpoints,2583
+fathom_smb,exceptions,32
+fathom_smb,hold_slack_ns,0.006287
 fathom_smb,max_delays_ns,1.176
 fathom_smb,period_ns,10
-fathom_smb,power_mw,598.592
-fathom_smb,setup_slack_ns,0.06109
-fathom_smb,synth_cells,22411
-fathom_smb,timed_endpoints,29728
-fathom_smb,wire_length_um,640015
+fathom_smb,power_mw,598.942
+fathom_smb,setup_slack_ns,0.044477
+fathom_smb,synth_cells,22440
+fathom_smb,timed_endpoints,29732
+fathom_smb,wire_length_um,650070
 fathom_smb_eco1,bench_compact_rate,4
 fathom_smb_eco1,bench_insert_rate,4
 fathom_smb_eco1,cell_area_um2,4992.45
@@ -61,16 +61,16 @@ fathom_smb_spare,timed_endpoints,29728
 fathom_smb_spare,wire_length_um,644231
 smb_lane_pair,bench_compact_rate,4
 smb_lane_pair,bench_insert_rate,4
-smb_lane_pair,cell_area_um2,3292.19
+smb_lane_pair,cell_area_um2,3331.69
 smb_lane_pair,core_area_um2,18292.1
 smb_lane_pair,die_area_um2,18900
-smb_lane_pair,excepted_endpoints,7108
+smb_lane_pair,excepted_endpoints,7112
 smb_lane_pair,exceptions,10
-smb_lane_pair,hold_slack_ns,0.013204
+smb_lane_pair,hold_slack_ns,0.012947
 smb_lane_pair,max_delays_ns,1.176
 smb_lane_pair,period_ns,1.176
-smb_lane_pair,power_mw,72.7047
-smb_lane_pair,setup_slack_ns,0.077674
-smb_lane_pair,synth_cells,17608
-smb_lane_pair,timed_endpoints,18420
-smb_lane_pair,wire_length_um,208739
+smb_lane_pair,power_mw,72.6096
+smb_lane_pair,setup_slack_ns,0.087814
+smb_lane_pair,synth_cells,18098
+smb_lane_pair,timed_endpoints,18422
+smb_lane_pair,wire_length_um,214175
