@@ -91,5 +91,5 @@ gls_l18_3,fathom_smb,check: make gls-l18 on the project's PLL model in place of 
 bench_faults_1,fathom_smb,check: bench at 9e9a6e6 (release 1.2 RTL with the new checks) fails windows (small window never drained) shuffled (20/2/4 idle cycles on m_axis_nz) and reset_both (PLL model stop); all twelve runs pass on the mended RTL,,,,,,,,9e9a6e6
 pair_route_4,smb_lane_pair,routed on release 1.3 sources (chain stage second upstream visit; 54.3% at placement by the floorplan check),70.1,0,13.2,0,0,10074,22317,7787bfe
 top_route_13,fathom_smb,routed on release 1.3 sources with 108 spare groups and release 1.0's pin shapes (global route left 1 track over on 1 gcell edge east of the register block; detailed routing 0 violations; clock 539.5 ps insertion and 58.5 ps skew at SS),26.3,0,10.1,1,0,157972,42307,ab47012
-pair_signoff_9,smb_lane_pair,signoff --record on pair_route_4 (SIGNOFF PASS; IR 0.63%),87.8,0,12.9,0,0,10074,22317,baae3b7
-top_signoff_7,fathom_smb,make signoff with --record on pair_route_4 and top_route_13 (SIGNOFF PASS 29 passed; spares reset enables flat timing scan four-state SLVT and PLL IR pass; bench of the runs before the fault checks were merged),44.5,0,6.3,1,0,157972,42307,d436be0
+pair_signoff_9,smb_lane_pair,signoff --record on pair_route_4 (SIGNOFF PASS; IR 0.63%),87.8,0,12.9,0,0,10074,22317,15a152f
+top_signoff_7,fathom_smb,make signoff with --record on pair_route_4 and top_route_13 (SIGNOFF PASS 29 passed; spares reset enables flat timing scan four-state SLVT and PLL IR pass; bench of the runs before the fault checks were merged),44.5,0,6.3,1,0,157972,42307,15a152f
