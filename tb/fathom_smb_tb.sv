@@ -1331,6 +1331,9 @@ module fathom_smb_tb;
 
     // small windows closing group 126 or 127
     last_group_windows();
+
+    // short upstream beats before a second upstream visit
+    second_visit_windows();
   endtask
 
   task automatic run_registers();
@@ -2464,6 +2467,75 @@ module fathom_smb_tb;
     reset_release_sweep();
   endtask
 
+  // SECOND UPSTREAM VISITS
+  // Each block of four groups aims at one stage p of 1 to 7. The stage takes
+  // the third group's upstream run from part way into a full beat to its end,
+  // alone in the short beat after it, and its own light rows leave room for a
+  // second upstream visit in that cycle, which must take nothing.
+  localparam int SECOND_VISIT_WINDOWS = 4;
+
+  task automatic second_visit_windows();
+    int counts[ROWS];
+    drain_streams();
+    for (int index = 0; index < SECOND_VISIT_WINDOWS; index++) begin
+      word_t records[$];
+      smb_expected window;
+      foreach (counts[row])
+        counts[row] = $urandom_range(0, 3) == 0 ? 0 : int'($urandom_range(1, 4));
+
+      for (int block = 0; block < ROWS / 64; block++) begin
+        int first_row;
+        int lanes;
+        int held;
+        int upstream;
+        first_row = 64 * block;
+        lanes = 2 * int'($urandom_range(1, 7));
+
+        // first group empty up to the stage
+        for (int lane = 0; lane < lanes + 2; lane++)
+          counts[first_row + lane] = 0;
+
+        // upstream lanes empty in the rest
+        for (int group = 1; group < 4; group++)
+          for (int lane = 0; lane < lanes; lane++)
+            counts[first_row + 16 * group + lane] = 0;
+
+        // entries held by the stage
+        held = int'($urandom_range(1, 2));
+        counts[first_row + 16 + lanes] = int'($urandom_range(0, held));
+        counts[first_row + 16 + lanes + 1] = held - counts[first_row + 16 + lanes];
+
+        // upstream entries of the third group
+        upstream = lanes > 2 && $urandom_range(0, 1) ? 9 : 5;
+        while (upstream > 0) begin
+          int row;
+          row = first_row + 32 + int'($urandom_range(0, lanes - 1));
+          if (counts[row] < 4) begin
+            counts[row]++;
+            upstream--;
+          end
+        end
+
+        // light rows of the stage
+        counts[first_row + 32 + lanes] = 0;
+        counts[first_row + 32 + lanes + 1] = held == 1 ? int'($urandom_range(0, 1)) : 0;
+      end
+
+      rows_together(records, counts);
+      queue_records(records, PACK_FULL);
+      wait_idle();
+      window = closed[closed.size() - 1];
+      $display("window %0d (second upstream visits): %0d records, %0d m_axis_nz beats", window.number, window.records,
+               window.pair_beats());
+    end
+    check_core_registers();
+  endtask
+
+  task automatic run_second_visits();
+    power_up();
+    second_visit_windows();
+  endtask
+
   // CLOCKS
   initial begin
     real period;
@@ -2509,6 +2581,7 @@ module fathom_smb_tb;
       "dense_rate": run_dense_rate();
       "pll_write_release": run_pll_write_release();
       "pll_reset_release": run_pll_reset_release();
+      "second_visits": run_second_visits();
       default: abort($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge axi_clk);
