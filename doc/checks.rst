@@ -626,6 +626,10 @@ the ports, for these reasons:
   tied to zero.
 - Walker's empty flag in the row step: nothing is issued in that cycle, and
   the flag is read only with its valid.
+- Core registers' error term with ``SCRATCH``, ``WINDOWS`` and
+  ``OVERFLOW`` stuck at a hit: the register block sends the core only
+  accesses to those registers and to ``DROPS``, so the error is 0 for every
+  access that reaches the core, mutant or not.
 - Staging output gate always enabled: only the data register of an
   empty-row marker changes, and the chain stage never takes a marker's data.
 - Staging occupancy bit 4 inverted: it matters only with seven or more
