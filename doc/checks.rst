@@ -616,7 +616,27 @@ Surviving mutants
 
 The sign-off command's mutant draws passed their bars at both levels, and
 we looked at each mutant that survived. None of them changes what is seen at
-the ports, for these reasons:
+the ports. The draw at the top on release 1.3's sources catches 26 of 30
+and 19 of 20 in control logic, and leaves the free-list read enable, the
+walker's empty flag and the core registers' error term below, and two in
+the chain stage's upstream runs:
+
+- First upstream run, its first element forced present: ``up_ends`` still
+  reads the true run, and the first element always equals ``!head_spent``
+  whatever the offset. The run is read only in the first three steps, and
+  there it is ignored whenever upstream is a marker, which is exactly when
+  ``head_spent`` holds.
+- Second upstream run, position 5 forced present for a first run of three
+  from offset 0: the gate matters only when the next upstream beat holds
+  exactly one entry without an end-of-group mark. A stage sends a short beat
+  only when a group turns out empty or the window ends, and both close the
+  beat's last group with its mark, so no stage sends such a beat. A scratch
+  probe over every testbench run saw none. The end of run ``windows`` gives
+  every stage a lone upstream entry before its second upstream visit, and a
+  scratch copy with the second run's first element forced present at
+  position 5 fails there (a pair out of place in window 36).
+
+The earlier draws left these, each argued below:
 
 - Free-list read enable stuck at 1: the read and write addresses never meet,
   and read data is used only in the cycle after a real refill.

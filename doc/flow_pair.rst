@@ -29,14 +29,16 @@ die edge for the pins.
    * - macros (8 ``fakeram_256x64``, 2 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``)
      - 6,648
    * - standard cells, taps and end caps after placement
-     - 3,223
+     - 3,279
    * - utilization after placement (the floorplan check holds 53.5 to 54.5%)
-     - 54.0%
+     - 54.3%
    * - utilization after the clock tree and after routing
-     - 54.3%, 54.9%
+     - 54.6%, 55.1%
 
-The clock tree and hold repair add about a point after placement (run
-pair_route_3). Hold cells on the scan links were the largest part of the
+The figures are release 1.3's (run pair_route_4). Its chain stage's second
+upstream visit added 380 cells against release 1.0's layout (54.0% at
+placement, run pair_route_3). The clock tree and hold repair add about a
+point after placement. Hold cells on the scan links were the largest part of the
 repair until the chains were stitched by clock branch (see Scan).
 
 Macros

@@ -479,9 +479,9 @@ synthesis and at placement (placed cells without taps, macros or fill), and
 set the depth to 6, which brings eight partitions and the top nearest
 192,000 placed cells (Output staging depth, sizing run). The table gives
 each level's planned size beside its measured counts on the final outline
-(runs pair_route_3 and top_route_12, whose synthesis and placement stages
-these are; run top_route_12 places the same 28,765 cells as run
-top_route_11).
+in release 1.3 (runs pair_route_4 and top_route_13, whose synthesis and
+placement stages these are). The top's placed count leaves out its 1,724
+spare cells, which the block's total includes.
 
 .. list-table::
    :header-rows: 1
@@ -494,22 +494,22 @@ top_route_11).
      - Placed in all
    * - partition ``smb_lane_pair``, ``STAGE_DEPTH`` 6
      - 22,000
-     - 17,620
-     - 20,319
+     - 18,110
+     - 20,699
      - 8
-     - 162,552
+     - 165,592
    * - top ``fathom_smb``
      - about 28,800 (first 16,000)
-     - 22,420
-     - 28,765
+     - 22,449
+     - 28,563
      - 1
-     - 28,765
+     - 30,287
    * - block
      - 192,000
      -
      -
      -
-     - 191,317
+     - 195,879
 
 The first plan gave about 22,000 cells a partition and 16,000 at the top.
 The top measures larger, and its planned size is now what it measures,

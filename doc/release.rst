@@ -3,6 +3,125 @@ Release notes
 
 Fathom-SMB's releases, newest first. Each is named by its commit.
 
+Release 1.3
+-----------
+
+Release 1.3 mends three faults seen at the ports. The merger and the
+register block are in the top, the chain stage in the partition, so both
+levels are synthesized and laid out anew. The sources hold release 1.2's
+function with the mends, and the patches of releases 1.1 and 1.2 are
+folded into them. The top keeps release 1.2's spare groups and release
+1.0's pin shapes, and chip integration's abstract LEF is unchanged, byte for
+byte.
+
+Release 1.3 is commit ``f096b4f``. Every figure below comes from one
+clean clone of that commit (run ``make_signoff_7``): an empty build folder,
+an empty HOME, the clone beside the locked limits, and ``THREADS=8``.
+
+Stream
+~~~~~~
+
+- A window of 9 to 12 pairs whose last pairs close group 126 or 127 gives
+  its ``m_axis_nz`` beats without a later window. Such a window's last chain
+  beat did not fit beside the eight pairs already packed, and the merger's
+  first beat waited for a second input beat that only the next window
+  brought. The merger now sends a full beat at once when a window's last
+  chain beat does not fit.
+- ``m_axis_nz`` gives one full beat a cycle when every row has at least one
+  pair (interface note, Rates). The last chain stage must fill a beat every
+  cycle, and a beat made of the upstream's last entry of a group and one
+  entry from each lane used the stage's three visits a cycle. A cycle that
+  starts at the upstream source may now visit it again for the next group's
+  first entries.
+
+PLL
+~~~
+
+The PLL leaves reset from an ``axi_clk`` register that takes the
+synchronized ``sys_rst_n`` and ``PLL_CTRL.hold`` one edge after ``PLL_CFG``
+writes and loads close, and ``sys_rst_n`` low still resets it at once.
+Before, the PLL left reset on the pin while the register block, which sees
+``sys_rst_n`` through a synchronizer, still took it as held for up to two
+edges, so a ``PLL_CFG`` write or an AXI reset's load of the reset values
+could land on the running PLL. The PLL now leaves reset three ``axi_clk``
+edges after ``sys_rst_n`` rises (integration notes, PLL), and the interface
+note gives the one-cycle window at each edge of ``sys_rst_n`` in which a
+``PLL_CFG`` write may be answered either way.
+
+Tests
+~~~~~
+
+The testbench runs ``windows``, ``shuffled`` and ``reset_both`` end with
+the faults' checks: the small windows with nothing sent after them, dense
+windows of one to four records a row held to no idle cycle on
+``m_axis_nz``, and ``PLL_CFG`` writes and AXI resets stepped by quarter
+``axi_clk`` cycles across the PLL's release, each checked by its answer,
+``PLL_CFG`` and the core clock's period. All three runs fail on release
+1.2's sources (run bench_faults_1).
+
+Sign-off results
+~~~~~~~~~~~~~~~~
+
+Run ``make_signoff_7``, 2026-12-25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Partition sign-off, ``--release``
+     - SIGNOFF PASS, lock and record compared
+   * - Top sign-off, ``--release``
+     - SIGNOFF PASS, lock and record compared
+   * - Setup and hold slack
+     - partition +87.8 ps, +12.9 ps; top +44.5 ps, +6.3 ps
+   * - Flat timing, function and shift mode, slow and fast
+     - all pass; worst setup +40.4 ps, worst hold +9.2 ps, insertion
+       561.4 ps SS
+   * - Clock insertion and skew
+     - 539.5 ps and 58.5 ps slow, 402.4 ps and 67.7 ps fast
+   * - IR drop; PLL pins
+     - partition 0.630%, top 1.735% at worst; 0.163% / 0.366% on the
+       PLL's M7 pin nodes
+   * - Scan shift, four-state, SLVT share
+     - 4 and 35 chains; control outputs known; 1.67% and 25.09%
+   * - Spares, reset enables
+     - 108 groups, 1,724 spares, every one as planned; no hold register in
+       the AXI reset's fan-out
+   * - Mutants at the top
+     - 26 of 30 and 19 of 20
+   * - Hand-off check
+     - passes; abstract LEF equal to releases 1.0 to 1.2
+
+The spare groups follow the new placement: 108 groups, two on ``axi_clk``,
+against release 1.2's 120, and every placed top cell lies within 23.9 um
+of a group.
+
+How to build it
+~~~~~~~~~~~~~~~
+
+From a clean clone beside the locked limits::
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+    make check-handoff
+
+``make signoff`` lays out both levels, signs off the partition and then the
+top, and runs the project's checks on the top's layout. The flows of
+releases 1.0 to 1.2 run at commit 5b45147.
+
+Known limits
+~~~~~~~~~~~~
+
+- The partition has no spare cells, so a change inside it needs new base
+  layers.
+- L18 is held on this layout by the reset enable check alone. The timed
+  run of the AXI reset ran on release 1.2's layouts (run gls_l18_1).
+- The input buffer proof's part on the distributor's count of lane 0's
+  records stays undecided (run proof_input_buffer_2).
+- The top's setup slack is +44.5 ps against release 1.2's +63.9 ps, and
+  its hold slack +6.3 ps against +8.5 ps.
+
 Release 1.2
 -----------
 
@@ -115,7 +234,7 @@ Run ``make_signoff_5``, 2026-12-25, 110 minutes for ``make signoff``:
 How to build it
 ~~~~~~~~~~~~~~~
 
-From a clean clone beside the locked limits::
+From a clean clone of commit 5b45147 beside the locked limits::
 
     make signoff SIGNOFF_FLAGS=--release
     make handoff
@@ -293,7 +412,8 @@ Run ``make_signoff_4``, 2026-12-24, 80 minutes for ``make signoff``:
 How to build it
 ~~~~~~~~~~~~~~~
 
-From a clean clone beside the locked limits::
+From a clean clone of commit 955e878 beside the locked limits (or of 5b45147
+with ``make signoff-1.1`` in place of ``make signoff``)::
 
     make signoff SIGNOFF_FLAGS=--release
     make handoff
@@ -405,7 +525,7 @@ and the PLL.
 How to build it
 ~~~~~~~~~~~~~~~
 
-From a clean clone beside the locked limits::
+From a clean clone of commit 5b45147 beside the locked limits::
 
     make signoff-1.0 SIGNOFF_FLAGS=--release
     make handoff HANDOFF_TOP=build/top

@@ -93,3 +93,4 @@ pair_route_4,smb_lane_pair,routed on release 1.3 sources (chain stage second ups
 top_route_13,fathom_smb,routed on release 1.3 sources with 108 spare groups and release 1.0's pin shapes (global route left 1 track over on 1 gcell edge east of the register block; detailed routing 0 violations; clock 539.5 ps insertion and 58.5 ps skew at SS),26.3,0,10.1,1,0,157972,42307,ab47012
 pair_signoff_9,smb_lane_pair,signoff --record on pair_route_4 (SIGNOFF PASS; IR 0.63%),87.8,0,12.9,0,0,10074,22317,15a152f
 top_signoff_7,fathom_smb,make signoff with --record on pair_route_4 and top_route_13 (SIGNOFF PASS 29 passed; spares reset enables flat timing scan four-state SLVT and PLL IR pass; bench of the runs before the fault checks were merged),44.5,0,6.3,1,0,157972,42307,15a152f
+make_signoff_7,both levels,make signoff --release in a clean clone of the release 1.3 commit (SIGNOFF PASS on the partition and on fathom_smb with record 17 of 17 at each; flat timing and every project check pass; hand-off passes its check with the released abstract LEF; route DEFs equal to pair_route_4 and top_route_13),44.5,0,6.3,0,0,157972,42307,f096b4f
