@@ -16,7 +16,8 @@ byte.
 
 Release 1.3 is commit ``f096b4f``. Every figure below comes from one
 clean clone of that commit (run ``make_signoff_7``): an empty build folder,
-an empty HOME, the clone beside the locked limits, and ``THREADS=8``.
+an empty HOME, the clone beside the locked limits, and ``THREADS=8``. The
+commits after it add records and notes, which no stage reads.
 
 Stream
 ~~~~~~
@@ -57,7 +58,8 @@ windows of one to four records a row held to no idle cycle on
 ``m_axis_nz``, and ``PLL_CFG`` writes and AXI resets stepped by quarter
 ``axi_clk`` cycles across the PLL's release, each checked by its answer,
 ``PLL_CFG`` and the core clock's period. All three runs fail on release
-1.2's sources (run bench_faults_1).
+1.2's sources (run bench_faults_1). ``windows`` also gives every chain stage
+a lone upstream entry before its second upstream visit.
 
 Sign-off results
 ~~~~~~~~~~~~~~~~
@@ -70,9 +72,9 @@ Run ``make_signoff_7``, 2026-12-25:
    * - Check
      - Result
    * - Partition sign-off, ``--release``
-     - SIGNOFF PASS, lock and record compared
+     - SIGNOFF PASS, 28 passed, lock and record compared
    * - Top sign-off, ``--release``
-     - SIGNOFF PASS, lock and record compared
+     - SIGNOFF PASS, 30 passed, lock and record compared
    * - Setup and hold slack
      - partition +87.8 ps, +12.9 ps; top +44.5 ps, +6.3 ps
    * - Flat timing, function and shift mode, slow and fast
