@@ -319,17 +319,17 @@ What the run leaves out:
   in one lane. The two saturated windows take 163 of the run's 202 us of
   simulated time.
 
-We saw the run fail on release 1.0's RTL, which has no clear, and on scratch
-copies of the counter with one fault each: a clear that wins over a drop in its cycle
-(the count read 0 where 1 was expected, in each probed lane), a drop that
+We saw the run fail on release 1.0's RTL, which has no clear, and on
+scratch copies of the counter with one fault each: a clear that wins over a
+drop in its cycle (the count read 0 where 1 was expected, in each probed lane), a drop that
 wins over the clear (2), a clear that loads 1, a clear of the neighbouring
 lane, a clear by a write to any core register, and a clear by a read.
 
 Clear at saturation
 ~~~~~~~~~~~~~~~~~~~
 
-The ``drops_clear`` run also clears a saturated count against a drop. Once the four probed lanes have had their
-meeting found and their three probes, they take 65,535 more dropped records
+The ``drops_clear`` run also clears a saturated count against a drop. Once
+the four probed lanes have had their meeting found and their three probes, they take 65,535 more dropped records
 together, one a lane in every beat, and each must read 0xFFFF. Each lane is
 then cleared by a write that meets one more dropped record, and the first
 read after the write must give exactly the count below. A last ``OVERFLOW``
@@ -436,6 +436,12 @@ netlists were checked with ``make check-reset-enables`` and
      - 8
      -
      - PASS
+   * - release 1.3, routed (run make_signoff_7)
+     - 107
+     - none of 43
+     - 8
+     -
+     - PASS
 
 In release 1.2 the fan-out reaches the request flop, the registers of
 ``smb_regs`` that the RTL resets from ``axi_rst_n``, and five handshake
@@ -462,8 +468,8 @@ Timed register crossing at an AXI reset
 fall of ``axi_rst_n`` across the ``axi_clk`` edge that starts a core
 access (design review L18). It belongs to the flow of commit 5b45147, which
 builds the two release 1.2 layouts that differ in metal alone, and is not
-part of the current flow: the spare-cell base, which has release 1.1's function, and the
-metal-only ECO, which has release 1.2's. For each corner an SDF is written
+part of the current flow. The layouts are the spare-cell base, which has
+release 1.1's function, and the metal-only ECO, which has release 1.2's. For each corner an SDF is written
 from the routed DEF with the sign-off command's extracted parasitics of that
 layout (``flow/gls/sdf.tcl``), with the corner's own cell delays and without
 the 5% OCV derate. The simulator takes the late values.
