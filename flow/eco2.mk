@@ -73,8 +73,8 @@ gds-eco2: route-eco2
 # CHECKS ON THE ECO LAYOUT
 .PHONY: check-spares-eco2 check-floorplan-eco2 clock-report-eco2 checks-eco2 flat-timing-eco2 pll-ir-eco2 picture-eco2
 check-spares-eco2: route-eco2
-	$(call stage,$(ECO2)/connectivity.txt,$(ECO2)/route.odb flow/eco2/dump.tcl,\
-	  DUMP_DB=$(ECO2)/route.odb DUMP_OUT=$(ECO2)/connectivity.txt $(call layout,flow/eco2/dump.tcl,$(ECO2)/dump.log))
+	$(call stage,$(ECO2)/connectivity.txt,$(ECO2)/route.odb flow/spare/dump.tcl,\
+	  DUMP_DB=$(ECO2)/route.odb DUMP_OUT=$(ECO2)/connectivity.txt $(call layout,flow/spare/dump.tcl,$(ECO2)/dump.log))
 	python3 scripts/check_spares.py $(ECO2)/connectivity.txt $(SPARE)/spares.txt --def $(ECO2)/route.def --placed $(SPARE)/place.def --reach $(SPARE_REACH_UM) --used $(ECO2)/eco_changes.txt
 
 check-floorplan-eco2: route-eco2

@@ -9,7 +9,6 @@ HANDOFF = $(BUILD)/handoff
 # The top's layout folder, with route.odb, route.v and fathom_smb.gds. Its views are made in a handoff folder
 # inside it.
 HANDOFF_TOP = $(BUILD)/top
-HANDOFF_FLOW = route-top
 HANDOFF_PAIR = $(BUILD)/pair
 HANDOFF_WORK = $(HANDOFF_TOP)/handoff
 HANDOFF_PAIR_LEF = $(BUILD)/top/pair_lef/smb_lane_pair.lef
@@ -21,9 +20,9 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # LAYOUT FILES
 $(HANDOFF_TOP)/route.odb $(HANDOFF_TOP)/route.v &:
-	$(MAKE) $(HANDOFF_FLOW)
+	$(MAKE) route-top
 $(HANDOFF_TOP)/fathom_smb.gds:
-	$(MAKE) $(subst route-,gds-,$(HANDOFF_FLOW))
+	$(MAKE) gds-top
 $(HANDOFF_PAIR_LEF):
 	$(MAKE) pair-lef-top
 $(HANDOFF_PAIR)/route.v:

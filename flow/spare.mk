@@ -22,8 +22,8 @@ gds-spare: eco-sources pins-spare
 
 # Connectivity of the routed base, for the spare check and the patch derivation
 dump-spare: route-spare
-	$(call stage,$(SPARE)/connectivity.txt,$(SPARE)/route.odb flow/eco2/dump.tcl,\
-	  DUMP_DB=$(SPARE)/route.odb DUMP_OUT=$(SPARE)/connectivity.txt $(call layout,flow/eco2/dump.tcl,$(SPARE)/dump.log))
+	$(call stage,$(SPARE)/connectivity.txt,$(SPARE)/route.odb flow/spare/dump.tcl,\
+	  DUMP_DB=$(SPARE)/route.odb DUMP_OUT=$(SPARE)/connectivity.txt $(call layout,flow/spare/dump.tcl,$(SPARE)/dump.log))
 
 # CHECKS ON THE BASE
 # Every planned spare is there as planned, tied and open, and a group lies near every cell of the placed top.

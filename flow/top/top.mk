@@ -164,8 +164,8 @@ check-floorplan-top: place-top
 SPARE_REACH_UM := 45
 .PHONY: dump-top check-spares-top
 dump-top: route-top
-	$(call stage,$(TOP)/connectivity.txt,$(TOP)/route.odb flow/eco2/dump.tcl,\
-	  DUMP_DB=$(TOP)/route.odb DUMP_OUT=$(TOP)/connectivity.txt $(call layout,flow/eco2/dump.tcl,$(TOP)/dump.log))
+	$(call stage,$(TOP)/connectivity.txt,$(TOP)/route.odb flow/spare/dump.tcl,\
+	  DUMP_DB=$(TOP)/route.odb DUMP_OUT=$(TOP)/connectivity.txt $(call layout,flow/spare/dump.tcl,$(TOP)/dump.log))
 
 check-spares-top: dump-top
 	python3 scripts/check_spares.py $(TOP)/connectivity.txt $(TOP)/spares.txt --def $(TOP)/route.def --placed $(TOP)/place.def \

@@ -1,4 +1,4 @@
-# Connectivity of a routed database as plain lines, for the patch derivation:
+# Connectivity of a routed database as plain lines, for the spare check and the patch derivation:
 #   port NAME DIRECTION NET
 #   cell NAME MASTER
 #   pin CELL PIN DIRECTION NET        (NET is - where the pin is open)
