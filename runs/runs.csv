@@ -94,3 +94,5 @@ top_route_13,fathom_smb,routed on release 1.3 sources with 108 spare groups and 
 pair_signoff_9,smb_lane_pair,signoff --record on pair_route_4 (SIGNOFF PASS; IR 0.63%),87.8,0,12.9,0,0,10074,22317,15a152f
 top_signoff_7,fathom_smb,make signoff with --record on pair_route_4 and top_route_13 (SIGNOFF PASS 29 passed; spares reset enables flat timing scan four-state SLVT and PLL IR pass; bench of the runs before the fault checks were merged),44.5,0,6.3,1,0,157972,42307,15a152f
 make_signoff_7,both levels,make signoff --release in a clean clone of the release 1.3 commit (SIGNOFF PASS on the partition and on fathom_smb with record 17 of 17 at each; flat timing and every project check pass; hand-off passes its check with the released abstract LEF; route DEFs equal to pair_route_4 and top_route_13),44.5,0,6.3,0,0,157972,42307,f096b4f
+release13_signoff_1,smb_lane_pair,make signoff --release on pair_route_4 before the record was renewed (FAIL on record: 14 of 17; synth_cells wire_length_um and excepted_endpoints over 2%; every other check passed; the top was not reached),87.8,0,12.9,0,0,10074,22317,15a152f
+mutant_probe_1,fathom_smb,check: mutants --only with the second-visit windows at the end of run windows (26 of 30 and 19 of 20; the two chain stage survivors stay; a scratch mutant at the run's first element is caught),,,,,,,,37cbc69
