@@ -203,11 +203,9 @@ backpressure, the input takes one beat a cycle (four records) for the whole
 window. Back-to-back records of one row are taken at one a cycle, so a longer
 row can slow the input. When every row has at least one pair,
 ``m_axis_nz`` then gives one full beat a cycle from its first beat to its
-last (testbench runs ``workload`` and ``shuffled``). A sparser window comes out at the pace of the lanes' walks: a lane
-spends three cycles on a row with pairs (row table read, state and first
-chunk), one more for each further chunk, and one cycle on an empty row. A
-group of 16 rows (rows ``16g`` to ``16g+15``) with no pair at all may cost up
-to eight cycles of ``m_axis_nz``. The figures ``insert_rate`` and
+last (testbench runs ``workload`` and ``shuffled``). In a window without a pair
+in every row, the pace of ``m_axis_nz`` depends on how the pairs spread over
+lanes and rows, and is not specified. The figures ``insert_rate`` and
 ``compact_rate`` are nonzeros per cycle from a phase's first transfer to its
 last.
 
