@@ -2224,6 +2224,10 @@ module fathom_smb_tb;
   endtask
 
   // OUTPUT RATE ON DENSE WINDOWS
+  localparam int LIGHT_WINDOWS = 8;
+  localparam int LANE_LAST_ROWS = 2;         // rows of four records that end a lane-last window
+  localparam int RANDOM_RATE_WINDOWS = 2;
+
   // With the sinks always ready, every cycle between a window's first and
   // last m_axis_nz beat must carry a beat.
   task automatic check_pair_rate(input smb_expected window, input string shape);
@@ -2257,10 +2261,59 @@ module fathom_smb_tb;
     check_pair_rate(closed[closed.size() - 1], shape);
   endtask
 
+  // Two to four records in each of the first rows, then one record a row,
+  // so that the stream starts on longer rows and then needs a new row from
+  // the lanes for every pair.
+  function automatic void light_counts(ref int counts[ROWS], input int heavy_rows);
+    foreach (counts[row])
+      counts[row] = row < heavy_rows ? int'($urandom_range(2, 4)) : 1;
+  endfunction
+
+  function automatic string light_shape(int heavy_rows, string order);
+    return $sformatf("rows 0 to %0d two to four, one after, %s", heavy_rows - 1, order);
+  endfunction
+
+  // Rows shuffled, then some rows of one lane moved to the end with four
+  // records each. A lane walks its rows once its own input has drained, so
+  // this lane starts last.
+  task automatic lane_last_window(input int lane, input int heavy_rows);
+    word_t records[$];
+    int counts[ROWS];
+    bit last[ROWS];
+    int chosen;
+    string shape;
+    light_counts(counts, heavy_rows);
+    foreach (last[row])
+      last[row] = 1'b0;
+    chosen = 0;
+    while (chosen < LANE_LAST_ROWS) begin
+      int row;
+      row = LANES * int'($urandom_range(0, ROWS / LANES - 1)) + lane;
+      if (!last[row]) begin
+        last[row] = 1'b1;
+        counts[row] = 0;
+        chosen++;
+      end
+    end
+
+    rows_together(records, counts);
+    foreach (last[row])
+      if (last[row])
+        for (int entry = 0; entry < 4; entry++)
+          records.push_back(random_record(row));
+    queue_records(records, PACK_FULL);
+    wait_idle();
+    shape = $sformatf("rows shuffled, the last %0d records to lane %0d", 4 * LANE_LAST_ROWS, lane);
+    check_pair_rate(closed[closed.size() - 1], light_shape(heavy_rows, shape));
+  endtask
+
   // Group g takes its rows' counts from pattern g mod 3, 4,270 records in all.
-  // Then rows of one to four records at random, rows in order and shuffled.
+  // Then rows of one to four records at random, rows in order and shuffled,
+  // fixed first rows, the same count in every row, light windows, light
+  // windows that end in each lane, and more random rows.
   task automatic dense_windows();
     int patterns[3][16];
+    int first_rows[32];
     int counts[ROWS];
     int total;
     patterns = '{'{2, 2, 2, 1, 1, 1, 3, 4, 1, 2, 3, 3, 4, 4, 1, 2},
@@ -2281,6 +2334,48 @@ module fathom_smb_tb;
       foreach (counts[row])
         counts[row] = int'($urandom_range(1, 4));
       if (index < 2)
+        rate_window(counts, 1'b1, "one to four a row, rows in order");
+      else
+        rate_window(counts, 1'b0, "one to four a row, rows shuffled");
+    end
+
+    // The first 32 rows take the counts below and every later row four
+    // records, 8,144 in all.
+    first_rows = '{3, 1, 1, 3, 2, 4, 1, 2, 4, 1, 3, 3, 3, 2, 4, 2,
+                   3, 3, 2, 3, 1, 3, 2, 3, 4, 4, 3, 1, 4, 2, 2, 1};
+    total = 0;
+    foreach (counts[row]) begin
+      counts[row] = row < 32 ? first_rows[row] : 4;
+      total += counts[row];
+    end
+    if (total != 8144)
+      abort($sformatf("the first 32 rows and four a row after give %0d records, planned 8144", total));
+    rate_window(counts, 1'b1, "32 fixed rows, then four a row");
+
+    // same count in every row
+    for (int count = 1; count <= 4; count++) begin
+      foreach (counts[row])
+        counts[row] = count;
+      rate_window(counts, 1'b1, $sformatf("%0d a row, rows in order", count));
+    end
+
+    // light windows, 8 and 16 heavy rows in turn
+    for (int index = 0; index < LIGHT_WINDOWS; index++) begin
+      int heavy_rows;
+      heavy_rows = index % 2 == 0 ? 8 : 16;
+      light_counts(counts, heavy_rows);
+      if (index % 4 < 2)
+        rate_window(counts, 1'b1, light_shape(heavy_rows, "rows in order"));
+      else
+        rate_window(counts, 1'b0, light_shape(heavy_rows, "rows shuffled"));
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      lane_last_window(lane, lane % 2 == 0 ? 8 : 16);
+
+    for (int index = 0; index < RANDOM_RATE_WINDOWS; index++) begin
+      foreach (counts[row])
+        counts[row] = int'($urandom_range(1, 4));
+      if (index % 2 == 0)
         rate_window(counts, 1'b1, "one to four a row, rows in order");
       else
         rate_window(counts, 1'b0, "one to four a row, rows shuffled");
