@@ -116,14 +116,22 @@ module smb_merger
   logic         emit_last;
   logic [3:0]   emit_count;
   logic         fits_kept;
+  logic [2:0]   start_count;      // cycles since both buffers filled
+  logic         start_ready;
+
+  localparam logic [2:0] START_WAIT = 3'd4;
 
   // The first beat of a window waits until the packing and input buffers are
-  // nearly full. The chain's first beats come in bursts while the stages
-  // fill, and this slack keeps the stream without gaps afterwards. A
-  // window's last chain beat that does not fit beside the packed entries
-  // lets a full beat go at once, since no further input may come.
+  // nearly full. While no group of the window has ended, it also waits until
+  // they have been so for START_WAIT cycles. A window with a pair in every
+  // row has at least 16 entries in group 0, and the chain's first beats come
+  // with gaps of up to five cycles while its stages gather that group. The
+  // held beats and the wait cover those gaps, so the stream has none
+  // afterwards. A window's last chain beat that does not fit beside the
+  // packed entries lets a full beat go at once, since no further input may
+  // come.
   assign emit = out_room && (window_closed
-                             || ((streaming || in_fill == 2'd2) && pack_fill >= 4'd5)
+                             || ((streaming || start_ready) && pack_fill >= 4'd5)
                              || (head_valid && head_ends_window && !fits_kept)
                              || (streaming && pack_fill == 4'd4 && head_valid && head.count != 3'd0));
   assign emit_count = pack_fill < 4'd4 ? pack_fill : 4'd4;
@@ -133,6 +141,19 @@ module smb_merger
   // so after an emit the head always fits.
   assign fits_kept = pack_fill + 4'(head.count) <= 4'd8;
   assign in_pop = head_valid && !window_closed && (emit || fits_kept);
+
+  // WINDOW START
+  assign start_ready = start_count == START_WAIT || (in_fill == 2'd2 && groups_done != 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_count <= '0;
+    end else if (emit) begin
+      start_count <= '0;
+    end else if (!streaming && start_count != START_WAIT && (start_count != 3'd0 || (in_fill == 2'd2 && pack_fill >= 4'd5))) begin
+      start_count <= start_count + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
