@@ -96,3 +96,7 @@ top_signoff_7,fathom_smb,make signoff with --record on pair_route_4 and top_rout
 make_signoff_7,both levels,make signoff --release in a clean clone of the release 1.3 commit (SIGNOFF PASS on the partition and on fathom_smb with record 17 of 17 at each; flat timing and every project check pass; hand-off passes its check with the released abstract LEF; route DEFs equal to pair_route_4 and top_route_13),44.5,0,6.3,0,0,157972,42307,f096b4f
 release13_signoff_1,smb_lane_pair,make signoff --release on pair_route_4 before the record was renewed (FAIL on record: 14 of 17; synth_cells wire_length_um and excepted_endpoints over 2%; every other check passed; the top was not reached),87.8,0,12.9,0,0,10074,22317,15a152f
 mutant_probe_1,fathom_smb,check: mutants --only with the second-visit windows at the end of run windows (26 of 30 and 19 of 20; the two chain stage survivors stay; a scratch mutant at the run's first element is caught),,,,,,,,37cbc69
+bench_merger_start_1,fathom_smb,check: bench at 553ab0d (release 1.3 RTL with 31 more dense windows) fails shuffled (5 windows with 1 idle cycle on m_axis_nz early in their output); all twelve runs pass on the mended RTL of 5a45e7c,,,,,,,,553ab0d
+top_route_14,fathom_smb,routed on release 1.4 sources (merger start wait; 115 spare groups; global route left 1 track over on 1 gcell edge east of the register block; detailed routing 0 violations; clock 532.9 ps insertion and 47.3 ps skew at SS),42.1,0,10.1,1,0,157713,42995,5a45e7c
+pair_signoff_10,smb_lane_pair,signoff --record on pair_route_4 with the release 1.4 testbench (SIGNOFF PASS 27 passed; IR 0.63%),87.8,0,12.9,0,0,10074,22317,5a45e7c
+top_signoff_8,fathom_smb,make signoff with --record on pair_route_4 and top_route_14 (SIGNOFF PASS 29 passed; spares reset enables flat timing scan four-state SLVT and PLL IR pass; mutants 26 of 30 and 19 of 20),59.9,0,9.8,1,0,157713,42995,5a45e7c

@@ -1,19 +1,19 @@
 name,figure,value
 fathom_smb,bench_compact_rate,4
 fathom_smb,bench_insert_rate,4
-fathom_smb,cell_area_um2,5623.16
+fathom_smb,cell_area_um2,5364.22
 fathom_smb,core_area_um2,199688
 fathom_smb,die_area_um2,199688
 fathom_smb,excepted_endpoints,2583
 fathom_smb,exceptions,32
-fathom_smb,hold_slack_ns,0.006287
+fathom_smb,hold_slack_ns,0.009785
 fathom_smb,max_delays_ns,1.176
 fathom_smb,period_ns,10
-fathom_smb,power_mw,598.942
-fathom_smb,setup_slack_ns,0.044477
-fathom_smb,synth_cells,22440
-fathom_smb,timed_endpoints,29732
-fathom_smb,wire_length_um,650070
+fathom_smb,power_mw,598.454
+fathom_smb,setup_slack_ns,0.059859
+fathom_smb,synth_cells,22554
+fathom_smb,timed_endpoints,29744
+fathom_smb,wire_length_um,657275
 fathom_smb_eco1,bench_compact_rate,4
 fathom_smb_eco1,bench_insert_rate,4
 fathom_smb_eco1,cell_area_um2,4992.45
@@ -69,7 +69,7 @@ smb_lane_pair,exceptions,10
 smb_lane_pair,hold_slack_ns,0.012947
 smb_lane_pair,max_delays_ns,1.176
 smb_lane_pair,period_ns,1.176
-smb_lane_pair,power_mw,72.6096
+smb_lane_pair,power_mw,72.6093
 smb_lane_pair,setup_slack_ns,0.087814
 smb_lane_pair,synth_cells,18098
 smb_lane_pair,timed_endpoints,18422
