@@ -442,6 +442,12 @@ netlists were checked with ``make check-reset-enables`` and
      - 8
      -
      - PASS
+   * - release 1.4, routed (run top_signoff_8)
+     - 107
+     - none of 43
+     - 8
+     -
+     - PASS
 
 In release 1.2 the fan-out reaches the request flop, the registers of
 ``smb_regs`` that the RTL resets from ``axi_rst_n``, and five handshake
@@ -622,8 +628,8 @@ Surviving mutants
 
 The sign-off command's mutant draws passed their bars at both levels, and
 we looked at each mutant that survived. None of them changes what is seen at
-the ports. The draw at the top on release 1.3's sources catches 26 of 30
-and 19 of 20 in control logic, and leaves the free-list read enable, the
+the ports. The draw at the top on release 1.4's sources (run top_signoff_8)
+catches 26 of 30 and 19 of 20 in control logic, as on release 1.3's, and leaves the free-list read enable, the
 walker's empty flag and the core registers' error term below, and two in
 the chain stage's upstream runs:
 

@@ -479,8 +479,8 @@ synthesis and at placement (placed cells without taps, macros or fill), and
 set the depth to 6, which brings eight partitions and the top nearest
 192,000 placed cells (Output staging depth, sizing run). The table gives
 each level's planned size beside its measured counts on the final outline
-in release 1.3 (runs pair_route_4 and top_route_13, whose synthesis and
-placement stages these are). The top's placed count leaves out its 1,724
+in release 1.4 (runs pair_route_4 and top_route_14, whose synthesis and
+placement stages these are). The top's placed count leaves out its 1,843
 spare cells, which the block's total includes.
 
 .. list-table::
@@ -500,16 +500,16 @@ spare cells, which the block's total includes.
      - 165,592
    * - top ``fathom_smb``
      - about 28,800 (first 16,000)
-     - 22,449
-     - 28,563
+     - 22,563
+     - 28,640
      - 1
-     - 30,287
+     - 30,483
    * - block
      - 192,000
      -
      -
      -
-     - 195,879
+     - 196,075
 
 The first plan gave about 22,000 cells a partition and 16,000 at the top.
 The top measures larger, and its planned size is now what it measures,
@@ -540,7 +540,25 @@ specification's 54% utilization (135 x 140 um partitions, a 632.664 x
 1.2 changed the RTL as ECOs, patches and scripts on the frozen design's
 databases with their own sign-off configurations. Release 1.3 changes the
 RTL itself and lays both levels out again, within the same outlines and
-under the same abstract.
+under the same abstract, and release 1.4 lays out the top again.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the merger's start rule, in the top alone.
+
+- Merger. While no group of the window has ended among the packed entries,
+  the first beat waits until the input buffer has held two beats and the
+  packing buffer five entries for ``START_WAIT`` (4) cycles. The chain's
+  first beats come with gaps while its stages gather group 0, and the wait
+  lets them fill while the merger keeps the beats that cover the gaps. A
+  window with a pair in every row has at least 16 entries in group 0, so the
+  wait always applies to it. A window whose first group ends sooner starts as
+  before.
+
+The partition's layout is reused. The top is laid out anew by its own
+scripts, with spare groups that follow its placement and release 1.0's pin
+shapes, so chip integration's abstract does not change.
 
 Release 1.3
 -----------

@@ -3,6 +3,92 @@ Release notes
 
 Fathom-SMB's releases, newest first. Each is named by its commit.
 
+Release 1.4
+-----------
+
+Release 1.4 mends the idle cycles that ``m_axis_nz`` still gave early in
+some windows with a pair in every row. The merger is in the top, so the top
+is synthesized and laid out anew, and the partition's layout is reused
+unchanged. The top keeps release 1.0's pin shapes, and chip integration's
+abstract LEF is unchanged, byte for byte.
+
+Release 1.4 is commit ``5a45e7c``. The figures below come from the
+sign-off of that commit's layouts in the development build, with
+``THREADS=8`` (runs top_route_14, pair_signoff_10 and top_signoff_8).
+
+Stream
+~~~~~~
+
+``m_axis_nz`` gives one full beat a cycle from a window's first beat to its
+last whenever every row has at least one pair (interface note, Rates). The
+chain's first beats come with gaps while its stages gather group 0, and
+the merger's first beat left as soon as its buffers were nearly full, with
+too few beats to cover the gap. While no group of the window has ended, the
+first beat now waits until the buffers have been nearly full for four
+cycles (plan, Release 1.4). A window whose first group holds 9 or more
+pairs, and which has no pair in some rows, can end up to four cycles later
+than in release 1.3.
+
+Tests
+~~~~~
+
+Run ``shuffled`` ends with 36 dense windows, 31 of them new: the window of
+fixed counts in rows 0 to 31 and four records in every later row, the same
+count in every row, windows with two to four records in their first 8 or
+16 rows and one after, such windows whose last records go to one lane, for
+each lane, and windows of one to four records at random. Each must take
+one input beat a cycle and give ``m_axis_nz`` with no idle cycle. Five of
+them fail on release 1.3's RTL (run bench_merger_start_1).
+
+Sign-off results
+~~~~~~~~~~~~~~~~
+
+Runs pair_signoff_10 and top_signoff_8, 2026-12-26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Partition sign-off, ``--record``
+     - SIGNOFF PASS, 27 passed; record written
+   * - Top sign-off, ``--record``
+     - SIGNOFF PASS, 29 passed; record written
+   * - Setup and hold slack
+     - partition +87.8 ps, +12.9 ps; top +59.9 ps, +9.8 ps
+   * - Flat timing, function and shift mode, slow and fast
+     - all pass; worst setup +59.7 ps, worst hold +6.7 ps,
+       insertion 556.7 ps SS
+   * - Clock insertion and skew
+     - 532.9 ps and 47.3 ps slow, 399.1 ps and 69.9 ps fast
+   * - IR drop; PLL pins
+     - partition 0.630%, top 1.735% at worst; 0.163% / 0.366% on the PLL's M7
+       pin nodes
+   * - Scan shift, four-state, SLVT share
+     - 4 and 35 chains; control outputs known; 1.67% and 19.09%
+   * - Spares, reset enables
+     - 115 groups, 1,843 spares, every one as planned; no hold register in
+       the AXI reset's fan-out
+   * - Mutants at the top
+     - 26 of 30 and 19 of 20
+   * - Hand-off check
+     - passes; abstract LEF equal to releases 1.0 to 1.3
+
+Known limits
+~~~~~~~~~~~~
+
+- The wait covers the longest gap of the chain's first beats seen in
+  simulation trials (five cycles) with one cycle to spare. No proof bounds
+  that gap.
+- The partition has no spare cells, so a change inside it needs new base
+  layers.
+- L18 is held on this layout by the reset enable check alone. The timed
+  run of the AXI reset ran on release 1.2's layouts (run gls_l18_1).
+- The input buffer proof's part on the distributor's count of lane 0's
+  records stays undecided (run proof_input_buffer_2).
+- Release 1.4 was signed off in the development build under ``--record``,
+  not from a clean clone under ``--release`` as release 1.3 was.
+
 Release 1.3
 -----------
 
@@ -28,8 +114,10 @@ Stream
   first beat waited for a second input beat that only the next window
   brought. The merger now sends a full beat at once when a window's last
   chain beat does not fit.
-- ``m_axis_nz`` gives one full beat a cycle when every row has at least one
-  pair (interface note, Rates). The last chain stage must fill a beat every
+- ``m_axis_nz`` no longer loses cycles in the middle of windows where every
+  row has at least one pair (interface note, Rates). One or two idle cycles
+  early in some such windows remained, which release 1.4 mends. The last
+  chain stage must fill a beat every
   cycle, and a beat made of the upstream's last entry of a group and one
   entry from each lane used the stage's three visits a cycle. A cycle that
   starts at the upstream source may now visit it again for the next group's
