@@ -628,9 +628,9 @@ Surviving mutants
 
 The sign-off command's mutant draws passed their bars at both levels, and
 we looked at each mutant that survived. None of them changes what is seen at
-the ports. The draw at the top on release 1.4's sources (run top_signoff_8)
-catches 26 of 30 and 19 of 20 in control logic, as on release 1.3's, and leaves the free-list read enable, the
-walker's empty flag and the core registers' error term below, and two in
+the ports. The draw at the top on release 1.4's sources (run
+top_signoff_8) catches 26 of 30 and 19 of 20 in control logic, as on
+release 1.3's, and leaves the free-list read enable, the walker's empty flag and the core registers' error term below, and two in
 the chain stage's upstream runs:
 
 - First upstream run, its first element forced present: ``up_ends`` still

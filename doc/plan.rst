@@ -549,9 +549,10 @@ Release 1.4 changes the merger's start rule, in the top alone.
 
 - Merger. While no group of the window has ended among the packed entries,
   the first beat waits until the input buffer has held two beats and the
-  packing buffer five entries for ``START_WAIT`` (4) cycles. The chain's
-  first beats come with gaps while its stages gather group 0, and the wait
-  lets them fill while the merger keeps the beats that cover the gaps. A
+  packing buffer at least five entries for ``START_WAIT`` (4) cycles. The
+  chain's first beats come with gaps while its stages gather group 0. The
+  stalled stages fill during the wait, and the merger keeps the beats that
+  cover the gaps. A
   window with a pair in every row has at least 16 entries in group 0, so the
   wait always applies to it. A window whose first group ends sooner starts as
   before.

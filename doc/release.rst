@@ -25,9 +25,10 @@ chain's first beats come with gaps while its stages gather group 0, and
 the merger's first beat left as soon as its buffers were nearly full, with
 too few beats to cover the gap. While no group of the window has ended, the
 first beat now waits until the buffers have been nearly full for four
-cycles (plan, Release 1.4). A window whose first group holds 9 or more
-pairs, and which has no pair in some rows, can end up to four cycles later
-than in release 1.3.
+cycles (plan, Release 1.4). A window with no pair in some rows can end up
+to four cycles later than in release 1.3 when its first group holds enough
+pairs to fill the merger's buffers (9 or more in the trials of run
+bench_merger_start_1).
 
 Tests
 ~~~~~
@@ -117,8 +118,7 @@ Stream
 - ``m_axis_nz`` no longer loses cycles in the middle of windows where every
   row has at least one pair (interface note, Rates). One or two idle cycles
   early in some such windows remained, which release 1.4 mends. The last
-  chain stage must fill a beat every
-  cycle, and a beat made of the upstream's last entry of a group and one
+  chain stage must fill a beat every cycle, and a beat made of the upstream's last entry of a group and one
   entry from each lane used the stage's three visits a cycle. A cycle that
   starts at the upstream source may now visit it again for the next group's
   first entries.
