@@ -100,3 +100,4 @@ bench_merger_start_1,fathom_smb,check: bench at 553ab0d (release 1.3 RTL with 31
 top_route_14,fathom_smb,routed on release 1.4 sources (merger start wait; 115 spare groups; global route left 1 track over on 1 gcell edge east of the register block; detailed routing 0 violations; clock 532.9 ps insertion and 47.3 ps skew at SS),42.1,0,10.1,1,0,157713,42995,5a45e7c
 pair_signoff_10,smb_lane_pair,signoff --record on pair_route_4 with the release 1.4 testbench (SIGNOFF PASS 27 passed; IR 0.63%),87.8,0,12.9,0,0,10074,22317,5a45e7c
 top_signoff_8,fathom_smb,make signoff with --record on pair_route_4 and top_route_14 (SIGNOFF PASS 29 passed; spares reset enables flat timing scan four-state SLVT and PLL IR pass; mutants 26 of 30 and 19 of 20),59.9,0,9.8,1,0,157713,42995,5a45e7c
+merger_start_trials_1,fathom_smb,check: simulation trials outside the testbench of start waits of 0 to 4 cycles on start-stressing dense windows (gap of the chain's first beats up to 5 cycles; a wait of 2 leaves 1 idle cycle in one window and 3 clears all) and of small windows of 1 to 96 pairs (record in bench_merger_start_1.rst),,,,,,,,877b0bb
