@@ -2261,6 +2261,13 @@ module fathom_smb_tb;
     check_pair_rate(closed[closed.size() - 1], shape);
   endtask
 
+  task automatic random_rate_window(input bit in_order);
+    int counts[ROWS];
+    foreach (counts[row])
+      counts[row] = int'($urandom_range(1, 4));
+    rate_window(counts, in_order, in_order ? "one to four a row, rows in order" : "one to four a row, rows shuffled");
+  endtask
+
   // Two to four records in each of the first rows, then one record a row,
   // so that the stream starts on longer rows and then needs a new row from
   // the lanes for every pair.
@@ -2330,14 +2337,8 @@ module fathom_smb_tb;
       abort($sformatf("the three patterns give %0d records, planned 4270", total));
     rate_window(counts, 1'b1, "three patterns");
 
-    for (int index = 0; index < 4; index++) begin
-      foreach (counts[row])
-        counts[row] = int'($urandom_range(1, 4));
-      if (index < 2)
-        rate_window(counts, 1'b1, "one to four a row, rows in order");
-      else
-        rate_window(counts, 1'b0, "one to four a row, rows shuffled");
-    end
+    for (int index = 0; index < 4; index++)
+      random_rate_window(index < 2);
 
     // The first 32 rows take the counts below and every later row four
     // records, 8,144 in all.
@@ -2372,14 +2373,8 @@ module fathom_smb_tb;
     for (int lane = 0; lane < LANES; lane++)
       lane_last_window(lane, lane % 2 == 0 ? 8 : 16);
 
-    for (int index = 0; index < RANDOM_RATE_WINDOWS; index++) begin
-      foreach (counts[row])
-        counts[row] = int'($urandom_range(1, 4));
-      if (index % 2 == 0)
-        rate_window(counts, 1'b1, "one to four a row, rows in order");
-      else
-        rate_window(counts, 1'b0, "one to four a row, rows shuffled");
-    end
+    for (int index = 0; index < RANDOM_RATE_WINDOWS; index++)
+      random_rate_window(index % 2 == 0);
     check_core_registers();
   endtask
 
