@@ -2227,6 +2227,9 @@ module fathom_smb_tb;
   localparam int LIGHT_WINDOWS = 8;
   localparam int LANE_LAST_ROWS = 2;         // rows of four records that end a lane-last window
   localparam int RANDOM_RATE_WINDOWS = 2;
+  localparam int FOUR_ROW_WINDOWS = 24;      // windows opening on four rows of four records
+  localparam int MIXED_ROWS = 44;            // rows of one or two records after the rows of four
+  localparam int FOUR_ROW_VARIANTS[5] = '{2, 3, 5, 6, 8};
 
   // With the sinks always ready, every cycle between a window's first and
   // last m_axis_nz beat must carry a beat.
@@ -2280,6 +2283,24 @@ module fathom_smb_tb;
     return $sformatf("rows 0 to %0d two to four, one after, %s", heavy_rows - 1, order);
   endfunction
 
+  // rows of four, of one or two, then of one
+  function automatic void four_row_counts(ref int counts[ROWS], input int four_rows);
+    foreach (counts[row])
+      if (row < four_rows)
+        counts[row] = 4;
+      else if (row < four_rows + MIXED_ROWS)
+        counts[row] = int'($urandom_range(1, 2));
+      else
+        counts[row] = 1;
+  endfunction
+
+  task automatic four_row_window(input int four_rows);
+    int counts[ROWS];
+    four_row_counts(counts, four_rows);
+    rate_window(counts, 1'b1, $sformatf("rows 0 to %0d four, %0d to %0d one or two, one after, rows in order",
+                                        four_rows - 1, four_rows, four_rows + MIXED_ROWS - 1));
+  endtask
+
   // Rows shuffled, then some rows of one lane moved to the end with four
   // records each. A lane walks its rows once its own input has drained, so
   // this lane starts last.
@@ -2317,7 +2338,8 @@ module fathom_smb_tb;
   // Group g takes its rows' counts from pattern g mod 3, 4,270 records in all.
   // Then rows of one to four records at random, rows in order and shuffled,
   // fixed first rows, the same count in every row, light windows, light
-  // windows that end in each lane, and more random rows.
+  // windows that end in each lane, and more random rows. Last, windows that
+  // open on rows of four records and go on with rows of one or two.
   task automatic dense_windows();
     int patterns[3][16];
     int first_rows[32];
@@ -2375,6 +2397,26 @@ module fathom_smb_tb;
 
     for (int index = 0; index < RANDOM_RATE_WINDOWS; index++)
       random_rate_window(index % 2 == 0);
+
+    // The first 32 rows take the counts below and every later row one
+    // record, 2,071 in all.
+    first_rows = '{4, 4, 4, 4, 1, 2, 1, 2, 2, 2, 1, 1, 1, 1, 1, 2,
+                   1, 2, 1, 1, 2, 1, 1, 2, 2, 1, 1, 2, 1, 1, 2, 1};
+    total = 0;
+    foreach (counts[row]) begin
+      counts[row] = row < 32 ? first_rows[row] : 1;
+      total += counts[row];
+    end
+    if (total != 2071)
+      abort($sformatf("the first 32 rows and one a row after give %0d records, planned 2071", total));
+    rate_window(counts, 1'b1, "32 fixed rows, then one a row");
+
+    // Rows of one or two are drawn at random, so many windows are run to
+    // catch a start that fails in only one window in ten.
+    for (int index = 0; index < FOUR_ROW_WINDOWS; index++)
+      four_row_window(4);
+    foreach (FOUR_ROW_VARIANTS[index])
+      four_row_window(FOUR_ROW_VARIANTS[index]);
     check_core_registers();
   endtask
 
