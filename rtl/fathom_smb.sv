@@ -546,6 +546,8 @@ module fathom_smb (
     .chain_in_count  (chain_count[PAIRS]),
     .chain_in_eog    (chain_eog[PAIRS]),
     .chain_in_empty  (chain_empty[PAIRS]),
+    .last_in_valid   (chain_valid[PAIRS-1]),
+    .last_in_ready   (chain_ready[PAIRS-1]),
     .m_axis_nz_tdata (m_axis_nz_tdata),
     .m_axis_nz_tkeep (m_axis_nz_tkeep),
     .m_axis_nz_tlast (m_axis_nz_tlast),

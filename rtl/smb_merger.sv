@@ -11,6 +11,8 @@ module smb_merger
   input  logic [2:0]   chain_in_count,
   input  logic [3:0]   chain_in_eog,
   input  logic [7:0]   chain_in_empty,
+  input  logic         last_in_valid,     // handshake at the last stage's input
+  input  logic         last_in_ready,
 
   output logic [255:0] m_axis_nz_tdata,
   output logic [31:0]  m_axis_nz_tkeep,
@@ -116,20 +118,15 @@ module smb_merger
   logic         emit_last;
   logic [3:0]   emit_count;
   logic         fits_kept;
-  logic [2:0]   start_count;      // cycles since both buffers filled
+  logic         backlog;          // both buffers and the last stage are full
   logic         start_ready;
-
-  localparam logic [2:0] START_WAIT = 3'd4;
 
   // The first beat of a window waits until the packing and input buffers are
   // nearly full. While no group of the window has ended, it also waits until
-  // they have been so for START_WAIT cycles. A window with a pair in every
-  // row has at least 16 entries in group 0, and the chain's first beats come
-  // with gaps of up to five cycles while its stages gather that group. The
-  // held beats and the wait cover those gaps, so the stream has none
-  // afterwards. A window's last chain beat that does not fit beside the
-  // packed entries lets a full beat go at once, since no further input may
-  // come.
+  // the last stage offers a beat and its own input buffer refuses one, so
+  // that the stages have gathered ahead of the stream. A window's last chain
+  // beat that does not fit beside the packed entries lets a full beat go at
+  // once, since no further input may come.
   assign emit = out_room && (window_closed
                              || ((streaming || start_ready) && pack_fill >= 4'd5)
                              || (head_valid && head_ends_window && !fits_kept)
@@ -143,15 +140,16 @@ module smb_merger
   assign in_pop = head_valid && !window_closed && (emit || fits_kept);
 
   // WINDOW START
-  assign start_ready = start_count == START_WAIT || (in_fill == 2'd2 && groups_done != 8'd0);
+  // The backlog is registered, because the last stage's input is at the far
+  // side of the partition. While the first beat waits, nothing leaves the
+  // last stage, so a backlog once seen still holds a cycle later.
+  assign start_ready = backlog || (in_fill == 2'd2 && groups_done != 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_count <= '0;
-    end else if (emit) begin
-      start_count <= '0;
-    end else if (!streaming && start_count != START_WAIT && (start_count != 3'd0 || (in_fill == 2'd2 && pack_fill >= 4'd5))) begin
-      start_count <= start_count + 3'd1;
+      backlog <= 1'b0;
+    end else begin
+      backlog <= !emit && in_fill == 2'd2 && pack_fill >= 4'd5 && chain_in_valid && last_in_valid && !last_in_ready;
     end
   end
 
