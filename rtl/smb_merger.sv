@@ -11,8 +11,7 @@ module smb_merger
   input  logic [2:0]   chain_in_count,
   input  logic [3:0]   chain_in_eog,
   input  logic [7:0]   chain_in_empty,
-  input  logic         last_in_valid,     // handshake at the last stage's input
-  input  logic         last_in_ready,
+  input  logic [1:0]   tail_in_ready,     // input buffers of the last two stages
 
   output logic [255:0] m_axis_nz_tdata,
   output logic [31:0]  m_axis_nz_tkeep,
@@ -118,15 +117,15 @@ module smb_merger
   logic         emit_last;
   logic [3:0]   emit_count;
   logic         fits_kept;
-  logic         backlog;          // both buffers and the last stage are full
+  logic         backlog;          // the last two stages' input buffers are full
   logic         start_ready;
 
   // The first beat of a window waits until the packing and input buffers are
   // nearly full. While no group of the window has ended, it also waits until
-  // the last stage offers a beat and its own input buffer refuses one, so
-  // that the stages have gathered ahead of the stream. A window's last chain
-  // beat that does not fit beside the packed entries lets a full beat go at
-  // once, since no further input may come.
+  // the input buffers of the last two stages are full, so that the stages
+  // have gathered ahead of the stream. A window's last chain beat that does
+  // not fit beside the packed entries lets a full beat go at once, since no
+  // further input may come.
   assign emit = out_room && (window_closed
                              || ((streaming || start_ready) && pack_fill >= 4'd5)
                              || (head_valid && head_ends_window && !fits_kept)
@@ -140,16 +139,15 @@ module smb_merger
   assign in_pop = head_valid && !window_closed && (emit || fits_kept);
 
   // WINDOW START
-  // The backlog is registered, because the last stage's input is at the far
-  // side of the partition. While the first beat waits, nothing leaves the
-  // last stage, so a backlog once seen still holds a cycle later.
+  // A full input buffer holds its ready low. The backlog is registered,
+  // because those buffers sit in partitions across the die.
   assign start_ready = backlog || (in_fill == 2'd2 && groups_done != 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       backlog <= 1'b0;
     end else begin
-      backlog <= !emit && in_fill == 2'd2 && pack_fill >= 4'd5 && chain_in_valid && last_in_valid && !last_in_ready;
+      backlog <= tail_in_ready == 2'b00;
     end
   end
 
