@@ -101,3 +101,9 @@ top_route_14,fathom_smb,routed on release 1.4 sources (merger start wait; 115 sp
 pair_signoff_10,smb_lane_pair,signoff --record on pair_route_4 with the release 1.4 testbench (SIGNOFF PASS 27 passed; IR 0.63%),87.8,0,12.9,0,0,10074,22317,5a45e7c
 top_signoff_8,fathom_smb,make signoff with --record on pair_route_4 and top_route_14 (SIGNOFF PASS 29 passed; spares reset enables flat timing scan four-state SLVT and PLL IR pass; mutants 26 of 30 and 19 of 20),59.9,0,9.8,1,0,157713,42995,5a45e7c
 merger_start_trials_1,fathom_smb,check: simulation trials outside the testbench of start waits of 0 to 4 cycles on start-stressing dense windows (gap of the chain's first beats up to 5 cycles; a wait of 2 leaves 1 idle cycle in one window and 3 clears all) and of small windows of 1 to 96 pairs (record in bench_merger_start_1.rst),,,,,,,,877b0bb
+bench_merger_backlog_1,fathom_smb,check: bench at 53404eb (release 1.4 RTL with 30 more dense windows) fails shuffled seed 2 and dense_rate seed 1 (2 windows each with 1 idle cycle on m_axis_nz early in their output); all bench runs pass on the mended RTL of 117f66f,,,,,,,,53404eb
+merger_backlog_trials_1,fathom_smb,check: simulation trials outside the testbench of start rules on 6263 dense windows (one late idle cycle; none at the start with the two-stage backlog) and of 318 small windows (record in bench_merger_backlog_1.rst),,,,,,,,117f66f
+top_route_15,fathom_smb,routed on 3e48f74 (one-stage backlog; 113 spare groups; global route left 1 track over on 1 gcell edge; detailed routing 0 violations; clock 528.8 ps insertion and 56.2 ps skew at SS); superseded before sign-off,26.2,0,10.1,1,0,158065,,3e48f74
+top_record_15,fathom_smb,signoff --only with the 13 checks that give the record figures and --record on top_route_15 (13 passed; cell_area_um2 5716 against 5364),40.6,0,5.5,,,,,3e48f74
+top_route_16,fathom_smb,routed on 117f66f (two-stage backlog; 116 spare groups; global route left 1 track over on 1 gcell edge; detailed routing 0 violations; clock 537.7 ps insertion and 66.9 ps skew at SS),40.5,0,10.0,1,0,158234,,117f66f
+top_record_16,fathom_smb,signoff --only with the 13 checks that give the record figures and --record on top_route_16 (13 passed; 15 figures written to runs/signoff.csv),52.3,0,7.1,,,,,117f66f

@@ -1,19 +1,19 @@
 name,figure,value
 fathom_smb,bench_compact_rate,4
 fathom_smb,bench_insert_rate,4
-fathom_smb,cell_area_um2,5364.22
+fathom_smb,cell_area_um2,5885.6
 fathom_smb,core_area_um2,199688
 fathom_smb,die_area_um2,199688
 fathom_smb,excepted_endpoints,2583
 fathom_smb,exceptions,32
-fathom_smb,hold_slack_ns,0.009785
+fathom_smb,hold_slack_ns,0.007075
 fathom_smb,max_delays_ns,1.176
 fathom_smb,period_ns,10
-fathom_smb,power_mw,598.454
-fathom_smb,setup_slack_ns,0.059859
-fathom_smb,synth_cells,22554
-fathom_smb,timed_endpoints,29744
-fathom_smb,wire_length_um,657275
+fathom_smb,power_mw,599.589
+fathom_smb,setup_slack_ns,0.052311
+fathom_smb,synth_cells,22459
+fathom_smb,timed_endpoints,29736
+fathom_smb,wire_length_um,652425
 fathom_smb_eco1,bench_compact_rate,4
 fathom_smb_eco1,bench_insert_rate,4
 fathom_smb_eco1,cell_area_um2,4992.45
