@@ -98,9 +98,9 @@ windows with a row of four records in each group then showed starts that
 idled under a one-stage backlog: one window in 100 under that rule, and two
 in 2,760 with the last stage's input buffer full as the only condition. In
 both the last stage had drained its input buffer while ``u_pair6`` gave no
-beat. With the input buffers of both the
-last two stages full (commit 117f66f, the merger registers the two readys),
-those windows and the rest pass. All seventeen bench runs pass in the
+beat. With the input buffers of both the last two stages full (commit
+117f66f, the merger registers the two readys), those windows and the rest
+pass. All seventeen bench runs pass in the
 simulator, among them ``shuffled`` with its 66 dense windows at 0 idle
 cycles and ``workload`` at rates of 4.000.
 
@@ -113,18 +113,20 @@ committed):
   patterns of rows of four records among rows of one or two, in order and
   shuffled, and 2,660 shuffled windows of four such patterns: one idle
   cycle in all, near the end of one window (below).
+- The first beat left 2 to 11 cycles after the merger's buffers were
+  nearly full, in 141 windows of five shapes.
 - The merger's fill after its first beat shows the margin. In 581 windows
   of six of those shapes it never fell below 12 entries in the first 300
   cycles (two beats to spare), so the chain gave a beat in every cycle
   after the start. With release 1.4's rule, in the same windows, 8 fell to
   4 entries and idled, and 6 fell to 8.
 - 318 small windows of 1 to 80 pairs, in the first 16, 64, 512 or 2,048
-  rows, against release 1.4's RTL: the 158 spread over 512 or 2,048 rows end at
-  the same cycle or sooner. Of the 160 in the first 16 or 64
-  rows, 28 end 1 to 3 cycles sooner and 67 end 1 to 7 cycles later, all
-  with many pairs in those rows, because the merger then holds the chain
-  until two stages' buffers are full. Of the small windows of run ``windows``,
-  two end one cycle sooner and the rest as before.
+  rows, against release 1.4's RTL: the 158 spread over 512 or 2,048 rows
+  end at the same cycle or sooner. Of the 160 in the first 16 or 64 rows,
+  28 end 1 to 3 cycles sooner and 67 end 1 to 7 cycles later, all with many
+  pairs in those rows, because the merger then holds the chain until two
+  stages' buffers are full. Of the small windows of run ``windows``, two
+  end one cycle sooner and the rest as before.
 
 Faults that the trials found and that this change does not touch, on
 release 1.4's RTL as on the mended one:
@@ -137,7 +139,8 @@ release 1.4's RTL as on the mended one:
   and no start rule can cover that.
 - In shuffled windows whose rows in lanes 12 to 15 hold four records each,
   the input took one or more cycles beyond one beat a cycle in 105 of 800
-  windows (18 of 100 on release 1.4's RTL, same seeds). Such windows also
+  windows. Of one set of 100 such windows, 17 showed it with the mend and
+  18 with release 1.4's RTL. Such windows also
   showed it in 1 of 100 with rows of four in every other group, and 1 of
   180 with one to four records a row at random.
 
@@ -148,7 +151,7 @@ What the checks leave out:
 - The bench cannot tell the two-stage backlog from a one-stage one: with
   either ready alone, every run passes. It does tell it from a start at once
   (run ``dense_rate`` fails 42 windows) and from no backlog at all (the run
-  stops at its time limit).
+  fails when its wait for the first dense window's outputs runs out).
 - The random windows come from the run's seed, and a start that fails one
   window in ten escapes the 24 random windows in about one run in ten. The
   fixed window fails on every seed.

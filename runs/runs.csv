@@ -107,3 +107,4 @@ top_route_15,fathom_smb,routed on 3e48f74 (one-stage backlog; 113 spare groups; 
 top_record_15,fathom_smb,signoff --only with the 13 checks that give the record figures and --record on top_route_15 (13 passed; cell_area_um2 5716 against 5364),40.6,0,5.5,,,,,3e48f74
 top_route_16,fathom_smb,routed on 117f66f (two-stage backlog; 116 spare groups; global route left 1 track over on 1 gcell edge; detailed routing 0 violations; clock 537.7 ps insertion and 66.9 ps skew at SS),40.5,0,10.0,1,0,158234,,117f66f
 top_record_16,fathom_smb,signoff --only with the 13 checks that give the record figures and --record on top_route_16 (13 passed; 15 figures written to runs/signoff.csv),52.3,0,7.1,,,,,117f66f
+make_signoff_8,both levels,make signoff --release in a clean clone of the release 1.5 commit (SIGNOFF PASS on the partition and on fathom_smb with record 17 of 17 at each; flat timing and every project check pass; hand-off passes its check with the released abstract LEF; route DEFs equal to pair_route_4 and top_route_16),52.3,0,7.1,0,0,158234,41650,0ea29da
