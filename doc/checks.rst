@@ -448,6 +448,12 @@ netlists were checked with ``make check-reset-enables`` and
      - 8
      -
      - PASS
+   * - release 1.5, routed (run make_signoff_8)
+     - 107
+     - none of 43
+     - 8
+     -
+     - PASS
 
 In release 1.2 the fan-out reaches the request flop, the registers of
 ``smb_regs`` that the RTL resets from ``axi_rst_n``, and five handshake
@@ -628,10 +634,11 @@ Surviving mutants
 
 The sign-off command's mutant draws passed their bars at both levels, and
 we looked at each mutant that survived. None of them changes what is seen at
-the ports. The draw at the top on release 1.4's sources (run
-top_signoff_8) catches 26 of 30 and 19 of 20 in control logic, as on
-release 1.3's, and leaves the free-list read enable, the walker's empty flag and the core registers' error term below, and two in
-the chain stage's upstream runs:
+the ports. The draw at the top on release 1.5's sources (run
+make_signoff_8) catches 26 of 30 and 19 of 20 in control logic, as on
+releases 1.3 and 1.4, and leaves the free-list read enable, the walker's
+empty flag and the core registers' error term below, and two in the chain
+stage's upstream runs:
 
 - First upstream run, its first element forced present: ``up_ends`` still
   reads the true run, and the first element always equals ``!head_spent``
@@ -729,3 +736,14 @@ The earlier draws left these, each argued below:
   every testbench run no buffer held more than one record. The mutant
   survives in the partition's own draw, which sees the partition alone, and
   the bar is met there (27 of 30). No test can catch it, so none was added.
+
+The merger's start backlog (release 1.5) is in neither draw, and we tried
+its mutants on scratch copies of the RTL with run ``dense_rate``. With the
+backlog held at 1 the first beat leaves as soon as the buffers are nearly
+full, and 42 windows fail. With it held at 0 a dense window never starts,
+and the run fails when its wait for the window's outputs runs out. With either of the two readys alone
+(a backlog of one stage) every window passes, so the testbench cannot tell
+the two-stage backlog from a one-stage one. Trials outside the testbench
+can: a one-stage backlog idled at the start in 2 of 2,760 shuffled windows
+and the two-stage one in none (run bench_merger_backlog_1). No testbench
+window was found that shows it, so such a mutant would survive.

@@ -479,8 +479,8 @@ synthesis and at placement (placed cells without taps, macros or fill), and
 set the depth to 6, which brings eight partitions and the top nearest
 192,000 placed cells (Output staging depth, sizing run). The table gives
 each level's planned size beside its measured counts on the final outline
-in release 1.4 (runs pair_route_4 and top_route_14, whose synthesis and
-placement stages these are). The top's placed count leaves out its 1,843
+in release 1.5 (runs pair_route_4 and top_route_16, whose synthesis and
+placement stages these are). The top's placed count leaves out its 1,866
 spare cells, which the block's total includes.
 
 .. list-table::
@@ -500,16 +500,16 @@ spare cells, which the block's total includes.
      - 165,592
    * - top ``fathom_smb``
      - about 28,800 (first 16,000)
-     - 22,563
-     - 28,640
+     - 22,468
+     - 29,145
      - 1
-     - 30,483
+     - 31,011
    * - block
      - 192,000
      -
      -
      -
-     - 196,075
+     - 196,603
 
 The first plan gave about 22,000 cells a partition and 16,000 at the top.
 The top measures larger, and its planned size is now what it measures,
@@ -540,26 +540,48 @@ specification's 54% utilization (135 x 140 um partitions, a 632.664 x
 1.2 changed the RTL as ECOs, patches and scripts on the frozen design's
 databases with their own sign-off configurations. Release 1.3 changes the
 RTL itself and lays both levels out again, within the same outlines and
-under the same abstract, and release 1.4 lays out the top again.
+under the same abstract, and releases 1.4 and 1.5 lay out the top again.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 changes the merger's start rule, in the top alone.
+Release 1.5 changes the merger's start rule again, in the top alone.
 
 - Merger. While no group of the window has ended among the packed entries,
-  the first beat waits until the input buffer has held two beats and the
-  packing buffer at least five entries for ``START_WAIT`` (4) cycles. The
-  chain's first beats come with gaps while its stages gather group 0. The
-  stalled stages fill during the wait, and the merger keeps the beats that
-  cover the gaps. A
-  window with a pair in every row has at least 16 entries in group 0, so the
-  wait always applies to it. A window whose first group ends sooner starts as
-  before.
+  the first beat waits until the packing buffer holds at least five entries
+  and the chain behind it is backed up: the input buffers of the last two
+  stages (``u_pair6`` and ``u_pair7``) are full. The chain's first beats
+  come late while its stages gather group 0, and a merger that starts with
+  only its own beats runs out. Held at the start, the last stage stalls, but
+  the stages before it go on gathering until their input buffers fill. The
+  merger reads the readys of the links into those two partitions, which are
+  top nets and low while a buffer is full, and registers them, since the
+  buffers sit across the die.
+- A window with a pair in every row has at least 16 entries in group 0, so
+  the rule always applies to it. A window whose first group ends among the
+  first 12 entries starts on the group's end as before.
+- Every window starts. While the merger waits, its input buffer fills and it
+  takes no more beats, so the last stage forms at most one beat and stalls,
+  and then so does the stage before it. Every one of a window's 128 groups
+  crosses each link as entries or as an empty-group beat, at most four
+  groups a beat. The merger and the last two stages hold at most 48 group
+  ends, so ``u_pair5`` still has beats to offer once those buffers are full.
+- The merger holds at most three beats beyond the one it sends and takes one
+  beat a cycle, so a gap of the chain after the start is never made up while
+  the stream runs. The backlog covers the gaps of the start.
 
 The partition's layout is reused. The top is laid out anew by its own
 scripts, with spare groups that follow its placement and release 1.0's pin
 shapes, so chip integration's abstract does not change.
+
+Release 1.4
+-----------
+
+Release 1.4 made the merger's first beat wait, while no group of the window
+had ended, until its buffers had been nearly full for four cycles. The
+count came from simulation trials and did not cover every dense window, so
+release 1.5 replaces it. The top was laid out anew, and the partition's
+layout was reused.
 
 Release 1.3
 -----------

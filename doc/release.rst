@@ -3,6 +3,118 @@ Release notes
 
 Fathom-SMB's releases, newest first. Each is named by its commit.
 
+Release 1.5
+-----------
+
+Release 1.5 mends the idle cycle that ``m_axis_nz`` still gave at the start
+of some windows with a pair in every row. The merger is in the top, so the
+top is synthesized and laid out anew, and the partition's layout is reused
+unchanged. The top keeps release 1.0's pin shapes, and chip integration's
+abstract LEF is unchanged, byte for byte.
+
+Release 1.5 is commit ``0ea29da``, with the RTL of ``117f66f``. Every
+figure below comes from one clean clone of that commit (run
+make_signoff_8): an empty build folder, an empty HOME, the clone beside the
+locked limits, ``THREADS=8`` and the release bars. The commits after it add
+records and notes, which no stage reads.
+
+Stream
+~~~~~~
+
+While no group of the window has ended, the merger's first beat now waits
+until the input buffers of the chain's last two stages are full (plan,
+Release 1.5), in place of release 1.4's wait of four cycles. The chain's
+first beats come late while its stages gather group 0. Held at the start,
+the last stage stalls, but the stages before it go on gathering, so the
+wait ends once the chain holds beats ahead of the stream, however long that
+takes. In the trials the first beat left 2 to 11 cycles after the
+merger's buffers were nearly full.
+
+A small window whose pairs crowd its first rows can end up to 7 cycles
+later than in release 1.4, and others up to 3 cycles sooner (trials in run
+bench_merger_backlog_1). Windows whose pairs spread over the window end as
+before or sooner.
+
+Tests
+~~~~~
+
+Run ``shuffled`` ends with 66 dense windows, 30 of them new: the window of
+fixed counts in rows 0 to 31 and one record in every later row (2,071
+records), 24 windows with four rows of four records followed by 44 rows of
+one or two at random, and five with 2 to 8 rows of four. The fixed window
+fails on release 1.4's RTL in every run, and the random ones in about one
+window in ten (run bench_merger_backlog_1).
+
+Sign-off results
+~~~~~~~~~~~~~~~~
+
+Run ``make_signoff_8``, 2026-12-26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Partition sign-off, ``--release``
+     - SIGNOFF PASS, 28 passed, lock and record compared
+   * - Top sign-off, ``--release``
+     - SIGNOFF PASS, 30 passed, lock and record compared
+   * - Setup and hold slack
+     - partition +87.8 ps, +12.9 ps; top +52.3 ps, +7.1 ps
+   * - Flat timing, function and shift mode, slow and fast
+     - all pass; worst setup +47.4 ps, worst hold +9.1 ps, insertion
+       560.3 ps SS
+   * - Clock insertion and skew
+     - 537.7 ps and 66.9 ps slow, 402.8 ps and 80.6 ps fast
+   * - IR drop; PLL pins
+     - partition 0.630%, top 1.735% at worst; 0.163% / 0.366% on the
+       PLL's M7 pin nodes
+   * - Scan shift, four-state, SLVT share
+     - 4 and 35 chains; control outputs known; 1.67% and 23.33%
+   * - Spares, reset enables
+     - 116 groups, 1,866 spares, every one as planned; no hold register in
+       the AXI reset's fan-out
+   * - Mutants at the top
+     - 26 of 30 and 19 of 20
+   * - Hand-off check
+     - passes; abstract LEF equal to releases 1.0 to 1.4
+
+The record of the top was renewed on the new layout before that run (run
+top_record_16), since its cell area moved 9.7% from release 1.4's. The
+spare groups follow the new placement: 116 groups, five on ``axi_clk``,
+and every placed top cell lies within 20.4 um of a group.
+
+How to build it
+~~~~~~~~~~~~~~~
+
+From a clean clone beside the locked limits::
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+    make check-handoff
+
+Known limits
+~~~~~~~~~~~~
+
+- No proof bounds the chain's gaps once the stream has started. The merger
+  holds at most three beats beyond the one it sends and takes one beat a
+  cycle, so a later gap of the chain is never made up. In simulation trials
+  of 6,263 dense windows, one shuffled window with a row of four records in
+  each group idled once, 597 cycles after its first beat, on release 1.4's
+  RTL as on this one.
+- Shuffled windows whose rows in lanes 12 to 15 hold four records each took
+  the input at less than one beat a cycle in 105 of 800 trial windows, on
+  release 1.4's RTL too, against the interface note (Rates).
+- The testbench cannot tell the two-stage backlog from a one-stage one.
+  Trials did: a one-stage backlog idled at the start in 2 of 2,760 shuffled
+  windows.
+- The partition has no spare cells, so a change inside it needs new base
+  layers.
+- L18 is held on this layout by the reset enable check alone. The timed
+  run of the AXI reset ran on release 1.2's layouts (run gls_l18_1).
+- The input buffer proof's part on the distributor's count of lane 0's
+  records stays undecided (run proof_input_buffer_2).
+
 Release 1.4
 -----------
 
@@ -19,13 +131,13 @@ sign-off of that commit's layouts in the development build, with
 Stream
 ~~~~~~
 
-``m_axis_nz`` gives one full beat a cycle from a window's first beat to its
-last whenever every row has at least one pair (interface note, Rates). The
-chain's first beats come with gaps while its stages gather group 0, and
-the merger's first beat left as soon as its buffers were nearly full, with
-too few beats to cover the gap. While no group of the window has ended, the
-first beat now waits until the buffers have been nearly full for four
-cycles (plan, Release 1.4). A window with no pair in some rows can end up
+The chain's first beats come with gaps while its stages gather group 0,
+and the merger's first beat left as soon as its buffers were nearly full,
+with too few beats to cover the gap. While no group of the window has
+ended, the first beat now waits until the buffers have been nearly full for
+four cycles. That count came from simulation trials, and some windows with
+a pair in every row still idled a cycle early in their output, which
+release 1.5 mends. A window with no pair in some rows can end up
 to four cycles later than in release 1.3 when its first group holds enough
 pairs to fill the merger's buffers (9 or more in the trials of run
 bench_merger_start_1).
@@ -78,9 +190,8 @@ Runs pair_signoff_10 and top_signoff_8, 2026-12-26:
 Known limits
 ~~~~~~~~~~~~
 
-- The wait covers the longest gap of the chain's first beats seen in
-  simulation trials (five cycles) with one cycle to spare. No proof bounds
-  that gap.
+- The wait of four cycles rests on simulation trials and leaves an idle
+  cycle early in some windows with a pair in every row.
 - The partition has no spare cells, so a change inside it needs new base
   layers.
 - L18 is held on this layout by the reset enable check alone. The timed
