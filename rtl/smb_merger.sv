@@ -120,12 +120,13 @@ module smb_merger
   logic         backlog;          // the last two stages' input buffers are full
   logic         start_ready;
 
-  // The first beat of a window waits until the packing and input buffers are
-  // nearly full. While no group of the window has ended, it also waits until
+  // The first beat of a window waits until the packing buffer holds at least
+  // five entries. While no group of the window has ended, it also waits until
   // the input buffers of the last two stages are full, so that the stages
-  // have gathered ahead of the stream. A window's last chain beat that does
-  // not fit beside the packed entries lets a full beat go at once, since no
-  // further input may come.
+  // have gathered ahead of the stream. Once a group has ended, it waits for
+  // two beats in its own input buffer instead. A window's last chain beat
+  // that does not fit beside the packed entries lets a full beat go at once,
+  // since no further input may come.
   assign emit = out_room && (window_closed
                              || ((streaming || start_ready) && pack_fill >= 4'd5)
                              || (head_valid && head_ends_window && !fits_kept)
