@@ -448,7 +448,7 @@ netlists were checked with ``make check-reset-enables`` and
      - 8
      -
      - PASS
-   * - release 1.5, routed (run make_signoff_8)
+   * - release 1.5, routed (run make_signoff_9)
      - 107
      - none of 43
      - 8
@@ -635,7 +635,7 @@ Surviving mutants
 The sign-off command's mutant draws passed their bars at both levels, and
 we looked at each mutant that survived. None of them changes what is seen at
 the ports. The draw at the top on release 1.5's sources (run
-make_signoff_8) catches 26 of 30 and 19 of 20 in control logic, as on
+make_signoff_9) catches 26 of 30 and 19 of 20 in control logic, as on
 releases 1.3 and 1.4, and leaves the free-list read enable, the walker's
 empty flag and the core registers' error term below, and two in the chain
 stage's upstream runs:

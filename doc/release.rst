@@ -12,11 +12,12 @@ top is synthesized and laid out anew, and the partition's layout is reused
 unchanged. The top keeps release 1.0's pin shapes, and chip integration's
 abstract LEF is unchanged, byte for byte.
 
-Release 1.5 is commit ``0ea29da``, with the RTL of ``117f66f``. Every
-figure below comes from one clean clone of that commit (run
-make_signoff_8): an empty build folder, an empty HOME, the clone beside the
-locked limits, ``THREADS=8`` and the release bars. The commits after it add
-records and notes, which no stage reads.
+Release 1.5 is commit ``32f623b``, with the logic of ``117f66f``. Every
+figure below comes from one clean clone of that commit (run make_signoff_9,
+with the same figures as run make_signoff_8 on ``0ea29da``): an empty build
+folder, an empty HOME, the clone beside the locked limits, ``THREADS=8``
+and the release bars. The commits after it add records and notes, which no
+stage reads.
 
 Stream
 ~~~~~~
@@ -48,7 +49,7 @@ window in ten (run bench_merger_backlog_1).
 Sign-off results
 ~~~~~~~~~~~~~~~~
 
-Run ``make_signoff_8``, 2026-12-26:
+Run ``make_signoff_9``, 2026-12-26:
 
 .. list-table::
    :header-rows: 1

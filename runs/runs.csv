@@ -108,3 +108,4 @@ top_record_15,fathom_smb,signoff --only with the 13 checks that give the record 
 top_route_16,fathom_smb,routed on 117f66f (two-stage backlog; 116 spare groups; global route left 1 track over on 1 gcell edge; detailed routing 0 violations; clock 537.7 ps insertion and 66.9 ps skew at SS),40.5,0,10.0,1,0,158234,,117f66f
 top_record_16,fathom_smb,signoff --only with the 13 checks that give the record figures and --record on top_route_16 (13 passed; 15 figures written to runs/signoff.csv),52.3,0,7.1,,,,,117f66f
 make_signoff_8,both levels,make signoff --release in a clean clone of the release 1.5 commit (SIGNOFF PASS on the partition and on fathom_smb with record 17 of 17 at each; flat timing and every project check pass; hand-off passes its check with the released abstract LEF; route DEFs equal to pair_route_4 and top_route_16),52.3,0,7.1,0,0,158234,41650,0ea29da
+make_signoff_9,both levels,make signoff --release in a clean clone of 32f623b (the merger's comment reworded after make_signoff_8; SIGNOFF PASS on both levels with record 17 of 17 at each; every figure and route DEF as in make_signoff_8; hand-off passes),52.3,0,7.1,0,0,158234,41650,32f623b
