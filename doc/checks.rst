@@ -739,11 +739,11 @@ The earlier draws left these, each argued below:
 
 The merger's start backlog (release 1.5) is in neither draw, and we tried
 its mutants on scratch copies of the RTL with run ``dense_rate``. With the
-backlog held at 1 the first beat leaves as soon as the buffers are nearly
-full, and 42 windows fail. With it held at 0 a dense window never starts,
-and the run fails when its wait for the window's outputs runs out. With either of the two readys alone
-(a backlog of one stage) every window passes, so the testbench cannot tell
-the two-stage backlog from a one-stage one. Trials outside the testbench
+backlog held at 1 the first beat leaves as soon as five entries are packed,
+and 42 windows fail. With it held at 0 a dense window never starts, and the
+run fails when its wait for the window's outputs runs out. With either of
+the two readys alone (a backlog of one stage) every window passes, so the
+testbench cannot tell the two-stage backlog from a one-stage one. Trials outside the testbench
 can: a one-stage backlog idled at the start in 2 of 2,760 shuffled windows
 and the two-stage one in none (run bench_merger_backlog_1). No testbench
 window was found that shows it, so such a mutant would survive.

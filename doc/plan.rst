@@ -558,8 +558,8 @@ Release 1.5 changes the merger's start rule again, in the top alone.
   top nets and low while a buffer is full, and registers them, since the
   buffers sit across the die.
 - A window with a pair in every row has at least 16 entries in group 0, so
-  the rule always applies to it. A window whose first group ends among the
-  first 12 entries starts on the group's end as before.
+  the rule always applies to it. A window whose first group ends among its
+  first eight entries starts on the group's end as before.
 - Every window starts. While the merger waits, its input buffer fills and it
   takes no more beats, so the last stage forms at most one beat and stalls,
   and then so does the stage before it. Every one of a window's 128 groups
@@ -568,7 +568,7 @@ Release 1.5 changes the merger's start rule again, in the top alone.
   ends, so ``u_pair5`` still has beats to offer once those buffers are full.
 - The merger holds at most three beats beyond the one it sends and takes one
   beat a cycle, so a gap of the chain after the start is never made up while
-  the stream runs. The backlog covers the gaps of the start.
+  the stream runs. The backlog serves only the gaps of the start.
 
 The partition's layout is reused. The top is laid out anew by its own
 scripts, with spare groups that follow its placement and release 1.0's pin
