@@ -2230,6 +2230,8 @@ module fathom_smb_tb;
   localparam int FOUR_ROW_WINDOWS = 24;      // windows opening on four rows of four records
   localparam int MIXED_ROWS = 44;            // rows of one or two records after the rows of four
   localparam int FOUR_ROW_VARIANTS[5] = '{2, 3, 5, 6, 8};
+  localparam int INPUT_RATE_WINDOWS = 20;
+  localparam int LATE_GAP_WINDOWS = 200;
 
   // With the sinks always ready, every cycle between a window's first and
   // last m_axis_nz beat must carry a beat.
@@ -2423,6 +2425,43 @@ module fathom_smb_tb;
   task automatic run_dense_rate();
     power_up();
     dense_windows();
+  endtask
+
+  // rows of four in lanes 12 to 15
+  task automatic input_rate_windows();
+    int counts[ROWS];
+    drain_streams();
+    for (int index = 0; index < INPUT_RATE_WINDOWS; index++) begin
+      foreach (counts[row])
+        counts[row] = row % LANES >= 12 ? 4 : int'($urandom_range(1, 2));
+      rate_window(counts, 1'b0, "lanes 12 to 15 four a row, other lanes one or two, rows shuffled");
+    end
+    check_core_registers();
+  endtask
+
+  task automatic run_input_rate();
+    power_up();
+    input_rate_windows();
+  endtask
+
+  // one row of four in each group
+  task automatic late_gap_windows();
+    int counts[ROWS];
+    drain_streams();
+    for (int index = 0; index < LATE_GAP_WINDOWS; index++) begin
+      for (int group = 0; group < ROWS / LANES; group++) begin
+        int four_lane;
+        four_lane = int'($urandom_range(0, LANES - 1));
+        for (int lane = 0; lane < LANES; lane++)
+          counts[LANES * group + lane] = lane == four_lane ? 4 : 1;
+      end
+      rate_window(counts, 1'b0, "one row of four at a random lane in each group, other rows one, rows shuffled");
+    end
+  endtask
+
+  task automatic run_late_gaps();
+    power_up();
+    late_gap_windows();
   endtask
 
   // PLL SETTINGS AGAINST ITS RELEASE
@@ -2711,6 +2750,8 @@ module fathom_smb_tb;
       "drops_clear": run_drops_clear();
       "last_groups": run_last_groups();
       "dense_rate": run_dense_rate();
+      "input_rate": run_input_rate();
+      "late_gaps": run_late_gaps();
       "pll_write_release": run_pll_write_release();
       "pll_reset_release": run_pll_reset_release();
       "second_visits": run_second_visits();
