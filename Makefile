@@ -6,6 +6,7 @@ include flow/signoff.mk
 include flow/flat.mk
 include flow/handoff.mk
 include flow/proof.mk
+include flow/rates.mk
 include flow/reset_enables.mk
 
 SHELL := /bin/bash
