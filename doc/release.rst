@@ -16,8 +16,9 @@ Release 1.5 is commit ``32f623b``, with the logic of ``117f66f``. Every
 figure below comes from one clean clone of that commit (run make_signoff_9,
 with the same figures as run make_signoff_8 on ``0ea29da``): an empty build
 folder, an empty HOME, the clone beside the locked limits, ``THREADS=8``
-and the release bars. The commits after it add records and notes, which no
-stage reads.
+and the release bars. The commits after it add records, notes, two
+testbench runs beyond the sign-off's twelve and the target ``make
+rate-runs``, which no stage of the sign-off reads.
 
 Stream
 ~~~~~~
@@ -106,6 +107,9 @@ Known limits
 - Shuffled windows whose rows in lanes 12 to 15 hold four records each took
   the input at less than one beat a cycle in 105 of 800 trial windows, on
   release 1.4's RTL too, against the interface note (Rates).
+- ``make rate-runs`` holds both misses above in the testbench runs
+  ``input_rate`` and ``late_gaps``, and fails (run rate_runs_1,
+  ``signoff/pending`` row ``rate-runs``).
 - The testbench cannot tell the two-stage backlog from a one-stage one.
   Trials did: a one-stage backlog idled at the start in 2 of 2,760 shuffled
   windows.

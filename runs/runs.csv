@@ -109,3 +109,5 @@ top_route_16,fathom_smb,routed on 117f66f (two-stage backlog; 116 spare groups; 
 top_record_16,fathom_smb,signoff --only with the 13 checks that give the record figures and --record on top_route_16 (13 passed; 15 figures written to runs/signoff.csv),52.3,0,7.1,,,,,117f66f
 make_signoff_8,both levels,make signoff --release in a clean clone of the release 1.5 commit (SIGNOFF PASS on the partition and on fathom_smb with record 17 of 17 at each; flat timing and every project check pass; hand-off passes its check with the released abstract LEF; route DEFs equal to pair_route_4 and top_route_16),52.3,0,7.1,0,0,158234,41650,0ea29da
 make_signoff_9,both levels,make signoff --release in a clean clone of 32f623b (the merger's comment reworded after make_signoff_8; SIGNOFF PASS on both levels with record 17 of 17 at each; every figure and route DEF as in make_signoff_8; hand-off passes),52.3,0,7.1,0,0,158234,41650,32f623b
+make_signoff_flags_1,smb_lane_pair,make signoff with SIGNOFF_FLAGS="--release --record" in a clean clone of 3e48f74 (SIGNOFF ERROR at once: releases compare figures with the record and do not write it; the record was then renewed in a run of its own),,,,,,,,3e48f74
+rate_runs_1,fathom_smb,check: make rate-runs fails both runs (input_rate seed 1 one window 1 input cycle over; late_gaps seed 12 one window 1 idle cycle on m_axis_nz); listed in signoff/pending as rate-runs,,,,,,,,8ba515e

@@ -57,6 +57,15 @@ The floorplan check, the spare check and the scan stitch check pass.
 Outcome
 -------
 
+A clean clone of 3e48f74 was first started with ``make signoff
+SIGNOFF_FLAGS="--release --record"``, to renew the record in the same run
+(run make_signoff_flags_1). The partition's sign-off stopped at once::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so the record was renewed by a run of its own in the development build, as
+below, and the clean clone ran later under ``--release`` alone.
+
 This layout was not signed off. The sign-off command's record figures were
 renewed on it (``--only`` with the checks that give them, ``--record``):
 every check that ran passed, and ``cell_area_um2`` read 5,716 um2 against

@@ -52,3 +52,22 @@ The clock report on the routed top (``make clock-report-top``)::
   corner fast: insertion 402.8 ps (limit 595), skew 80.6 ps (limit 100)
 
 The floorplan check, the spare check and the scan stitch check pass.
+
+Record
+------
+
+Run top_record_16 renewed the top's record figures on this layout:
+``signoff run signoff/fathom_smb.toml --only
+bench,size,placement,routing,power,slack,exceptions,constrained,sdc,corners,parasitics,clocks,electrical
+--record`` (34 minutes, 13 checks passed). Against release 1.4's record::
+
+  cell_area_um2    5364.22  -> 5885.6    (+9.7%, beyond the record's 2%)
+  setup_slack_ns   0.059859 -> 0.052311
+  hold_slack_ns    0.009785 -> 0.007075
+  synth_cells      22554    -> 22459
+  wire_length_um   657275   -> 652425
+  power_mw         598.454  -> 599.589
+  timed_endpoints  29744    -> 29736
+
+The clean-clone runs make_signoff_8 and make_signoff_9 compared every
+figure with this record and passed.
