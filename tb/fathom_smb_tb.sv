@@ -892,6 +892,7 @@ module fathom_smb_tb;
     // Only the dense windows are held to one m_axis_nz beat a cycle, since the
     // shuffled ones above do not keep each row's records together.
     dense_windows();
+    backlog_windows();
   endtask
 
   task automatic run_same_row();
@@ -2419,6 +2420,61 @@ module fathom_smb_tb;
       four_row_window(4);
     foreach (FOUR_ROW_VARIANTS[index])
       four_row_window(FOUR_ROW_VARIANTS[index]);
+    check_core_registers();
+  endtask
+
+  // BACKLOG WINDOWS
+  // Shuffled windows with one row of four records in each group and one in
+  // every other row. Their counts and row order come from the bench's own
+  // generator with the fixed seeds below, so they are the same whatever the
+  // run's seed. Each one idles on m_axis_nz soon after its first beat if the
+  // window start waits for only one of the last two stages' input buffers to
+  // fill. The first two idle when the start waits for u_pair6's buffer alone,
+  // the last two when it waits for u_pair7's.
+  localparam int unsigned BACKLOG_SEEDS[4] = '{32'h5b89f596, 32'h364287d6, 32'hb0d69c31, 32'h65b69749};
+
+  function automatic int next_draw(ref int unsigned state, input int range);
+    state = state * 32'd1664525 + 32'd1013904223;
+    return int'((64'(state) * 64'(range)) >> 32);
+  endfunction
+
+  task automatic backlog_window(input int unsigned seed);
+    word_t records[$];
+    int counts[ROWS];
+    int order[ROWS];
+    int unsigned state;
+    state = seed;
+
+    for (int group = 0; group < ROWS / LANES; group++) begin
+      int four_lane;
+      four_lane = next_draw(state, LANES);
+      for (int lane = 0; lane < LANES; lane++)
+        counts[LANES * group + lane] = lane == four_lane ? 4 : 1;
+    end
+
+    foreach (order[index])
+      order[index] = index;
+    for (int index = ROWS - 1; index > 0; index--) begin
+      int other;
+      int swap;
+      other = next_draw(state, index + 1);
+      swap = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+
+    foreach (order[index])
+      for (int entry = 0; entry < counts[order[index]]; entry++)
+        records.push_back(random_record(order[index]));
+    queue_records(records, PACK_FULL);
+    wait_idle();
+    check_pair_rate(closed[closed.size() - 1],
+                    $sformatf("one row of four in each group, other rows one, rows shuffled by seed %h", seed));
+  endtask
+
+  task automatic backlog_windows();
+    foreach (BACKLOG_SEEDS[index])
+      backlog_window(BACKLOG_SEEDS[index]);
     check_core_registers();
   endtask
 
