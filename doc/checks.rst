@@ -742,8 +742,10 @@ its mutants on scratch copies of the RTL with run ``dense_rate``. With the
 backlog held at 1 the first beat leaves as soon as five entries are packed,
 and 42 windows fail. With it held at 0 a dense window never starts, and the
 run fails when its wait for the window's outputs runs out. With either of
-the two readys alone (a backlog of one stage) every window passes, so the
-testbench cannot tell the two-stage backlog from a one-stage one. Trials outside the testbench
-can: a one-stage backlog idled at the start in 2 of 2,760 shuffled windows
-and the two-stage one in none (run bench_merger_backlog_1). No testbench
-window was found that shows it, so such a mutant would survive.
+the two readys alone (a backlog of one stage) every window of
+``dense_rate`` passes. Run ``shuffled`` tells them apart with its four
+backlog windows, found in trials on scratch copies with each ready alone:
+two fail with only ``u_pair6``'s buffer waited for, and two with only
+``u_pair7``'s or with the rule of commit 3e48f74, on seeds 1 to 16 (run
+bench_backlog_windows_1). They catch those rules through the chain's exact
+timing, and a change to the chain or the lanes needs the trials again.

@@ -17,8 +17,8 @@ figure below comes from one clean clone of that commit (run make_signoff_9,
 with the same figures as run make_signoff_8 on ``0ea29da``): an empty build
 folder, an empty HOME, the clone beside the locked limits, ``THREADS=8``
 and the release bars. The commits after it add records, notes, two
-testbench runs beyond the sign-off's twelve and the target ``make
-rate-runs``, which no stage of the sign-off reads.
+testbench runs beyond the sign-off's twelve, the target ``make rate-runs``
+and four backlog windows at the end of run ``shuffled`` (commit 18945aa).
 
 Stream
 ~~~~~~
@@ -46,6 +46,14 @@ records), 24 windows with four rows of four records followed by 44 rows of
 one or two at random, and five with 2 to 8 rows of four. The fixed window
 fails on release 1.4's RTL in every run, and the random ones in about one
 window in ten (run bench_merger_backlog_1).
+
+Four backlog windows end the run, with one row of four records in each
+group and one record in every other row, rows shuffled. Their counts and
+order come from fixed seeds. Two of them idle soon after the first beat
+when the start waits for the input buffer of ``u_pair6`` alone, and two when
+it waits for that of ``u_pair7`` alone (run bench_backlog_windows_1). They
+catch those rules through the chain's exact timing, so a change to the
+chain or the lanes needs the trials again.
 
 Sign-off results
 ~~~~~~~~~~~~~~~~
@@ -110,9 +118,6 @@ Known limits
 - ``make rate-runs`` holds both misses above in the testbench runs
   ``input_rate`` and ``late_gaps``, and fails (run rate_runs_1,
   ``signoff/pending`` row ``rate-runs``).
-- The testbench cannot tell the two-stage backlog from a one-stage one.
-  Trials did: a one-stage backlog idled at the start in 2 of 2,760 shuffled
-  windows.
 - The partition has no spare cells, so a change inside it needs new base
   layers.
 - L18 is held on this layout by the reset enable check alone. The timed

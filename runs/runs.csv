@@ -54,7 +54,7 @@ top_ir_2,fathom_smb,static IR check on top_route_10 (0.71% VDD / 1.26% VSS; 0.19
 flat_signoff_4,both levels,flat timing on the fifth top sign-off outputs (all four sessions pass; insertion 560.0 ps),14.8,0,9.6,,,,,064664f
 top_signoff_5,fathom_smb,sign-off (SIGNOFF OPEN: 27 pass; power and ir stopped by the command),13.6,0,9.6,1,0,165658,41249,064664f
 make_signoff_1,both levels,make signoff in a clean clone (partition SIGNOFF PASS; top SIGNOFF OPEN on power and ir; own checks pass),13.6,0,9.6,,,,,cf2921a
-pair_route_3,smb_lane_pair,routed on the 135 x 140 um outline (54.0% at placement; 1,859 hold cells),58.3,0,13.3,0,0,10034,22057,dd966c9
+pair_route_3,smb_lane_pair,"routed on the 135 x 140 um outline (54.0% at placement; 1,859 hold cells)",58.3,0,13.3,0,0,10034,22057,dd966c9
 pair_signoff_8,smb_lane_pair,sign-off on the 135 x 140 um outline (SIGNOFF PASS),77.7,0,13.2,0,0,10034,22057,bbeafcd
 top_route_11,fathom_smb,routed on the 632.664 x 315.63 um die with M8 every 6 um and M7 every 2.7 um over the partitions (insertion 562.6 ps; skew 65.4 ps),32.2,0,10.3,0,0,157595,39249,1c96773
 top_preview,fathom_smb,sign-off checks placement grid power macros electrical slack clocks ir routing on top_route_11 (all pass; IR 1.43% VDD / 1.74% VSS),,,,,,,,1c96773
@@ -111,3 +111,4 @@ make_signoff_8,both levels,make signoff --release in a clean clone of the releas
 make_signoff_9,both levels,make signoff --release in a clean clone of 32f623b (the merger's comment reworded after make_signoff_8; SIGNOFF PASS on both levels with record 17 of 17 at each; every figure and route DEF as in make_signoff_8; hand-off passes),52.3,0,7.1,0,0,158234,41650,32f623b
 make_signoff_flags_1,smb_lane_pair,make signoff with SIGNOFF_FLAGS="--release --record" in a clean clone of 3e48f74 (SIGNOFF ERROR at once: releases compare figures with the record and do not write it; the record was then renewed in a run of its own),,,,,,,,3e48f74
 rate_runs_1,fathom_smb,check: make rate-runs fails both runs (input_rate seed 1 one window 1 input cycle over; late_gaps seed 12 one window 1 idle cycle on m_axis_nz); listed in signoff/pending as rate-runs,,,,,,,,8ba515e
+bench_backlog_windows_1,fathom_smb,"check: run shuffled with four backlog windows passes on the committed RTL and fails under each one-stage backlog rule (2 windows each; trials of up to 15,200 windows a rule)",,,,,,,,18945aa
