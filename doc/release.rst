@@ -19,6 +19,9 @@ folder, an empty HOME, the clone beside the locked limits, ``THREADS=8``
 and the release bars. The commits after it add records, notes, two
 testbench runs beyond the sign-off's twelve, the target ``make rate-runs``
 and four backlog windows at the end of run ``shuffled`` (commit 18945aa).
+A clean clone of 18945aa, signed off the same way on another machine (run
+make_signoff_10), gave every figure below again, with the same route DEFs
+and the same abstract LEF.
 
 Stream
 ~~~~~~

@@ -112,3 +112,4 @@ make_signoff_9,both levels,make signoff --release in a clean clone of 32f623b (t
 make_signoff_flags_1,smb_lane_pair,make signoff with SIGNOFF_FLAGS="--release --record" in a clean clone of 3e48f74 (SIGNOFF ERROR at once: releases compare figures with the record and do not write it; the record was then renewed in a run of its own),,,,,,,,3e48f74
 rate_runs_1,fathom_smb,check: make rate-runs fails both runs (input_rate seed 1 one window 1 input cycle over; late_gaps seed 12 one window 1 idle cycle on m_axis_nz); listed in signoff/pending as rate-runs,,,,,,,,8ba515e
 bench_backlog_windows_1,fathom_smb,"check: run shuffled with four backlog windows passes on the committed RTL and fails under each one-stage backlog rule (2 windows each; trials of up to 15,200 windows a rule)",,,,,,,,18945aa
+make_signoff_10,both levels,"make signoff --release in a clean clone of 18945aa (four backlog windows added to run shuffled; SIGNOFF PASS on both levels with record 17 of 17 at each; bench 16 of 16; every figure, route DEF and the picture as in make_signoff_9; hand-off passes; 54 minutes on 15 cores)",52.3,0,7.1,0,0,158234,41650,18945aa
